@@ -1,0 +1,352 @@
+pdet specification
+==================
+
+The preamble detector ``pdet`` watches the 2.4 GHz band, 80 MHz wide, as a
+complex stream of 160 Msps from the RF front end. It keeps the last 25.6 us of
+samples in a history ring, runs ``LANES`` BLE access-address correlators and one
+wideband Wi-Fi preamble detector on the live stream, and lets the radio that
+holds the antenna switch replay the ring from any sample pointer. It is one
+flat hardened block on IHP SG13G2, built from the approved cell list and
+closed at 160 MHz. What is seen at the ports and registers is specified in
+*pdet interface*; this document gives the function, the arithmetic that the
+reference model and the RTL share, and the implementation plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - relation
+   * - ``clk``
+     - ``clk``
+     - 6.25 ns
+     - sample clock, one sample per cycle
+   * - ``aclk``
+     - ``aclk``
+     - 12.5 ns
+     - divided from ``clk`` in the SoC, rising edge on every other ``clk``
+       rising edge
+   * - both in shift
+     - ``clk``, ``aclk``
+     - 40 ns
+     - driven in phase by the tester
+
+The constraints declare ``aclk`` as a clock generated from the ``clk`` port,
+divided by two, on the ``aclk`` port. Every path between the domains is
+therefore timed, and no synchronizer is needed between them. Both trees are
+balanced to one insertion delay of at most 3.0 ns at the slow corner.
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``aresetn`` for ``aclk``. The raw reset enters only a two-flop synchronizer,
+which ``test_mode`` bypasses, and the synchronized reset is applied
+synchronously to every flop of its domain. Because both clocks run through
+reset, every change that a reset causes is aligned to its own clock, and no
+flop of the other domain samples an asynchronous clear. A reset of one domain
+leaves the other running. The minimum reset lengths and the state while in
+reset are given in *pdet interface*, section Resets.
+
+Modes
+-----
+
+``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both at 1
+and clocks both ports at 25 MHz. Every flop is a scan flop. Clock gates are the
+approved test-enable gate, enabled by ``scan_en`` in shift. No scan chain mixes
+``clk`` and ``aclk`` flops, so no lockup latch is needed.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - memories
+   * - ``sample_in``
+     - port registers, sample index ``now``, pipelined sample spine to the
+       ring, the lanes and the Wi-Fi detector
+     -
+   * - ``ble_lane`` x ``LANES``
+     - NCO and mixer, CIC decimation by 20, channel FIR decimating to 4 Msps,
+       FM discriminator, 128-sample access-address correlation, threshold
+     -
+   * - ``ble_hits``
+     - hit queue, one report a cycle in lane order
+     -
+   * - ``wifi_det``
+     - autocorrelation at lags of 128 and 512 samples, window power, metric,
+       tone veto, plateau counters, offset angle
+     - 2 x 256x48 lag lines, 2 x 256x64 window lines
+   * - ``ring``
+     - capture and history ring, bank scheduling, replay ports
+     - 8 x 256x48
+   * - ``arbiter``
+     - antenna switch and replay grant, odd-parity state register, checker
+     -
+   * - ``axi_regs``
+     - AXI4-Lite slave, configuration and event registers, interrupt
+     -
+
+``LANES`` is the size parameter. It defaults to 6 and may be set from 2 to 8.
+
+Sample index
+------------
+
+A sample is accepted in every ``clk`` cycle in which ``rf_valid`` is high at
+the pins and the ``clk`` domain is out of reset. Accepted samples are numbered
+from 0 after each ``rst_n`` reset, and ``now`` is the index of the next sample
+to be accepted. Indices wrap modulo 2^32 and are compared modulo 2^32 (as the
+signed difference of two indices). Every unit advances on accepted samples
+only, so a cycle with ``rf_valid`` low changes no signal-processing state.
+The sample with index n is written x[n] = I[n] + jQ[n], with I and Q signed
+12-bit values. The hit and detection times on the ports are sample indices.
+
+Arithmetic conventions
+----------------------
+
+All arithmetic is on two's complement integers. ``a >>> k`` is an arithmetic
+right shift (rounding towards minus infinity). ``sat(v, b)`` limits v to the
+range of a b-bit signed integer. Every intermediate register is wide enough
+that no step overflows, except where wrapping is stated. Round to nearest
+means ties away from zero.
+
+CORDIC angle
+~~~~~~~~~~~~
+
+Angles are in units of pi/2^15, so a 16-bit signed value covers one turn. The
+vectoring CORDIC ``angle(x, y, K)`` is defined exactly as follows, with
+A[i] = round(atan(2^-i) * 2^15 / pi) to nearest.
+
+1. If x < 0, set base = +32768 when y >= 0 and -32768 when y < 0, then
+   x = -x and y = -y. Otherwise base = 0.
+2. Set z = 0. For i = 0 to K-1: if y >= 0, then (x, y, z) becomes
+   (x + (y >>> i), y - (x >>> i), z + A[i]), otherwise
+   (x - (y >>> i), y + (x >>> i), z - A[i]). Both updates use the values of x
+   and y from before the step.
+3. The result is base + z, wrapped to 16-bit signed.
+
+BLE lane
+--------
+
+Each lane is enabled by its bit of ``LANE_EN``. A disabled lane holds every
+register at its reset value, and enabling it starts from that state.
+
+NCO and mixer
+~~~~~~~~~~~~~
+
+The phase accumulator phi is 32 bits, zero at enable. For each accepted
+sample the mixer uses the current phi, after which phi becomes
+phi + ``LANE_FREQ`` modulo 2^32. With a = phi[31:24] and the tables
+C[a] = round(511 cos(2 pi a / 256)) and S[a] = round(511 sin(2 pi a / 256))
+to nearest, the mixer output is
+
+- u_i = (I C[a] + Q S[a]) >>> 9
+- u_q = (Q C[a] - I S[a]) >>> 9
+
+which is 13-bit signed. A signal at frequency f from the band centre is moved
+to zero frequency by ``LANE_FREQ`` = round(f / 160 MHz * 2^32) modulo 2^32.
+
+CIC decimator
+~~~~~~~~~~~~~
+
+Three integrators and three combs, decimation 20, differential delay 1, on
+u_i and u_q alike. The integrators wrap at 28 bits and update from the
+previous values of their inputs, so for each accepted sample
+s1 = s1 + u, s2 = s2 + s1_old, s3 = s3 + s2_old. On each accepted sample whose
+index n satisfies n mod 20 = 19, after that update, v = s3 is taken, and the
+combs give c1 = v - v_prev, c2 = c1 - c1_prev, c3 = c2 - c2_prev, all modulo
+2^28, with the previous values from the last decimation instant (zero at
+enable). The CIC output is w = c3 >>> 12, read as a 28-bit signed value
+first, which is 14-bit signed. All lanes decimate at the same indices, so the
+decimator phase is that of the global sample index.
+
+Channel FIR
+~~~~~~~~~~~
+
+The CIC output w[k] (8 Msps) is filtered by a 33-tap FIR with passband to
+0.6 MHz and stopband from 1.4 MHz (47.7 dB down), and every second output is
+kept, at the instants with n mod 40 = 39. There the output is
+
+  z = sat((sum over t = 0..32 of h[t] w[k - t]) >>> 15, 14)
+
+with w[k] the newest CIC output and w zero before enable. The coefficients
+h[0] to h[32] are symmetric, sum to 32765, and are
+
+  0, -44, -86, -90, 0, 191, 381, 370, 0, -665, -1248, -1176, 0, 2273, 5044,
+  7327, 8211, 7327, 5044, 2273, 0, -1176, -1248, -665, 0, 370, 381, 191, 0,
+  -90, -86, -44, 0
+
+They are a Hamming-windowed sinc cut off at 1.0 MHz, quantized to 2^15.
+
+Discriminator
+~~~~~~~~~~~~~
+
+With z[m] the newest filter output and z[m-1] the one before (zero at
+enable), the lane forms the cross product
+q = z[m] conj(z[m-1]), that is q_r = z_r p_r + z_i p_i and
+q_i = z_i p_r - z_r p_i with p = z[m-1]. The soft sample is
+
+  d[m] = clamp(angle(q_r, q_i, 12) >>> 9, -15, +15)
+
+in units of pi/64. A BLE frequency deviation of 250 kHz at 4 Msps turns the
+phase by pi/8 a sample, which is 8 units.
+
+Correlator and hit
+~~~~~~~~~~~~~~~~~~
+
+The access address ``LANE_AA`` is sent least significant bit first, four soft
+samples a bit. Over the newest 128 soft samples, the oldest one pairs with bit
+0:
+
+  S[m] = sum over j = 0..127 of (b[j >>> 2] ? +1 : -1) d[m - 127 + j]
+
+with b = ``LANE_AA`` and d zero before enable. S is 12-bit signed. A hit is
+raised at soft sample m when S[m] >= ``LANE_THRESH`` and S[m-1] <
+``LANE_THRESH`` (signed compare), where the sum before the first soft sample
+after enable is taken as zero. Its time is the index n of the accepted
+sample at which z[m] was taken (n mod 40 = 39).
+
+Hit reporting
+~~~~~~~~~~~~~
+
+All lanes produce their soft samples at the same indices, so their hits
+arrive together. The hit queue holds one entry a lane and sends one report a
+cycle on ``ble_hit_*``, lowest lane first. Each lane reports at most one hit
+every 40 accepted samples, so the queue drains before the next set can arrive
+and never overflows.
+
+Wi-Fi detector
+--------------
+
+The detector is enabled by ``WIFI_CTRL``. Disabled, it holds every register
+at its reset value, and enabling it starts its fill counters from zero. Let
+k0 be the index of the first sample accepted after enable. Samples before k0
+are taken as zero wherever a formula reaches them, so the results below are
+defined from k0 on, whatever the lines held.
+
+Products and window sums
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each lag L in {128, 512}, with x'[n] = x[n - L]:
+
+- c_r = I I' + Q Q', c_i = Q I' - I Q', each rounded to 16 bits as
+  sat((c + 128) >>> 8, 16)
+- e[n] = (I^2 + Q^2 + 128) >>> 8, unsigned, at most 32768
+- P_L[n] = P_L[n-1] + c[n] - c[n-L], complex, exact (26 bits signed)
+- R_L[n] = R_L[n-1] + e[n] - e[n-L], exact (25 bits unsigned)
+
+so P_L sums the products of the newest L samples and R_L their power, each
+over a window of W = L. The lag line of L delays x by L samples, and e[n-L] is
+formed from its output. The window line of L delays c by L samples. Both are
+zero before k0 (the fill counters force the leaving terms to zero).
+
+Metric
+~~~~~~
+
+For each lag, the shift s = max(0, bitlength(R_L) - 16) cuts R to 16
+significant bits: R' = R_L >>> s, P'_r = sat(P_r >>> s, 18),
+P'_i = sat(P_i >>> s, 18). With M = P'_r^2 + P'_i^2 and the threshold T
+(units of 1/256) of that lag, the metric passes when
+
+  2^16 M >= T^2 R'^2
+
+Tone veto
+~~~~~~~~~
+
+With the signs sigma_I[k] = +1 when I[k] >= 0 and -1 otherwise (and
+sigma_Q alike), for the lags D in {32, 64} the terms are
+
+- t_r[k] = sigma_I[k] sigma_I[k-D] + sigma_Q[k] sigma_Q[k-D]
+- t_i[k] = sigma_Q[k] sigma_I[k-D] - sigma_I[k] sigma_Q[k-D]
+
+and V_D[n] is the sum of t over the newest 128 samples. Its size is taken as
+|V| = max(|V_r|, |V_i|) + (min(|V_r|, |V_i|) >>> 1). The veto is set when
+|V_32| or |V_64| reaches ``WIFI_VETO``. A single tone correlates at both
+lags. The short training field's tones lie at multiples of 1.25 MHz and
+cancel at both, and so do two BLE tones 4 or 6 MHz apart at one lag or the
+other.
+
+Qualification and plateaus
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lag's window is full once 2L samples have been accepted since enable
+(n - k0 >= 2L - 1). A sample qualifies at lag 128 when the detector is
+enabled, the window is full, R_128 >= ``WIFI_RMIN128``, the metric passes and
+the veto is clear. It qualifies at lag 512 under the same rules with the
+512-lag values, and also needs 4 R_512[n] >= R_old, where R_old is the oldest
+of 16 values of R_512 stored at the samples with n mod 32 = 31, as the queue
+stands before the sample's own value is stored (entries are zero at enable). A strong frame that ends while a weaker one continues leaves P_512 high
+for up to 512 samples while R_512 already holds only the weak samples; the
+stored power rejects that tail.
+
+The 128-lag counter counts consecutive qualifying samples and clears on any
+other sample. ``wifi_det`` is raised when it reaches ``WIFI_PLATEAU.STF``. The
+512-lag counter counts samples that qualify at lag 512 and not at lag 128, and
+clears on any other sample, because the short training field also repeats at
+512 samples. ``wifi_ltf`` is raised when it reaches ``WIFI_PLATEAU.LTF``. Both
+counters saturate at 2047, and a length of zero never matches.
+
+Offset angle
+~~~~~~~~~~~~
+
+At the sample that raises ``wifi_det``, the detector takes that sample's P'
+of lag 128 and reports ``wifi_cfo`` = angle(P'_r, P'_i, 16). The offset is
+wifi_cfo / 2^16 / 0.8 us, so one unit is 19.07 Hz. The band centre is
+2442 MHz, which puts every Wi-Fi channel centre (2412 + 5k MHz) a multiple of
+1.25 MHz away, where the 0.8 us lag cancels it.
+
+Ring
+----
+
+The ring holds samples two to a word in eight 256x48 banks. Sample p lies in
+word p[11:1] at half p[0], with the earlier sample in bits 23:0 and I above Q.
+Word w (11 bits) is in bank w[2:0], row w[10:3]. A word is written when its
+second sample is accepted. A replay read, at most one a cycle and always to
+the next word, takes its bank first, and the colliding write waits one cycle.
+A write that has already waited takes the bank before the read, which then
+waits. This rule keeps a restart from losing a live word: without it a read
+from the old replay, then the first read of a new one, could both meet the
+same waiting write, which the next word then replaces.
+
+Replay, its window and its errors are specified at the ports in *pdet
+interface*, section Replay.
+
+Arbiter
+-------
+
+The state register holds three state bits and one parity bit, and every code
+word has odd parity. Because the vector has even length, all-zeros and
+all-ones are both non-code words, so a common-mode failure is caught too.
+Reset loads the idle code word. A checker XOR-reduces the register every
+cycle. A non-code word clears the grant and ``ant_sel`` registers at the next
+edge, sets the sticky error on ``ant_err``, and returns the state to idle.
+
+Memories
+--------
+
+All twelve memories are single-port macros of the kit behind a wrapper that
+ties ``A_DLY`` high, the BIST inputs low and the bit mask high, and holds
+``A_MEN`` low in ``test_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+   * - ``u_ring.u_bank0`` to ``u_bank7``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+   * - ``u_wifi_det.u_lag128``, ``u_lag512``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+   * - ``u_wifi_det.u_win128``, ``u_win512``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+
+Each lag and window line is accessed with at most one read and one write
+every two samples, two entries to a word.
