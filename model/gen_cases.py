@@ -1,0 +1,402 @@
+import argparse
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+import pdet_model as model
+import signals
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES_DIR = ROOT / "tests" / "cases"
+
+BLE_AMPLITUDE = 300
+WIFI_RMS = 300
+NOISE_RMS = 4
+HIT_DELAY = (250, 450)
+
+LANE_THRESH = 480
+WIFI_T128 = 224
+WIFI_T512 = 154
+WIFI_RMIN128 = 64
+WIFI_RMIN512 = 256
+WIFI_PLATEAU_STF = 640
+WIFI_PLATEAU_LTF = 340
+WIFI_VETO = 124
+
+AA_LIST = [0x8E89BED6, 0x71764129, 0x50654A6F, 0x9A3C5E17, 0x2D6B93C4, 0x6A1D0F5B]
+
+
+@dataclass
+class Packet:
+    lane: int
+    start: int
+    aa_end: int
+
+
+@dataclass
+class WifiFrame:
+    start: int
+    offset_hz: float
+    stf: bool
+    ltf: bool
+    end: int
+    tolerance_hz: float
+
+
+@dataclass
+class Case:
+    name: str
+    length: int
+    seed: int
+    band: signals.Band = None
+    lanes: dict = field(default_factory=dict)
+    wifi: bool = False
+    packets: list = field(default_factory=list)
+    frames: list = field(default_factory=list)
+    gaps: list = field(default_factory=list)
+    notes: list = field(default_factory=list)
+    same_instant: bool = False
+    weak_tail: bool = False
+
+    def __post_init__(self):
+        self.band = signals.Band(self.length, self.seed)
+        self.rng = np.random.default_rng(self.seed + 1000)
+
+    def lane(self, lane, rf_mhz, aa):
+        self.lanes[lane] = (rf_mhz, aa)
+
+    def ble(self, lane, start, payload, amplitude=BLE_AMPLITUDE, tone_us=0):
+        rf_mhz, aa = self.lanes[lane]
+        bits = signals.ble_packet_bits(aa, payload)
+        wave = signals.gfsk(bits, tone_us * signals.SAMPLES_PER_US)
+        self.band.add(wave, start, (rf_mhz - signals.BAND_CENTRE_MHZ) * 1e6, amplitude)
+        self.packets.append(Packet(lane, start, start + 40 * signals.BLE_SYMBOL))
+        return start + len(wave)
+
+    def tone(self, start, count, rf_mhz, amplitude=BLE_AMPLITUDE):
+        wave = signals.tone(count, signals.BLE_DEVIATION)
+        self.band.add(wave, start, (rf_mhz - signals.BAND_CENTRE_MHZ) * 1e6, amplitude)
+
+    def wifi_frame(self, start, channel, offset_hz=0.0, data_symbols=0, stf=True, ltf=True, rms=WIFI_RMS,
+                   tolerance_hz=2e3):
+        wave = signals.wifi_preamble(data_symbols, self.rng, stf, ltf)
+        rf_hz = (signals.wifi_channel_mhz(channel) - signals.BAND_CENTRE_MHZ) * 1e6 + offset_hz
+        self.band.add(wave, start, rf_hz, rms * np.sqrt(2))
+        self.frames.append(WifiFrame(start, offset_hz, stf, ltf, start + len(wave), tolerance_hz))
+        return start + len(wave)
+
+    def random_gaps(self, fraction, bursts=()):
+        self.gaps = [int(g) for g in self.rng.geometric(1 - fraction, self.length) - 1]
+        for index, length in bursts:
+            self.gaps[index] += length
+
+    def registers(self):
+        writes = []
+        for lane, (rf_mhz, aa) in sorted(self.lanes.items()):
+            base = 0x100 + 16 * lane
+            writes.append((base, signals.lane_frequency_word(rf_mhz)))
+            writes.append((base + 4, aa))
+            writes.append((base + 8, LANE_THRESH & 0xFFF))
+        writes.append((0x020, WIFI_T128 | WIFI_T512 << 8))
+        writes.append((0x024, WIFI_RMIN128))
+        writes.append((0x028, WIFI_RMIN512))
+        writes.append((0x02C, WIFI_PLATEAU_STF | WIFI_PLATEAU_LTF << 16))
+        writes.append((0x030, WIFI_VETO))
+        writes.append((0x004, sum(1 << lane for lane in self.lanes)))
+        writes.append((0x008, int(self.wifi)))
+        return writes
+
+
+# cases
+
+def random_bits(case, count):
+    return [int(b) for b in case.rng.integers(0, 2, count)]
+
+
+def workload():
+    case = Case("workload", 12000, 11)
+    case.wifi = True
+    lanes = [(37, 0), (38, 1), (39, 2), (5, 3), (30, 4), (22, 5)]
+    for channel, lane in lanes:
+        case.lane(lane, signals.ble_channel_mhz(channel), AA_LIST[lane])
+    amplitudes = [80, 60, 100, 40, 70]
+    for lane, start in zip(range(5), (300, 800, 1400, 2100, 2900)):
+        case.ble(lane, start, random_bits(case, 48 - lane * 4), amplitudes[lane])
+    case.wifi_frame(4200, 6, 25e3, data_symbols=4, rms=500, tolerance_hz=4e3)
+    case.random_gaps(0.03, bursts=[(5000, 24), (9000, 7)])
+    case.notes.append("lane 5 (channel 22) receives no packet")
+    return case
+
+
+def ble_adjacent():
+    case = Case("ble_adjacent", 8400, 12)
+    case.wifi = True
+    case.lane(0, signals.ble_channel_mhz(37), AA_LIST[0])
+    case.lane(1, signals.ble_channel_mhz(0), AA_LIST[2])
+    case.ble(1, 200, random_bits(case, 24), BLE_AMPLITUDE * signals.db(10) / 2)
+    case.ble(0, 600, random_bits(case, 8), BLE_AMPLITUDE / 2)
+    return case
+
+
+def ble_tone():
+    case = Case("ble_tone", 12400, 13)
+    case.wifi = True
+    case.lane(0, signals.ble_channel_mhz(38), AA_LIST[0])
+    payload = random_bits(case, 2) + [1] * 12 + random_bits(case, 2)
+    end = case.ble(0, 100, payload, tone_us=18)
+    case.notes.append(f"payload with a run of 12 ones, constant tone extension of 18 us ending at {end}")
+    return case
+
+
+def wifi_channels():
+    case = Case("wifi_channels", 11800, 14)
+    case.wifi = True
+    start = 400
+    for channel, offset in ((1, 0), (1, 40e3), (6, 0), (6, -60e3), (13, 0), (13, 100e3)):
+        start = case.wifi_frame(start, channel, offset, ltf=False) + 560
+    return case
+
+
+def wifi_legacy():
+    case = Case("wifi_legacy", 6400, 15)
+    case.wifi = True
+    case.wifi_frame(500, 11, -20e3, data_symbols=4)
+    case.random_gaps(0.05, bursts=[(1900, 40), (3300, 5)])
+    return case
+
+
+def wifi_tail():
+    case = Case("wifi_tail", 9600, 16)
+    case.wifi = True
+    case.weak_tail = True
+    case.wifi_frame(300, 3, 0, data_symbols=10, rms=500 * signals.db(-30), tolerance_hz=10e3)
+    case.wifi_frame(3100, 3, 0, data_symbols=3, rms=500, tolerance_hz=4e3)
+    return case
+
+
+def two_tones():
+    case = Case("two_tones", 8000, 17)
+    case.wifi = True
+    for start, first, second in ((300, 2404, 2408), (4100, 2440, 2446)):
+        for rf_mhz in (first, second):
+            case.tone(start, 3200, rf_mhz)
+        case.notes.append(f"tones at {first} and {second} MHz plus 250 kHz from sample {start} for 3200 samples")
+    return case
+
+
+def ble_basic():
+    case = Case("ble_basic", 8000, 18)
+    case.wifi = True
+    case.same_instant = True
+    for lane, channel in ((0, 37), (1, 38), (2, 39), (3, 17)):
+        case.lane(lane, signals.ble_channel_mhz(channel), AA_LIST[lane])
+    payloads = [random_bits(case, 16) for _ in range(3)]
+    config = model.decode_registers(case.registers())
+
+    # place once, then shift each packet by whole soft samples onto the latest hit
+    def place(starts):
+        case.band = signals.Band(case.length, case.seed)
+        case.packets = []
+        for lane in range(3):
+            case.ble(lane, starts[lane], payloads[lane])
+
+    place([400] * 3)
+    i, q = case.band.samples(NOISE_RMS)
+    hits = [model.run_lane(i, q, config.lanes[lane]).hits for lane in range(3)]
+    first = [int(lane_hits[0]) if len(lane_hits) else 0 for lane_hits in hits]
+    starts = [400 + max(first) - hit for hit in first]
+    place(starts)
+    case.random_gaps(0.02, bursts=[(3000, 12)])
+    case.notes.append(f"packets start at {starts} so that the three hits coincide")
+    case.notes.append("lane 3 (channel 17) receives no packet")
+    return case
+
+
+# checks
+
+def check_case(case, events, lane_traces, wifi_trace):
+    problems = []
+    summary = []
+    hits = [e for e in events if e.kind == model.KIND_HIT]
+    dets = [e for e in events if e.kind == model.KIND_WIFI_DET]
+    ltfs = [e for e in events if e.kind == model.KIND_WIFI_LTF]
+
+    # ble hits
+    expected = set()
+    for packet in case.packets:
+        trace = lane_traces[packet.lane]
+        window = (trace.times >= packet.aa_end + HIT_DELAY[0]) & (trace.times <= packet.aa_end + HIT_DELAY[1])
+        peak = trace.correlation[window].max()
+        found = [e for e in hits if e.lane == packet.lane
+                 and packet.aa_end + HIT_DELAY[0] <= e.index <= packet.aa_end + HIT_DELAY[1]]
+        summary.append(f"lane {packet.lane} packet from {packet.start}: peak correlation {peak}, "
+                       f"threshold {LANE_THRESH}, ratio {peak / LANE_THRESH:.2f}, hit at "
+                       f"{[e.index for e in found]} ({[e.index - packet.aa_end for e in found]} after the access address)")
+        if len(found) != 1:
+            problems.append(f"lane {packet.lane}: {len(found)} hits for the packet from {packet.start}")
+        expected.update((packet.lane, e.index) for e in found)
+    for lane, trace in lane_traces.items():
+        outside = np.ones(len(trace.times), dtype=bool)
+        for packet in case.packets:
+            if packet.lane == lane:
+                outside &= ~((trace.times >= packet.aa_end - 200) & (trace.times <= packet.aa_end + 600))
+        if outside.any():
+            summary.append(f"lane {lane}: largest correlation away from its packets {trace.correlation[outside].max()}")
+    for e in hits:
+        if (e.lane, e.index) not in expected:
+            problems.append(f"unexpected hit on lane {e.lane} at {e.index}")
+    if case.same_instant and len({e.index for e in hits}) != 1:
+        problems.append("the hits do not coincide")
+
+    # wifi
+    if wifi_trace is not None:
+        problems += check_wifi(case, dets, ltfs, wifi_trace, summary)
+    elif dets or ltfs:
+        problems.append("Wi-Fi events with the detector disabled")
+    return problems, summary
+
+
+def runs(mask):
+    count = 0
+    out = np.zeros(len(mask), dtype=np.int64)
+    for n, value in enumerate(mask):
+        count = count + 1 if value else 0
+        out[n] = count
+    return out
+
+
+def check_wifi(case, dets, ltfs, trace, summary):
+    problems = []
+    stf_frames = [f for f in case.frames if f.stf]
+    ltf_frames = [f for f in case.frames if f.ltf]
+    stf_len = 8 * signals.SAMPLES_PER_US
+    claimed = set()
+    for frame in stf_frames:
+        found = [e for e in dets if frame.start <= e.index < frame.start + stf_len]
+        if len(found) != 1:
+            problems.append(f"{len(found)} detections in the short training field from {frame.start}")
+            continue
+        det = found[0]
+        claimed.add(det.index)
+        measured = det.cfo * 160e6 / 128 / 65536
+        summary.append(f"wifi_det at {det.index}, {det.index - frame.start} into the short training field "
+                       f"({frame.start + stf_len - det.index} samples to spare), wifi_cfo {det.cfo} "
+                       f"= {measured / 1e3:.2f} kHz for {frame.offset_hz / 1e3:.2f} kHz")
+        if abs(measured - frame.offset_hz) > frame.tolerance_hz:
+            problems.append(f"offset {measured:.0f} Hz for {frame.offset_hz:.0f} Hz")
+    for e in dets:
+        if e.index not in claimed:
+            problems.append(f"unexpected wifi_det at {e.index}")
+    claimed = set()
+    for frame in ltf_frames:
+        ltf_start = frame.start + (stf_len if frame.stf else 0)
+        found = [n.index for n in ltfs if ltf_start <= n.index < ltf_start + stf_len]
+        if len(found) != 1:
+            problems.append(f"{len(found)} wifi_ltf in the long training field from {ltf_start}")
+            continue
+        claimed.add(found[0])
+        summary.append(f"wifi_ltf at {found[0]}, {found[0] - ltf_start} into the long training field "
+                       f"({ltf_start + stf_len - found[0]} samples to spare)")
+    for e in ltfs:
+        if e.index not in claimed:
+            problems.append(f"unexpected wifi_ltf at {e.index}")
+
+    # plateau counts where no event is wanted
+    inside128 = np.zeros(len(trace.count128), dtype=bool)
+    inside512 = np.zeros(len(trace.count512), dtype=bool)
+    for frame in stf_frames:
+        inside128[frame.start:frame.start + stf_len + 200] = True
+    for frame in ltf_frames:
+        ltf_start = frame.start + (stf_len if frame.stf else 0)
+        inside512[ltf_start + 512:ltf_start + stf_len + 300] = True
+    if (~inside128).any():
+        summary.append(f"longest 128-lag plateau away from short training fields "
+                       f"{trace.count128[~inside128].max()} of {WIFI_PLATEAU_STF}")
+    if (~inside512).any():
+        summary.append(f"longest 512-lag plateau away from long training fields "
+                       f"{trace.count512[~inside512].max()} of {WIFI_PLATEAU_LTF}")
+    if inside128.any():
+        summary.append(f"longest 128-lag plateau in short training fields {trace.count128[inside128].max()}")
+    if inside512.any():
+        summary.append(f"longest 512-lag plateau in long training fields {trace.count512[inside512].max()}")
+    summary.append(f"largest tone correlation {max(trace.veto32.max(), trace.veto64.max())}, "
+                   f"threshold {WIFI_VETO}")
+    if case.weak_tail:
+        end = case.frames[-1].end
+        unguarded = (trace.lag512.passes & ~trace.vetoed & (trace.lag512.power >= WIFI_RMIN512)
+                     & ~trace.lag128.qualifies)
+        summary.append(f"after the strong frame ends at {end}: longest 512-lag plateau "
+                       f"{trace.count512[end:].max()}, {runs(unguarded)[end:].max()} without the stored power rule")
+    return problems
+
+
+# files
+
+def stimulus_lines(case, i, q):
+    lines = []
+    junk = np.random.default_rng(case.seed + 2000)
+    gaps = case.gaps or [0] * len(i)
+    for n in range(len(i)):
+        for _ in range(gaps[n]):
+            lines.append(f"{int(junk.integers(0, 1 << 24)):07x}")
+        lines.append(f"{1 << 24 | (int(i[n]) & 0xFFF) << 12 | (int(q[n]) & 0xFFF):07x}")
+    return lines
+
+
+def write_case(case, directory):
+    i, q = case.band.samples(NOISE_RMS)
+    writes = case.registers()
+    config = model.decode_registers(writes)
+    events, lane_traces, wifi_trace = model.run_block(i, q, config)
+    problems, summary = check_case(case, events, lane_traces, wifi_trace)
+
+    folder = directory / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    stim = stimulus_lines(case, i, q)
+    (folder / "stim.hex").write_text("\n".join(stim) + "\n")
+    config_lines = [f"{address:03x}{data & 0xFFFFFFFF:08x}" for address, data in writes] + ["fff00000000"]
+    (folder / "config.hex").write_text("\n".join(config_lines) + "\n")
+    expect_lines = [f"{e.word():016x}" for e in events] + ["f000000000000000"]
+    (folder / "expect.hex").write_text("\n".join(expect_lines) + "\n")
+
+    names = {model.KIND_HIT: "ble hit", model.KIND_WIFI_DET: "wifi_det", model.KIND_WIFI_LTF: "wifi_ltf"}
+    text = [f"samples {len(i)}, clock cycles {len(stim)}",
+            "lanes " + (", ".join(f"{lane}: {mhz} MHz aa {aa:08x}" for lane, (mhz, aa) in sorted(case.lanes.items()))
+                        or "none"),
+            f"wifi detector {'enabled' if case.wifi else 'disabled'}"]
+    text += case.notes
+    text += [f"{names[e.kind]} index {e.index}" + (f" lane {e.lane}" if e.kind == model.KIND_HIT else "")
+             + (f" cfo {e.cfo}" if e.kind == model.KIND_WIFI_DET else "") for e in events]
+    text += summary
+    (folder / "summary.txt").write_text("\n".join(text) + "\n")
+    return problems, text
+
+
+CASES = [workload, ble_adjacent, ble_tone, wifi_channels, wifi_legacy, wifi_tail, two_tones, ble_basic]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    failed = 0
+    for make in CASES:
+        if args.names and make.__name__ not in args.names:
+            continue
+        case = make()
+        problems, text = write_case(case, args.out)
+        print(f"{case.name}: {'ok' if not problems else 'FAILED'}")
+        if args.verbose:
+            print("  " + "\n  ".join(text))
+        for problem in problems:
+            print(f"  {problem}")
+        failed += bool(problems)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
