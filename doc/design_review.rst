@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. A second round of cases was taken from a later
+reading of the plan. Each finding below changed the plan as stated, and each
+has its own testbench run or flow run. Bench runs are named by their
+``+test`` argument, and the cases they replay are in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The lag and window lines hold undefined or stale words after power-up
+       or reset. For the first W samples the window sums subtract terms that
+       were never added, so P and R keep an offset until the next reset, and
+       ``wifi_det`` is unknown in a four-state simulation.
+     - high
+     - A fill counter per line, cleared by reset and by the detector's
+       enable, forces the leaving terms to zero and holds off qualification
+       until the windows are full.
+     - ``test=resets`` (``rst_n`` in mid-traffic, then a preamble detected at
+       the model's index and offset); the four-state reset simulation
+   * - R2
+     - A registered ``*_rp_ready`` cannot serve a valid/ready source at one
+       beat a cycle. The block either loses a beat or halves the rate.
+     - high
+     - The ready pin also drives the load enable of the 49 replay output
+       flops, and a skid buffer stands behind them.
+     - ``test=replay`` (random stalls, every beat once and in order);
+       ``test=workload`` (``replay_samples_per_kcycle``); placed timing of the
+       ready path
+   * - R3
+     - A steady tone (a run of equal BLE bits, a constant tone extension)
+       gives abs(P) = R at every lag, so the Wi-Fi radio wakes on BLE
+       traffic.
+     - high
+     - A tone veto correlates the sign bits at a lag of 64 samples over 128
+       samples, where the short training field cancels.
+     - ``test=ble`` (case ``ble_tone``, no ``wifi_det``); ``test=wifi``
+       (short training fields on several channels still detected)
+   * - R4
+     - The short training field also repeats at 512 samples, so the 512-lag
+       counter reaches any length that the long training field reaches,
+       8 us earlier.
+     - high
+     - The 512-lag counter runs only while the 128-lag metric does not
+       qualify.
+     - ``test=wifi`` (case ``wifi_legacy``, ``wifi_ltf`` inside the long
+       training field only)
+   * - R5
+     - A half-band filter passes the adjacent BLE channel at -6 dB and
+       decimation folds it in band, so a stronger neighbour captures the
+       discriminator.
+     - medium
+     - A 33-tap channel FIR (passband to 0.6 MHz, stopband from 1.4 MHz)
+       decimates from 8 to 4 Msps ahead of the discriminator.
+     - ``test=ble`` (case ``ble_adjacent``, channel 37 with a 10 dB stronger
+       signal 2 MHz away)
+   * - R6
+     - With the band centre at 2441 MHz the Wi-Fi channel centres lie
+       0.25 MHz off a multiple of 1.25 MHz, so the offset reads -250 kHz for
+       a frame with none.
+     - medium
+     - The band centre is 2442 MHz.
+     - ``test=wifi`` (case ``wifi_channels``, channels 1, 6 and 13 with and
+       without an offset)
+   * - R7
+     - An asynchronous clear of one domain, not timed against the other
+       clock, can change the arbiter's priority input as its state loads,
+       leaving a non-code word and a false ``ant_err``.
+     - medium
+     - The raw reset reaches only its synchronizer, and the synchronized
+       reset is applied synchronously to every flop of the domain.
+     - ``test=resets`` (each reset alone at both phases of the 2:1 ratio, no
+       false error); the crossings check on the final netlist
+   * - R8
+     - After a reset, ``now`` restarts, and a pointer into samples never
+       captured passes the window test and replays unknown data.
+     - medium
+     - A saturating count of samples accepted since reset also bounds the
+       window.
+     - ``test=replay`` (pointers before the first sample after reset and
+       from before a reset raise ``rp_err``)
+   * - R9
+     - While only ``rst_n`` is low, a write whose action lies in the ``clk``
+       domain is answered OKAY, and a one-``aclk`` injection pulse makes two
+       non-code words.
+     - medium
+     - Such writes complete with SLVERR and no effect, and the injection is
+       a one-``clk`` pulse from an edge detector.
+     - ``test=arbiter`` (SLVERR during ``rst_n``; each single-bit injection
+       gives exactly one grant drop)
+   * - R10
+     - With the SRAM clock only 0.7 ns early, the macros' input hold fails,
+       and the read budget left out the capture flop's setup.
+     - medium
+     - The SRAM clock branch leads by about 1.1 ns at the slow corner, and
+       each write-data and address driver feeds the banks through a pair of
+       ``sg13g2_buf_2``.
+     - Clock-tree and placed timing at the slow and fast corners at every
+       SRAM pin; the hold-buffer share check
+   * - S1
+     - A strong Wi-Fi frame ends while a co-channel frame 30 dB weaker
+       continues. P_512 still pairs strong samples with weak ones while
+       R_512 holds only weak ones, so the 512-lag metric passes for nearly
+       500 samples and raises a false ``wifi_ltf``.
+     - high
+     - A sample qualifies at lag 512 only if 4 R_512 is at least the value
+       of R_512 stored about 512 samples earlier (a queue of 16 values,
+       one every 32 samples).
+     - ``test=wifi`` (case ``wifi_tail``)
+   * - S2
+     - A replay restart breaks the rule that reads go to the next word. The
+       old replay's read and the new replay's first read can meet the same
+       waiting write in adjacent cycles, and the next word then replaces it,
+       so a live word is lost without an error.
+     - high
+     - A write that has already waited one cycle goes before the read. The
+       ring model includes a restart by the granted radio.
+     - The ring model; ``test=replay`` (restart whose first read meets a
+       waiting write)
+   * - S3
+     - The fate of beats not yet taken at a stop or a restart was open, so
+       old beats could come first in the next replay.
+     - medium
+     - Loss of grant, an error or a new start discards every old beat,
+       valid may fall without ready, and every beat taken from the second
+       cycle after the start belongs to the new pointer.
+     - ``test=replay`` (restart and grant loss with beats waiting)
+   * - S4
+     - Two BLE tones 4 or 6 MHz apart give 0.81 at the 128 lag but only 0.31
+       at the 64 lag, so they pass the tone veto and raise ``wifi_det``.
+     - high
+     - A second sign correlation at a lag of 32 samples, with a veto on
+       either lag.
+     - ``test=wifi`` (case ``two_tones``)
