@@ -307,9 +307,16 @@ and ``axi_bvalid`` is high from the next cycle until ``axi_bready``. A read is
 accepted when ``axi_arvalid`` is high and no read response is pending,
 ``axi_rdata`` is captured at that edge, and ``axi_rvalid`` is high from the
 next cycle until ``axi_rready``. Responses are OKAY (0) or SLVERR (2).
+Every AXI input lands in a flop first, so a ready output rises two ``aclk``
+cycles after the valid inputs at the earliest, and an address at the pins at
+edge A3 after reset is the first that is sampled. ``axi_bready`` and
+``axi_rready`` act on the response flops in the same cycle, as the protocol
+requires, so they are the only AXI inputs with logic in front of a flop.
 
 Configuration takes effect in the ``clk`` domain at the first ``clk`` edge
-after the ``aclk`` edge that writes it. Writing a lane's registers while the
+after the ``aclk`` edge that writes it. An enabled lane processes first the
+sample at the pins at that ``clk`` edge, and a disabled lane drops it and
+clears. Writing a lane's registers while the
 lane runs changes its correlation from the next decimated sample, and the
 window then mixes old and new settings, so a lane should be disabled while it
 is reprogrammed. Wi-Fi thresholds and lengths take effect at the next sample.

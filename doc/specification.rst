@@ -154,15 +154,17 @@ CIC decimator
 ~~~~~~~~~~~~~
 
 Three integrators and three combs, decimation 20, differential delay 1, on
-u_i and u_q alike. The integrators wrap at 28 bits and update from the
+u_i and u_q alike. The integrators wrap at 26 bits and update from the
 previous values of their inputs, so for each accepted sample
 s1 = s1 + u, s2 = s2 + s1_old, s3 = s3 + s2_old. On each accepted sample whose
 index n satisfies n mod 20 = 19, after that update, v = s3 is taken, and the
 combs give c1 = v - v_prev, c2 = c1 - c1_prev, c3 = c2 - c2_prev, all modulo
-2^28, with the previous values from the last decimation instant (zero at
-enable). The CIC output is w = c3 >>> 12, read as a 28-bit signed value
-first, which is 14-bit signed. All lanes decimate at the same indices, so the
-decimator phase is that of the global sample index.
+2^26, with the previous values from the last decimation instant (zero at
+enable). The CIC output is w = c3 >>> 12, with c3 read as a 26-bit signed
+value, which is 14-bit signed. All lanes decimate at the same indices, so the
+decimator phase is that of the global sample index. Where the index wraps at
+2^32 one decimation interval is 36 samples, and w may then overflow and wrap;
+this happens once every 7.5 hours of samples.
 
 Channel FIR
 ~~~~~~~~~~~
@@ -193,7 +195,9 @@ q_i = z_i p_r - z_r p_i with p = z[m-1]. The soft sample is
   d[m] = clamp(angle(q_r, q_i, 12) >>> 9, -15, +15)
 
 in units of pi/64. A BLE frequency deviation of 250 kHz at 4 Msps turns the
-phase by pi/8 a sample, which is 8 units.
+phase by pi/8 a sample, which is 8 units. Note that angle(0, 0, 12) is +18,177,
+so a zero cross product gives d = +15, as the first soft samples after enable
+do.
 
 Correlator and hit
 ~~~~~~~~~~~~~~~~~~
