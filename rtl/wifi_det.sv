@@ -149,16 +149,21 @@ module wifi_det (
   end
 
   // fill count
+  // The lag flags are registered with the count so that no compare sits in
+  // front of the products.
   always_ff @(posedge gated_clk) begin
     if (clear) begin
       fill <= '0;
-    end else if (valid[1] && fill != 10'd1023) begin
-      fill <= fill + 1'b1;
+      lag128_ready <= 1'b0;
+      lag512_ready <= 1'b0;
+    end else if (valid[1]) begin
+      if (fill != 10'd1023) begin
+        fill <= fill + 1'b1;
+      end
+      lag128_ready <= fill >= 10'd127;
+      lag512_ready <= fill >= 10'd511;
     end
   end
-
-  assign lag128_ready = fill >= 10'd128;
-  assign lag512_ready = fill >= 10'd512;
 
   // stage valids and window fill
   always_ff @(posedge gated_clk) begin
@@ -436,6 +441,7 @@ module wifi_det (
     .angle (angle)
   );
 
+  // offset delay
   // The angle is ready 16 cycles after the detection and is held three more
   // cycles to meet the fixed distance of 20 on the pins. Bit 0 of the angle
   // is a constant and is not delayed.

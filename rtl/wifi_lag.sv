@@ -1,6 +1,6 @@
 module wifi_lag #(
   parameter int LAG = 128,
-  // a window of LAG terms of at most 2^15 in size fits in 16 + log2(LAG) bits
+  // LAG terms of at most 2^15 in size fit in 16 + log2(LAG) bits.
   localparam int SUM_WIDTH = $clog2(LAG) + 16
 ) (
   input  logic                clk,

@@ -86,8 +86,8 @@ module wifi_line #(
 
   assign memory_address = 8'(address);
 
-  // The even half is written from its own register: the next even entry
-  // replaces it no earlier than the edge at which the memory takes it.
+  // The even half is written from its own register, which the next even
+  // entry replaces no earlier than the edge at which the memory takes it.
   assign memory_write_data = {odd_entry, even_entry};
 
   // read capture
