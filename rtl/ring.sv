@@ -72,7 +72,7 @@ module ring (
   logic [31:0] wifi_pointer;
   logic        wifi_skid_valid;
 
-  // capture
+  // pairing and writes
   ring_writer u_writer (
     .clk          (clk),
     .rst          (rst),

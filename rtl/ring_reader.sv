@@ -31,7 +31,7 @@ module ring_reader #(
 
   localparam int CREDIT_BITS = $clog2(DEPTH + 1);
 
-  // the newest sample may lie this far behind now
+  // how far a replay's next sample may lie behind now
   localparam logic [12:0] WINDOW = 13'd4032;
 
   logic                   accept;
@@ -65,6 +65,7 @@ module ring_reader #(
 
   logic [12:0]            lag;
   logic                   lag_valid;
+  logic                   beyond;
   logic                   overrun;
   logic [1:0]             held_count;
 
@@ -206,16 +207,19 @@ module ring_reader #(
   // ahead do not hide a radio that has fallen behind. It lies behind the
   // beats handed to the port by those still held there, and the threshold
   // is lowered by two samples for each held beat instead of adding them.
+  // The count needs no check here, since a replay that passed it at the
+  // start only moves away from the first sample after reset.
   assign held = serve_wifi ? wifi_held : ble_held;
 
   always_comb begin
     case (held_count)
-      2'd0: overrun = lag > WINDOW;
-      2'd1: overrun = lag > WINDOW - 13'd2;
-      default: overrun = lag > WINDOW - 13'd4;
+      2'd0: beyond = lag > WINDOW;
+      2'd1: beyond = lag > WINDOW - 13'd2;
+      default: beyond = lag > WINDOW - 13'd4;
     endcase
-    overrun = overrun & lag_valid;
   end
+
+  assign overrun = lag_valid & beyond;
 
   always_ff @(posedge clk) begin
     if (rst) begin
