@@ -311,10 +311,17 @@ word p[11:1] at half p[0], with the earlier sample in bits 23:0 and I above Q.
 Word w (11 bits) is in bank w[2:0], row w[10:3]. A word is written when its
 second sample is accepted. A replay read, at most one a cycle and always to
 the next word, takes its bank first, and the colliding write waits one cycle.
-A write that has already waited takes the bank before the read, which then
-waits. This rule keeps a restart from losing a live word: without it a read
-from the old replay, then the first read of a new one, could both meet the
-same waiting write, which the next word then replaces.
+The reader issues no read in the cycle in which it accepts a start. Without
+that gap a read from the old replay, then the first read of the new one,
+could both meet the same waiting write, which the next word would then
+replace, so a live word would be lost without an error. With it a write waits
+at most one cycle.
+
+The read pipeline is: read decision, bank address and enable flops, SRAM
+access, capture register, bank select and realignment, a central buffer of
+five beats, and for each port a skid register and the output register. Reads
+are issued against free space in the central buffer, counting reads in
+flight, and five entries sustain one beat a cycle.
 
 Replay, its window and its errors are specified at the ports in *pdet
 interface*, section Replay.
