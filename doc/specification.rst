@@ -91,7 +91,9 @@ Units
      - AXI4-Lite slave, configuration and event registers, interrupt
      -
 
-``LANES`` is the size parameter. It defaults to 6 and may be set from 2 to 8.
+``LANES`` is the size parameter, from 2 to 8. The first synthesis at six
+lanes gave 119,298 cells, about 13,000 of them for each lane, so five lanes
+come nearest the planned 105,000 cells, and ``LANES`` defaults to 5.
 
 Sample index
 ------------

@@ -10,6 +10,7 @@ import signals
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
+LANES = 5
 
 BLE_AMPLITUDE = 300
 WIFI_RMS = 300
@@ -65,6 +66,7 @@ class Case:
         self.rng = np.random.default_rng(self.seed + 1000)
 
     def lane(self, lane, rf_mhz, aa):
+        assert lane < LANES, f"lane {lane} is not built at LANES = {LANES}"
         self.lanes[lane] = (rf_mhz, aa)
 
     def ble(self, lane, start, payload, amplitude=BLE_AMPLITUDE, tone_us=0):
@@ -118,7 +120,7 @@ def random_bits(case, count):
 def workload():
     case = Case("workload", 12000, 11)
     case.wifi = True
-    lanes = [(37, 0), (38, 1), (39, 2), (5, 3), (30, 4), (22, 5)]
+    lanes = [(37, 0), (38, 1), (39, 2), (5, 3), (30, 4)]
     for channel, lane in lanes:
         case.lane(lane, signals.ble_channel_mhz(channel), AA_LIST[lane])
     amplitudes = [80, 60, 100, 40, 70]
@@ -126,7 +128,6 @@ def workload():
         case.ble(lane, start, random_bits(case, 48 - lane * 4), amplitudes[lane])
     case.wifi_frame(4200, 6, 25e3, data_symbols=4, rms=500, tolerance_hz=4e3)
     case.random_gaps(0.03, bursts=[(5000, 24), (9000, 7)])
-    case.notes.append("lane 5 (channel 22) receives no packet")
     return case
 
 

@@ -1,5 +1,5 @@
 module pdet #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic        clk,
   input  logic        aclk,
