@@ -65,7 +65,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ble",
+      "+test=wifi",
+      "+test=replay",
+      "+test=replay +seed=2",
+      "+test=arbiter",
+      "+test=axi",
+      "+test=resets",
+      "+test=lanes"
     ]
   },
   "spec": "doc/specification.rst",
