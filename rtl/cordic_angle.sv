@@ -18,8 +18,7 @@ module cordic_angle #(
 
   // Each stage runs two iterations on one vector in two cycles. Loads come
   // at least two cycles apart, so a stage is always free when the next
-  // vector reaches it. The stages keep the direction of each step, and the
-  // angle is summed from the directions at the end.
+  // vector reaches it. The angle is accumulated with the vector.
 
   function automatic logic [15:0] step_angle(input int i);
     case (i)
@@ -45,13 +44,12 @@ module cordic_angle #(
   logic signed [INNER-1:0]  entry_x;
   logic signed [INNER-1:0]  entry_y;
   logic                     entry_flip;
-  logic [ITERATIONS-1:0]    directions;
-  logic                     last_flip;
+  logic [15:1]              last_angle;
   logic                     last_valid;
-  logic [15:0]              turn;
   logic [15:1]              angle_high;
 
   // half-turn rotation into the right half plane
+  // Plus and minus half a turn are the same 16-bit angle.
   assign entry_flip = x < 0;
   assign entry_x = entry_flip ? -INNER'(x) : INNER'(x);
   assign entry_y = entry_flip ? -INNER'(y) : INNER'(y);
@@ -59,86 +57,67 @@ module cordic_angle #(
   for (genvar k = 0; k < STAGES; k++) begin : g_stage
     logic signed [INNER-1:0] stage_x;
     logic signed [INNER-1:0] stage_y;
-    logic [2*k:0]            stage_up;
-    logic                    stage_flip;
+    logic [15:0]             stage_angle;
     logic                    busy;
     logic                    second;
     logic                    up;
     logic signed [INNER-1:0] shifted_x;
     logic signed [INNER-1:0] shifted_y;
+    logic [15:0]             step;
     logic signed [INNER-1:0] next_x;
     logic signed [INNER-1:0] next_y;
-    logic [2*k+1:0]          next_up;
+    logic [15:0]             next_angle;
     logic                    arrive;
     logic signed [INNER-1:0] arrive_x;
     logic signed [INNER-1:0] arrive_y;
-    logic [2*k:0]            arrive_up;
-    logic                    arrive_flip;
+    logic [15:0]             arrive_angle;
 
     if (k == 0) begin : g_first
       assign arrive = load;
       assign arrive_x = entry_x;
       assign arrive_y = entry_y;
-      assign arrive_up = '0;
-      assign arrive_flip = entry_flip;
+      assign arrive_angle = {entry_flip, 15'd0};
     end else begin : g_next
       assign arrive = g_stage[k-1].busy & g_stage[k-1].second;
       assign arrive_x = g_stage[k-1].next_x;
       assign arrive_y = g_stage[k-1].next_y;
-      assign arrive_up = {1'b0, g_stage[k-1].next_up};
-      assign arrive_flip = g_stage[k-1].stage_flip;
+      assign arrive_angle = g_stage[k-1].next_angle;
     end
 
     // iteration 2k, then 2k+1
     assign up = stage_y >= 0;
     assign shifted_x = second ? stage_x >>> (2 * k + 1) : stage_x >>> (2 * k);
     assign shifted_y = second ? stage_y >>> (2 * k + 1) : stage_y >>> (2 * k);
+    assign step = second ? step_angle(2 * k + 1) : step_angle(2 * k);
     assign next_x = up ? stage_x + shifted_y : stage_x - shifted_y;
     assign next_y = up ? stage_y - shifted_x : stage_y + shifted_x;
-    assign next_up = {up, stage_up};
+    assign next_angle = up ? stage_angle + step : stage_angle - step;
 
-    // The direction of the first iteration goes into the top bit of the
-    // stage's own direction register, which arrives empty.
     always_ff @(posedge clk) begin
       if (clear) begin
         stage_x <= '0;
         stage_y <= '0;
-        stage_up <= '0;
-        stage_flip <= 1'b0;
+        stage_angle <= '0;
         busy <= 1'b0;
         second <= 1'b0;
       end else if (arrive) begin
         stage_x <= arrive_x;
         stage_y <= arrive_y;
-        stage_up <= arrive_up;
-        stage_flip <= arrive_flip;
+        stage_angle <= arrive_angle;
         busy <= 1'b1;
         second <= 1'b0;
       end else if (busy) begin
         stage_x <= next_x;
         stage_y <= next_y;
-        stage_up[2*k] <= up;
+        stage_angle <= next_angle;
         busy <= ~second;
         second <= ~second;
       end
     end
   end
 
-  assign directions = g_stage[STAGES-1].next_up;
-  assign last_flip = g_stage[STAGES-1].stage_flip;
+  assign last_angle = g_stage[STAGES-1].next_angle[15:1];
   assign last_valid = g_stage[STAGES-1].busy & g_stage[STAGES-1].second;
-
-  // angle from the directions, with the half-turn offset
-  always_comb begin
-    turn = {last_flip, 15'd0};
-    for (int i = 0; i < ITERATIONS; i++) begin
-      if (directions[i]) begin
-        turn = turn + step_angle(i);
-      end else begin
-        turn = turn - step_angle(i);
-      end
-    end
-  end
 
   // Every vector adds or takes away each step angle, so bit 0 of the angle
   // is the parity of the odd steps and needs no register.
@@ -157,7 +136,7 @@ module cordic_angle #(
       angle_high <= '0;
     end else begin
       valid <= last_valid;
-      angle_high <= turn[15:1];
+      angle_high <= last_angle;
     end
   end
 

@@ -1,5 +1,5 @@
 module replay_buffer #(
-  parameter int DEPTH = 5
+  parameter int DEPTH = 6
 ) (
   input  logic        clk,
   input  logic        rst,

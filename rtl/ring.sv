@@ -26,7 +26,9 @@ module ring (
   output logic        ev_wifi_rp_err
 );
 
-  localparam int DEPTH = 5;
+  // A read holds its buffer credit for six cycles, from the read decision
+  // to the pop that returns it, so six entries sustain one beat a cycle.
+  localparam int DEPTH = 6;
 
   logic        pending;
   logic [47:0] pending_data;
@@ -39,9 +41,9 @@ module ring (
   logic        wifi_clear;
   logic        ble_error;
   logic        wifi_error;
+  logic [7:0]  captured_select;
   logic        word_valid;
   logic        word_first;
-  logic [2:0]  word_bank;
   logic        odd;
 
   logic        same_bank;
@@ -56,6 +58,8 @@ module ring (
   logic [47:0] bank_write_data;
   logic [47:0] bank_read_data [8];
   logic [47:0] captured [8];
+  logic [47:0] pair_pick [4];
+  logic [47:0] pair_word [4];
 
   logic [47:0] word;
   logic [23:0] held;
@@ -112,9 +116,9 @@ module ring (
     .wifi_clear      (wifi_clear),
     .ble_error       (ble_error),
     .wifi_error      (wifi_error),
+    .captured_select (captured_select),
     .word_valid      (word_valid),
     .word_first      (word_first),
-    .word_bank       (word_bank),
     .odd             (odd)
   );
 
@@ -235,10 +239,26 @@ module ring (
     .read_data  (bank_read_data[7])
   );
 
-  // bank select and realignment
+  // first read mux level
+  // The two banks of a pair face each other across their channel. Each pair
+  // registers its selected bank, or zero, in the channel, so the path to the
+  // central buffer is only an OR of the four pair words.
+  for (genvar p = 0; p < 4; p++) begin : g_pair
+    assign pair_pick[p] = (captured[2 * p] & {48{captured_select[2 * p]}}) | (captured[2 * p + 1] & {48{captured_select[2 * p + 1]}});
+
+    // No reset here: the select is reset, so the pair words load zero from
+    // the second cycle of reset on. A reset of their own would be folded
+    // into the select and put the late reset net in front of the long wire
+    // from the channel.
+    always_ff @(posedge clk) begin
+      pair_word[p] <= pair_pick[p];
+    end
+  end
+
+  // second level and realignment
   // A replay from an odd sample pairs the high half of each word with the
   // low half of the next.
-  assign word = captured[word_bank];
+  assign word = pair_word[0] | pair_word[1] | pair_word[2] | pair_word[3];
   assign beat = odd ? {word[23:0], held} : word;
   assign push = word_valid & ~word_first;
 

@@ -1,5 +1,5 @@
 module ring_reader #(
-  parameter int DEPTH = 5
+  parameter int DEPTH = 6
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -23,9 +23,9 @@ module ring_reader #(
   output logic        wifi_clear,
   output logic        ble_error,
   output logic        wifi_error,
+  output logic [7:0]  captured_select,
   output logic        word_valid,
   output logic        word_first,
-  output logic [2:0]  word_bank,
   output logic        odd
 );
 
@@ -75,6 +75,8 @@ module ring_reader #(
   logic                   reading_valid;
   logic                   reading_first;
   logic [2:0]             reading_bank;
+  logic                   captured_valid;
+  logic                   captured_first;
 
   // start and end of a replay
   // Only the granted radio's start passes its port, so at most one is high.
@@ -142,6 +144,8 @@ module ring_reader #(
   end
 
   // reads in flight
+  // The bank select is decoded to one flop a bank, so that each select bit
+  // drives only its own bank's 48 gates in the first mux level.
   always_ff @(posedge clk) begin
     if (rst) begin
       issued_valid <= 1'b0;
@@ -150,9 +154,11 @@ module ring_reader #(
       reading_valid <= 1'b0;
       reading_first <= 1'b0;
       reading_bank <= '0;
+      captured_valid <= 1'b0;
+      captured_first <= 1'b0;
+      captured_select <= '0;
       word_valid <= 1'b0;
       word_first <= 1'b0;
-      word_bank <= '0;
     end else begin
       issued_valid <= read_go & ~flush;
       issued_first <= read_first;
@@ -160,9 +166,11 @@ module ring_reader #(
       reading_valid <= issued_valid & ~flush;
       reading_first <= issued_first;
       reading_bank <= issued_bank;
-      word_valid <= reading_valid & ~flush;
-      word_first <= reading_first;
-      word_bank <= reading_bank;
+      captured_valid <= reading_valid & ~flush;
+      captured_first <= reading_first;
+      captured_select <= 8'd1 << reading_bank;
+      word_valid <= captured_valid & ~flush;
+      word_first <= captured_first;
     end
   end
 

@@ -32,16 +32,21 @@ module wifi_det (
   logic               lead;
   logic               started;
   logic [9:0]         fill;
-  logic [8:1]         valid;
+  logic [9:1]         valid;
   logic signed [11:0] sample_i;
   logic signed [11:0] sample_q;
+  logic signed [11:0] sample128_i;
+  logic signed [11:0] sample128_q;
+  logic signed [11:0] sample512_i;
+  logic signed [11:0] sample512_q;
   logic               lag128_ready;
   logic               lag512_ready;
-  logic [7:2]         full128;
-  logic [7:2]         full512;
+  logic [8:2]         full128;
+  logic [8:2]         full512;
 
-  logic [15:0] product_energy;
-  logic [15:0] energy;
+  logic [22:0] square_i;
+  logic [22:0] square_q;
+  logic [15:0] energy [3:4];
 
   logic               lag128_enable;
   logic               lag128_write;
@@ -80,14 +85,14 @@ module wifi_det (
   logic               eligible512;
 
   logic        veto;
-  logic [7:6]  veto_delay;
+  logic [8:6]  veto_delay;
   logic [4:0]  phase;
   logic [24:0] stored_power [16];
   logic        power_recent;
-  logic [7:6]  power_recent_delay;
+  logic [8:7]  power_recent_delay;
 
-  logic signed [17:0] offset_r [6:8];
-  logic signed [17:0] offset_i [6:8];
+  logic signed [17:0] offset_r [7:9];
+  logic signed [17:0] offset_i [7:9];
 
   logic        run128;
   logic        run512;
@@ -132,6 +137,8 @@ module wifi_det (
   );
 
   // input stage
+  // Each lag path has its own copy of the sample, which fans out to its
+  // multipliers, and the power and veto share a third.
   assign lead = smp_valid & active;
 
   always_ff @(posedge gated_clk) begin
@@ -139,11 +146,19 @@ module wifi_det (
       valid[1] <= 1'b0;
       sample_i <= '0;
       sample_q <= '0;
+      sample128_i <= '0;
+      sample128_q <= '0;
+      sample512_i <= '0;
+      sample512_q <= '0;
       started <= 1'b0;
     end else begin
       valid[1] <= lead;
       sample_i <= smp_i;
       sample_q <= smp_q;
+      sample128_i <= smp_i;
+      sample128_q <= smp_q;
+      sample512_i <= smp_i;
+      sample512_q <= smp_q;
       started <= started | lead;
     end
   end
@@ -168,24 +183,28 @@ module wifi_det (
   // stage valids and window fill
   always_ff @(posedge gated_clk) begin
     if (clear) begin
-      valid[8:2] <= '0;
+      valid[9:2] <= '0;
       full128 <= '0;
       full512 <= '0;
     end else begin
-      valid[8:2] <= valid[7:1];
-      full128 <= {full128[6:2], fill >= 10'd255};
-      full512 <= {full512[6:2], fill == 10'd1023};
+      valid[9:2] <= valid[8:1];
+      full128 <= {full128[7:2], fill >= 10'd255};
+      full512 <= {full512[7:2], fill == 10'd1023};
     end
   end
 
   // sample power
   always_ff @(posedge gated_clk) begin
     if (clear) begin
-      product_energy <= '0;
-      energy <= '0;
+      square_i <= '0;
+      square_q <= '0;
+      energy[3] <= '0;
+      energy[4] <= '0;
     end else begin
-      product_energy <= 16'((24'(sample_i * sample_i) + 24'(sample_q * sample_q) + 24'd128) >> 8);
-      energy <= product_energy;
+      square_i <= 23'(sample_i * sample_i);
+      square_q <= 23'(sample_q * sample_q);
+      energy[3] <= 16'((24'(square_i) + 24'(square_q) + 24'd128) >> 8);
+      energy[4] <= energy[3];
     end
   end
 
@@ -197,12 +216,12 @@ module wifi_det (
     .clear             (clear),
     .sample_lead       (lead),
     .sample_valid      (valid[1]),
-    .sample_i          (sample_i),
-    .sample_q          (sample_q),
+    .sample_i          (sample128_i),
+    .sample_q          (sample128_q),
     .lag_ready         (lag128_ready),
-    .product_valid     (valid[2]),
-    .term_valid        (valid[3]),
-    .energy            (energy),
+    .product_valid     (valid[3]),
+    .term_valid        (valid[4]),
+    .energy            (energy[4]),
     .threshold         (cfg_t128),
     .power_min         (cfg_rmin128),
     .eligible          (eligible128),
@@ -252,12 +271,12 @@ module wifi_det (
     .clear             (clear),
     .sample_lead       (lead),
     .sample_valid      (valid[1]),
-    .sample_i          (sample_i),
-    .sample_q          (sample_q),
+    .sample_i          (sample512_i),
+    .sample_q          (sample512_q),
     .lag_ready         (lag512_ready),
-    .product_valid     (valid[2]),
-    .term_valid        (valid[3]),
-    .energy            (energy),
+    .product_valid     (valid[3]),
+    .term_valid        (valid[4]),
+    .energy            (energy[4]),
     .threshold         (cfg_t512),
     .power_min         (cfg_rmin512),
     .eligible          (eligible512),
@@ -319,7 +338,7 @@ module wifi_det (
       phase <= '0;
     end else if (lead && !started) begin
       phase <= smp_index[4:0];
-    end else if (valid[4]) begin
+    end else if (valid[5]) begin
       phase <= phase + 1'b1;
     end
   end
@@ -329,7 +348,7 @@ module wifi_det (
       for (int k = 0; k < 16; k++) begin
         stored_power[k] <= '0;
       end
-    end else if (valid[4] && phase == 5'd31) begin
+    end else if (valid[5] && phase == 5'd31) begin
       stored_power[0] <= power512;
       for (int k = 1; k < 16; k++) begin
         stored_power[k] <= stored_power[k-1];
@@ -351,25 +370,25 @@ module wifi_det (
       veto_delay <= '0;
       power_recent_delay <= '0;
     end else begin
-      veto_delay <= {veto_delay[6], veto};
-      power_recent_delay <= {power_recent_delay[6], power_recent};
+      veto_delay <= {veto_delay[7:6], veto};
+      power_recent_delay <= {power_recent_delay[7], power_recent};
     end
   end
 
-  assign eligible128 = full128[7] & ~veto_delay[7];
-  assign eligible512 = full512[7] & ~veto_delay[7] & power_recent_delay[7];
+  assign eligible128 = full128[8] & ~veto_delay[8];
+  assign eligible512 = full512[8] & ~veto_delay[8] & power_recent_delay[8];
 
   // offset vector of the 128 lag
   always_ff @(posedge gated_clk) begin
     if (clear) begin
-      for (int k = 6; k <= 8; k++) begin
+      for (int k = 7; k <= 9; k++) begin
         offset_r[k] <= '0;
         offset_i[k] <= '0;
       end
     end else begin
-      offset_r[6] <= normalized_r;
-      offset_i[6] <= normalized_i;
-      for (int k = 7; k <= 8; k++) begin
+      offset_r[7] <= normalized_r;
+      offset_i[7] <= normalized_i;
+      for (int k = 8; k <= 9; k++) begin
         offset_r[k] <= offset_r[k-1];
         offset_i[k] <= offset_i[k-1];
       end
@@ -377,8 +396,8 @@ module wifi_det (
   end
 
   // plateau counters
-  assign run128 = valid[8] & qualified128;
-  assign run512 = valid[8] & qualified512 & ~qualified128;
+  assign run128 = valid[9] & qualified128;
+  assign run512 = valid[9] & qualified512 & ~qualified128;
   assign detect = run128 && (12'(count128) + 12'd1 == 12'(cfg_stf_len));
   assign long_field = run512 && (12'(count512) + 12'd1 == 12'(cfg_ltf_len));
 
@@ -386,7 +405,7 @@ module wifi_det (
     if (clear) begin
       count128 <= '0;
       count512 <= '0;
-    end else if (valid[8]) begin
+    end else if (valid[9]) begin
       if (!run128) begin
         count128 <= '0;
       end else if (count128 != 11'd2047) begin
@@ -408,7 +427,7 @@ module wifi_det (
       expected_index <= '0;
     end else if (lead && !started) begin
       expected_index <= smp_index;
-    end else if (valid[8]) begin
+    end else if (valid[9]) begin
       expected_index <= expected_index + 1'b1;
     end
   end
@@ -435,8 +454,8 @@ module wifi_det (
     .clk   (gated_clk),
     .clear (clear),
     .load  (detect),
-    .x     (offset_r[8]),
-    .y     (offset_i[8]),
+    .x     (offset_r[9]),
+    .y     (offset_i[9]),
     .valid (angle_valid),
     .angle (angle)
   );

@@ -38,11 +38,20 @@ module wifi_lag #(
 
   logic [23:0]        lag_entry;
 
+  logic [3:0][11:0]   partial_ii;
+  logic [3:0][11:0]   partial_qq;
+  logic [3:0][11:0]   partial_qi;
+  logic [3:0][11:0]   partial_iq;
+  logic [2:0][11:0]   partial_square_i;
+  logic [2:0][11:0]   partial_square_q;
+  logic               window_ready_partial;
+
   logic signed [23:0] product_ii;
   logic signed [23:0] product_qq;
   logic signed [23:0] product_qi;
   logic signed [23:0] product_iq;
-  logic [15:0]        lag_product_energy;
+  logic [22:0]        lag_square_i;
+  logic [22:0]        lag_square_q;
   logic               window_ready_product;
 
   logic signed [24:0] sum_real;
@@ -82,22 +91,79 @@ module wifi_lag #(
   assign lag_i = lag_ready ? lag_entry[23:12] : 12'sd0;
   assign lag_q = lag_ready ? lag_entry[11:0] : 12'sd0;
 
+  // partial products
+  // Each operand is split as 64 h + l, with h its signed top six bits and l
+  // its low six bits taken as unsigned. The 6-bit products are registered
+  // and summed in the next stage, so that neither stage holds a full
+  // multiplier.
+  function automatic logic [3:0][11:0] parts(input logic signed [11:0] a, input logic signed [11:0] b);
+    logic signed [5:0] a_high;
+    logic signed [5:0] b_high;
+    logic signed [6:0] a_low;
+    logic signed [6:0] b_low;
+    a_high = a[11:6];
+    b_high = b[11:6];
+    a_low = {1'b0, a[5:0]};
+    b_low = {1'b0, b[5:0]};
+    return {12'(a_high * b_high), 12'(a_high * b_low), 12'(a_low * b_high), 12'(a_low * b_low)};
+  endfunction
+
+  function automatic logic signed [23:0] product(input logic [3:0][11:0] part);
+    return (24'(signed'(part[3])) <<< 12) + (24'(signed'(part[2])) <<< 6) + (24'(signed'(part[1])) <<< 6) + 24'(part[0]);
+  endfunction
+
+  function automatic logic [2:0][11:0] square_parts(input logic signed [11:0] a);
+    logic signed [5:0] a_high;
+    logic signed [6:0] a_low;
+    a_high = a[11:6];
+    a_low = {1'b0, a[5:0]};
+    return {12'(a_high * a_high), 12'(a_high * a_low), 12'(a_low * a_low)};
+  endfunction
+
+  function automatic logic [22:0] square(input logic [2:0][11:0] part);
+    return 23'((24'(part[2]) << 12) + (24'(signed'(part[1])) <<< 7) + 24'(part[0]));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      partial_ii <= '0;
+      partial_qq <= '0;
+      partial_qi <= '0;
+      partial_iq <= '0;
+      partial_square_i <= '0;
+      partial_square_q <= '0;
+      window_ready_partial <= 1'b0;
+    end else begin
+      partial_ii <= parts(sample_i, lag_i);
+      partial_qq <= parts(sample_q, lag_q);
+      partial_qi <= parts(sample_q, lag_i);
+      partial_iq <= parts(sample_i, lag_q);
+      partial_square_i <= square_parts(lag_i);
+      partial_square_q <= square_parts(lag_q);
+      window_ready_partial <= lag_ready;
+    end
+  end
+
   // products
+  // Each square carries half of the rounding constant of the power, so that
+  // the power is a sum of two operands in the next stage.
   always_ff @(posedge clk) begin
     if (clear) begin
       product_ii <= '0;
       product_qq <= '0;
       product_qi <= '0;
       product_iq <= '0;
-      lag_product_energy <= '0;
+      lag_square_i <= '0;
+      lag_square_q <= '0;
       window_ready_product <= 1'b0;
     end else begin
-      product_ii <= sample_i * lag_i;
-      product_qq <= sample_q * lag_q;
-      product_qi <= sample_q * lag_i;
-      product_iq <= sample_i * lag_q;
-      lag_product_energy <= 16'((24'(lag_i * lag_i) + 24'(lag_q * lag_q) + 24'd128) >> 8);
-      window_ready_product <= lag_ready;
+      product_ii <= product(partial_ii);
+      product_qq <= product(partial_qq);
+      product_qi <= product(partial_qi);
+      product_iq <= product(partial_iq);
+      lag_square_i <= square(partial_square_i) + 23'd64;
+      lag_square_q <= square(partial_square_q) + 23'd64;
+      window_ready_product <= window_ready_partial;
     end
   end
 
@@ -124,7 +190,7 @@ module wifi_lag #(
     end else begin
       term_r <= saturate(rounded_real);
       term_i <= saturate(rounded_imag);
-      lag_energy <= lag_product_energy;
+      lag_energy <= 16'((24'(lag_square_i) + 24'(lag_square_q)) >> 8);
       window_ready_term <= window_ready_product;
     end
   end
