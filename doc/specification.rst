@@ -320,10 +320,11 @@ replace, so a live word would be lost without an error. With it a write waits
 at most one cycle.
 
 The read pipeline is: read decision, bank address and enable flops, SRAM
-access, capture register, bank select and realignment, a central buffer of
-five beats, and for each port a skid register and the output register. Reads
-are issued against free space in the central buffer, counting reads in
-flight, and five entries sustain one beat a cycle.
+access, capture register beside the macro, a first mux level registered for
+each bank pair in its channel, the second level and realignment, a central
+buffer of six beats, and for each port a skid register and the output
+register. Reads are issued against free space in the central buffer, counting
+reads in flight, and six entries sustain one beat a cycle.
 
 Replay, its window and its errors are specified at the ports in *pdet
 interface*, section Replay.
