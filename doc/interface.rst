@@ -415,8 +415,8 @@ Requests that meet
    * - ``EVENT`` clear meets a new event of that bit
      - the bit stays set
    * - a write and a replay read to one bank in one cycle
-     - the read goes first, the write one cycle later; a write that has
-       waited goes before the read
+     - the read goes first and the write one cycle later. No read is issued
+       in the cycle a start is accepted, so a write never waits twice
    * - configuration written while a lane or the detector runs
      - takes effect at the next ``clk`` edge, as above
    * - ``*_rp_start`` during a replay
