@@ -1,0 +1,516 @@
+pdet floorplan and clocking
+===========================
+
+This manual gives the physical form of ``pdet`` on IHP SG13G2 and the
+arithmetic behind its sizes and margins. Figures taken from a build name the
+file they were read from. All other figures are derived from the kit's views,
+the constraints and the flow scripts.
+
+Timing budgets
+--------------
+
+SRAM read
+~~~~~~~~~
+
+The SRAM read sets the clock trees. At the slow corner the kit's views give
+read data 5.15 to 5.50 ns after the macro clock. The capture flop is a scan
+flop, and the setup uncertainty of the clock is added on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - ns
+   * - slowest read data after the macro clock
+     - 5.50
+   * - the same with the 5% late derate
+     - 5.78
+   * - setup of the capture scan flop
+     - 0.33
+   * - setup uncertainty
+     - 0.19
+   * - read path in all
+     - 6.30
+
+The read needs 6.30 ns in a period of 6.25 ns. The SRAM clock pins therefore
+need a branch of their own that reaches them about 1.1 ns before the mean
+register arrival at the slow corner, and about 0.45 ns before it at the fast
+corner. The 5% clock derate then costs about 0.1 ns on the SRAM branch and
+0.15 ns on the register branch of a 3.0 ns tree, and the read keeps about
+0.8 ns. Each read-data bit is captured by a flop within about 50 um of its
+pin, in the channel row in front of the pin.
+
+Both macros have characterized slow and fast views in the kit, so none of the
+SRAM figures rests on a typical view. The derate and clock-to-Q terms in this
+section assume a tree of 3.0 ns and are estimates.
+
+SRAM hold and write
+~~~~~~~~~~~~~~~~~~~
+
+The same early clock covers the macros' input hold. The kit asks for up to
+1.04 ns of hold on the write data at the slow corner and 0.41 ns at the fast
+corner. The wrappers tie the bit mask high, so the mask has no timed path. At
+the slow corner the 1.1 ns advance alone exceeds the hold. At the fast corner
+the 0.45 ns advance leaves almost nothing, so each write-data and address
+driver feeds its banks through one pair of ``sg13g2_buf_2`` ahead of its
+fan-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - drivers
+     - nets
+   * - ring write data, shared by the eight banks
+     - 48
+   * - ring bank addresses, eight banks of 8 bits
+     - 64
+   * - lag line write data, two lines of 48 bits
+     - 96
+   * - window line write data, two lines of 64 bits
+     - 128
+   * - lag and window line addresses, four lines of 8 bits
+     - 32
+   * - total
+     - 368
+
+The 736 buffers of 9.07 um2 take about 6,700 um2, about 0.3% of the cell area
+at placement. They count in the 2% share of cell area that hold buffers may
+take.
+
+A write leaves the logic in front of the macro about 3.4 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - ns
+   * - period
+     - 6.25
+   * - advance of the SRAM clock
+     - -1.10
+   * - setup uncertainty
+     - -0.19
+   * - clock derate on both branches
+     - about -0.25
+   * - clock-to-Q of the launching scan flop
+     - about -0.45
+   * - setup of the macro enable
+     - -0.85
+   * - left for logic and wires
+     - about 3.4
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the block's registers. The
+time inside the block is the period less the outside delay and the 0.19 ns of
+setup uncertainty, so the Wi-Fi port keeps 6.25 - 4.06 - 0.19 = 2.00 ns.
+Every port has a minimum outside delay of zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside (ns)
+     - inside (ns)
+   * - ``rf_*``
+     - ``clk``
+     - 2.50
+     - 3.56
+   * - ``ble_*``, ``ant_*``
+     - ``clk``
+     - 3.10
+     - 2.96
+   * - ``wifi_*``
+     - ``clk``
+     - 4.06
+     - 2.00
+   * - ``axi_*``, ``irq``
+     - ``aclk``
+     - 6.25
+     - 6.06
+   * - ``scan_*``, ``test_mode`` in ``func``
+     - ``clk``
+     - 1.00
+     - 5.06
+   * - every data port in ``shift``
+     - both at 40 ns
+     - 10.00
+     - 29.81
+
+Each ``*_rp_ready`` pin is the one input that does not land in a flop first.
+It drives the load enable of the 49 replay output flops of its port, the 48
+data bits and the valid bit, and the valid bit of the skid register behind
+them. Its path runs through a gate and a buffer tree of about 50 loads and
+takes about 1 ns of the Wi-Fi port's 2.00 ns. ``axi_bready`` and
+``axi_rready`` also act on their response flops in the same cycle, within the
+6.06 ns of ``aclk``.
+
+Latency
+~~~~~~~
+
+Each latency is the number of register stages between the pins, so an event
+at the pins in cycle t leaves in cycle t + n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency
+     - stages as built
+     - cycles
+     - limit
+   * - request to grant
+     - request port register, arbiter state, grant and ``ant_sel`` registers
+     - 3
+     - 4
+   * - last qualifying sample to ``wifi_det``
+     - ``rf_`` port register, spine register, detector input register,
+       partial products, products, rounded terms, window sums,
+       normalization, magnitude parts, magnitude, compare, output register
+     - 12
+     - 14
+
+The products take three stages. The first forms 6-bit partial products, the
+second sums them to the full products, and the third adds, rounds and
+saturates the terms. Normalization cuts P and R to 16 significant bits before
+the squares. The plateau counter is compared with its length in front of the
+output register, so it adds no stage of its own.
+
+A long path is cut in the RTL, rather than left to repair, whenever placed
+timing at the slow corner, with scan flops, clock gates, derates and
+uncertainty, misses the period by more than 5%.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk`` has a period of 6.25 ns at the ``clk`` port. ``aclk`` is declared as
+a clock generated from the ``clk`` port, divided by two, at the ``aclk`` port,
+so every path between the domains is timed. In ``shift`` both clocks run at
+40 ns in phase.
+
+The insertion delay of both trees must stay at or below 3.0 ns at the slow
+corner, because the neighbours in the SoC balance their own trees to it. The
+``aclk`` domain holds about 600 flops against about 18,200 on ``clk``, and its
+tree is built apart and comes out earlier. After the tree step, buffers are
+added at the ``aclk`` root until the mean ``aclk`` register arrival is within
+0.06 ns of that of ``clk`` at the slow corner, and they are then fixed. A
+``clk`` tree later than the ``aclk`` tree would turn each ``aclk`` to ``clk``
+path into a hold repair.
+
+The tree builder clusters eight sinks at a time, the kit's fan-out limit,
+bounds skew at 0.6 ns and may spend up to 0.5 ns of it on timing. Once the
+tree exists the constraints are read again, so that port budgets count from
+the mean register arrival, and timing repair runs only then. Hold repair keeps
+0.1 ns of margin.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 3:2 rectangle sized for 63% utilization at placement.
+``flow/scripts/die_size.py`` reads the synthesized netlist and the LEF size of
+each cell. It adds the growth of every flop into its scan twin, and then the
+6% that the clock tree and repair add up to placement
+(``FLOORPLAN_GROWTH``). The core holds that area and the macros at 63%. The
+margin from die to core is 10.08 um (21 sites) on the east and west and
+11.34 um (three rows) on the north and south. The script solves the last line
+below for the die height H, rounds the core up to whole sites of 0.48 um and
+rows of 3.78 um, and adds the margins back.
+
+::
+
+   placed = (cells + scan swap) x 1.06
+   core   = (placed + macros) / 0.63
+   (1.5 H - 2 x 10.08) (H - 2 x 11.34) = core
+
+The current build gives the figures below, read from
+``build/flow/die_area.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - synthesized cells
+     - 1,798,392 um2
+   * - scan swap
+     - 273,278 um2
+   * - cells at placement
+     - 2,195,969 um2
+   * - macros
+     - 894,860 um2
+   * - core
+     - 2,720.16 x 1,806.84 um, 4,914,894 um2
+   * - die
+     - 2,740.32 x 1,829.52 um
+
+Until RTL freeze the outline follows each synthesis. At freeze the cell area
+at placement is set as ``FLOORPLAN_CELL_AREA`` in ``flow/design.mk``, and the
+script then takes it in place of the netlist's, so that later netlists leave
+the outline where it is.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros are never rotated, so that their Metal4 supply pins stay upright under
+the horizontal Metal5 straps. Every signal pin of a macro lies on one long
+edge. The macros stand in pairs, the upper one R0 with its pins facing down
+and the lower one MX with its pins facing up, so both face one shared channel.
+
+The channel is 60 um wide. With the 5 um keep-out at each pin edge it leaves
+50 um, thirteen rows of 3.78 um. These rows are for both macros' capture
+flops, the write-data fan-out and the first read mux level, and their tracks
+carry every signal pin of both macros. Each macro has a keep-out of 10 um on
+its other three edges, with a placement blockage over it. Pairs and columns
+stand 20 um apart, so their keep-outs close the gap and no row runs between
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - macros
+     - arrangement
+     - extent (um)
+   * - ring
+     - eight 256x48, each 596.48 x 118.78 um
+     - north-east corner, two columns of two pairs
+     - 1,212.96 x 615.12
+   * - Wi-Fi lines
+     - two 256x48 lag lines and two 256x64 window lines, each window line
+       784.48 x 118.78 um
+     - south-east corner, two pairs, each lag line over its window line
+     - 784.48 x 615.12
+
+A pair is 2 x 118.78 + 60 = 297.56 um tall, and two pairs with the 20 um gap
+between them are 615.12 um tall. The ring is two banks and the column gap
+wide, 2 x 596.48 + 20 = 1,212.96 um. Banks 0 to 3 share the upper channel of
+the ring and banks 4 to 7 the lower one, so that each channel can hold the
+first read mux level of its banks. The ring's channels run west through both
+columns and open into the core. The lag line of 512 stands over its window
+line at the south edge, with the pair of the 128 lag above it. The Wi-Fi
+datapath fills the channels of its lines and the core west and north of
+them.
+
+Pins
+~~~~
+
+Signal pins on the north and south edges are on Metal2, and those on the east
+and west edges on Metal3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - window
+   * - ``rf_*``
+     - west
+     - 200 um centred on the middle of the edge
+   * - ``ble_*``, ``ant_*``
+     - north
+     - from 20 um inside the corner to 10 um short of the ring
+   * - ``wifi_*``
+     - east
+     - from 10 um above the Wi-Fi lines to 10 um below the ring
+   * - ``axi_*``, ``irq``
+     - south
+     - from 20 um inside the corner to 60 um west of the middle
+   * - ``clk``, ``aclk``, ``rst_n``, ``aresetn``
+     - south
+     - 40 um either side of the middle
+   * - ``scan_*``, ``test_mode``
+     - south
+     - from 60 um east of the middle to 10 um short of the Wi-Fi lines
+
+The Wi-Fi window is the core height less both macro blocks and both
+clearances, 1,806.84 - 2 x 615.12 - 20 = 556.6 um on the current die, and it
+grows and shrinks with the die. In ``build/flow/place.def`` the Wi-Fi pins
+span y = 635.46 to 1,191.54 um.
+
+Logic placement
+~~~~~~~~~~~~~~~
+
+The sample pins enter at the middle of the west edge, and the sample spine
+carries each sample east along the middle of the die to the lanes, the ring
+and the Wi-Fi detector. No region or fence holds any logic. The placer draws
+each unit towards the pins and macros it serves. In
+``build/flow/place.def`` the lanes lie in the west and centre of the die, the
+AXI registers near the south pins, and the ring and Wi-Fi logic beside their
+macros. The arbiter's few cells serve pins on the north and east edges and lie
+near the middle of the die.
+
+Finding macros and pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout scripts name no coordinates of their own. They query the database
+and derive every position from the core, the die and the macro masters.
+
+``macros.tcl`` finds each macro by a pattern on its instance name among the
+instances whose master is a block, and stops unless exactly one matches. It
+reads the sizes from the masters, places each pair from the core's north-east
+or south-east corner, and rounds each position down to the site and row grid.
+It fails if any macro of the netlist is left without a place.
+
+``pins.tcl`` collects the ports of each group by name pattern and fails on a
+pattern that matches none. It takes the extents of the ring and the Wi-Fi
+lines from their placed macros, derives the windows above from them and from
+the die, and fails if any signal port is left without a window.
+
+``macro_flops.tcl`` runs after global placement. For each signal pin of each
+macro it follows a net of exactly two pins, through at most eight buffers, to
+the D or Q pin of a scan flop. It moves that flop into the row just outside
+the macro's keep-out, centred on the pin, and removes the buffers between
+them. A flop that captures a memory output, or alone drives a memory input,
+thus stands in front of its pin before legalization. Pins on nets with more
+loads, such as the ring's shared write data, are left to the placer.
+
+Layers and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - use
+   * - Metal1
+     - horizontal
+     - cell wiring, supply rails of 0.44 um along the rows
+   * - Metal2
+     - vertical
+     - signals, pins on the north and south edges
+   * - Metal3
+     - horizontal
+     - signals, pins on the east and west edges
+   * - Metal4
+     - vertical
+     - signals, supply pins of the macros
+   * - Metal5
+     - horizontal
+     - signals, supply straps over the macros
+   * - TopMetal1
+     - vertical
+     - supply straps, which are the block's supply pins
+   * - TopMetal2
+     - horizontal
+     - none, left to the SoC
+
+Signals use Metal1 to Metal5. The router wires Metal2 to Metal5, and Metal1
+stays with the cells and their rails. Global routing takes half of Metal2's
+capacity off for pin access, 30% of Metal3's, which crosses the mouths of the
+macro channels, and 15% of Metal4's and Metal5's.
+
+The TopMetal1 straps are 6.0 um wide on a 60 um pitch, offset 15 um, and run
+the full height of the die. The Metal1 rails join them through via stacks
+without Metal5 straps over the rows, since such straps left the VSS rails near
+them without vias. Over each macro, Metal5 straps 2.0 um wide on a 30.24 um
+pitch (eight rows), offset 3.78 um, cross the macro's upright Metal4 supply
+pins and join TopMetal1 above them. At that pitch both ``VDD!``, which covers
+a third of the macro at its pin edge, and ``VDDARRAY!`` meet a VDD strap, and
+Metal5 over the macros stays mostly free for signals.
+
+The static drop must stay within 3% of the supply on each rail, 36 mV at the
+typical 1.20 V, measured from the TopMetal1 pins. In a hierarchy this limit is
+shared between the levels, because the SoC grid's drop to the pins adds to the
+block's own.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. After the floorplan each flop is replaced by its
+scan twin, with the scan data tied to its own output and the scan enable on
+``scan_en``, before the power grid is built. After the first global placement
+the scan flops are grouped by the clock port that reaches them through gates,
+buffers and inverters. Each chain holds the flops of one clock, so no chain
+mixes ``clk`` and ``aclk`` flops and no lockup latch is needed. The 16 chains
+are shared between the clocks in proportion to their flops. Each clock's flops
+are ordered by location, up through the western half of them and back down
+through the eastern half, in bands of 40 um, and cut into chains of nearly
+equal length. A chain that would end on a synchronizer's first stage is turned
+so that the flop starts it instead, since ``scan_out`` would otherwise read
+that stage outside the scan path.
+
+``build/flow/results/scan_chains.txt`` of the current build lists 15 chains of
+1,214 or 1,215 ``clk`` flops and one chain of 607 ``aclk`` flops.
+
+``scan_en`` reaches the scan enables through a buffer tree in which no net
+drives more than eight pins. The clock gates are ``sg13g2_slgcp_1``, one in
+each gate wrapper of the RTL, with ``scan_en`` on the test enable so that
+every clock runs while shifting. The build adds no clock gates of its own, and
+the current netlist holds 36 (``build/synth/cells.txt``). In test mode the
+wrappers hold every macro's enable low, and the reset synchronizers are
+bypassed. Shift runs both clocks in phase at 25 MHz.
+
+Approved cells
+--------------
+
+``make kit`` reads the kit's slow Liberty and writes the approved list by
+removal only, to ``build/kit``. A rule that matches no cell of the kit stops
+the step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - removed
+     - cells
+   * - four-input AND, NAND, OR and NOR
+     - ``sg13g2_and4_*``, ``sg13g2_nand4_*``, ``sg13g2_or4_*``,
+       ``sg13g2_nor4_*``
+   * - four-input mux
+     - ``sg13g2_mux4_1``
+   * - delay cells
+     - ``sg13g2_dlygate4sd*``
+   * - tri-state drivers
+     - ``sg13g2_ebufn_*``, ``sg13g2_einvn_*``
+   * - bus keeper
+     - ``sg13g2_sighold``
+   * - weakest buffer and inverter
+     - ``sg13g2_buf_1``, ``sg13g2_inv_1``
+
+The current list holds 64 cells and removes 20 (``build/kit/approved.txt``
+and ``build/kit/removed.txt``). Synthesis takes the removed cells as its
+don't-use list, and the layout steps apply the same list from the floorplan
+on. Ties are ``sg13g2_tiehi`` and ``sg13g2_tielo``, the clock tree takes the
+approved ``sg13g2_buf_*`` cells, and every repair draws on the approved list
+alone. Fill takes only the approved ``sg13g2_fill_*`` cells and no decap
+cells. Hold repair therefore has only ``sg13g2_buf_2`` and larger, and its
+buffers must stay under 2% of cell area, about 44,000 um2 at the current
+placement area.
+
+``make check-cells`` reads the synthesized and placed netlists, and the final
+GDS where the flow has written one, and fails on any instance of a cell
+outside the list. The two SRAM macros are allowed by their LEF.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` reads the placed design and fails on any of the
+following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - subject
+     - requirement
+   * - outline
+     - die at the origin, 3:2 within 1%, equal to the computed outline
+   * - utilization
+     - cells and macros over the core within 3 points of 63%
+   * - macros
+     - twelve, R0 or MX only, keep-outs of at least 2 um under a placement
+       blockage, each MX macro facing one R0 macro across 30 to 90 um, the
+       ring in the north-east and the Wi-Fi lines in the south-east corner
+       within 30 um, no cell inside a keep-out
+   * - pins
+     - each group on its edge and in its part of that edge
+   * - layers
+     - routing up to Metal5, no signal wire above it, grid on Metal1, Metal5
+       and TopMetal1, supply pins on TopMetal1 only
+   * - scan
+     - every flop a scan flop, 16 complete chains, each scan flop in exactly
+       one, ``scan_en`` to every scan enable through buffers of fan-out eight
+       or less
