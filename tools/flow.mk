@@ -1,0 +1,38 @@
+# tools
+SYNTH_TOOL := /usr/local/bin/gatesyn
+PNR_TOOL := /usr/local/bin/laypnr
+FLOW_THREADS := 4
+
+# kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# synthesis
+# Macro views come last, since the first Liberty file sets the units.
+SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+SYNTH_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+SYNTH_INPUTS = tools/synth.tcl $(SYNTH_TOOL) $(SYNTH_LIBS) $(SYNTH_LEFS)
+SYNTH_RUN = env DONT_USE_FILE=$(KIT_DIR)/dont_use.txt SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+    SYNTH_THREADS=$(FLOW_THREADS) SYNTH_TOP=$(TOP) RTL_FILE_LIST=$(SYNTH_DIR)/rtl_files.f \
+    RTL_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(FLOW_SDC) TMPDIR=/tmp \
+    $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_NETLIST) $(SYNTH_DIR)
+
+# place and route, in the stock flow
+ORFS_WORK := $(BUILD_DIR)/flow
+ORFS_RESULTS := $(ORFS_WORK)/results
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+    WORK_HOME=$(ORFS_WORK) RESULTS_DIR=$(ORFS_RESULTS) LOG_DIR=$(ORFS_WORK)/logs REPORTS_DIR=$(ORFS_WORK)/reports \
+    OBJECTS_DIR=$(ORFS_WORK)/objects BUILD_DIR=$(BUILD_DIR) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(FLOW_THREADS)
+PNR_INPUTS = $(PNR_TOOL) $(FLOW_HOME)/Makefile
+
+# a database as DEF and Verilog: PNR_EXPORT ODB OUTPUT_STEM
+PNR_EXPORT = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit flow/scripts/write_def.tcl
+
+# slack of a database at each corner: PNR_TIMING ODB SDC REPORT
+PNR_TIMING = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit flow/scripts/timing.tcl
