@@ -1,0 +1,104 @@
+TOP := pdet
+BUILD_DIR := $(abspath build)
+KIT_DIR := $(BUILD_DIR)/kit
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/pdet.v
+FLOW_BUILD := $(BUILD_DIR)/flow
+FLOW_SDC := flow/sdc/pdet.sdc
+STAGE = python3 flow/scripts/stage.py --stamps $(FLOW_BUILD)/stamps
+
+# sources
+DESIGN_JSON := design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))' 2>/dev/null)
+
+include flow/design.mk
+include tools/flow.mk
+
+.PHONY: kit synth outline floorplan place cts grt route
+.PHONY: place-def place-timing picture check-cells check-floorplan flow-checks
+
+# approved cells
+kit:
+	@$(STAGE) kit --inputs $(KIT_LIBERTY) checks/approved_cells.py \
+	    --outputs $(KIT_DIR)/approved.txt $(KIT_DIR)/dont_use.txt -- \
+	    python3 checks/approved_cells.py $(KIT_LIBERTY) --out $(KIT_DIR)
+
+# synthesis
+synth: kit
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) is missing or lists none"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl_files.f
+	@$(STAGE) synth --inputs $(RTL_FILES) $(SYNTH_DIR)/rtl_files.f $(FLOW_SDC) $(KIT_DIR)/dont_use.txt $(SYNTH_INPUTS) \
+	    --variables RTL_INCLUDES --outputs $(SYNTH_NETLIST) -- \
+	    sh -c '$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }'
+	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
+
+# die and core from the synthesized area
+outline: synth
+	@$(STAGE) outline --inputs $(SYNTH_NETLIST) flow/design.mk flow/scripts/die_size.py $(CELL_LEF) $(SRAM_LEFS) \
+	    --outputs $(DIE_AREA_FILE) -- \
+	    python3 flow/scripts/die_size.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEF) $(SRAM_LEFS) \
+	    --utilization $(FLOORPLAN_UTILIZATION) --aspect $(FLOORPLAN_ASPECT) --margin $(FLOORPLAN_MARGIN) \
+	    --growth $(FLOORPLAN_GROWTH) --site $(FLOORPLAN_SITE) $(if $(FLOORPLAN_CELL_AREA),--cell-area $(FLOORPLAN_CELL_AREA)) \
+	    --out $(DIE_AREA_FILE)
+
+# physical stages, each saving its database
+FLOW_CONFIG = flow/config.mk flow/design.mk $(DIE_AREA_FILE) $(KIT_DIR)/approved.txt $(KIT_DIR)/dont_use.txt $(PNR_INPUTS)
+FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,dont_use.tcl tracks.tcl fastroute.tcl scan_swap.tcl macros.tcl rows.tcl pdn.tcl)
+
+floorplan: outline
+	@$(STAGE) floorplan --inputs $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS) $(FLOW_SDC) $(SYNTH_NETLIST) \
+	    --outputs $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc -- \
+	    sh -c 'mkdir -p $(ORFS_RESULTS) && cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v && \
+	    cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc && $(ORFS_MAKE) do-1_synth do-floorplan'
+
+place: floorplan
+	@$(STAGE) place --inputs $(FLOW_CONFIG) flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/macro_flops.tcl \
+	    $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc \
+	    --outputs $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc -- $(ORFS_MAKE) do-place
+
+cts: place
+	@$(STAGE) cts --inputs $(FLOW_CONFIG) flow/scripts/post_cts.tcl $(FLOW_SDC) \
+	    $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc \
+	    --outputs $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc -- $(ORFS_MAKE) do-cts
+
+grt: cts
+	@$(STAGE) grt --inputs $(FLOW_CONFIG) flow/scripts/fastroute.tcl $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc \
+	    --outputs $(ORFS_RESULTS)/5_1_grt.odb -- $(ORFS_MAKE) do-5_1_grt
+
+route: grt
+	@$(STAGE) route --inputs $(FLOW_CONFIG) $(ORFS_RESULTS)/5_1_grt.odb \
+	    --outputs $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc -- \
+	    $(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# placed design for the open tools and the checks
+place-def: place
+	@$(STAGE) place-def --inputs $(ORFS_RESULTS)/3_place.odb flow/scripts/write_def.tcl \
+	    --outputs $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v -- \
+	    sh -c 'ODB=$(ORFS_RESULTS)/3_place.odb OUTPUT=$(FLOW_BUILD)/place $(PNR_EXPORT) > $(FLOW_BUILD)/place_def.log 2>&1'
+
+place-timing: place
+	@$(STAGE) place-timing --inputs $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc flow/scripts/timing.tcl \
+	    --outputs $(FLOW_BUILD)/place_timing.txt -- \
+	    sh -c 'ODB=$(ORFS_RESULTS)/3_place.odb SDC=$(ORFS_RESULTS)/3_place.sdc REPORT=$(FLOW_BUILD)/place_timing.txt \
+	    SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_TIMING) > $(FLOW_BUILD)/place_timing.log 2>&1'
+	@cat $(FLOW_BUILD)/place_timing.txt
+
+picture: place-def
+	@$(STAGE) picture --inputs $(FLOW_BUILD)/place.def flow/scripts/picture.tcl --outputs $(FLOW_BUILD)/place.png -- \
+	    sh -c 'DEF=$(FLOW_BUILD)/place.def IMAGE=$(FLOW_BUILD)/place.png LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/scripts/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1'
+
+# checks
+check-cells: synth place-def
+	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
+	    --netlist $(SYNTH_NETLIST) $(FLOW_BUILD)/place.v \
+	    $(if $(wildcard $(ORFS_RESULTS)/6_final.gds),--gds $(ORFS_RESULTS)/6_final.gds)
+
+check-floorplan: place-def
+	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/place.def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	    --config flow/config.mk --outline $(DIE_AREA_FILE) --scan-chains 16
+
+flow-checks: check-cells check-floorplan

@@ -1,0 +1,3 @@
+# approved cells only
+# The floorplan step sizes and removes cells before any stage applies the list.
+set_dont_use $::env(DONT_USE_CELLS)

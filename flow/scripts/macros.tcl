@@ -1,0 +1,122 @@
+# spacing in um
+set ::macro_channel 60.0
+set ::macro_pair_gap 20.0
+set ::macro_column_gap 20.0
+set ::macro_halo 10.0
+set ::macro_pin_halo 5.0
+
+proc macro_find {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 101 "[llength $found] macros match $pattern, one expected"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_size {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set master [$inst getMaster]
+    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# lower left on the site and row grid, rounded down
+proc macro_snap {x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x0 [expr {[$core xMin] / double($dbu)}]
+    set y0 [expr {[$core yMin] / double($dbu)}]
+    set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+    set site_width [expr {[$site getWidth] / double($dbu)}]
+    set row_height [expr {[$site getHeight] / double($dbu)}]
+    return [list [expr {$x0 + floor(($x - $x0) / $site_width + 1e-6) * $site_width}] \
+                [expr {$y0 + floor(($y - $y0) / $row_height + 1e-6) * $row_height}]]
+}
+
+# place one macro with its halo and a placement blockage over the halo
+proc macro_put {inst x y orient} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [macro_snap $x $y] x y
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+
+    set side [expr {round($::macro_halo * $dbu)}]
+    set pin_side [expr {round($::macro_pin_halo * $dbu)}]
+    if {$orient eq "R0"} {
+        odb::dbBox_create $inst $side $pin_side $side $side
+    } else {
+        odb::dbBox_create $inst $side $side $side $pin_side
+    }
+    set box [$inst getBBox]
+    set die [$block getDieArea]
+    set halo [$inst getHalo]
+    set x1 [expr {max([$box xMin] - [$halo xMin], [$die xMin]) / double($dbu)}]
+    set y1 [expr {max([$box yMin] - [$halo yMin], [$die yMin]) / double($dbu)}]
+    set x2 [expr {min([$box xMax] + [$halo xMax], [$die xMax]) / double($dbu)}]
+    set y2 [expr {min([$box yMax] + [$halo yMax], [$die yMax]) / double($dbu)}]
+    create_blockage -region [list $x1 $y1 $x2 $y2] -inst [$inst getName]
+}
+
+# one pair, upper over lower, with its top edge at top and its right edge at right
+# The LEF has all signal pins on the bottom edge, so the upper macro stands R0 and the
+# lower one MX, and both face the channel. No macro is turned by 90 degrees: its Metal4
+# supply pins must stay upright under the horizontal Metal5 straps.
+proc macro_pair {upper lower right top} {
+    lassign [macro_size $upper] upper_width height
+    lassign [macro_size $lower] lower_width
+    set upper_y [expr {$top - $height}]
+    macro_put $upper [expr {$right - $upper_width}] $upper_y R0
+    macro_put $lower [expr {$right - $lower_width}] [expr {$upper_y - $::macro_channel - $height}] MX
+    return [expr {2 * $height + $::macro_channel}]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+
+# ring, north-east corner: two columns of two pairs
+# Banks 0 to 3 share the upper channel and banks 4 to 7 the lower one, so that a first
+# read mux over bank[1:0] can sit in each channel.
+set banks {}
+for {set k 0} {$k < 8} {incr k} {
+    lappend banks [macro_find "*u_ring*u_bank${k}*u_macro*"]
+}
+lassign [macro_size [lindex $banks 0]] bank_width bank_height
+set pair_height [expr {2 * $bank_height + $::macro_channel}]
+foreach channel {0 1} {
+    set top [expr {$core_top - $channel * ($pair_height + $::macro_pair_gap)}]
+    foreach column {0 1} {
+        set right [expr {$core_right - (1 - $column) * ($bank_width + $::macro_column_gap)}]
+        set first [expr {4 * $channel + 2 * $column}]
+        macro_pair [lindex $banks $first] [lindex $banks [expr {$first + 1}]] $right $top
+    }
+}
+
+# wi-fi lines, south-east corner: each lag line over its window line
+set lag128 [macro_find "*u_wifi_det*u_lag128*u_macro*"]
+set win128 [macro_find "*u_wifi_det*u_win128*u_macro*"]
+set lag512 [macro_find "*u_wifi_det*u_lag512*u_macro*"]
+set win512 [macro_find "*u_wifi_det*u_win512*u_macro*"]
+lassign [macro_size $win512] window_width window_height
+set lower_top [expr {$core_bottom + 2 * $window_height + $::macro_channel}]
+macro_pair $lag512 $win512 $core_right $lower_top
+macro_pair $lag128 $win128 $core_right [expr {$lower_top + $::macro_pair_gap + $pair_height}]
+
+set placed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            utl::error FLW 102 "macro [$inst getName] has no place in the floorplan"
+        }
+        incr placed
+    }
+}
+utl::info FLW 103 "placed $placed macros"

@@ -1,0 +1,2 @@
+# rows around the macros
+cut_rows -row_min_width 5.0
