@@ -14,6 +14,8 @@ RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 include flow/design.mk
 include tools/flow.mk
+include tools/checks.mk
+include formal/model.mk
 
 .PHONY: kit synth outline floorplan place cts grt route
 .PHONY: place-def place-timing picture check-cells check-floorplan flow-checks
@@ -94,11 +96,38 @@ picture: place-def
 # checks
 check-cells: synth place-def
 	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
-	    --netlist $(SYNTH_NETLIST) $(FLOW_BUILD)/place.v \
-	    $(if $(wildcard $(ORFS_RESULTS)/6_final.gds),--gds $(ORFS_RESULTS)/6_final.gds)
+	    --netlist $(SYNTH_NETLIST) $(FLOW_BUILD)/place.v
 
 check-floorplan: place-def
 	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/place.def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
 	    --config flow/config.mk --outline $(DIE_AREA_FILE) --scan-chains 16
 
 flow-checks: check-cells check-floorplan
+
+# routed design for the open tools and the checks
+route-def: route
+	@$(STAGE) route-def --inputs $(ORFS_RESULTS)/5_route.odb flow/scripts/write_def.tcl \
+	    --outputs $(FLOW_BUILD)/route.def $(FLOW_BUILD)/route.v -- \
+	    sh -c 'ODB=$(ORFS_RESULTS)/5_route.odb OUTPUT=$(FLOW_BUILD)/route $(PNR_EXPORT) > $(FLOW_BUILD)/route_def.log 2>&1'
+
+# sign-off
+SIGNOFF_CONFIG := signoff/pdet.toml
+SIGNOFF_OUT := $(BUILD_DIR)/signoff
+
+.PHONY: bench model-test early layout-check ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+model-test:
+	python3 model/test_model.py
+
+early: place-def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out $(SIGNOFF_OUT)/early
+
+layout-check: route-def
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_BUILD)/route --only placement,macros,grid,routing,slack,sdc,constrained,exceptions \
+	    --out $(SIGNOFF_OUT)/layout
+
+ci: bench model-test reset-xcheck early check-floorplan check-cells layout-check
+	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/route.v

@@ -2,10 +2,13 @@ include = "signoff/pdet.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/synth/pdet.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+def = "$layout.def"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
