@@ -15,6 +15,7 @@ RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 include flow/design.mk
 include tools/flow.mk
 include tools/checks.mk
+include tools/equiv.mk
 include formal/model.mk
 
 .PHONY: kit synth outline floorplan place cts grt route
@@ -32,7 +33,7 @@ synth: kit
 	@mkdir -p $(SYNTH_DIR)
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl_files.f
 	@$(STAGE) synth --inputs $(RTL_FILES) $(SYNTH_DIR)/rtl_files.f $(FLOW_SDC) $(KIT_DIR)/dont_use.txt $(SYNTH_INPUTS) \
-	    --variables RTL_INCLUDES --outputs $(SYNTH_NETLIST) -- \
+	    --variables RTL_INCLUDES --outputs $(SYNTH_NETLIST) $(SYNTH_DIR)/stages/hints.lec -- \
 	    sh -c '$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }'
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
 
@@ -110,11 +111,22 @@ route-def: route
 	    --outputs $(FLOW_BUILD)/route.def $(FLOW_BUILD)/route.v -- \
 	    sh -c 'ODB=$(ORFS_RESULTS)/5_route.odb OUTPUT=$(FLOW_BUILD)/route $(PNR_EXPORT) > $(FLOW_BUILD)/route_def.log 2>&1'
 
+# fill, final report and GDS
+final: route
+	@$(STAGE) final --inputs $(FLOW_CONFIG) $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc \
+	    --outputs $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds -- \
+	    sh -c '$(ORFS_MAKE) do-finish do-gds && cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD)/final.def && \
+	    cp $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/final.v && cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds'
+
+check-cells-final: final
+	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
+	    --netlist $(FLOW_BUILD)/final.v --gds $(FLOW_BUILD)/final.gds
+
 # sign-off
 SIGNOFF_CONFIG := signoff/pdet.toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-.PHONY: bench model-test early layout-check ci
+.PHONY: bench model-test early layout-check ci final check-cells-final signoff
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -131,3 +143,14 @@ layout-check: route-def
 
 ci: bench model-test reset-xcheck early check-floorplan check-cells layout-check
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/route.v
+	$(MAKE) equiv NETLIST=$(FLOW_BUILD)/route.v
+
+# The own checks run even when the sign-off command fails, and the target fails
+# if either does.
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/pdet || status=1; \
+	$(MAKE) check-cells-final reset-xcheck check-floorplan || status=1; \
+	$(MAKE) reset-xcheck-netlist NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	exit $$status

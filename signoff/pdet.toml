@@ -44,3 +44,23 @@ reason = "test_mode bypasses the reset synchronizers so that the tester controls
 
 [decks]
 extra_rules = false
+
+# The locked limits give the scan ports no budget in func and no port a budget
+# in shift. Scan ports keep a small budget in func so that their hold paths are
+# repaired, and in shift every port gets a quarter of the 40 ns tester period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

@@ -1,0 +1,139 @@
+Runs
+====
+
+Each run is named by its stage and a number. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.19 ns of setup uncertainty, on scan flops.
+Hold is at the fast corner. Slack before the clock tree is with ideal clocks,
+and "lead" means that the SRAM clock pins were modelled 1.1 ns early, as the
+plan's clock branch will place them. Area is the standard-cell area without
+macros. Every run used four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+   * - S1
+     - b42ebaf, ``LANES`` = 6
+     - synthesis
+     - -0.41 (estimate)
+     -
+     -
+     -
+     -
+     - 1.96
+   * - P1
+     - 599157e, ``LANES`` = 6
+     - placement
+     - -0.64 (ideal), -0.64 (lead)
+     - -15.75 (lead)
+     - -0.25
+     -
+     -
+     - 2.39
+   * - S2
+     - d904bd1
+     - synthesis
+     - -1.77 (before repair)
+     -
+     -
+     -
+     -
+     - 1.80
+   * - P3
+     - d904bd1, flow df44b70
+     - placement
+     - -0.51 (ideal), -0.15 (lead)
+     - -7.99 (ideal), -0.22 (lead)
+     - -0.24 (before repair)
+     -
+     -
+     - 2.20
+   * - R1
+     - d904bd1, flow 1e5a63b
+     - detailed route
+     - see record
+     -
+     -
+     - 2,831 tracks at global route
+     - 0
+     - 2.28
+
+S1, first synthesis at full size
+--------------------------------
+
+Six lanes synthesized to 119,298 cells, of which 20,428 are registers, in
+1.96 mm2 of cells. A lane takes about 13,000 cells. Five lanes come nearest
+the planned 105,000 cells, so ``LANES`` was set to 5. The synthesis estimate
+missed the clock by 0.41 ns, on the 512-lag metric's normalization and the
+CORDIC's final angle sum::
+
+    Note: [FLOW-040] 119298 cells, 20428 of them registers, area 2856288.5;
+    the clock of 6.25 ns is missed by 0.41 ns, by an estimate of the layout
+
+P1, first placement
+-------------------
+
+With ideal clocks the worst slack was -0.64 ns, and the first ten paths were
+the ring's read mux and SRAM capture flops. With the SRAM clock pins modelled
+1.1 ns early the capture flops met, and three groups still failed::
+
+    -0.64  49  u_ring.u_buffer.entry       eight-bank read mux after capture
+    -0.26   4  u_wifi_det.u_cordic.angle_high  sum of 16 step angles
+    -0.18   5  u_wifi_det.u_path128.product_qq 12x12 product in one stage
+
+The ring's select fanned out to 48 bits of eight banks across the ring's
+1,213 by 615 um. The fix registers a first mux level per bank pair in its
+channel with a one-hot select, and the central buffer grew from five to six
+beats to keep one beat a cycle. The CORDIC now adds its step angles stage by
+stage, and the Wi-Fi products take two stages (``wifi_det`` moved from 11 to
+12 cycles after the pins, limit 14).
+
+P3, placement after the cuts
+----------------------------
+
+At five lanes and with the cuts, 109,044 cells and 18,827 registers
+synthesized in 1.80 mm2. The die is 2,740.32 by 1,829.52 um for 63% at
+placement, and the placer reported 62.6%. With the SRAM lead modelled, the
+worst slack is -0.15 ns and the total -0.22 ns, both on the 512-lag window
+sum, inside the 5% bar (-0.31 ns). With ideal clocks the worst slack is
+-0.51 ns, on the SRAM capture flops that the lead serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - P1
+     - P3
+   * - worst slack, lead (ns)
+     - -0.64
+     - -0.15
+   * - total negative slack, lead (ns)
+     - -15.75
+     - -0.22
+   * - failing endpoints, lead
+     - 81
+     - 2
+
+R1, first route
+---------------
+
+The clock tree step, with the flow's useful skew on the capture flops in
+place of the plan's SRAM branch, left -0.083 ns after repair, on an SRAM read
+into ``u_ring.captured``. The aclk root needed 16 buffers to reach the clk
+tree's mean arrival (2.295 ns against 2.330 ns). Global route then overflowed
+by 2,831 tracks on 1,275 gcell edges, tightest near (1526, 1296) um at the
+west mouth of the ring's channels, and repair there read -1.394 ns on the
+ring's SRAM capture flops. Detailed routing still finished with no violation
+and no antenna fault in 7 minutes 20 seconds for clock tree, global and
+detailed routing together.
+
+Not done in these runs: the plan's SRAM clock branch, the hold-buffer share,
+fill, GDS, and a whole sign-off.
