@@ -1,0 +1,55 @@
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    print(f"drop_outputs: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Copy a flat netlist with outputs of its top module turned into inner wires."
+    )
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--port", action="append", required=True)
+    args = parser.parse_args()
+
+    with open(args.netlist) as source:
+        text = source.read()
+
+    # module header
+    start = re.search(rf"^module\s+{re.escape(args.top)}\s*\(", text, re.MULTILINE)
+    if start is None:
+        fail(f"module {args.top} not found in {args.netlist}")
+    header_end = text.find(");", start.end())
+    body_end = text.find("endmodule", header_end)
+    if header_end < 0 or body_end < 0:
+        fail(f"module {args.top} in {args.netlist} is not closed")
+    ports = [port.strip() for port in text[start.end():header_end].split(",")]
+    body = text[header_end:body_end]
+
+    # ports to wires
+    for port in args.port:
+        if ports.count(port) != 1:
+            fail(f"{args.netlist} lists port {port} of {args.top} {ports.count(port)} times")
+        ports.remove(port)
+        declaration = re.compile(
+            rf"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?){re.escape(port)}\s*;", re.MULTILINE
+        )
+        body, count = declaration.subn(rf"\g<1>wire\g<2>{port};", body)
+        if count != 1:
+            fail(f"{args.netlist} declares output {port} of {args.top} {count} times")
+
+    with open(args.output, "w") as target:
+        target.write(text[:start.end()])
+        target.write(",\n    ".join(ports))
+        target.write(body)
+        target.write(text[body_end:])
+
+
+if __name__ == "__main__":
+    main()
