@@ -141,3 +141,35 @@ has its own testbench run or flow run. Bench runs are named by their
      - A second sign correlation at a lag of 32 samples, with a veto on
        either lag.
      - ``test=wifi`` (case ``two_tones``)
+
+Open weaknesses
+---------------
+
+The reference model was swept over about 190 signals beyond the cases
+(preambles on six channels with four offsets, 54 tone pairs, two to four
+simultaneous BLE packets, Wi-Fi data). Two weaknesses remain with the
+specified arithmetic, and no test covers them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - #
+     - case
+     - severity
+     - status
+   * - W1
+     - Two to four simultaneous BLE packets look wideband, so the tone veto
+       does not act, and their preambles give 512-lag runs of up to 543
+       samples. A false ``wifi_ltf`` follows in about 1 of 32 two-packet
+       and 1 of 32 three-packet trials. No LTF length separates them.
+     - medium
+     - Open. ``wifi_det`` is not affected (longest 128-lag run 413 of the
+       640 programmed).
+   * - W2
+     - The veto threshold that rejects two tones 4 or 6 MHz apart and still
+       passes every long training field lies only between 122 and 126. A
+       long training field on channel 7, at the band centre, reaches 127
+       and is vetoed at 124.
+     - medium
+     - Open. The cases use 124 and avoid channel 7.
