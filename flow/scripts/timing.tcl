@@ -11,6 +11,11 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
     set_propagated_clock [all_clocks]
+} else {
+    # The SRAM clock pins will hang on their own branch about 1.1 ns ahead of the
+    # registers at the slow corner, so ideal-clock setup models that lead; without
+    # it every SRAM read misses by the lead. Hold before the tree means little.
+    set_clock_latency -1.1 [get_pins -hierarchical */A_CLK]
 }
 estimate_parasitics -placement
 
