@@ -62,7 +62,7 @@ place: floorplan
 	    --outputs $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc -- $(ORFS_MAKE) do-place
 
 cts: place
-	@$(STAGE) cts --inputs $(FLOW_CONFIG) flow/scripts/post_cts.tcl $(FLOW_SDC) \
+	@$(STAGE) cts --inputs $(FLOW_CONFIG) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/memory_clock.tcl $(FLOW_SDC) \
 	    $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc \
 	    --outputs $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc -- $(ORFS_MAKE) do-cts
 

@@ -51,9 +51,9 @@ export IO_PLACER_V = Metal2
 
 # clock tree
 # CTS_ARGS replaces the stock arguments, so the cluster size of 8 that IHP's fanout limit
-# needs is given here too. A memory read takes 5.3 ns of the 6.25 ns period at the slow
-# corner, so the tree may clock the capture flops up to 0.5 ns late; all skew stays bounded.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.6 -useful_skew 0.5 -buf_list {$(CTS_BUF_LIST)}
+# needs is given here too. The memories get their own early branch after the tree.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.6 -buf_list {$(CTS_BUF_LIST)}
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] memory_clock.tcl]
 
 # aclk tree delayed to the clk tree's insertion
 # The two trees are built apart, and the small aclk tree came out about 1 ns earlier
