@@ -118,6 +118,9 @@ final: route
 	    sh -c '$(ORFS_MAKE) do-finish do-gds && cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD)/final.def && \
 	    cp $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/final.v && cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds'
 
+hold-buffers: final
+	python3 checks/hold_buffers.py --def $(FLOW_BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEFS)
+
 check-cells-final: final
 	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
 	    --netlist $(FLOW_BUILD)/final.v --gds $(FLOW_BUILD)/final.gds
@@ -126,7 +129,7 @@ check-cells-final: final
 SIGNOFF_CONFIG := signoff/pdet.toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-.PHONY: bench model-test early layout-check ci final check-cells-final signoff
+.PHONY: bench model-test early layout-check ci final check-cells-final hold-buffers signoff
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -150,7 +153,7 @@ ci: bench model-test reset-xcheck early check-floorplan check-cells layout-check
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/pdet || status=1; \
-	$(MAKE) check-cells-final reset-xcheck check-floorplan || status=1; \
+	$(MAKE) check-cells-final reset-xcheck check-floorplan hold-buffers clock-insertion || status=1; \
 	$(MAKE) reset-xcheck-netlist NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status
