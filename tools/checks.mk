@@ -71,3 +71,22 @@ scan-shift: $(CHECKS_DIR)/cells/sg13g2_stdcell.v
 	    $(if $(SCAN_REPORT),--report $(SCAN_REPORT)) --out $(CHECKS_DIR)/scan_shift/chains.txt \
 	    --order $(CHECKS_DIR)/scan_shift/order.txt
 	$(call sim_check,scan_shift,scan_shift_tb,$(NETLIST) checks/scan_shift_tb.sv,+chains=$(CHECKS_DIR)/scan_shift/chains.txt)
+
+# clock insertion delay of both trees, one corner a session
+CLOCK_LIMIT := 3.0
+CLOCK_ODB ?= $(ORFS_RESULTS)/6_final.odb
+CORNER_LIBS_slow = $(SYNTH_LIBS)
+CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+CORNER_LIBS_fast = $(FAST_LIBS)
+
+.PHONY: clock-insertion
+clock-insertion:
+	@test -f $(CLOCK_ODB) || { echo "clock-insertion: $(CLOCK_ODB) not found"; exit 1; }
+	@status=0; for corner in slow typ fast; do \
+	    case $$corner in slow) libs="$(CORNER_LIBS_slow)";; typ) libs="$(CORNER_LIBS_typ)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
+	    LIBS="$$libs" ODB=$(CLOCK_ODB) SDC=flow/sdc/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) LIMIT=$(CLOCK_LIMIT) \
+	    CLOCKS="clk aclk" CORNER=$$corner $(PNR_TOOL) -threads $(FLOW_THREADS) -exit checks/clock_insertion.tcl \
+	    > $(BUILD_DIR)/checks/clock_insertion_$$corner.log 2>&1 || status=1; \
+	    grep -h "^clock insertion" $(BUILD_DIR)/checks/clock_insertion_$$corner.log || { echo "clock-insertion: no result at $$corner"; status=1; }; \
+	done; exit $$status
