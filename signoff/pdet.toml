@@ -64,3 +64,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[allow]]
+what = "constant_output"
+names = ["wifi_cfo[0]"]
+reason = "every step angle of the 16-step CORDIC is added or taken away, so bit 0 of the angle is the fixed parity of the odd step angles"
