@@ -199,10 +199,17 @@ added at the ``aclk`` root until the mean ``aclk`` register arrival is within
 path into a hold repair.
 
 The tree builder clusters eight sinks at a time, the kit's fan-out limit,
-bounds skew at 0.6 ns and may spend up to 0.5 ns of it on timing. Once the
-tree exists the constraints are read again, so that port budgets count from
-the mean register arrival, and timing repair runs only then. Hold repair keeps
-0.1 ns of margin.
+and bounds skew at 0.6 ns. The twelve SRAM clock pins are taken off their
+nets before the register tree is built (``flow/scripts/pre_cts.tcl``). After
+it, each group of SRAMs that shared a net gets its own branch from the clock
+port, a small tree of its own, and buffers at the branch head until the
+group's mean arrival lies 1.1 ns, within 0.06 ns, before the mean register
+arrival at the slow corner (``flow/scripts/memory_clock.tcl``). The four
+Wi-Fi lines sit behind the detector's clock gate, whose output lies deep in
+the register tree, so their branch starts with a copy of that gate with the
+same enable and test enable. Once the tree exists the constraints are read
+again, so that port budgets count from the mean register arrival, and timing
+repair runs only then. Hold repair keeps 0.1 ns of margin.
 
 Floorplan
 ---------
