@@ -51,9 +51,13 @@ The same early clock covers the macros' input hold. The kit asks for up to
 1.04 ns of hold on the write data at the slow corner and 0.41 ns at the fast
 corner. The wrappers tie the bit mask high, so the mask has no timed path. At
 the slow corner the 1.1 ns advance alone exceeds the hold. At the fast corner
-the 0.45 ns advance leaves almost nothing, so each write-data and address
-driver feeds its banks through one pair of ``sg13g2_buf_2`` ahead of its
-fan-out.
+the 0.45 ns advance leaves almost nothing, so the plan provides one pair of
+``sg13g2_buf_2`` at each write-data and address driver ahead of its fan-out.
+The built branch gives 0.42 ns of advance to the ring and 0.51 ns to the
+Wi-Fi lines at the fast corner, and with the wire and the drivers' own delay
+every SRAM input met hold there after the tree (worst +0.39 ns on ring bank 2
+and +0.22 ns on a window line, before routing). The pairs are therefore not
+inserted, and the sign-off hold figures decide whether they are needed.
 
 .. list-table::
    :header-rows: 1
