@@ -36,12 +36,6 @@ from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "outside reset pins, each entering its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that the tester controls reset"
-
 [decks]
 extra_rules = false
 
