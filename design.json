@@ -73,7 +73,9 @@
       "+test=arbiter",
       "+test=axi",
       "+test=resets",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=enable",
+      "+test=levels"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,6 +16,7 @@ BLE_AMPLITUDE = 300
 WIFI_RMS = 300
 NOISE_RMS = 4
 HIT_DELAY = (250, 450)
+LTF_GAP = 20
 
 LANE_THRESH = 480
 WIFI_T128 = 224
@@ -60,6 +61,9 @@ class Case:
     notes: list = field(default_factory=list)
     same_instant: bool = False
     weak_tail: bool = False
+    segments: dict = field(default_factory=dict)
+    repeat: int = 1
+    wifi_thresh512: int = WIFI_T512
 
     def __post_init__(self):
         self.band = signals.Band(self.length, self.seed)
@@ -68,6 +72,17 @@ class Case:
     def lane(self, lane, rf_mhz, aa):
         assert lane < LANES, f"lane {lane} is not built at LANES = {LANES}"
         self.lanes[lane] = (rf_mhz, aa)
+
+    # a lane runs from sample start up to sample stop with one threshold
+    def enable(self, lane, start, stop, threshold):
+        self.segments.setdefault(lane, []).append((start, stop, threshold))
+
+    def lane_segments(self, lane):
+        return self.segments.get(lane, [(0, self.length * self.repeat, LANE_THRESH)])
+
+    def lane_threshold(self, lane, index=0):
+        return next((threshold for start, stop, threshold in self.lane_segments(lane) if start <= index < stop),
+                    self.lane_segments(lane)[0][2])
 
     def ble(self, lane, start, payload, amplitude=BLE_AMPLITUDE, tone_us=0):
         rf_mhz, aa = self.lanes[lane]
@@ -100,14 +115,35 @@ class Case:
             base = 0x100 + 16 * lane
             writes.append((base, signals.lane_frequency_word(rf_mhz)))
             writes.append((base + 4, aa))
-            writes.append((base + 8, LANE_THRESH & 0xFFF))
-        writes.append((0x020, WIFI_T128 | WIFI_T512 << 8))
+            writes.append((base + 8, self.lane_segments(lane)[0][2] & 0xFFF))
+        writes.append((0x020, WIFI_T128 | self.wifi_thresh512 << 8))
         writes.append((0x024, WIFI_RMIN128))
         writes.append((0x028, WIFI_RMIN512))
         writes.append((0x02C, WIFI_PLATEAU_STF | WIFI_PLATEAU_LTF << 16))
         writes.append((0x030, WIFI_VETO))
-        writes.append((0x004, sum(1 << lane for lane in self.lanes)))
+        writes.append((0x004, sum(1 << lane for lane in self.lanes if self.lane_segments(lane)[0][0] == 0)))
         writes.append((0x008, int(self.wifi)))
+        return writes
+
+    # writes made with the stream paused, disables first and enables last
+    def paused_writes(self):
+        writes = []
+        end = self.length * self.repeat
+        marks = sorted({index for lane in self.lanes for segment in self.lane_segments(lane) for index in segment[:2]
+                        if 0 < index < end})
+        enabled = {lane for lane in self.lanes if self.lane_segments(lane)[0][0] == 0}
+        for index in marks:
+            stopping = {lane for lane in enabled if any(stop == index for _, stop, _ in self.lane_segments(lane))}
+            starting = [(lane, threshold) for lane in sorted(self.lanes)
+                        for start, _, threshold in self.lane_segments(lane) if start == index]
+            if stopping:
+                enabled -= stopping
+                writes.append((index, 0x004, sum(1 << k for k in enabled)))
+            for lane, threshold in starting:
+                writes.append((index, 0x108 + 16 * lane, threshold & 0xFFF))
+            if starting:
+                enabled |= {lane for lane, _ in starting}
+                writes.append((index, 0x004, sum(1 << k for k in enabled)))
         return writes
 
 
@@ -215,6 +251,72 @@ def ble_basic():
     return case
 
 
+def lane_enable():
+    length = 10400
+    channels = [37, 38, 39, 5, 30]
+    starts = [200, 500, 800, 1100, 1400]
+    enables = [1845, 2129, 2447, 2733, 3051]
+
+    def build(high=None, low=None):
+        case = Case("lane_enable", length, 19)
+        case.wifi = True
+        case.repeat = 2
+        for lane, channel in enumerate(channels):
+            case.lane(lane, signals.ble_channel_mhz(channel), AA_LIST[lane])
+        for lane in range(len(channels)):
+            case.ble(lane, starts[lane], random_bits(case, 16))
+            first = case.packets[-1]
+            case.packets.append(Packet(lane, first.start + length, first.aa_end + length))
+            case.enable(lane, enables[lane], length, high[lane] if high else LANE_THRESH)
+            case.enable(lane, length + enables[lane], 2 * length, low[lane] if low else LANE_THRESH)
+        return case
+
+    # Both rounds see the same samples at the same phase of the 40-sample instant. The first threshold is the
+    # largest correlation and the second is one above the largest before it, so each hit needs the exact sum.
+    probe = build()
+    i, q = probe.band.samples(NOISE_RMS)
+    high = []
+    low = []
+    for lane in range(len(channels)):
+        trace = model.run_lane(i, q, model.decode_registers(probe.registers()).lanes[lane], probe.lane_segments(lane)[0][0])
+        peak = int(np.argmax(trace.correlation))
+        high.append(int(trace.correlation[peak]))
+        low.append(int(trace.correlation[:peak].max()) + 1)
+    case = build(high, low)
+    case.notes.append("the samples repeat after sample " + str(length) + ", and lanes are written with the stream paused at "
+                      + ", ".join(sorted({str(index) for index, _, _ in case.paused_writes()}, key=int)))
+    case.notes.append("thresholds " + ", ".join(f"{lane}: {high[lane]} then {low[lane]}" for lane in range(len(channels))))
+    return case
+
+
+def wifi_levels():
+    levels = [20, 23, 26, 29]
+    spacing = 4400
+
+    def build():
+        case = Case("wifi_levels", 300 + spacing * len(levels), 21)
+        case.wifi = True
+        case.wifi_thresh512 = 160
+        for k, rms in enumerate(levels):
+            case.wifi_frame(300 + spacing * k, 6, 0, data_symbols=2, rms=rms, tolerance_hz=6e3)
+        return case
+
+    # wifi_ltf carries no time, so idle cycles before its sample and the next one pin it to one sample
+    probe = build()
+    i, q = probe.band.samples(NOISE_RMS)
+    _, (events, _, _) = run_model(probe, i, q)
+    case = build()
+    case.gaps = [0] * case.length
+    for e in events:
+        if e.kind == model.KIND_WIFI_LTF:
+            case.gaps[e.index] = LTF_GAP
+            case.gaps[e.index + 1] = LTF_GAP
+    case.notes.append(f"frames on channel 6 at {', '.join(str(rms) for rms in levels)} rms, "
+                      f"lag 512 threshold {case.wifi_thresh512}, "
+                      f"{LTF_GAP} idle cycles before each wifi_ltf sample and the sample after it")
+    return case
+
+
 # checks
 
 def check_case(case, events, lane_traces, wifi_trace):
@@ -232,8 +334,9 @@ def check_case(case, events, lane_traces, wifi_trace):
         peak = trace.correlation[window].max()
         found = [e for e in hits if e.lane == packet.lane
                  and packet.aa_end + HIT_DELAY[0] <= e.index <= packet.aa_end + HIT_DELAY[1]]
+        threshold = case.lane_threshold(packet.lane, packet.aa_end)
         summary.append(f"lane {packet.lane} packet from {packet.start}: peak correlation {peak}, "
-                       f"threshold {LANE_THRESH}, ratio {peak / LANE_THRESH:.2f}, hit at "
+                       f"threshold {threshold}, ratio {peak / threshold:.2f}, hit at "
                        f"{[e.index for e in found]} ({[e.index - packet.aa_end for e in found]} after the access address)")
         if len(found) != 1:
             problems.append(f"lane {packet.lane}: {len(found)} hits for the packet from {packet.start}")
@@ -346,11 +449,30 @@ def stimulus_lines(case, i, q):
     return lines
 
 
-def write_case(case, directory):
-    i, q = case.band.samples(NOISE_RMS)
+def run_model(case, i, q):
     writes = case.registers()
     config = model.decode_registers(writes)
+    if not case.segments:
+        return writes, model.run_block(i, q, config)
+    config.lane_enable = 0
     events, lane_traces, wifi_trace = model.run_block(i, q, config)
+    for lane in sorted(case.lanes):
+        parts = []
+        for start, stop, threshold in case.lane_segments(lane):
+            config.lanes[lane].thresh = model.wrap_signed(threshold & 0xFFF, 12)
+            parts.append(model.run_lane(i[:stop], q[:stop], config.lanes[lane], start))
+        lane_traces[lane] = model.LaneTrace(*(np.concatenate([getattr(part, name) for part in parts], axis=-1)
+                                              for name in ("times", "z", "soft", "correlation", "hits")))
+        events += [model.Event(model.KIND_HIT, int(n), lane) for n in lane_traces[lane].hits]
+    events.sort(key=model.Event.key)
+    return writes, (events, lane_traces, wifi_trace)
+
+
+def write_case(case, directory):
+    i, q = case.band.samples(NOISE_RMS)
+    i = np.tile(i, case.repeat)
+    q = np.tile(q, case.repeat)
+    writes, (events, lane_traces, wifi_trace) = run_model(case, i, q)
     problems, summary = check_case(case, events, lane_traces, wifi_trace)
 
     folder = directory / case.name
@@ -359,6 +481,8 @@ def write_case(case, directory):
     (folder / "stim.hex").write_text("\n".join(stim) + "\n")
     config_lines = [f"{address:03x}{data & 0xFFFFFFFF:08x}" for address, data in writes] + ["fff00000000"]
     (folder / "config.hex").write_text("\n".join(config_lines) + "\n")
+    pause_lines = [f"{index:08x}{address:03x}{data & 0xFFFFFFFF:08x}" for index, address, data in case.paused_writes()]
+    (folder / "pause.hex").write_text("\n".join(pause_lines + ["fffffffffff00000000"]) + "\n")
     expect_lines = [f"{e.word():016x}" for e in events] + ["f000000000000000"]
     (folder / "expect.hex").write_text("\n".join(expect_lines) + "\n")
 
@@ -375,7 +499,8 @@ def write_case(case, directory):
     return problems, text
 
 
-CASES = [workload, ble_adjacent, ble_tone, wifi_channels, wifi_legacy, wifi_tail, two_tones, ble_basic]
+CASES = [workload, ble_adjacent, ble_tone, wifi_channels, wifi_legacy, wifi_tail, two_tones, ble_basic,
+         lane_enable, wifi_levels]
 
 
 def main():

@@ -6,6 +6,7 @@ module pdet_tb;
   localparam int STIM_MAX = 262144;
   localparam int CONFIG_MAX = 1024;
   localparam int EXPECT_MAX = 4096;
+  localparam int PAUSE_MAX = 64;
   localparam int WINDOW = 4032;
   localparam int RING = 4096;
   localparam int MAX_ERRORS = 8;
@@ -187,6 +188,14 @@ module pdet_tb;
   logic [31:0] stim_mem [STIM_MAX];
   logic [43:0] config_mem [CONFIG_MAX];
   logic [63:0] expect_mem [EXPECT_MAX];
+
+  // writes made with the case stream paused
+  logic [75:0] pause_mem [PAUSE_MAX];
+  int case_lane_mask;
+  int pause_count;
+  int pause_next;
+  int unsigned case_sample;
+  bit stream_held;
 
   // radios, index 0 BLE and 1 Wi-Fi
   bit request_wanted [2];
@@ -791,7 +800,9 @@ module pdet_tb;
           fail("extra wifi_ltf");
         end else begin
           e = expect_mem[ltf_expect[ltf_next]];
-          if (!ltf_fits(e[47:16]))
+          if (distance(now_index, e[47:16]) <= 0)
+            fail($sformatf("wifi_ltf before its sample %0d was accepted (now %0d)", e[47:16], now_index));
+          else if (!ltf_fits(e[47:16]))
             fail($sformatf("wifi_ltf %0d cycles after the cycle of its sample %0d", cycle - cycle_of_index[e[47:16] % HISTORY], e[47:16]));
           ltf_next++;
         end
@@ -991,13 +1002,17 @@ module pdet_tb;
     if (stim_mode == 1) begin
       v = rand_below(100) < valid_percent;
     end else if (stim_mode == 2 && accept) begin
-      if (case_line < case_lines) begin
+      if (pause_next < pause_count && case_sample == pause_mem[pause_next][75:44]) begin
+        stream_held = 1;
+      end else if (case_line < case_lines) begin
         if (gap_percent == 0 || rand_below(100) >= gap_percent) begin
           word = stim_mem[case_line];
           case_line++;
           v = word[24];
           i = word[23:12];
           q = word[11:0];
+          if (v)
+            case_sample++;
         end
       end else begin
         case_done = 1;
@@ -1468,9 +1483,15 @@ module pdet_tb;
       config_mem[i] = 44'hFFF_FFFF_FFFF;
     for (int i = 0; i < EXPECT_MAX; i++)
       expect_mem[i] = 64'hFFFF_FFFF_FFFF_FFFF;
+    for (int i = 0; i < PAUSE_MAX; i++)
+      pause_mem[i] = '1;
     $readmemh({"tests/cases/", name, "/stim.hex"}, stim_mem);
     $readmemh({"tests/cases/", name, "/config.hex"}, config_mem);
     $readmemh({"tests/cases/", name, "/expect.hex"}, expect_mem);
+    if (!case_file_exists(name, "pause.hex"))
+      fail($sformatf("case %s has no pause.hex", name));
+    else
+      $readmemh({"tests/cases/", name, "/pause.hex"}, pause_mem);
     case_lines = 0;
     while (case_lines < STIM_MAX && stim_mem[case_lines][31:25] == 0)
       case_lines++;
@@ -1481,6 +1502,15 @@ module pdet_tb;
       n++;
     if (n >= CONFIG_MAX)
       fail($sformatf("case %s: configuration has no end mark", name));
+    pause_count = 0;
+    while (pause_count < PAUSE_MAX && pause_mem[pause_count][43:32] != 12'hFFF)
+      pause_count++;
+    if (pause_count >= PAUSE_MAX)
+      fail($sformatf("case %s: paused writes have no end mark", name));
+    pause_next = 0;
+    case_sample = 0;
+    stream_held = 0;
+    case_lane_mask = lane_mask;
     n = 0;
     hit_count = 0;
     det_count = 0;
@@ -1573,9 +1603,29 @@ module pdet_tb;
     rst_cmd = 1;
   endtask
 
+  // The stream stays paused until the writes have been answered, so the sample of the pause is the first that meets them.
+  task automatic serve_pause();
+    int unsigned index;
+    logic [31:0] data;
+    if (!stream_held)
+      return;
+    index = pause_mem[pause_next][75:44];
+    while (pause_next < pause_count && pause_mem[pause_next][75:44] == index) begin
+      data = pause_mem[pause_next][31:0];
+      if (pause_mem[pause_next][43:32] == 12'h004)
+        data &= case_lane_mask;
+      expect_write(pause_mem[pause_next][43:32], data, 2'b00);
+      pause_next++;
+    end
+    @(posedge clk);
+    stream_held = 0;
+  endtask
+
   task automatic end_case(string name);
-    while (!case_done)
+    while (!case_done) begin
       @(posedge clk);
+      serve_pause();
+    end
     wait_cycles(260);
     while (hit_next < hit_count && hit_optional[hit_next])
       hit_next++;
@@ -1583,6 +1633,8 @@ module pdet_tb;
       ltf_next++;
     if (hit_next != hit_count || det_next != det_count || ltf_next != ltf_count)
       fail($sformatf("case %s: %0d of %0d hits, %0d of %0d detections, %0d of %0d long training fields seen", name, hit_next, hit_count, det_next, det_count, ltf_next, ltf_count));
+    if (pause_next != pause_count)
+      fail($sformatf("case %s: %0d of %0d paused writes made", name, pause_next, pause_count));
     check_events_read();
     $display("case %s done at cycle %0d: %0d hits, %0d detections, %0d long training fields", name, cycle, hits_seen, dets_seen, ltfs_seen);
     stim_mode = 0;
@@ -1648,13 +1700,17 @@ module pdet_tb;
       @(posedge clk);
   endtask
 
-  function automatic bit case_exists(string name);
+  function automatic bit case_file_exists(string name, string file);
     int fd;
-    fd = $fopen({"tests/cases/", name, "/stim.hex"}, "r");
+    fd = $fopen({"tests/cases/", name, "/", file}, "r");
     if (fd == 0)
       return 0;
     $fclose(fd);
     return 1;
+  endfunction
+
+  function automatic bit case_exists(string name);
+    return case_file_exists(name, "stim.hex");
   endfunction
 
   task automatic report_common();
@@ -1735,6 +1791,18 @@ module pdet_tb;
     run_case("ble_tone");
     if (case_exists("ble_basic"))
       run_case("ble_basic");
+    report_common();
+  endtask
+
+  task automatic run_enable();
+    watchdog_cycles = 200000;
+    run_case("lane_enable");
+    report_common();
+  endtask
+
+  task automatic run_levels();
+    watchdog_cycles = 200000;
+    run_case("wifi_levels");
     report_common();
   endtask
 
@@ -2850,6 +2918,8 @@ module pdet_tb;
       "axi": run_axi();
       "resets": run_resets();
       "lanes": run_lanes();
+      "enable": run_enable();
+      "levels": run_levels();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
