@@ -105,7 +105,7 @@ module wifi_det (
   logic        angle_valid;
   logic [15:0] angle;
   logic [2:0]  angle_delay_valid;
-  logic [15:1] angle_delay [3];
+  logic [14:0] angle_delay [3];
   logic [15:1] cfo_high;
 
   // enable, aligned with the sample at the input
