@@ -57,7 +57,7 @@ floorplan: outline
 	    cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc && $(ORFS_MAKE) do-1_synth do-floorplan'
 
 place: floorplan
-	@$(STAGE) place --inputs $(FLOW_CONFIG) flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/macro_flops.tcl \
+	@$(STAGE) place --inputs $(FLOW_CONFIG) flow/scripts/port_regions.tcl flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/macro_flops.tcl \
 	    $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc \
 	    --outputs $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc -- $(ORFS_MAKE) do-place
 

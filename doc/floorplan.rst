@@ -347,12 +347,48 @@ Logic placement
 
 The sample pins enter at the middle of the west edge, and the sample spine
 carries each sample east along the middle of the die to the lanes, the ring
-and the Wi-Fi detector. No region or fence holds any logic. The placer draws
-each unit towards the pins and macros it serves. In
+and the Wi-Fi detector. The placer draws each unit towards the pins and macros
+it serves, and only the two replay ports are held in regions. In
 ``build/flow/place.def`` the lanes lie in the west and centre of the die, the
 AXI registers near the south pins, and the ring and Wi-Fi logic beside their
 macros. The arbiter's few cells serve pins on the north and east edges and lie
 near the middle of the die.
+
+Replay port regions
+~~~~~~~~~~~~~~~~~~~
+
+Each ``*_rp_ready`` pin must reach the load enable of 49 flops within its
+port's time inside the block, 2.00 ns on the Wi-Fi port. Left to itself,
+the placer puts both ports beside the ring's central buffer, which is over
+1.3 mm from the Wi-Fi pins. ``port_regions.tcl`` therefore holds each port in
+a region at its pins before the first placement, so that the pins and the scan
+order follow it. The long wire then falls on the full-cycle path from the
+central buffer to the port's skid and output registers.
+
+A region holds the port's registers, found by the name of the port instance,
+and every gate whose outputs reach only cells already in the region. The
+search stops at gates shared with other logic, such as the central buffer's
+output mux and the reset, and never passes a register. The region is a square
+sized for the members at a density of 0.5, so that repair buffers, which join
+no region, still find room in it. The script stops if a region leaves the core
+or overlaps a macro. The figures below are read from
+``build/flow/logs/3_1_place_gp_skip_io.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - corner
+     - cells
+     - side (um)
+   * - ``wifi_port``
+     - east core edge, 10 um below the ring
+     - 583
+     - 158.8
+   * - ``ble_port``
+     - north core edge, 10 um west of the ring
+     - 529
+     - 155.0
 
 Finding macros and pins
 ~~~~~~~~~~~~~~~~~~~~~~~

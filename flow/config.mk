@@ -43,6 +43,7 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/port_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/macro_flops.tcl
