@@ -59,12 +59,30 @@ macros. Every run used four threads.
    * - R1
      - d904bd1, flow 1e5a63b
      - detailed route
-     - see record
-     -
-     -
+     - -0.84 (signed off)
+     - -24.26
+     - met
      - 2,831 tracks at global route
      - 0
      - 2.28
+   * - R2
+     - d904bd1, flow c11e10d
+     - GDS, whole sign-off
+     - -0.62
+     - -5.45
+     - +0.059
+     - 2,603 tracks at global route
+     - 0
+     - 2.23
+   * - R3
+     - 7a0ee5a
+     - GDS, whole sign-off
+     - -0.55
+     - -30.29
+     - +0.051
+     - 1,877 tracks at global route
+     - 0
+     - 2.24
 
 S1, first synthesis at full size
 --------------------------------
@@ -135,5 +153,82 @@ ring's SRAM capture flops. Detailed routing still finished with no violation
 and no antenna fault in 7 minutes 20 seconds for clock tree, global and
 detailed routing together.
 
-Not done in these runs: the plan's SRAM clock branch, the hold-buffer share,
-fill, GDS, and a whole sign-off.
+Sign-off's layout and timing groups on R1 (the CI's ``layout-check``) read
+-0.84 ns on 69 SRAM read paths into ``u_ring.captured`` and -0.32 ns on six
+``wifi_rp_data`` outputs. The hold-buffer check read 2.40% of cell area.
+
+R2, SRAM clock branch and the first whole sign-off
+--------------------------------------------------
+
+The twelve SRAM clock pins now hang on their own branch, 1.07 to 1.10 ns
+ahead of the mean register arrival at the slow corner and 0.41 to 0.51 ns at
+the fast one. After the tree's repair the worst setup slack went from
+-0.083 to +0.085 ns and hold repair from 676 to 206 buffers. Global route
+still overflowed by 2,603 tracks at the west mouth of the ring's channels,
+where the ring's first mux level had been placed south of the ring. Detailed
+routing ended clean, and the layout went through fill and GDS to a whole
+sign-off (excerpt in ``signoff_r2.txt``). DRC, LVS, IR drop (0.05%), power
+(224 mW), gate simulation, equivalence, antenna and routing passed. It
+failed on four groups:
+
+- crossings: synthesis had factored the reset bypass so that the raw
+  ``aresetn`` stayed wired into the functional reset. The bypass became a
+  mux cell kept through repair.
+- rtl: the offset delay registers, declared ``[15:1]`` in an array, were
+  paired one bit apart. They are now indexed from zero.
+- electrical: 21 slew and 18 capacitance pins over, on the capture flops'
+  long nets to the first mux level.
+- slack: -0.62 ns from the first mux level into the central buffer and
+  -0.30 ns on ``wifi_rp_data``.
+
+R3, replay port regions
+-----------------------
+
+The replay ports' registers and the gates that feed only them now stand in
+regions at their pins. Moving the output flops alone had broken their D
+paths from ``rp_ready`` (-1.24 ns at placement, run dropped); the regions
+leave the long wire on the full-cycle path into the skid register. An
+attempt to also move the ring's first mux level between its capture flops
+was dropped: its select nets, buffered before the move, then read -0.67 ns
+at placement. With the reset mux and the cuts, 106,746 cells synthesized in
+1.78 mm2 of cells, and placement met timing (+0.076 ns before the port
+regions, +0.021 ns with them, SRAM lead modelled).
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - R2
+     - R3
+   * - worst setup, slow (ns)
+     - -0.62
+     - -0.55
+   * - failing setup endpoints
+     - 28
+     - 90
+   * - ``wifi_rp_data`` output slack (ns)
+     - -0.30
+     - met
+   * - slew and capacitance pins over
+     - 39
+     - 6
+   * - crossings, rtl
+     - fail
+     - pass
+   * - global route overflow (tracks)
+     - 2,603
+     - 1,877
+   * - hold buffers (% of cell area)
+     - not measured
+     - 2.35
+
+The whole sign-off on R3 (excerpt in ``signoff_r3.txt``) passed 26 checks,
+among them crossings, rtl, equivalence, gate simulation, DRC, LVS, IR drop
+(0.10%) and power (221 mW), and failed slack, clocks and electrical. Its
+figures are recorded in ``signoff.csv``. R3's misses stand in
+``signoff/pending``. The worst is the SRAM read into
+capture flops that end up to 500 um south of their macro pins, where the
+wire eats the clock lead. The own checks on R3 passed for approved cells
+(netlist and GDS), clock insertion (2.54 ns worst at the slow corner), the
+four-state reset simulation on the final netlist, the scan shift through all
+16 chains and the floorplan, and failed for the hold-buffer share.
