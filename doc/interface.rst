@@ -319,7 +319,10 @@ sample at the pins at that ``clk`` edge, and a disabled lane drops it and
 clears. Writing a lane's registers while the
 lane runs changes its correlation from the next decimated sample, and the
 window then mixes old and new settings, so a lane should be disabled while it
-is reprogrammed. Wi-Fi thresholds and lengths take effect at the next sample.
+is reprogrammed. Wi-Fi thresholds and lengths act at the pipeline stage that uses them, so up
+to nine samples already in the detector's pipeline may see a new value.
+Disabling the detector clears it at once, and a ``wifi_cfo_valid`` still
+due is then lost. ``wifi_det_time`` holds its value between detections.
 
 Events and interrupt
 --------------------
