@@ -135,3 +135,6 @@ foreach head $heads {
     }
 }
 set_dont_touch [get_cells $fixed]
+
+# supplies of the cells added here
+global_connect
