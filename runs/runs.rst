@@ -232,3 +232,16 @@ wire eats the clock lead. The own checks on R3 passed for approved cells
 (netlist and GDS), clock insertion (2.54 ns worst at the slow corner), the
 four-state reset simulation on the final netlist, the scan shift through all
 16 chains and the floorplan, and failed for the hold-buffer share.
+
+R4, make signoff from a clean checkout
+--------------------------------------
+
+``make signoff`` on a fresh clone of commit ad8621b rebuilt the layout of R3
+(the memory branch's gate copy now has its supplies connected) and gave
+SIGNOFF OPEN: 27 checks passed, record within 2% of ``signoff.csv``, and
+slack, clocks and electrical stayed open with the same figures as R3, each
+under its pending row. The own checks passed for approved cells on the final
+netlist and GDS, the four-state reset simulation on RTL and final netlist,
+the floorplan and the scan shift through all 16 chains, and failed the
+hold-buffer share at 2.35%, which stopped the target before the clock
+insertion check (2.54 ns at the slow corner in R3).
