@@ -153,7 +153,7 @@ ci: bench model-test reset-xcheck early check-floorplan check-cells layout-check
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/pdet || status=1; \
-	$(MAKE) check-cells-final reset-xcheck check-floorplan hold-buffers clock-insertion || status=1; \
+	$(MAKE) -k check-cells-final reset-xcheck check-floorplan hold-buffers clock-insertion || status=1; \
 	$(MAKE) reset-xcheck-netlist NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status
