@@ -74,7 +74,7 @@ scan-shift: $(CHECKS_DIR)/cells/sg13g2_stdcell.v
 
 # clock insertion delay of both trees, one corner a session
 CLOCK_LIMIT := 3.0
-CLOCK_ODB ?= $(ORFS_RESULTS)/6_final.odb
+CLOCK_ODB ?= $(FINAL_RESULTS)/6_final.odb
 CORNER_LIBS_slow = $(SYNTH_LIBS)
 CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)

@@ -26,9 +26,17 @@ SYNTH_RUN = env DONT_USE_FILE=$(KIT_DIR)/dont_use.txt SYNTH_LIBS="$(SYNTH_LIBS)"
 # place and route, in the stock flow
 ORFS_WORK := $(BUILD_DIR)/flow
 ORFS_RESULTS := $(ORFS_WORK)/results
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-    WORK_HOME=$(ORFS_WORK) RESULTS_DIR=$(ORFS_RESULTS) LOG_DIR=$(ORFS_WORK)/logs REPORTS_DIR=$(ORFS_WORK)/reports \
+# The final stage has folders of its own, so that it reads the ECO's database as its
+# routed input while the routed database of the flow stays as it was.
+FINAL_RESULTS := $(ORFS_WORK)/final/results
+ORFS_MAKE_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+    WORK_HOME=$(ORFS_WORK) RESULTS_DIR=$(1) LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports \
     OBJECTS_DIR=$(ORFS_WORK)/objects BUILD_DIR=$(BUILD_DIR) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(FLOW_THREADS)
+ORFS_MAKE = $(call ORFS_MAKE_IN,$(ORFS_RESULTS),$(ORFS_WORK))
+ORFS_FINAL_MAKE = $(call ORFS_MAKE_IN,$(FINAL_RESULTS),$(ORFS_WORK)/final)
+
+# ECO on the routed database: ORFS_ECO writes 5_eco.odb beside 5_route.odb
+ORFS_ECO = $(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_eco
 PNR_INPUTS = $(PNR_TOOL) $(FLOW_HOME)/Makefile
 
 # a database as DEF and Verilog: PNR_EXPORT ODB OUTPUT_STEM
