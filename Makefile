@@ -18,7 +18,7 @@ include tools/checks.mk
 include tools/equiv.mk
 include formal/model.mk
 
-.PHONY: kit synth outline floorplan place cts grt route
+.PHONY: kit synth outline floorplan place cts grt route eco
 .PHONY: place-def place-timing picture check-cells check-floorplan flow-checks
 
 # approved cells
@@ -57,7 +57,7 @@ floorplan: outline
 	    cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc && $(ORFS_MAKE) do-1_synth do-floorplan'
 
 place: floorplan
-	@$(STAGE) place --inputs $(FLOW_CONFIG) flow/scripts/port_regions.tcl flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/macro_flops.tcl \
+	@$(STAGE) place --inputs $(FLOW_CONFIG) flow/scripts/port_regions.tcl flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/macro_flops.tcl flow/scripts/post_global_place.tcl flow/scripts/reset_ports.tcl \
 	    $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc \
 	    --outputs $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc -- $(ORFS_MAKE) do-place
 
@@ -106,17 +106,25 @@ check-floorplan: place-def
 flow-checks: check-cells check-floorplan
 
 # routed design for the open tools and the checks
-route-def: route
-	@$(STAGE) route-def --inputs $(ORFS_RESULTS)/5_route.odb flow/scripts/write_def.tcl \
+route-def: eco
+	@$(STAGE) route-def --inputs $(ORFS_RESULTS)/5_eco.odb flow/scripts/write_def.tcl \
 	    --outputs $(FLOW_BUILD)/route.def $(FLOW_BUILD)/route.v -- \
-	    sh -c 'ODB=$(ORFS_RESULTS)/5_route.odb OUTPUT=$(FLOW_BUILD)/route $(PNR_EXPORT) > $(FLOW_BUILD)/route_def.log 2>&1'
+	    sh -c 'ODB=$(ORFS_RESULTS)/5_eco.odb OUTPUT=$(FLOW_BUILD)/route $(PNR_EXPORT) > $(FLOW_BUILD)/route_def.log 2>&1'
 
-# fill, final report and GDS
-final: route
-	@$(STAGE) final --inputs $(FLOW_CONFIG) $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc \
+# ECO on the routed database: repairs what still misses once the wires are extracted
+eco: route
+	@$(STAGE) eco --inputs $(FLOW_CONFIG) flow/scripts/eco.tcl flow/scripts/fastroute.tcl \
+	    $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc \
+	    --outputs $(ORFS_RESULTS)/5_eco.odb -- $(ORFS_ECO)
+
+# fill, final report and GDS, from the ECO's database
+final: eco
+	@$(STAGE) final --inputs $(FLOW_CONFIG) $(ORFS_RESULTS)/5_eco.odb $(ORFS_RESULTS)/5_route.sdc \
 	    --outputs $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds -- \
-	    sh -c '$(ORFS_MAKE) do-finish do-gds && cp $(ORFS_RESULTS)/6_final.def $(FLOW_BUILD)/final.def && \
-	    cp $(ORFS_RESULTS)/6_final.v $(FLOW_BUILD)/final.v && cp $(ORFS_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds'
+	    sh -c 'mkdir -p $(FINAL_RESULTS) && cp $(ORFS_RESULTS)/5_eco.odb $(FINAL_RESULTS)/5_route.odb && \
+	    cp $(ORFS_RESULTS)/5_route.sdc $(FINAL_RESULTS)/5_route.sdc && $(ORFS_FINAL_MAKE) do-finish do-gds && \
+	    cp $(FINAL_RESULTS)/6_final.def $(FLOW_BUILD)/final.def && \
+	    cp $(FINAL_RESULTS)/6_final.v $(FLOW_BUILD)/final.v && cp $(FINAL_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds'
 
 hold-buffers: final
 	python3 checks/hold_buffers.py --def $(FLOW_BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEFS)

@@ -213,7 +213,27 @@ Wi-Fi lines sit behind the detector's clock gate, whose output lies deep in
 the register tree, so their branch starts with a copy of that gate with the
 same enable and test enable. Once the tree exists the constraints are read
 again, so that port budgets count from the mean register arrival, and timing
-repair runs only then. Hold repair keeps 0.1 ns of margin.
+repair runs only then. Hold repair keeps 0.1 ns of margin. Repair of slew and
+capacitance keeps 20% below Liberty's limits (``CAP_MARGIN``,
+``SLEW_MARGIN``), since the routed layout's extracted wires load the long nets
+more than the estimates do: without the margin, 2 slew and 4 capacitance pins
+of the ring's first mux level were over at sign-off.
+
+ECO on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/eco.tcl`` is the last routed stage (``make eco``). It reads the
+routed database, extracts its wires and reports the worst setup and hold
+slack and the slew, capacitance and fan-out misses of the standard cells. It
+repairs slew and capacitance with the same margins, setup where it misses and
+hold where the slack is under 0.02 ns. Unchanged cells are locked while the
+new and changed ones are legalized, the wires of every net whose pins changed
+or that touches a changed cell are taken up, and incremental global routing
+and detailed routing wire them again before the fill cells return. With
+nothing changed, the layout passes on as it was. The final stage reads the
+ECO's database. The memories' Liberty views give their outputs a capacitance
+limit of 6.4e-14 in units of pF, which no load meets; the ECO counts those
+608 pins apart and leaves them.
 
 Floorplan
 ---------
@@ -408,12 +428,23 @@ lines from their placed macros, derives the windows above from them and from
 the die, and fails if any signal port is left without a window.
 
 ``macro_flops.tcl`` runs after global placement. For each signal pin of each
-macro it follows a net of exactly two pins, through at most eight buffers, to
-the D or Q pin of a scan flop. It moves that flop into the row just outside
-the macro's keep-out, centred on the pin, and removes the buffers between
-them. A flop that captures a memory output, or alone drives a memory input,
-thus stands in front of its pin before legalization. Pins on nets with more
-loads, such as the ring's shared write data, are left to the placer.
+macro it follows a net of exactly two pins, through at most eight buffers and
+inverters with an even number of inverters, to the D or Q pin of a scan flop.
+It moves that flop into the row just outside the macro's keep-out, centred on
+the pin, removes the buffers and inverters between them and joins the flop's
+pin to the macro pin's net. A flop that captures a memory output, or alone
+drives a memory input, thus stands in front of its pin before legalization.
+Pins on nets with more loads, such as the ring's shared write data, are left
+to the placer. The timing-driven placement puts inverter pairs as well as
+buffers on these nets; while the script followed buffers only, 37 of the 384
+ring capture flops stayed up to 688 um from their pins and their reads missed
+setup by 0.55 ns. Following inverter pairs too, it moves 608 flops and every
+ring capture flop ends within 38 um of its pin after legalization.
+
+``reset_ports.tcl`` runs after it and puts an input buffer on ``rst_n`` and
+``aresetn``. The port buffering skips both, since each reaches a reset bypass
+mux that is kept untouched, and every port needs a buffer between it and the
+logic.
 
 Layers and power
 ----------------

@@ -36,14 +36,15 @@ Views
        ``flow/sdc/pdet.sdc``
      -
      - in the repository
-   * - routed layout
-     - ``build/flow/results/5_route.odb``
-     - ``route``
+   * - routed layout after the ECO
+     - ``build/flow/results/5_eco.odb``
+     - ``eco``
      - built, in the router's own database format
    * - GDS, final DEF and netlist
-     -
-     -
-     - planned
+     - ``build/flow/final.gds``, ``build/flow/final.def``,
+       ``build/flow/final.v``
+     - ``final``
+     - built
    * - LEF abstract
      -
      -
@@ -53,9 +54,10 @@ Views
      -
      - planned
    * - SPEF
-     -
-     -
-     - planned
+     - ``build/flow/final/results/6_final.spef``, from the flow's
+       extraction
+     - ``final``
+     - built
 
 Clocks
 ------

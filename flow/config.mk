@@ -42,11 +42,15 @@ export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 
 # placement
+# Repair keeps 20% below Liberty's slew and capacitance limits, since the extracted
+# wires of the routed layout load the long nets more than the estimates do.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/port_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/macro_flops.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 

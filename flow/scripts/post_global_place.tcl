@@ -1,0 +1,3 @@
+# after global placement: flops to the memory pins, then the reset port buffers
+source [file join [file dirname [info script]] macro_flops.tcl]
+source [file join [file dirname [info script]] reset_ports.tcl]
