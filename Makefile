@@ -6,6 +6,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/pdet.v
 FLOW_BUILD := $(BUILD_DIR)/flow
 FLOW_SDC := flow/sdc/pdet.sdc
 STAGE = python3 flow/scripts/stage.py --stamps $(FLOW_BUILD)/stamps
+SIGNOFF_CONFIG := signoff/pdet.toml
 
 # sources
 DESIGN_JSON := design.json
@@ -18,8 +19,8 @@ include tools/checks.mk
 include tools/equiv.mk
 include formal/model.mk
 
-.PHONY: kit synth outline floorplan place cts grt route eco
-.PHONY: place-def place-timing picture check-cells check-floorplan flow-checks
+.PHONY: kit synth outline floorplan place cts grt route routed-def eco-parasitics eco
+.PHONY: place-def place-timing picture check-cells check-cells-route check-floorplan flow-checks
 
 # approved cells
 kit:
@@ -99,6 +100,10 @@ check-cells: synth place-def
 	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
 	    --netlist $(SYNTH_NETLIST) $(FLOW_BUILD)/place.v
 
+check-cells-route: route-def
+	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
+	    --netlist $(FLOW_BUILD)/route.v
+
 check-floorplan: place-def
 	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/place.def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
 	    --config flow/config.mk --outline $(DIE_AREA_FILE) --scan-chains 16
@@ -111,11 +116,26 @@ route-def: eco
 	    --outputs $(FLOW_BUILD)/route.def $(FLOW_BUILD)/route.v -- \
 	    sh -c 'ODB=$(ORFS_RESULTS)/5_eco.odb OUTPUT=$(FLOW_BUILD)/route $(PNR_EXPORT) > $(FLOW_BUILD)/route_def.log 2>&1'
 
-# ECO on the routed database: repairs what still misses once the wires are extracted
-eco: route
-	@$(STAGE) eco --inputs $(FLOW_CONFIG) flow/scripts/eco.tcl flow/scripts/fastroute.tcl \
-	    $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc \
-	    --outputs $(ORFS_RESULTS)/5_eco.odb -- $(ORFS_ECO)
+# ECO on the routed database: repairs what still misses in the sign-off extraction of
+# the routed layout, which the sign-off command writes for each corner
+ECO_PARASITICS := $(BUILD_DIR)/signoff/eco/parasitics
+ECO_SPEFS := $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef
+
+routed-def: route
+	@$(STAGE) routed-def --inputs $(ORFS_RESULTS)/5_route.odb flow/scripts/write_def.tcl \
+	    --outputs $(FLOW_BUILD)/routed.def $(FLOW_BUILD)/routed.v -- \
+	    sh -c 'ODB=$(ORFS_RESULTS)/5_route.odb OUTPUT=$(FLOW_BUILD)/routed $(PNR_EXPORT) > $(FLOW_BUILD)/routed_def.log 2>&1'
+
+eco-parasitics: routed-def
+	@$(STAGE) eco-parasitics --inputs $(FLOW_BUILD)/routed.def $(FLOW_BUILD)/routed.v $(SIGNOFF_CONFIG) \
+	    signoff/pdet.limits.toml --outputs $(ECO_SPEFS) -- \
+	    signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_BUILD)/routed --only parasitics --out $(BUILD_DIR)/signoff/eco
+
+eco: eco-parasitics
+	@$(STAGE) eco --inputs $(FLOW_CONFIG) flow/scripts/eco.tcl flow/scripts/fastroute.tcl flow/scripts/dont_use.tcl \
+	    $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(ECO_SPEFS) \
+	    --outputs $(ORFS_RESULTS)/5_eco.odb -- \
+	    env ECO_SLOW_SPEF=$(word 1,$(ECO_SPEFS)) ECO_FAST_SPEF=$(word 2,$(ECO_SPEFS)) $(ORFS_ECO)
 
 # fill, final report and GDS, from the ECO's database
 final: eco
@@ -134,7 +154,6 @@ check-cells-final: final
 	    --netlist $(FLOW_BUILD)/final.v --gds $(FLOW_BUILD)/final.gds
 
 # sign-off
-SIGNOFF_CONFIG := signoff/pdet.toml
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
 .PHONY: bench model-test early layout-check ci final check-cells-final hold-buffers signoff
@@ -152,7 +171,7 @@ layout-check: route-def
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_BUILD)/route --only placement,macros,grid,routing,slack,sdc,constrained,exceptions \
 	    --out $(SIGNOFF_OUT)/layout
 
-ci: bench model-test reset-xcheck early check-floorplan check-cells layout-check
+ci: bench model-test reset-xcheck early check-floorplan check-cells layout-check check-cells-route
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/route.v
 	$(MAKE) equiv NETLIST=$(FLOW_BUILD)/route.v
 

@@ -222,18 +222,23 @@ of the ring's first mux level were over at sign-off.
 ECO on the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/scripts/eco.tcl`` is the last routed stage (``make eco``). It reads the
-routed database, extracts its wires and reports the worst setup and hold
-slack and the slew, capacitance and fan-out misses of the standard cells. It
-repairs slew and capacitance with the same margins, setup where it misses and
-hold where the slack is under 0.02 ns. Unchanged cells are locked while the
-new and changed ones are legalized, the wires of every net whose pins changed
-or that touches a changed cell are taken up, and incremental global routing
-and detailed routing wire them again before the fill cells return. With
-nothing changed, the layout passes on as it was. The final stage reads the
-ECO's database. The memories' Liberty views give their outputs a capacitance
-limit of 6.4e-14 in units of pF, which no load meets; the ECO counts those
-608 pins apart and leaves them.
+``flow/scripts/eco.tcl`` is the last routed stage (``make eco``). The routed
+database is first written as DEF (``make routed-def``) and the sign-off
+command's parasitics group extracts it at each corner (``make
+eco-parasitics``). The ECO reads the routed database with those parasitics,
+since the flow's own extraction reads long nets lighter: on one select path
+of the ring's first mux level it read +0.19 ns where sign-off read -0.41 ns.
+It reports the worst setup and hold slack and the slew, capacitance and
+fan-out misses of the standard cells, repairs slew and capacitance with the
+flow's margins, setup where the slack is under 0.1 ns and hold where it is
+under 0.02 ns. Unchanged cells are locked while the new and changed ones are
+legalized, the wires of every net whose pins changed or that touches a
+changed cell are taken up, and incremental global routing and detailed
+routing wire them again before the fill cells return. With nothing changed,
+the layout passes on as it was. The final stage reads the ECO's database. The
+memories' Liberty views give their outputs a capacitance limit of 6.4e-14 in
+units of pF, which no load meets; the ECO counts those pins apart and leaves
+them.
 
 Floorplan
 ---------

@@ -1,13 +1,20 @@
 # ECO on the routed layout
-# Reads the routed database, extracts its wires and repairs what still misses at the slow
-# and fast corners: slew, capacitance, fanout, setup and hold. Cells that the repair leaves
+# Reads the routed database with the parasitics that the sign-off extraction wrote for it,
+# one file for each corner, and repairs what still misses at the slow and fast corners:
+# slew, capacitance, fan-out, setup and hold. The flow's own extraction reads long nets
+# lighter than the sign-off's (one select path read +0.19 ns here and -0.41 ns at
+# sign-off), so the repair works from the sign-off's wires. Cells that the repair leaves
 # alone are locked while the new and changed ones are legalized, and only the nets whose
 # pins changed or moved are routed again. With nothing to repair the layout passes on
 # unchanged. The result is 5_eco.odb, which the final stage reads in place of 5_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+# approved cells only, as in every stage, and the reset bypass muxes untouched
+source [file join [file dirname [info script]] dont_use.tcl]
 
+# slack kept in hand against the small remaining differences from the sign-off timing
+set ::eco_setup_margin 0.1
 set ::eco_hold_margin 0.02
 set ::eco_block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
@@ -82,20 +89,26 @@ proc eco_nets {} {
     return $nets
 }
 
-eco_extract 5_eco_before
+# the sign-off extraction of the routed layout, one file for each corner of the flow
+foreach {corner spef} [list slow $::env(ECO_SLOW_SPEF) fast $::env(ECO_FAST_SPEF)] {
+    if {![file exists $spef]} {
+        utl::error FLW 187 "no parasitics for the $corner corner: $spef"
+    }
+    read_spef -corner $corner $spef
+}
 set before [eco_state $::env(REPORTS_DIR)/5_eco_before_limits.rpt]
 utl::info FLW 181 "ECO input: [eco_describe $before]"
 
 # repair
-# Limits are repaired with the flow's margins, since the sign-off extraction loads long
-# nets a little more than this one; setup and hold only where they miss.
+# Limits are repaired with the flow's margins, as in the earlier stages; setup and hold
+# only where they miss the margins above.
 set cells [eco_cells]
 set nets [eco_nets]
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-if {[dict get $before setup] < 0} {
-    repair_timing -setup -setup_margin 0 -verbose
+if {[dict get $before setup] < $::eco_setup_margin} {
+    repair_timing -setup -setup_margin $::eco_setup_margin -verbose
 }
 if {[dict get $before hold] < $::eco_hold_margin} {
     repair_timing -hold -hold_margin $::eco_hold_margin -verbose
@@ -190,5 +203,5 @@ check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 eco_extract 5_eco_after
-utl::info FLW 185 "ECO result: [eco_describe [eco_state $::env(REPORTS_DIR)/5_eco_after_limits.rpt]]"
+utl::info FLW 185 "ECO result in the flow's own extraction: [eco_describe [eco_state $::env(REPORTS_DIR)/5_eco_after_limits.rpt]]"
 orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
