@@ -173,3 +173,39 @@ specified arithmetic, and no test covers them yet.
        and is vetoed at 124.
      - medium
      - Open. The cases use 124 and avoid channel 7.
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant draw of run R5 (``build/signoff/pdet/mutants/mutants.csv``)
+caught 27 of 30 mutants of the whole design and 20 of 20 of the control
+logic; one further mutant was proved equivalent and one set aside. Three
+survive. None has a test that catches it yet, and each stays listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - draw
+     - mutant
+     - why no test catches it
+   * - 11
+     - ``rtl/nco_mixer.sv``: bit 4 of a mixer's ``sin_magnitude`` stuck at 1
+       while the lane is cleared.
+     - The stuck value exists only while the lane is cleared, and in those
+       cycles the sample registers that it multiplies are cleared to zero
+       as well. The first cycle after the clear loads a new magnitude. No
+       output of the block can show the bit, so no bench test can catch it;
+       it has not been proved equivalent by a tool.
+   * - 15
+     - ``rtl/ble_lane.sv``: bit 24 of lane 4's ``soft_index`` stuck at 0,
+       which is bit 27 of ``ble_hit_time``.
+     - The bit first turns 1 after 2^27 samples, 0.84 s of stream, and the
+       sample count has no preset at the interface. The bench's runs are
+       far shorter. A test needs a run of that length or a preset that the
+       interface does not define.
+   * - 23
+     - ``rtl/sram_256x64.sv``: ``test_mode`` stuck at 0 in a memory
+       wrapper's enable.
+     - The interface specification does not define the memories' behaviour
+       in test mode, so the bench has nothing to check there.

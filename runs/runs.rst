@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each run is named by its stage and a number. Timing is at the slow corner
+Each run is named by its stage and a number; X marks a trial whose layout
+was not kept. Timing is at the slow corner
 (1.08 V, 125 C) with 5% OCV and 0.19 ns of setup uncertainty, on scan flops.
 Hold is at the fast corner. Slack before the clock tree is with ideal clocks,
 and "lead" means that the SRAM clock pins were modelled 1.1 ns early, as the
@@ -83,6 +84,33 @@ macros. Every run used four threads.
      - 1,877 tracks at global route
      - 0
      - 2.24
+   * - X1
+     - 27ab8f6
+     - GDS, whole sign-off
+     - -0.41
+     - -0.43
+     - +0.069
+     - 3,282 tracks at global route
+     - 0
+     - 2.20
+   * - X2
+     - 27ab8f6 with pair regions
+     - global route, stopped
+     - -0.10 (placement, lead)
+     - -0.17 (placement, lead)
+     -
+     - 11,265 tracks at global route
+     -
+     -
+   * - R5
+     - 03a7c23
+     - GDS, whole sign-off
+     - +0.006
+     - 0
+     - +0.069
+     - 3,282 tracks at global route
+     - 0
+     - 2.20
 
 S1, first synthesis at full size
 --------------------------------
@@ -245,3 +273,61 @@ netlist and GDS, the four-state reset simulation on RTL and final netlist,
 the floorplan and the scan shift through all 16 chains, and failed the
 hold-buffer share at 2.35%, which stopped the target before the clock
 insertion check (2.54 ns at the slow corner in R3).
+
+X1, capture flops at their pins and a first ECO
+-----------------------------------------------
+
+R3's capture flops that ended up to 500 um from their SRAM pins sat behind
+inverter pairs that the timing-driven placement had put on their nets, and
+``macro_flops.tcl`` followed only buffers. It now follows inverter pairs
+too: 608 flops moved to the memory pins, 760 buffers and inverters removed,
+and after legalization every ring capture flop lies within 38 um of its pin
+(R3: 37 of 384 over 100 um, up to 688 um). With the flops in place, hold
+repair at global route fell from 4,631 to 601 buffers, and the hold-buffer
+share from 2.35% to 0.42%. The reset ports got their input buffers, and
+repair keeps 20% below Liberty's slew and capacitance limits.
+
+The whole sign-off passed the electrical and clock checks that R3 failed,
+and failed setup by -0.41 ns on three paths from the ring's one-hot select
+``captured_select[5]`` through a weak and-or gate of the first mux level into
+``pair_word[2]``: the and-or gate sat in the channel and drove the wire to
+its register by the central buffer. The first ECO, working from the flow's
+own extraction, had read +0.19 ns on that path. The approved-cell check
+found 23 ``sg13g2_buf_1`` and one ``sg13g2_inv_1``, which that ECO had used
+since it did not apply the approved list.
+
+X2, first mux level in its channel
+----------------------------------
+
+Holding each pair's 48 registers and their gates in a region over the middle
+of the pair's channel, with three rows left free along each bank for the
+capture flops, placed them there (placement -0.10 ns, SRAM lead modelled,
+on the Wi-Fi metric), but global routing overflowed by 11,265 tracks, most in
+the channels, and the run was stopped there.
+
+R5, ECO from the sign-off extraction
+------------------------------------
+
+The ECO now reads the parasitics that the sign-off command writes for the
+routed layout at each corner. Its input read -0.460 ns of setup, +0.062 ns
+of hold and 12 slew and 17 capacitance misses; it resized and added cells
+(563 cells new, changed or moved, 1,087 nets routed again) and detailed
+routing ended with no violation. From ``build/flow/logs/5_eco.log``::
+
+    [INFO FLW-0181] ECO input: setup -0.460 ns, hold 0.062 ns, 12 slew, 17 capacitance,
+        0 fanout misses (and 617 at memory pins)
+    [INFO FLW-0183] ECO: 563 cells new, changed or moved; 1087 nets to route again,
+        409 wires taken up
+    [INFO DRT-0199]   Number of violations = 0.
+
+The whole sign-off with ``--record`` gave SIGNOFF PASS, 28 checks passed
+(excerpt in ``signoff_r5.txt``): setup +0.006 ns, hold +0.069 ns, no slew or
+capacitance miss, clock pins 77 ps worst at the typical corner, IR drop
+0.12%, power 220 mW, DRC, LVS and routing clean. The locked limits were not
+compared in that working copy. The own checks passed: approved cells on the
+final and routed netlists and the GDS, floorplan (62.3% at placement),
+hold buffers 0.42%, clock insertion 2.145 to 2.281 ns (clk) and 2.262 to
+2.276 ns (aclk) at the slow corner, the four-state reset simulation on RTL
+and final netlist, and the scan shift through all 16 chains. The mutant
+draw caught 27 of 30 and 20 of 20; the three survivors are listed in
+``doc/design_review.rst``.
