@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=lanes",
       "+test=enable",
-      "+test=levels"
+      "+test=levels",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

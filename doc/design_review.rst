@@ -177,10 +177,12 @@ specified arithmetic, and no test covers them yet.
 Surviving mutants
 -----------------
 
-The sign-off's mutant draw of run R5 (``build/signoff/pdet/mutants/mutants.csv``)
-caught 27 of 30 mutants of the whole design and 20 of 20 of the control
-logic; one further mutant was proved equivalent and one set aside. Three
-survive. None has a test that catches it yet, and each stays listed here.
+The sign-off's mutant draw caught 27 of 30 mutants of the whole design and
+20 of 20 of the control logic in run R5. Mutant 23 (``test_mode`` stuck at 0
+in the enable of the 256x64 memory wrapper) survived there and is now caught
+by ``test=testmode``, which holds the ring and the Wi-Fi window lines in test
+mode and checks that their contents stay as before (run B1: 28 of 30 and
+20 of 20). Two mutants survive, and each stays listed here.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +206,3 @@ survive. None has a test that catches it yet, and each stays listed here.
        sample count has no preset at the interface. The bench's runs are
        far shorter. A test needs a run of that length or a preset that the
        interface does not define.
-   * - 23
-     - ``rtl/sram_256x64.sv``: ``test_mode`` stuck at 0 in a memory
-       wrapper's enable.
-     - The interface specification does not define the memories' behaviour
-       in test mode, so the bench has nothing to check there.

@@ -196,6 +196,8 @@ module pdet_tb;
   int pause_next;
   int unsigned case_sample;
   bit stream_held;
+  logic [23:0] steady_sample;
+  bit test_mode_cmd;
 
   // radios, index 0 BLE and 1 Wi-Fi
   bit request_wanted [2];
@@ -1001,6 +1003,10 @@ module pdet_tb;
     q = 12'(rand32());
     if (stim_mode == 1) begin
       v = rand_below(100) < valid_percent;
+    end else if (stim_mode == 3) begin
+      v = 1;
+      i = steady_sample[23:12];
+      q = steady_sample[11:0];
     end else if (stim_mode == 2 && accept) begin
       if (pause_next < pause_count && case_sample == pause_mem[pause_next][75:44]) begin
         stream_held = 1;
@@ -1022,7 +1028,8 @@ module pdet_tb;
     rf_i = i;
     rf_q = q;
     if (v && accept) begin
-      sample_mem[now_index % HISTORY] = {i, q};
+      // With test_mode high the ring is not written, so its word still holds the samples of one lap before.
+      sample_mem[now_index % HISTORY] = test_mode === 1'b1 ? sample_mem[(now_index - RING) % HISTORY] : {i, q};
       cycle_of_index[now_index % HISTORY] = cycle;
       now_index++;
       last_accept_cycle = cycle;
@@ -1303,6 +1310,7 @@ module pdet_tb;
     end
     tick_axi();
     tick_reset_pins();
+    test_mode = test_mode_cmd;
     accept = rst_acted && rst_n === 1'b1 && rst_high_edges >= 2;
     tick_stimulus(accept);
     for (int r = 0; r < 2; r++) begin
@@ -2746,6 +2754,121 @@ module pdet_tb;
     report_common();
   endtask
 
+  // test mode
+  task automatic stop_stream_even();
+    @(posedge clk);
+    while (now_index[0])
+      @(posedge clk);
+    stim_mode = 0;
+  endtask
+
+  // A word reaches its bank some cycles after its second sample, so test_mode changes only with the stream
+  // stopped on a whole word and the last write done. rst_n and aresetn stay high, which the bypassed
+  // synchronizers pass through unchanged.
+  task automatic set_test_mode(bit level);
+    stop_stream_even();
+    wait_cycles(32);
+    test_mode_cmd = level;
+    wait_cycles(4);
+  endtask
+
+  task automatic feed_steady(int n);
+    @(posedge clk);
+    stim_mode = 3;
+    wait_samples(n);
+    stim_mode = 0;
+  endtask
+
+  task automatic restart_detector();
+    write_reg(12'h008, 32'h0);
+    wait_cycles(4);
+    write_reg(12'h008, 32'h1);
+    wait_cycles(4);
+  endtask
+
+  task automatic expect_steady_detection(int unsigned first, int dets_before, bit wanted, string what);
+    int unsigned want_time;
+    int seen;
+    want_time = first + 2 * 128 + 64 - 2;
+    seen = dets_seen - dets_before;
+    if (wanted && (seen != 1 || last_det_time !== want_time))
+      fail($sformatf("%s: %0d detections, last at %0d, expected one at %0d", what, seen, last_det_time, want_time));
+    if (!wanted && seen != 0)
+      fail($sformatf("%s: %0d detections, last at %0d, expected none", what, seen, last_det_time));
+  endtask
+
+  task automatic run_testmode();
+    int unsigned held_first;
+    int unsigned held_last;
+    int unsigned first;
+    int dets_before;
+    int beats;
+    watchdog_cycles = 60000;
+    reset_both();
+    read_id();
+
+    // ring held in test mode
+    event_mode = EVENTS_NONE;
+    stream_random(100);
+    wait_samples(4500);
+    set_test_mode(1);
+    held_first = now_index;
+    stream_random(90);
+    wait_samples(600);
+    set_test_mode(0);
+    held_last = now_index - 1;
+    stream_random(100);
+    wait_samples(300);
+    take_grant(BLE);
+    set_ready(BLE, 100);
+    beats = replay_total_beats[BLE];
+    start_replay(BLE, held_first - 200);
+    wait_replay_caught_up(BLE);
+    if (replay_total_beats[BLE] - beats < (held_last - held_first + 400) / 2)
+      fail($sformatf("replay over the held samples %0d to %0d gave %0d beats", held_first, held_last, replay_total_beats[BLE] - beats));
+    drop_grant(BLE);
+    stop_stream_even();
+    wait_cycles(32);
+
+    // Wi-Fi lines held in test mode
+    // A steady tone gives P_128 = R_128 once the window is full, above the threshold of 0.75. The products of
+    // the first 128 samples after enable are zero, and when 64 of them are held back by test_mode their
+    // entries keep the tone's products from the run before. P_128 then settles at half of R_128.
+    event_mode = EVENTS_ANY;
+    steady_sample = {12'd1000, 12'd1000};
+    write_reg(12'h020, 32'h0000_00C0);
+    write_reg(12'h024, 32'h1);
+    write_reg(12'h02C, 32'h0000_0040);
+    write_reg(12'h030, 32'h1FF);
+    write_reg(12'h008, 32'h1);
+    wait_cycles(4);
+    dets_before = dets_seen;
+    first = now_index;
+    feed_steady(1400);
+    wait_cycles(32);
+    expect_steady_detection(first, dets_before, 1, "steady tone");
+
+    restart_detector();
+    dets_before = dets_seen;
+    first = now_index;
+    feed_steady(32);
+    set_test_mode(1);
+    feed_steady(64);
+    set_test_mode(0);
+    feed_steady(1000);
+    wait_cycles(32);
+    expect_steady_detection(first, dets_before, 0, "steady tone with 64 samples in test mode");
+
+    restart_detector();
+    dets_before = dets_seen;
+    first = now_index;
+    feed_steady(400);
+    wait_cycles(32);
+    expect_steady_detection(first, dets_before, 1, "steady tone after restart");
+    write_reg(12'h008, 32'h0);
+    report_common();
+  endtask
+
   initial begin
     errors = 0;
     cycle = 0;
@@ -2789,6 +2912,8 @@ module pdet_tb;
     axi_rready = 0;
     scan_en = 0;
     test_mode = 0;
+    test_mode_cmd = 0;
+    steady_sample = 0;
     scan_in = 0;
     stim_mode = 0;
     valid_percent = 100;
@@ -2920,6 +3045,7 @@ module pdet_tb;
       "lanes": run_lanes();
       "enable": run_enable();
       "levels": run_levels();
+      "testmode": run_testmode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
