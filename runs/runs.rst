@@ -329,5 +329,16 @@ final and routed netlists and the GDS, floorplan (62.3% at placement),
 hold buffers 0.42%, clock insertion 2.145 to 2.281 ns (clk) and 2.262 to
 2.276 ns (aclk) at the slow corner, the four-state reset simulation on RTL
 and final netlist, and the scan shift through all 16 chains. The mutant
-draw caught 27 of 30 and 20 of 20; the three survivors are listed in
+draw caught 27 of 30 and 20 of 20; of its three survivors, mutant 23 is
+caught since B1.
+
+B1, bench with the test-mode run
+--------------------------------
+
+``make bench`` on commit 4b6a16e ran the sign-off's lock, design, bench,
+coverage and mutants groups with the new ``test=testmode`` run: 16 of 16
+bench runs passed, coverage stayed at 99.7% of lines and 97.7% of branches,
+and the mutant draw caught 28 of 30 of the whole design (93.3%, limit 85%)
+and 20 of 20 of the control logic. Mutant 23, which survived in R5, is
+caught; mutants 11 and 15 survive and are listed in
 ``doc/design_review.rst``.
