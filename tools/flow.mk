@@ -42,5 +42,9 @@ PNR_INPUTS = $(PNR_TOOL) $(FLOW_HOME)/Makefile
 # a database as DEF and Verilog: PNR_EXPORT ODB OUTPUT_STEM
 PNR_EXPORT = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit flow/scripts/write_def.tcl
 
+# hand-off timing model of one corner, and the abstract LEF with the slow one:
+# PNR_VIEWS VIEW_CORNER VIEW_LIBS ODB SPEF VIEW_SDC OUTPUT
+PNR_VIEWS = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit flow/scripts/views.tcl
+
 # slack of a database at each corner: PNR_TIMING ODB SDC REPORT
 PNR_TIMING = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit flow/scripts/timing.tcl
