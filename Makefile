@@ -146,6 +146,20 @@ final: eco
 	    cp $(FINAL_RESULTS)/6_final.def $(FLOW_BUILD)/final.def && \
 	    cp $(FINAL_RESULTS)/6_final.v $(FLOW_BUILD)/final.v && cp $(FINAL_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds'
 
+# hand-off views: timing models, abstract, GDS, netlist, SPEF and constraints
+VIEWS_DIR := $(BUILD_DIR)/views
+views: final
+	@$(STAGE) views --inputs $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef flow/scripts/views.tcl \
+	    $(FLOW_SDC) flow/sdc/func.sdc flow/sdc/shift.sdc $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v \
+	    --outputs $(foreach corner,slow typ fast,$(VIEWS_DIR)/pdet_$(corner).lib) $(VIEWS_DIR)/pdet.lef $(VIEWS_DIR)/pdet.gds \
+	    $(VIEWS_DIR)/pdet.v $(VIEWS_DIR)/pdet.spef -- \
+	    sh -c 'mkdir -p $(VIEWS_DIR) && for corner in slow typ fast; do \
+	    case $$corner in slow) libs="$(CORNER_LIBS_slow)";; typ) libs="$(CORNER_LIBS_typ)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
+	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs" ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef \
+	    VIEW_SDC=flow/sdc/func.sdc OUTPUT=$(VIEWS_DIR) $(PNR_VIEWS) > $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; done && \
+	    cp $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/pdet.gds && cp $(FLOW_BUILD)/final.v $(VIEWS_DIR)/pdet.v && \
+	    cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/pdet.spef && cp $(FLOW_SDC) flow/sdc/func.sdc flow/sdc/shift.sdc $(VIEWS_DIR)/'
+
 hold-buffers: final
 	python3 checks/hold_buffers.py --def $(FLOW_BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEFS)
 
@@ -156,7 +170,7 @@ check-cells-final: final
 # sign-off
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-.PHONY: bench model-test early layout-check ci final check-cells-final hold-buffers signoff
+.PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

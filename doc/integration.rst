@@ -33,9 +33,11 @@ Views
      - built
    * - constraints
      - ``flow/sdc/func.sdc``, ``flow/sdc/shift.sdc``, both reading
-       ``flow/sdc/pdet.sdc``
-     -
-     - in the repository
+       ``flow/sdc/pdet.sdc``, copied to ``build/views``
+     - ``views``
+     - in the repository; ``pdet.sdc`` takes its port budgets from the
+       mean clock arrival through the installed sign-off command's SDC
+       helper, so reading it needs that installation
    * - routed layout after the ECO
      - ``build/flow/results/5_eco.odb``
      - ``eco``
@@ -46,17 +48,18 @@ Views
      - ``final``
      - built
    * - LEF abstract
-     -
-     -
-     - planned
+     - ``build/views/pdet.lef``
+     - ``views``
+     - built
    * - Liberty, one file for each corner
-     -
-     -
-     - planned
+     - ``build/views/pdet_slow.lib``, ``pdet_typ.lib``, ``pdet_fast.lib``
+     - ``views``
+     - built, from the functional constraints without the driving cell,
+       one corner loaded at a time
    * - SPEF
-     - ``build/flow/final/results/6_final.spef``, from the flow's
-       extraction
-     - ``final``
+     - ``build/views/pdet.spef``, from the flow's extraction of the final
+       layout
+     - ``views``
      - built
 
 Clocks
