@@ -111,6 +111,15 @@ macros. Every run used four threads.
      - 3,282 tracks at global route
      - 0
      - 2.20
+   * - R6
+     - 9fbfe60, clean checkout
+     - GDS, ``make signoff``
+     - +0.006
+     - 0
+     - +0.069
+     - 3,282 tracks at global route
+     - 0
+     - 2.20
 
 S1, first synthesis at full size
 --------------------------------
@@ -342,3 +351,14 @@ and the mutant draw caught 28 of 30 of the whole design (93.3%, limit 85%)
 and 20 of 20 of the control logic. Mutant 23, which survived in R5, is
 caught; mutants 11 and 15 survive and are listed in
 ``doc/design_review.rst``.
+
+R6, make signoff from a clean checkout
+--------------------------------------
+
+``make signoff`` on a fresh clone of commit 9fbfe60, with the locked limits
+beside it, rebuilt the layout of R5 from synthesis to GDS and gave SIGNOFF
+PASS: 30 checks passed, the lock among them, and every figure within its
+tolerance of ``signoff.csv`` (record 19 of 19). All own checks passed with
+the figures of R5, and the target ended with status 0 after 39 minutes on
+four flow threads while another build ran beside it. Excerpt in
+``signoff_r6.txt``.
