@@ -120,6 +120,15 @@ macros. Every run used four threads.
      - 3,282 tracks at global route
      - 0
      - 2.20
+   * - R7
+     - c53e665, clean checkout
+     - GDS, ``make signoff``
+     - +0.006
+     - 0
+     - +0.069
+     - 3,282 tracks at global route
+     - 0
+     - 2.20
 
 S1, first synthesis at full size
 --------------------------------
@@ -362,3 +371,12 @@ tolerance of ``signoff.csv`` (record 19 of 19). All own checks passed with
 the figures of R5, and the target ended with status 0 after 39 minutes on
 four flow threads while another build ran beside it. Excerpt in
 ``signoff_r6.txt``.
+
+R7, make signoff from a clean checkout with the test-mode run
+-------------------------------------------------------------
+
+``make signoff`` on a fresh clone of commit c53e665, which adds the
+``test=testmode`` bench run and the hand-off views to R6's tree, gave SIGNOFF
+PASS again: 30 checks passed, bench 16 of 16 runs, the lock and record 19 of
+19 among them, with R5's layout figures. Every own check passed and the
+target exited 0 after 36 minutes. Excerpt in ``signoff_r7.txt``.
