@@ -36,8 +36,8 @@ Views
        ``flow/sdc/pdet.sdc``, copied to ``build/views``
      - ``views``
      - in the repository; ``pdet.sdc`` takes its port budgets from the
-       mean clock arrival through the installed sign-off command's SDC
-       helper, so reading it needs that installation
+       mean clock arrival through the SDC procedures of the installed
+       sign-off command, so reading it needs that installation
    * - routed layout after the ECO
      - ``build/flow/results/5_eco.odb``
      - ``eco``
