@@ -88,3 +88,8 @@ max = 4
 [[goal]]
 figure = "bench_wifi_detect_latency_cycles"
 max = 14
+
+# outline fixed at RTL freeze: 2,727.36 x 1,818.18 um, 3:2, 63% at placement
+[[goal]]
+figure = "die_area_um2"
+max = 4958832
