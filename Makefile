@@ -19,7 +19,7 @@ include tools/checks.mk
 include tools/equiv.mk
 include formal/model.mk
 
-.PHONY: kit synth outline floorplan place cts grt route routed-def eco-parasitics eco
+.PHONY: kit synth floorplan place cts grt route routed-def eco-parasitics eco
 .PHONY: place-def place-timing picture check-cells check-cells-route check-floorplan flow-checks
 
 # approved cells
@@ -38,20 +38,11 @@ synth: kit
 	    sh -c '$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }'
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
 
-# die and core from the synthesized area
-outline: synth
-	@$(STAGE) outline --inputs $(SYNTH_NETLIST) flow/design.mk flow/scripts/die_size.py $(CELL_LEF) $(SRAM_LEFS) \
-	    --outputs $(DIE_AREA_FILE) -- \
-	    python3 flow/scripts/die_size.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEF) $(SRAM_LEFS) \
-	    --utilization $(FLOORPLAN_UTILIZATION) --aspect $(FLOORPLAN_ASPECT) --margin $(FLOORPLAN_MARGIN) \
-	    --growth $(FLOORPLAN_GROWTH) --site $(FLOORPLAN_SITE) $(if $(FLOORPLAN_CELL_AREA),--cell-area $(FLOORPLAN_CELL_AREA)) \
-	    --out $(DIE_AREA_FILE)
-
 # physical stages, each saving its database
-FLOW_CONFIG = flow/config.mk flow/design.mk $(DIE_AREA_FILE) $(KIT_DIR)/approved.txt $(KIT_DIR)/dont_use.txt $(PNR_INPUTS)
+FLOW_CONFIG = flow/config.mk flow/design.mk $(KIT_DIR)/approved.txt $(KIT_DIR)/dont_use.txt $(PNR_INPUTS)
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,dont_use.tcl tracks.tcl fastroute.tcl scan_swap.tcl macros.tcl rows.tcl pdn.tcl)
 
-floorplan: outline
+floorplan: synth
 	@$(STAGE) floorplan --inputs $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS) $(FLOW_SDC) $(SYNTH_NETLIST) \
 	    --outputs $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc -- \
 	    sh -c 'mkdir -p $(ORFS_RESULTS) && cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v && \
@@ -106,7 +97,7 @@ check-cells-route: route-def
 
 check-floorplan: place-def
 	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/place.def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
-	    --config flow/config.mk --outline $(DIE_AREA_FILE) --scan-chains 16
+	    --config flow/config.mk --outline flow/design.mk --scan-chains 16
 
 flow-checks: check-cells check-floorplan
 

@@ -118,7 +118,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--config", required=True, help="the flow's settings")
-    parser.add_argument("--outline", help="the computed outline, DIE_AREA and CORE_AREA")
+    parser.add_argument("--outline", required=True, help="settings that hold the frozen DIE_AREA and CORE_AREA")
     parser.add_argument("--utilization", type=float, default=0.63)
     parser.add_argument("--tolerance", type=float, default=0.03, help="allowed utilization error, absolute")
     parser.add_argument("--aspect", type=float, default=1.5)
@@ -142,14 +142,18 @@ def main():
     failed.check((x0, y0) == (0, 0), f"die starts at ({x0}, {y0}), not at the origin")
     failed.check(abs(width / height - args.aspect) <= 0.01 * args.aspect,
                  f"die {width:.2f} x {height:.2f} um is {width / height:.3f} to 1, not {args.aspect}")
-    if args.outline:
-        outline = make_values(args.outline)
-        die = [float(value) for value in outline["DIE_AREA"].split()]
-        failed.check(all(abs(a - b) < 0.01 for a, b in zip(die, design["die"])),
-                     f"die {design['die']} differs from the computed outline {die}")
+    outline = make_values(args.outline)
+    if "DIE_AREA" not in outline or "CORE_AREA" not in outline:
+        raise SystemExit(f"{args.outline} sets no DIE_AREA or no CORE_AREA")
+    die = [float(value) for value in outline["DIE_AREA"].split()]
+    failed.check(all(abs(a - b) < 0.005 for a, b in zip(die, design["die"])),
+                 f"die {design['die']} differs from the frozen outline {die}")
     core = (min(row[0] for row in design["rows"]) / dbu, min(row[1] for row in design["rows"]) / dbu,
             max(row[0] + row[2] * row[4] for row in design["rows"]) / dbu,
             max(row[1] for row in design["rows"]) / dbu + masters_row_height(masters))
+    frozen_core = [float(value) for value in outline["CORE_AREA"].split()]
+    failed.check(all(abs(a - b) < 0.005 for a, b in zip(frozen_core, core)),
+                 f"rows span {core}, not the frozen core {frozen_core}")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
     # utilization

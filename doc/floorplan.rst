@@ -246,15 +246,14 @@ Floorplan
 Outline
 ~~~~~~~
 
-The die is a 3:2 rectangle sized for 63% utilization at placement.
-``flow/scripts/die_size.py`` reads the synthesized netlist and the LEF size of
-each cell. It adds the growth of every flop into its scan twin, and then the
-6% that the clock tree and repair add up to placement
-(``FLOORPLAN_GROWTH``). The core holds that area and the macros at 63%. The
+The die is a 3:2 rectangle sized for 63% utilization at placement, and it was
+fixed at RTL freeze from the synthesis of the frozen RTL. Every flop grows
+into its scan twin at the floorplan, and the clock tree and repair add about
+6% more up to placement. The core holds that area and the macros at 63%. The
 margin from die to core is 10.08 um (21 sites) on the east and west and
-11.34 um (three rows) on the north and south. The script solves the last line
-below for the die height H, rounds the core up to whole sites of 0.48 um and
-rows of 3.78 um, and adds the margins back.
+11.34 um (three rows) on the north and south. The last line below is solved
+for the die height H, and the core is rounded up to whole sites of 0.48 um
+and rows of 3.78 um before the margins are added back.
 
 ::
 
@@ -262,31 +261,29 @@ rows of 3.78 um, and adds the margins back.
    core   = (placed + macros) / 0.63
    (1.5 H - 2 x 10.08) (H - 2 x 11.34) = core
 
-The current build gives the figures below, read from
-``build/flow/die_area.mk``.
-
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - synthesized cells
-     - 1,798,392 um2
+   * - synthesized cells of the frozen RTL
+     - 1,770,894 um2 (106,746 cells)
    * - scan swap
      - 273,278 um2
    * - cells at placement
-     - 2,195,969 um2
+     - 2,166,822 um2
    * - macros
      - 894,860 um2
    * - core
-     - 2,720.16 x 1,806.84 um, 4,914,894 um2
+     - 2,707.20 x 1,795.50 um, 4,860,778 um2, from (10.08, 11.34) to
+       (2,717.28, 1,806.84)
    * - die
-     - 2,740.32 x 1,829.52 um
+     - 2,727.36 x 1,818.18 um, 4,958,832 um2
 
-Until RTL freeze the outline follows each synthesis. At freeze the cell area
-at placement is set as ``FLOORPLAN_CELL_AREA`` in ``flow/design.mk``, and the
-script then takes it in place of the netlist's, so that later netlists leave
-the outline where it is.
+``DIE_AREA`` and ``CORE_AREA`` in ``flow/design.mk`` hold these numbers, so
+that no later synthesis moves the outline, and the floorplan check fails
+when the placed die or rows differ from them. The specification's limit on
+the die area is this outline.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -580,7 +577,8 @@ following.
    * - subject
      - requirement
    * - outline
-     - die at the origin, 3:2 within 1%, equal to the computed outline
+     - die at the origin, 3:2 within 1%, die and rows equal to the frozen
+       ``DIE_AREA`` and ``CORE_AREA``
    * - utilization
      - cells and macros over the core within 3 points of 63%
    * - macros

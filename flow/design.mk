@@ -2,12 +2,6 @@
 SRAM_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # outline
-# The die follows the synthesized cell area. Set FLOORPLAN_CELL_AREA to freeze it.
-FLOORPLAN_UTILIZATION = 0.63
-FLOORPLAN_ASPECT = 1.5
-FLOORPLAN_GROWTH = 0.06
-FLOORPLAN_CELL_AREA ?=
-FLOORPLAN_MARGIN = 10.08 11.34
-FLOORPLAN_SITE = 0.48 3.78
-DIE_AREA_FILE = $(BUILD_DIR)/flow/die_area.mk
--include $(DIE_AREA_FILE)
+# Frozen at RTL freeze, as derived in pdet floorplan and clocking, section Outline.
+DIE_AREA = 0 0 2727.36 1818.18
+CORE_AREA = 10.08 11.34 2717.28 1806.84
