@@ -161,7 +161,7 @@ check-cells-final: final
 # sign-off
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-.PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff
+.PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff worst-paths
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -179,6 +179,11 @@ layout-check: route-def
 ci: bench model-test reset-xcheck early check-floorplan check-cells layout-check check-cells-route
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/route.v
 	$(MAKE) equiv NETLIST=$(FLOW_BUILD)/route.v
+
+# worst endpoints of the last whole sign-off, for the run records
+worst-paths:
+	python3 flow/scripts/worst_paths.py --timing $(SIGNOFF_OUT)/pdet/timing --mode func
+	python3 flow/scripts/worst_paths.py --timing $(SIGNOFF_OUT)/pdet/timing --mode shift
 
 # The own checks run even when the sign-off command fails, and the target fails
 # if either does.
