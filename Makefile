@@ -151,6 +151,12 @@ views: final
 	    cp $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/pdet.gds && cp $(FLOW_BUILD)/final.v $(VIEWS_DIR)/pdet.v && \
 	    cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/pdet.spef && cp $(FLOW_SDC) flow/sdc/func.sdc flow/sdc/shift.sdc $(VIEWS_DIR)/'
 
+# picture of the final layout from its GDS: Metal2 to Metal4 and the macro outlines
+gds-picture: final
+	@$(STAGE) gds-picture --inputs $(FLOW_BUILD)/final.gds flow/scripts/gds_picture.py --outputs $(FLOW_BUILD)/final.png -- \
+	    sh -c 'GDS=$(FLOW_BUILD)/final.gds IMAGE=$(FLOW_BUILD)/final.png LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
+	    SHOWN_LAYERS="10 30 50" QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/gds_picture.py'
+
 hold-buffers: final
 	python3 checks/hold_buffers.py --def $(FLOW_BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEFS)
 
@@ -161,7 +167,7 @@ check-cells-final: final
 # sign-off
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-.PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff worst-paths
+.PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff worst-paths gds-picture
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

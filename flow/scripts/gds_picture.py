@@ -1,0 +1,53 @@
+import os
+
+import pya
+
+gds = os.environ["GDS"]
+image = os.environ["IMAGE"]
+width = int(os.environ.get("WIDTH", "720"))
+
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+index = view.load_layout(gds, False)
+view.max_hier()
+view.load_layer_props(os.environ["LAYER_PROPERTIES"])
+
+# macros and top metals only, so that the ring, the lanes and the grid read at this size
+shown = {int(value) for value in os.environ.get("SHOWN_LAYERS", "").split()}
+layout = view.cellview(index).layout()
+top = view.cellview(index).cell
+if not shown:
+    raise SystemExit("SHOWN_LAYERS names no layer")
+found = set()
+for layer in view.each_layer():
+    visible = layer.source_layer in shown
+    layer.visible = visible
+    if visible and not top.bbox_per_layer(layer.layer_index()).empty():
+        found.add(layer.source_layer)
+if found != shown:
+    raise SystemExit(f"layers {sorted(shown - found)} are empty or missing in {gds}")
+
+# macro outlines on a layer of the picture's own, drawn over the wires
+outline = layout.layer(pya.LayerInfo(1000, 0, "macros"))
+macros = 0
+for instance in top.each_inst():
+    if instance.cell.name.startswith(os.environ.get("MACRO_PREFIX", "RM_")):
+        top.shapes(outline).insert(instance.bbox())
+        macros += 1
+if not macros:
+    raise SystemExit(f"no macro instance in {gds}")
+node = pya.LayerPropertiesNode()
+node.source = "1000/0@1"
+node.fill_color = 0x3060c0
+node.frame_color = 0x102060
+node.dither_pattern = 0
+node.transparent = False
+view.insert_layer(view.end_layers(), node)
+
+view.zoom_fit()
+box = top.dbbox()
+height = round(width * box.height() / box.width())
+view.save_image(image, width, height)
+print(f"{image}: {width} x {height} pixels, top cell {top.name}, {box.width():.2f} x {box.height():.2f} um, {macros} macros")
