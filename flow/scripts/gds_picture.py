@@ -1,6 +1,15 @@
 import os
+import sys
 
 import pya
+
+
+# KLayout ends a script's SystemExit with status 0, so a failure leaves by os._exit
+def fail(message):
+    sys.stderr.write(message + "\n")
+    sys.stderr.flush()
+    os._exit(1)
+
 
 gds = os.environ["GDS"]
 image = os.environ["IMAGE"]
@@ -19,7 +28,7 @@ shown = {int(value) for value in os.environ.get("SHOWN_LAYERS", "").split()}
 layout = view.cellview(index).layout()
 top = view.cellview(index).cell
 if not shown:
-    raise SystemExit("SHOWN_LAYERS names no layer")
+    fail("SHOWN_LAYERS names no layer")
 found = set()
 for layer in view.each_layer():
     visible = layer.source_layer in shown
@@ -27,7 +36,7 @@ for layer in view.each_layer():
     if visible and not top.bbox_per_layer(layer.layer_index()).empty():
         found.add(layer.source_layer)
 if found != shown:
-    raise SystemExit(f"layers {sorted(shown - found)} are empty or missing in {gds}")
+    fail(f"layers {sorted(shown - found)} are empty or missing in {gds}")
 
 # macro outlines on a layer of the picture's own, drawn over the wires
 outline = layout.layer(pya.LayerInfo(1000, 0, "macros"))
@@ -37,7 +46,7 @@ for instance in top.each_inst():
         top.shapes(outline).insert(instance.bbox())
         macros += 1
 if not macros:
-    raise SystemExit(f"no macro instance in {gds}")
+    fail(f"no macro instance in {gds}")
 node = pya.LayerPropertiesNode()
 node.source = "1000/0@1"
 node.fill_color = 0x3060c0
