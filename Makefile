@@ -157,6 +157,13 @@ gds-picture: final
 	    sh -c 'GDS=$(FLOW_BUILD)/final.gds IMAGE=$(FLOW_BUILD)/final.png LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
 	    SHOWN_LAYERS="10 30 50" QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/gds_picture.py'
 
+# pin table of the integration notes, and every pin in the views
+pin-table: final
+	@test -n "$(PIN_SOURCE)" || { echo "pin-table: set PIN_SOURCE to the run and commit of the layout"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/views
+	python3 flow/scripts/pin_table.py --def $(FLOW_BUILD)/final.def --source "$(PIN_SOURCE)" \
+	    --out doc/pins.rst --csv $(BUILD_DIR)/views/pdet_pins.csv
+
 hold-buffers: final
 	python3 checks/hold_buffers.py --def $(FLOW_BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEFS)
 
@@ -167,7 +174,7 @@ check-cells-final: final
 # sign-off
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-.PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff worst-paths gds-picture
+.PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff worst-paths gds-picture pin-table
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
