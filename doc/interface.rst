@@ -276,7 +276,7 @@ to a read-only register completes with SLVERR.
      - ``WIFI_VETO``
      - RW
      - 0
-     - bits 8:0 tone veto threshold on abs(V)
+     - bits 8:0 tone veto threshold, compared with abs(V) / 4
    * - 0x100 + 16k
      - ``LANE_FREQ`` k
      - RW

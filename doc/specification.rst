@@ -269,12 +269,33 @@ sigma_Q alike), for the lags D in {32, 64} the terms are
 - t_r[k] = sigma_I[k] sigma_I[k-D] + sigma_Q[k] sigma_Q[k-D]
 - t_i[k] = sigma_Q[k] sigma_I[k-D] - sigma_I[k] sigma_Q[k-D]
 
-and V_D[n] is the sum of t over the newest 128 samples. Its size is taken as
-|V| = max(|V_r|, |V_i|) + (min(|V_r|, |V_i|) >>> 1). The veto is set when
-|V_32| or |V_64| reaches ``WIFI_VETO``. A single tone correlates at both
-lags. The short training field's tones lie at multiples of 1.25 MHz and
-cancel at both, and so do two BLE tones 4 or 6 MHz apart at one lag or the
-other.
+and V_D[n] is the sum of t over the newest 512 samples. Its size is taken as
+|V| = max(|V_r|, |V_i|) + (min(|V_r|, |V_i|) >>> 1), at most 1536. The veto
+is set when |V_32| or |V_64| reaches 4 ``WIFI_VETO``, so the register keeps
+the scale of a sum over 128 samples. The sample that leaves the window is
+the output of the 512-lag line.
+
+A single tone correlates at both lags. The short training field's tones lie
+at multiples of 1.25 MHz and cancel at both. Two BLE tones 4 or 6 MHz apart
+keep a correlation of 0.81 at lag 32, and after the sign limiter their
+|V_32| settles between 442 and 664 on the BLE channel grid.
+
+The window spans exactly one period of the long training field, so inside the
+field V is nearly constant and close to the sign correlation of the
+whole long symbol, whose linear value at lag 32 is 0.10. A window of 128
+samples sees a quarter of the symbol, whose local correlation at lag 32
+reaches 0.36, and the limiter adds to that at the band centre (channel 7),
+where the field does not turn against the I and Q axes. With that window a
+preamble on channel 7 needed a threshold of 133 to pass, while some tone
+pairs were rejected only up to 59, so no threshold served both.
+
+The preambles of every Wi-Fi channel pass with ``WIFI_VETO`` of 43 or more,
+and tone pairs are rejected up to 102, where the bound is set by the 380
+samples after the tones end, in which the 512-lag metric still passes on
+the tones left in its window while the veto decays. The sweep behind these
+figures is listed in *pdet design review*. A single BLE tone sets the veto
+130 to 230 samples after it starts, and the veto clears 340 to 420 samples
+after it ends.
 
 Qualification and plateaus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

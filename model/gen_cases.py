@@ -25,7 +25,7 @@ WIFI_RMIN128 = 64
 WIFI_RMIN512 = 256
 WIFI_PLATEAU_STF = 640
 WIFI_PLATEAU_LTF = 340
-WIFI_VETO = 124
+WIFI_VETO = 66
 
 AA_LIST = [0x8E89BED6, 0x71764129, 0x50654A6F, 0x9A3C5E17, 0x2D6B93C4, 0x6A1D0F5B]
 
@@ -426,7 +426,7 @@ def check_wifi(case, dets, ltfs, trace, summary):
     if inside512.any():
         summary.append(f"longest 512-lag plateau in long training fields {trace.count512[inside512].max()}")
     summary.append(f"largest tone correlation {max(trace.veto32.max(), trace.veto64.max())}, "
-                   f"threshold {WIFI_VETO}")
+                   f"threshold {4 * WIFI_VETO} (WIFI_VETO {WIFI_VETO})")
     if case.weak_tail:
         end = case.frames[-1].end
         unguarded = (trace.lag512.passes & ~trace.vetoed & (trace.lag512.power >= WIFI_RMIN512)

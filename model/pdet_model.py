@@ -10,6 +10,7 @@ CIC_BITS = 26
 RING_SAMPLES = 4096
 RING_WINDOW = 4032
 COUNTER_MAX = 2047
+VETO_WINDOW = 512
 
 FIR_TAPS = np.array([
     0, -44, -86, -90, 0, 191, 381, 370, 0, -665, -1248, -1176, 0, 2273, 5044,
@@ -276,7 +277,7 @@ def metric(p_r, p_i, r, thresh):
 
 def tone_correlation(i, q, lag):
     # samples before the window start are zero, so their signs count as +1
-    pad = lag + 128
+    pad = lag + VETO_WINDOW
     sign_i = np.where(np.concatenate((np.zeros(pad, np.int64), i)) >= 0, 1, -1)
     sign_q = np.where(np.concatenate((np.zeros(pad, np.int64), q)) >= 0, 1, -1)
     old_i = delayed(sign_i, lag)
@@ -285,8 +286,8 @@ def tone_correlation(i, q, lag):
     old_q[:lag] = 1
     t_r = sign_i * old_i + sign_q * old_q
     t_i = sign_q * old_i - sign_i * old_q
-    v_r = window_sum(t_r, 128)[pad:]
-    v_i = window_sum(t_i, 128)[pad:]
+    v_r = window_sum(t_r, VETO_WINDOW)[pad:]
+    v_i = window_sum(t_i, VETO_WINDOW)[pad:]
     a_r = np.abs(v_r)
     a_i = np.abs(v_i)
     return np.maximum(a_r, a_i) + (np.minimum(a_r, a_i) >> 1)
@@ -309,7 +310,7 @@ def run_wifi(i, q, config, k0=0):
     since = np.arange(len(i))
     veto32 = tone_correlation(i, q, 32)
     veto64 = tone_correlation(i, q, 64)
-    vetoed = (veto32 >= config.veto) | (veto64 >= config.veto)
+    vetoed = (veto32 >= 4 * config.veto) | (veto64 >= 4 * config.veto)
 
     lags = {}
     for lag, thresh, rmin in ((128, config.thresh128, config.rmin128),

@@ -78,7 +78,7 @@ class DirectWifi:
         self.powers = {128: deque(), 512: deque()}
         self.sums = {128: [0, 0, 0], 512: [0, 0, 0]}
         self.signs = deque([(1, 1)] * 64, maxlen=64)
-        self.tone_terms = {32: deque([(2, 0)] * 128, maxlen=128), 64: deque([(2, 0)] * 128, maxlen=128)}
+        self.tone_terms = {lag: deque([(2, 0)] * 512, maxlen=512) for lag in (32, 64)}
         self.stored = deque([0] * 16, maxlen=16)
         self.counts = [0, 0]
         self.events = []
@@ -125,7 +125,7 @@ class DirectWifi:
             v_i = abs(sum(t[1] for t in terms))
             sizes[lag] = max(v_r, v_i) + (min(v_r, v_i) >> 1)
         self.signs.append(sign)
-        vetoed = sizes[32] >= config.veto or sizes[64] >= config.veto
+        vetoed = sizes[32] >= 4 * config.veto or sizes[64] >= 4 * config.veto
 
         power_old = self.stored[0]
         if n % 32 == 31:
@@ -148,7 +148,7 @@ class DirectWifi:
 
 def wifi_test_config():
     return model.WifiConfig(enable=True, thresh128=224, thresh512=154, rmin128=64, rmin512=256,
-                            plateau_stf=300, plateau_ltf=340, veto=124)
+                            plateau_stf=300, plateau_ltf=340, veto=66)
 
 
 def preamble_stream(seed, length=4200, start=500, offset_hz=30e3):
@@ -309,8 +309,7 @@ def test_wifi_matches_direct_steps():
     for j, (lag128, lag512, v32, v64, q128, q512, counts) in enumerate(direct.record):
         assert lag128 == (trace.lag128.product[0][j], trace.lag128.product[1][j], trace.lag128.power[j])
         assert lag512 == (trace.lag512.product[0][j], trace.lag512.product[1][j], trace.lag512.power[j])
-        if j >= 192:
-            assert (v32, v64) == (trace.veto32[j], trace.veto64[j])
+        assert (v32, v64) == (trace.veto32[j], trace.veto64[j])
         assert (q128, q512) == (trace.lag128.qualifies[j], trace.lag512.qualifies[j])
         assert counts == (trace.count128[j], trace.count512[j])
     events = [(model.KIND_WIFI_DET, n, cfo) for n, cfo in trace.detections]
@@ -326,6 +325,12 @@ def test_window_sums_against_brute_force():
     trace = model.run_wifi(i, q, wifi_test_config(), k0)
     x_i = np.where(np.arange(1500) >= k0, i, 0)
     x_q = np.where(np.arange(1500) >= k0, q, 0)
+
+    def sign(k):
+        if k < 0:
+            return 1, 1
+        return (1 if x_i[k] >= 0 else -1, 1 if x_q[k] >= 0 else -1)
+
     for n in rng.integers(k0, 1500, 60):
         for lag, lag_trace in ((128, trace.lag128), (512, trace.lag512)):
             power = 0
@@ -343,9 +348,9 @@ def test_window_sums_against_brute_force():
         for lag, sizes in ((32, trace.veto32), (64, trace.veto64)):
             total_r = 0
             total_i = 0
-            for k in range(n - 127, n + 1):
-                now = (1 if x_i[k] >= 0 else -1, 1 if x_q[k] >= 0 else -1)
-                old = (1 if x_i[k - lag] >= 0 else -1, 1 if x_q[k - lag] >= 0 else -1)
+            for k in range(n - 511, n + 1):
+                now = sign(k)
+                old = sign(k - lag)
                 total_r += now[0] * old[0] + now[1] * old[1]
                 total_i += now[1] * old[0] - now[0] * old[1]
             a, b = abs(total_r), abs(total_i)

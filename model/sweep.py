@@ -1,0 +1,142 @@
+import argparse
+import sys
+from multiprocessing import Pool
+
+import numpy as np
+
+import gen_cases as cases
+import pdet_model as model
+import signals
+
+STF_LENGTH = 8 * signals.SAMPLES_PER_US
+PREAMBLE_START = 500
+PREAMBLE_LENGTH = 4500
+WIFI_OFFSETS = (0.0, 40e3, -60e3, 100e3)
+TONE_LENGTH = 3200
+VETO_LIMIT = 511
+
+
+def wifi_config(veto):
+    return model.WifiConfig(enable=True, thresh128=cases.WIFI_T128, thresh512=cases.WIFI_T512,
+                            rmin128=cases.WIFI_RMIN128, rmin512=cases.WIFI_RMIN512,
+                            plateau_stf=cases.WIFI_PLATEAU_STF, plateau_ltf=cases.WIFI_PLATEAU_LTF, veto=veto)
+
+
+# signals
+
+def preamble(channel, offset_hz, seed):
+    band = signals.Band(PREAMBLE_LENGTH, seed)
+    wave = signals.wifi_preamble(3, np.random.default_rng(seed))
+    rf_hz = (signals.wifi_channel_mhz(channel) - signals.BAND_CENTRE_MHZ) * 1e6 + offset_hz
+    band.add(wave, PREAMBLE_START, rf_hz, cases.WIFI_RMS * np.sqrt(2))
+    return band.samples(cases.NOISE_RMS)
+
+
+def tone_pair(first_mhz, second_mhz, deviation_hz, seed):
+    band = signals.Band(TONE_LENGTH + 800, seed)
+    for rf_mhz in (first_mhz, second_mhz):
+        wave = signals.tone(TONE_LENGTH, deviation_hz)
+        band.add(wave, 300, (rf_mhz - signals.BAND_CENTRE_MHZ) * 1e6, cases.BLE_AMPLITUDE)
+    return band.samples(cases.NOISE_RMS)
+
+
+def tone_pairs():
+    grid = range(2402, 2481, 2)
+    return [(first, first + spacing) for spacing in (4, 6) for first in grid if first + spacing <= 2480]
+
+
+# thresholds
+
+def preamble_passes(i, q, veto):
+    trace = model.run_wifi(i, q, wifi_config(veto))
+    ltf_start = PREAMBLE_START + STF_LENGTH
+    return ([n for n, _ in trace.detections] and all(PREAMBLE_START <= n < ltf_start for n, _ in trace.detections)
+            and len(trace.detections) == 1 and len(trace.ltf) == 1
+            and ltf_start <= trace.ltf[0] < ltf_start + STF_LENGTH)
+
+
+def tones_rejected(i, q, veto):
+    trace = model.run_wifi(i, q, wifi_config(veto))
+    return not trace.detections and not trace.ltf
+
+
+# the veto grows monotonically as WIFI_VETO falls, so bisection finds each bound
+def lowest_passing(i, q):
+    low, high = 0, VETO_LIMIT
+    if not preamble_passes(i, q, high):
+        return None
+    while low < high:
+        middle = (low + high) // 2
+        if preamble_passes(i, q, middle):
+            high = middle
+        else:
+            low = middle + 1
+    return low
+
+
+def highest_rejecting(i, q):
+    low, high = 0, VETO_LIMIT
+    while low < high:
+        middle = (low + high + 1) // 2
+        if tones_rejected(i, q, middle):
+            low = middle
+        else:
+            high = middle - 1
+    return low
+
+
+def preamble_job(key):
+    channel, offset_hz, seed = key
+    return key, lowest_passing(*preamble(channel, offset_hz, seed))
+
+
+def tone_job(key):
+    first, second, deviation_hz, seed = key
+    i, q = tone_pair(first, second, deviation_hz, seed)
+    trace = model.run_wifi(i, q, wifi_config(VETO_LIMIT))
+    settled = trace.veto32[300 + model.VETO_WINDOW + 32:300 + TONE_LENGTH]
+    return key, highest_rejecting(i, q), int(settled.min()), int(settled.max())
+
+
+def sweep_veto(pool, seeds):
+    preambles = [(channel, offset, 1000 + 97 * seed + channel)
+                 for channel in range(1, 14) for offset in WIFI_OFFSETS for seed in range(seeds)]
+    tones = [(first, second, deviation, 5000 + 131 * seed + first)
+             for first, second in tone_pairs() for deviation in (signals.BLE_DEVIATION, -signals.BLE_DEVIATION)
+             for seed in range(seeds)]
+    needed = pool.map(preamble_job, preambles)
+    rejected = pool.map(tone_job, tones)
+    missed = [key for key, value in needed if value is None]
+    if missed:
+        print(f"preambles missed at every threshold: {missed}")
+        return 1
+    by_channel = {}
+    for (channel, _, _), value in needed:
+        by_channel[channel] = max(by_channel.get(channel, 0), value)
+    lowest = max(value for _, value in needed)
+    highest = min(value for _, value, _, _ in rejected)
+    print(f"{len(needed)} preambles (channels 1 to 13, offsets {', '.join(f'{o / 1e3:+.0f}' for o in WIFI_OFFSETS)} kHz, "
+          f"{seeds} seeds) pass from WIFI_VETO {lowest}")
+    print("  by channel " + ", ".join(f"{channel}: {value}" for channel, value in sorted(by_channel.items())))
+    print(f"{len(rejected)} tone pairs ({len(tone_pairs())} positions 4 or 6 MHz apart, +-250 kHz, {seeds} seeds) "
+          f"are rejected up to WIFI_VETO {highest}")
+    print(f"  settled |V_32| of the pairs {min(r[2] for r in rejected)} to {max(r[3] for r in rejected)}")
+    worst = sorted(rejected, key=lambda r: r[1])[:3]
+    print("  lowest " + ", ".join(f"{key[0]}/{key[1]} MHz {key[2] / 1e3:+.0f} kHz: {value}" for key, value, _, _ in worst))
+    print(f"programmed {cases.WIFI_VETO}: {cases.WIFI_VETO - lowest} above the preambles, "
+          f"{highest - cases.WIFI_VETO} below the tone pairs")
+    return 0 if lowest <= cases.WIFI_VETO <= highest else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("what", choices=["veto"])
+    parser.add_argument("--seeds", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=3)
+    args = parser.parse_args()
+    with Pool(args.threads) as pool:
+        return sweep_veto(pool, args.seeds)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
