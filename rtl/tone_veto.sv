@@ -26,7 +26,7 @@ module tone_veto (
     return subtract ? (first - second) >>> 1 : (first + second) >>> 1;
   endfunction
 
-  // sign histories of the sample and of the sample 128 before it
+  // sign histories of the sample and of the sample 512 before it
   // Reset fills them with non-negative signs, which is what zero samples give.
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -45,15 +45,15 @@ module tone_veto (
   for (genvar d = 0; d < 2; d++) begin : g_lag
     localparam int DISTANCE = 32 << d;
 
-    logic signed [8:0] enter_r;
-    logic signed [8:0] enter_i;
-    logic signed [8:0] leave_r;
-    logic signed [8:0] leave_i;
-    logic signed [8:0] sum_r;
-    logic signed [8:0] sum_i;
-    logic [7:0]        size_r;
-    logic [7:0]        size_i;
-    logic [8:0]        size;
+    logic signed [8:0]  enter_r;
+    logic signed [8:0]  enter_i;
+    logic signed [8:0]  leave_r;
+    logic signed [8:0]  leave_i;
+    logic signed [10:0] sum_r;
+    logic signed [10:0] sum_i;
+    logic [9:0]         size_r;
+    logic [9:0]         size_i;
+    logic [10:0]        size;
 
     assign enter_r = half_term(negative_i, history_i[DISTANCE-1], negative_q, history_q[DISTANCE-1], 1'b0);
     assign enter_i = half_term(negative_q, history_i[DISTANCE-1], negative_i, history_q[DISTANCE-1], 1'b1);
@@ -62,15 +62,15 @@ module tone_veto (
 
     // running sums
     // The sums are kept at half scale, since every term is -2, 0 or +2.
-    // Before the first sample the window holds 128 zero samples, whose real
-    // terms are all +2, so the real sum starts at 256 (128 at half scale).
+    // Before the first sample the window holds 512 zero samples, whose real
+    // terms are all +2, so the real sum starts at 1024 (512 at half scale).
     always_ff @(posedge clk) begin
       if (clear) begin
-        sum_r <= 9'sd128;
-        sum_i <= 9'sd0;
+        sum_r <= 11'sd512;
+        sum_i <= 11'sd0;
       end else if (sample_valid) begin
-        sum_r <= sum_r + enter_r - leave_r;
-        sum_i <= sum_i + enter_i - leave_i;
+        sum_r <= sum_r + 11'(enter_r) - 11'(leave_r);
+        sum_i <= sum_i + 11'(enter_i) - 11'(leave_i);
       end
     end
 
@@ -80,8 +80,8 @@ module tone_veto (
         size_r <= '0;
         size_i <= '0;
       end else begin
-        size_r <= 8'(sum_r < 0 ? -sum_r : sum_r);
-        size_i <= 8'(sum_i < 0 ? -sum_i : sum_i);
+        size_r <= 10'(sum_r < 0 ? -sum_r : sum_r);
+        size_i <= 10'(sum_i < 0 ? -sum_i : sum_i);
       end
     end
 
@@ -90,13 +90,14 @@ module tone_veto (
       if (clear) begin
         size <= '0;
       end else if (size_r >= size_i) begin
-        size <= {size_r, 1'b0} + 9'(size_i);
+        size <= {size_r, 1'b0} + 11'(size_i);
       end else begin
-        size <= {size_i, 1'b0} + 9'(size_r);
+        size <= {size_i, 1'b0} + 11'(size_r);
       end
     end
 
-    assign over[d] = size >= threshold;
+    // the threshold is held at the scale of a 128-sample window
+    assign over[d] = size >= {threshold, 2'b00};
   end
 
   // veto

@@ -69,10 +69,10 @@ module wifi_det (
   logic [63:0]        window512_write_data;
   logic [63:0]        window512_read_data;
 
-  logic signed [11:0] lag128_i;
-  logic signed [11:0] lag128_q;
   logic signed [11:0] unused_lag_i;
   logic signed [11:0] unused_lag_q;
+  logic signed [11:0] lag512_i;
+  logic signed [11:0] lag512_q;
   logic [22:0]        power128;
   logic [24:0]        power512;
   logic signed [17:0] normalized_r;
@@ -225,8 +225,8 @@ module wifi_det (
     .threshold         (cfg_t128),
     .power_min         (cfg_rmin128),
     .eligible          (eligible128),
-    .lag_i             (lag128_i),
-    .lag_q             (lag128_q),
+    .lag_i             (unused_lag_i),
+    .lag_q             (unused_lag_q),
     .power             (power128),
     .normalized_r      (normalized_r),
     .normalized_i      (normalized_i),
@@ -280,8 +280,8 @@ module wifi_det (
     .threshold         (cfg_t512),
     .power_min         (cfg_rmin512),
     .eligible          (eligible512),
-    .lag_i             (unused_lag_i),
-    .lag_q             (unused_lag_q),
+    .lag_i             (lag512_i),
+    .lag_q             (lag512_q),
     .power             (power512),
     .normalized_r      (unused_r),
     .normalized_i      (unused_i),
@@ -325,8 +325,8 @@ module wifi_det (
     .sample_valid   (valid[1]),
     .negative_i     (sample_i[11]),
     .negative_q     (sample_q[11]),
-    .lag_negative_i (lag128_i[11]),
-    .lag_negative_q (lag128_q[11]),
+    .lag_negative_i (lag512_i[11]),
+    .lag_negative_q (lag512_q[11]),
     .threshold      (cfg_veto),
     .veto           (veto)
   );
