@@ -27,6 +27,11 @@ WIFI_PLATEAU_STF = 640
 WIFI_PLATEAU_LTF = 340
 WIFI_VETO = 66
 
+MULTI_CHANNELS = [37, 8, 17, 28, 39]
+MULTI_TRIALS = {2: 32, 3: 32}
+MULTI_PAYLOAD = 8
+MULTI_GAP = 1500
+
 AA_LIST = [0x8E89BED6, 0x71764129, 0x50654A6F, 0x9A3C5E17, 0x2D6B93C4, 0x6A1D0F5B]
 
 
@@ -60,7 +65,9 @@ class Case:
     gaps: list = field(default_factory=list)
     notes: list = field(default_factory=list)
     same_instant: bool = False
+    stray_wifi: bool = False
     weak_tail: bool = False
+    trials: list = field(default_factory=list)
     segments: dict = field(default_factory=dict)
     repeat: int = 1
     wifi_thresh512: int = WIFI_T512
@@ -317,6 +324,53 @@ def wifi_levels():
     return case
 
 
+def wifi_center():
+    case = Case("wifi_center", 14400, 44)
+    case.wifi = True
+    start = 400
+    for offset in (0, 100e3, -60e3):
+        start = case.wifi_frame(start, 7, offset, data_symbols=2) + 800
+    case.random_gaps(0.02, bursts=[(6000, 16)])
+    case.notes.append("legacy preambles on channel 7 (2442 MHz, the band centre) with offsets of 0, +100 and -60 kHz")
+    return case
+
+
+# one trial: packets on distinct lanes, each starting within the preamble of the first
+def multi_trial(case, start, count):
+    lanes = sorted(int(lane) for lane in case.rng.choice(len(MULTI_CHANNELS), size=count, replace=False))
+    delays = [int(d) for d in case.rng.integers(0, 8 * signals.BLE_SYMBOL, size=count)]
+    delays = [d - min(delays) for d in delays]
+    end = start
+    for lane, delay in zip(lanes, delays):
+        end = max(end, case.ble(lane, start + delay, random_bits(case, MULTI_PAYLOAD)))
+    case.trials.append((start, end, lanes, delays))
+    return end
+
+
+def multi_trial_length():
+    return (8 + 8 + 32 + MULTI_PAYLOAD) * signals.BLE_SYMBOL + MULTI_GAP
+
+
+def ble_multi(trials=MULTI_TRIALS, seed=23, name="ble_multi"):
+    length = 600 + sum(trials.values()) * multi_trial_length()
+    case = Case(name, length, seed)
+    case.wifi = True
+    case.stray_wifi = True
+    aa_rng = np.random.default_rng(seed + 3002)
+    for lane, channel in enumerate(MULTI_CHANNELS):
+        case.lane(lane, signals.ble_channel_mhz(channel), int(aa_rng.integers(0, 1 << 32)))
+    start = 600
+    for count, number in trials.items():
+        for _ in range(number):
+            multi_trial(case, start, count)
+            start += multi_trial_length()
+    case.notes.append(f"{', '.join(f'{number} trials of {count} packets' for count, number in trials.items())}, "
+                      f"one every {multi_trial_length()} samples, lanes on channels "
+                      f"{', '.join(str(c) for c in MULTI_CHANNELS)}, packets starting within 8 us of each other, "
+                      f"{MULTI_PAYLOAD} payload bits")
+    return case
+
+
 # checks
 
 def check_case(case, events, lane_traces, wifi_trace):
@@ -390,9 +444,10 @@ def check_wifi(case, dets, ltfs, trace, summary):
                        f"= {measured / 1e3:.2f} kHz for {frame.offset_hz / 1e3:.2f} kHz")
         if abs(measured - frame.offset_hz) > frame.tolerance_hz:
             problems.append(f"offset {measured:.0f} Hz for {frame.offset_hz:.0f} Hz")
+    stray = []
     for e in dets:
         if e.index not in claimed:
-            problems.append(f"unexpected wifi_det at {e.index}")
+            stray.append(e)
     claimed = set()
     for frame in ltf_frames:
         ltf_start = frame.start + (stf_len if frame.stf else 0)
@@ -403,9 +458,24 @@ def check_wifi(case, dets, ltfs, trace, summary):
         claimed.add(found[0])
         summary.append(f"wifi_ltf at {found[0]}, {found[0] - ltf_start} into the long training field "
                        f"({ltf_start + stf_len - found[0]} samples to spare)")
-    for e in ltfs:
-        if e.index not in claimed:
-            problems.append(f"unexpected wifi_ltf at {e.index}")
+    stray += [e for e in ltfs if e.index not in claimed]
+    names = {model.KIND_WIFI_DET: "wifi_det", model.KIND_WIFI_LTF: "wifi_ltf"}
+    if not case.stray_wifi:
+        problems += [f"unexpected {names[e.kind]} at {e.index}" for e in stray]
+    for start, end, lanes, _ in case.trials:
+        found = [e for e in stray if start <= e.index < end + MULTI_GAP]
+        if found:
+            summary.append(f"trial of {len(lanes)} packets from {start} on lanes {lanes}: "
+                           + ", ".join(f"false {names[e.kind]} at {e.index}" for e in found))
+    for count in sorted({len(lanes) for _, _, lanes, _ in case.trials}):
+        spans = [(start, end + MULTI_GAP) for start, end, lanes, _ in case.trials if len(lanes) == count]
+        false_ltf = sum(any(start <= e.index < stop for e in stray if e.kind == model.KIND_WIFI_LTF)
+                        for start, stop in spans)
+        false_det = sum(any(start <= e.index < stop for e in stray if e.kind == model.KIND_WIFI_DET)
+                        for start, stop in spans)
+        longest = max(trace.count512[start:stop].max() for start, stop in spans)
+        summary.append(f"{count}-packet trials: false wifi_ltf in {false_ltf} of {len(spans)}, "
+                       f"false wifi_det in {false_det} of {len(spans)}, longest 512-lag plateau {longest}")
 
     # plateau counts where no event is wanted
     inside128 = np.zeros(len(trace.count128), dtype=bool)
@@ -427,6 +497,10 @@ def check_wifi(case, dets, ltfs, trace, summary):
         summary.append(f"longest 512-lag plateau in long training fields {trace.count512[inside512].max()}")
     summary.append(f"largest tone correlation {max(trace.veto32.max(), trace.veto64.max())}, "
                    f"threshold {4 * WIFI_VETO} (WIFI_VETO {WIFI_VETO})")
+    for frame in case.frames:
+        inside = slice(frame.start + 256, frame.start + (2 if frame.stf and frame.ltf else 1) * stf_len)
+        summary.append(f"largest tone correlation in the preamble from {frame.start}: "
+                       f"{max(trace.veto32[inside].max(), trace.veto64[inside].max())}")
     if case.weak_tail:
         end = case.frames[-1].end
         unguarded = (trace.lag512.passes & ~trace.vetoed & (trace.lag512.power >= WIFI_RMIN512)
@@ -500,7 +574,7 @@ def write_case(case, directory):
 
 
 CASES = [workload, ble_adjacent, ble_tone, wifi_channels, wifi_legacy, wifi_tail, two_tones, ble_basic,
-         lane_enable, wifi_levels]
+         lane_enable, wifi_levels, wifi_center, ble_multi]
 
 
 def main():
