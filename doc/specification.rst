@@ -317,6 +317,20 @@ clears on any other sample, because the short training field also repeats at
 512 samples. ``wifi_ltf`` is raised when it reaches ``WIFI_PLATEAU.LTF``. Both
 counters saturate at 2047, and a length of zero never matches.
 
+Simultaneous BLE packets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three or four BLE packets on the air together can still raise a false
+``wifi_ltf``. In the failing trials that were examined, the packets sent
+bits that repeat every three bits (480 samples, close to the lag of 512), so
+the 512-lag metric passed for several hundred samples while the 128-lag
+metric did not, and the sum of the packets kept |V| / 4 at 60 to 64, just
+under the threshold of the cases. With the thresholds of the test
+cases the model gave a false ``wifi_ltf`` in 0 of 2,048 two-packet, 9 of
+2,048 three-packet and 10 of 2,048 four-packet trials, on random channels
+with random access addresses, starts within 8 us of each other and 8 payload
+bits. No trial raised ``wifi_det``.
+
 Offset angle
 ~~~~~~~~~~~~
 

@@ -128,14 +128,69 @@ def sweep_veto(pool, seeds):
     return 0 if lowest <= cases.WIFI_VETO <= highest else 1
 
 
+# multi-packet BLE
+
+def free_trial(key):
+    count, seed = key
+    rng = np.random.default_rng(seed)
+    channels = rng.choice(40, size=count, replace=False)
+    delays = rng.integers(0, 8 * signals.BLE_SYMBOL, size=count)
+    band = signals.Band(cases.multi_trial_length() + 2000, seed)
+    packets = []
+    for channel, delay in zip(channels, delays):
+        aa = int(rng.integers(0, 1 << 32))
+        bits = signals.ble_packet_bits(aa, [int(b) for b in rng.integers(0, 2, cases.MULTI_PAYLOAD)])
+        rf_mhz = signals.ble_channel_mhz(int(channel))
+        band.add(signals.gfsk(bits), 1000 + int(delay), (rf_mhz - signals.BAND_CENTRE_MHZ) * 1e6, cases.BLE_AMPLITUDE)
+        packets.append((rf_mhz, 1000 + int(delay)))
+    trace = model.run_wifi(*band.samples(cases.NOISE_RMS), wifi_config(cases.WIFI_VETO))
+    return key, packets, trace.ltf, len(trace.detections), int(trace.count512.max()), int(trace.count128.max())
+
+
+def trials_like_case(count, number, seed):
+    case = cases.ble_multi({count: number}, seed)
+    i, q = case.band.samples(cases.NOISE_RMS)
+    trace = model.run_wifi(i, q, wifi_config(cases.WIFI_VETO))
+    found = 0
+    longest = 0
+    for start, end, _, _ in case.trials:
+        stop = end + cases.MULTI_GAP
+        found += any(start <= n < stop for n in trace.ltf)
+        longest = max(longest, int(trace.count512[start:stop].max()))
+    return count, number, found, longest, len(trace.detections)
+
+
+def sweep_multi(pool, trials, case_trials):
+    print(f"trials as in the case (lanes on channels {', '.join(str(c) for c in cases.MULTI_CHANNELS)}, seed 24)")
+    for count, number, found, longest, detections in pool.starmap(trials_like_case, [(2, case_trials, 24), (3, case_trials, 24)]):
+        print(f"  {count} packets: false wifi_ltf in {found} of {number}, wifi_det {detections}, "
+              f"longest 512-lag plateau {longest}")
+    print("trials on any of the 40 BLE channels with random access addresses")
+    for count in (2, 3, 4):
+        results = pool.map(free_trial, [(count, 20000 + 1000 * count + seed) for seed in range(trials)])
+        found = [r for r in results if r[2]]
+        print(f"  {count} packets: false wifi_ltf in {len(found)} of {trials}, wifi_det {sum(r[3] for r in results)}, "
+              f"longest 512-lag plateau {max(r[4] for r in results)}, longest 128-lag plateau {max(r[5] for r in results)}")
+        for key, packets, ltf, _, longest, _ in found:
+            first = min(start for _, start in packets)
+            print(f"    seed {key[1]}: packets {', '.join(f'{mhz} MHz from {start}' for mhz, start in packets)}, "
+                  f"wifi_ltf at {ltf} ({(ltf[0] - first) / signals.BLE_SYMBOL:.1f} bits after the first start), "
+                  f"plateau {longest}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("what", choices=["veto"])
+    parser.add_argument("what", choices=["veto", "multi"])
     parser.add_argument("--seeds", type=int, default=4)
+    parser.add_argument("--trials", type=int, default=256)
+    parser.add_argument("--case-trials", type=int, default=256)
     parser.add_argument("--threads", type=int, default=3)
     args = parser.parse_args()
     with Pool(args.threads) as pool:
-        return sweep_veto(pool, args.seeds)
+        if args.what == "veto":
+            return sweep_veto(pool, args.seeds)
+        return sweep_multi(pool, args.trials, args.case_trials)
 
 
 if __name__ == "__main__":
