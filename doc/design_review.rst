@@ -141,14 +141,35 @@ has its own testbench run or flow run. Bench runs are named by their
      - A second sign correlation at a lag of 32 samples, with a veto on
        either lag.
      - ``test=wifi`` (case ``two_tones``)
+   * - S5
+     - The veto threshold that rejects two tones 4 or 6 MHz apart and still
+       passes every long training field lay only between 122 and 126, and a
+       long training field on channel 7, at the band centre, was vetoed at
+       124. The 128-sample window sees a quarter of the 512-sample long
+       symbol, whose local correlation at lag 32 reaches 0.36 (0.10 over the
+       whole symbol), mostly in V_r. At 0 Hz the field does not turn against
+       the I and Q axes, so the sign limiter's error follows the carrier
+       phase with a period of 90 degrees: a noise-free field gave |V_32| of
+       97 to 124 at 0 Hz, highest at 45 degrees, against 100 to 117 at 5 MHz.
+     - medium
+     - The sign correlations sum over 512 samples, one period of the long
+       training field, with the 512-lag line supplying the leaving sample.
+       ``WIFI_VETO`` is compared with |V| / 4. Preambles on channels 1 to 13
+       with offsets of 0, +40, -60 and +100 kHz pass from 43, and tone pairs
+       on the BLE grid are rejected up to 102. The cases program 66.
+     - ``test=wifi`` (case ``two_tones``); case ``wifi_center``, which the
+       bench does not replay yet; ``model/sweep.py veto``
 
 Open weaknesses
 ---------------
 
 The reference model was swept over about 190 signals beyond the cases
 (preambles on six channels with four offsets, 54 tone pairs, two to four
-simultaneous BLE packets, Wi-Fi data). Two weaknesses remain with the
-specified arithmetic, and no test covers them yet.
+simultaneous BLE packets, Wi-Fi data). After the fix of S5,
+``model/sweep.py`` sweeps the veto over 832 preambles and 2,400 tone pairs
+(``veto --seeds 16``) and the simultaneous packets over 2,048 trials of each
+size (``multi --trials 2048``). One weakness remains with the specified
+arithmetic.
 
 .. list-table::
    :header-rows: 1
@@ -159,20 +180,19 @@ specified arithmetic, and no test covers them yet.
      - severity
      - status
    * - W1
-     - Two to four simultaneous BLE packets look wideband, so the tone veto
-       does not act, and their preambles give 512-lag runs of up to 543
-       samples. A false ``wifi_ltf`` follows in about 1 of 32 two-packet
-       and 1 of 32 three-packet trials. No LTF length separates them.
+     - Three or four simultaneous BLE packets look wideband, and where their
+       bits repeat every three bits, close to the lag of 512, the 512-lag
+       metric passes for up to 509 samples. In the three failing trials
+       that were examined, |V| / 4 stayed at 60 to 64, under the threshold
+       of 66. A false ``wifi_ltf`` follows in 0 of 2,048 two-packet, 9 of
+       2,048 three-packet and 10 of 2,048 four-packet trials. With the
+       128-sample veto at 124 it followed in 9, 9 and 5 of 256, and two
+       two-packet trials also raised ``wifi_det``. A threshold of 60 still
+       left 5 and 6 of 2,048.
      - medium
-     - Open. ``wifi_det`` is not affected (longest 128-lag run 413 of the
-       640 programmed).
-   * - W2
-     - The veto threshold that rejects two tones 4 or 6 MHz apart and still
-       passes every long training field lies only between 122 and 126. A
-       long training field on channel 7, at the band centre, reaches 127
-       and is vetoed at 124.
-     - medium
-     - Open. The cases use 124 and avoid channel 7.
+     - Open. ``wifi_det`` is not affected (longest 128-lag run 476 of the
+       640 programmed). Case ``ble_multi`` records 32 two-packet and 32
+       three-packet trials, none with a false event.
 
 Surviving mutants
 -----------------
