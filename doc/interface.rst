@@ -401,6 +401,98 @@ for one cycle for each long training field and carries no time.
 ``wifi_cfo_valid`` is high exactly 20 cycles after each ``wifi_det``, with
 ``wifi_cfo`` as defined in *pdet specification*.
 
+Sample count and its wrap
+-------------------------
+
+The sample index ``now`` is a 32-bit count of accepted samples. Only a
+``rst_n`` reset clears it, and it wraps from 2^32 - 1 to 0 after 2^32 samples,
+which is 26.8 s of uninterrupted samples at 160 Msps. Let N be the number of a
+sample counted from 0 since reset without wrapping. Every index at the ports
+(``*_rp_ptr``, ``ble_hit_time`` and ``wifi_det_time``) is N modulo 2^32, and
+no bit of an index has a meaning of its own, so a carry into any bit (bit 27
+or the wrap itself) changes nothing but the value.
+
+The distance from index b to index a is d(a, b) = (a - b) mod 2^32. The
+window test of section Replay reads now - q as d(now, q), an unsigned value
+from 0 to 2^32 - 1, so a pointer ahead of ``now`` has a distance near 2^32
+and fails. Beat j of a replay from q carries samples (q + 2j) mod 2^32 and
+(q + 2j + 1) mod 2^32, and a replay runs through the wrap without a break or
+an error. Two times are ordered by d read as a signed 32-bit value, so a
+later time can be the smaller number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``now``
+     - ``*_rp_ptr``
+     - d(now, q)
+     - outcome
+   * - 0x0000_0010
+     - 0xFFFF_FFF0
+     - 32
+     - replay of 0xFFFF_FFF0 to 0xFFFF_FFFF, then 0x0000_0000 onwards
+   * - 0x0000_0010
+     - 0xFFFF_F050
+     - 4,032
+     - replay, the oldest pointer accepted
+   * - 0x0000_0010
+     - 0xFFFF_F04E
+     - 4,034
+     - ``*_rp_err``
+   * - 0x0000_0010
+     - 0x0000_0012
+     - 2^32 - 2
+     - ``*_rp_err``, the pointer is ahead of ``now``
+   * - 0xFFFF_FFF0
+     - 0x0000_0000
+     - 2^32 - 16
+     - ``*_rp_err``, the pointer lies far behind ``now``
+   * - 0x0800_0010
+     - 0x07FF_F800
+     - 2,064
+     - replay across the carry into bit 27
+
+The BLE lanes decimate on N, not on its low 32 bits. The CIC output is taken
+at N mod 20 = 19 and the soft samples and hit times at N mod 40 = 39, so every
+interval is exactly 20 or 40 accepted samples, across the wrap too.
+Because 2^32 mod 40 = 16, ``ble_hit_time`` mod 40 is 39 before the first
+wrap, and then 23, 7, 31 and 15 after the first to fourth wraps, repeating
+every five wraps. ``ble_hit_time`` mod 8 is always 7. For example, the last
+instant before the first wrap is 0xFFFF_FFEF (N = 2^32 - 17), and the next one,
+N = 2^32 + 23, is reported as 0x0000_0017.
+
+``wifi_det_time`` is N mod 2^32 of the sample that raises the detection. The
+Wi-Fi detector stores its power at N mod 32 = 31, which is the index mod 32,
+and its fill counters count samples since enable, so the wrap does not
+disturb it.
+
+Presetting the count in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface has no preset, so a simulation that must reach bit 27 or the
+wrap deposits the registers below. They are written together between two
+``clk`` edges. At that moment ``rf_valid`` must have been low for at least
+three cycles, so that no accepted sample is in flight and no ring word waits
+to be written, every lane and the Wi-Fi detector must be disabled, and no
+grant may be held. The block then continues as after N accepted samples,
+except that replayed samples with an index below N carry undefined data.
+Lanes and detector take the count from the first sample after they are
+enabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - value
+   * - ``u_sample_in.smp_index``
+     - N mod 2^32
+   * - ``g_lane[k].u_lane.phase``, for every lane k
+     - N mod 40
+   * - ``u_ring.u_writer.written``
+     - (N >> 1) mod 4096
+   * - ``u_ring.u_reader.saturated``
+     - 1 when N >= 4032, else 0
+
 Requests that meet
 ------------------
 

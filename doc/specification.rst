@@ -164,9 +164,9 @@ combs give c1 = v - v_prev, c2 = c1 - c1_prev, c3 = c2 - c2_prev, all modulo
 2^26, with the previous values from the last decimation instant (zero at
 enable). The CIC output is w = c3 >>> 12, with c3 read as a 26-bit signed
 value, which is 14-bit signed. All lanes decimate at the same indices, so the
-decimator phase is that of the global sample index. Where the index wraps at
-2^32 one decimation interval is 36 samples, and w may then overflow and wrap;
-this happens once every 7.5 hours of samples.
+decimator phase is that of the global sample index. Here and below, n is the
+sample's number since reset without wrapping, so the decimation intervals stay
+regular where the 32-bit index wraps.
 
 Channel FIR
 ~~~~~~~~~~~
@@ -213,7 +213,7 @@ samples a bit. Over the newest 128 soft samples, the oldest one pairs with bit
 with b = ``LANE_AA`` and d zero before enable. S is 12-bit signed. A hit is
 raised at soft sample m when S[m] >= ``LANE_THRESH`` and S[m-1] <
 ``LANE_THRESH`` (signed compare), where the sum before the first soft sample
-after enable is taken as zero. Its time is the index n of the accepted
+after enable is taken as zero. Its time is n mod 2^32, with n the accepted
 sample at which z[m] was taken (n mod 40 = 39).
 
 Hit reporting
