@@ -446,7 +446,7 @@ later time can be the smaller number.
    * - 0xFFFF_FFF0
      - 0x0000_0000
      - 2^32 - 16
-     - ``*_rp_err``, the pointer lies far behind ``now``
+     - ``*_rp_err``, the pointer is 16 samples ahead of ``now``
    * - 0x0800_0010
      - 0x07FF_F800
      - 2,064
