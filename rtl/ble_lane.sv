@@ -66,12 +66,14 @@ module ble_lane (
     .gated_clk(lane_clk)
   );
 
-  // sample index modulo 40
+  // sample number modulo 40
+  // The count runs on where the index wraps, so every decimation interval
+  // stays 20 samples. Instants still end in 111, as 2^32 is a multiple of 8.
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= 6'd0;
     end else if (smp_valid) begin
-      if (smp_index == 32'hFFFF_FFFF || phase == 6'd39) begin
+      if (phase == 6'd39) begin
         phase <= 6'd0;
       end else begin
         phase <= phase + 6'd1;
