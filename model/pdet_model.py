@@ -203,12 +203,14 @@ def correlate(soft, aa):
     return np.convolve(soft, correlation_weights(aa)[::-1])[:len(soft)]
 
 
-def run_lane(i, q, config, k0=0):
+# base is the number of the first array sample since reset, which a preset count
+# gives. Times are those numbers, without the wrap at 2^32.
+def run_lane(i, q, config, k0=0, base=0):
     i = np.asarray(i, dtype=np.int64)[k0:]
     q = np.asarray(q, dtype=np.int64)[k0:]
     u_i, u_q = mix(i, q, config.freq)
-    w_i, cic_times = cic(u_i, k0)
-    w_q, _ = cic(u_q, k0)
+    w_i, cic_times = cic(u_i, base + k0)
+    w_q, _ = cic(u_q, base + k0)
     z_i, times = channel_fir(w_i, cic_times)
     z_q, _ = channel_fir(w_q, cic_times)
     soft = discriminator(z_i, z_q)
@@ -303,7 +305,7 @@ def stored_power(power, first_index):
     return old
 
 
-def run_wifi(i, q, config, k0=0):
+def run_wifi(i, q, config, k0=0, base=0):
     i = np.asarray(i, dtype=np.int64)[k0:]
     q = np.asarray(q, dtype=np.int64)[k0:]
     since = np.arange(len(i))
@@ -319,7 +321,7 @@ def run_wifi(i, q, config, k0=0):
         qualifies = config.enable & (since >= 2 * lag - 1) & (r >= rmin) & passes & ~vetoed
         lags[lag] = LagTrace(power=r, product=np.stack([p_r, p_i]), scaled=scaled,
                              passes=passes, qualifies=qualifies)
-    power_old = stored_power(lags[512].power, k0)
+    power_old = stored_power(lags[512].power, base + k0)
     lags[512].qualifies &= 4 * lags[512].power >= power_old
 
     count128 = np.zeros(len(i), dtype=np.int64)
@@ -339,9 +341,9 @@ def run_wifi(i, q, config, k0=0):
         count512[n] = run512
         if run128 == config.plateau_stf and run128 not in (0, last128):
             p_r, p_i = lags[128].scaled[:, n]
-            detections.append((k0 + n, angle(int(p_r), int(p_i), 16)))
+            detections.append((base + k0 + n, angle(int(p_r), int(p_i), 16)))
         if run512 == config.plateau_ltf and run512 not in (0, last512):
-            ltf.append(k0 + n)
+            ltf.append(base + k0 + n)
     return WifiTrace(lag128=lags[128], lag512=lags[512], veto32=veto32, veto64=veto64,
                      vetoed=vetoed, power_old=power_old, count128=count128,
                      count512=count512, detections=detections, ltf=ltf)
@@ -364,18 +366,18 @@ class Event:
                ((self.index & 0xFFFFFFFF) << 16) | (self.cfo & 0xFFFF)
 
 
-def run_block(i, q, config, lane_k0=0, wifi_k0=0):
+def run_block(i, q, config, lane_k0=0, wifi_k0=0, base=0):
     events = []
     lane_traces = {}
     for lane, lane_config in enumerate(config.lanes):
         if not (config.lane_enable >> lane) & 1:
             continue
-        trace = run_lane(i, q, lane_config, lane_k0)
+        trace = run_lane(i, q, lane_config, lane_k0, base)
         lane_traces[lane] = trace
         events += [Event(KIND_HIT, int(n), lane) for n in trace.hits]
     wifi_trace = None
     if config.wifi.enable:
-        wifi_trace = run_wifi(i, q, config.wifi, wifi_k0)
+        wifi_trace = run_wifi(i, q, config.wifi, wifi_k0, base)
         events += [Event(KIND_WIFI_DET, n, 0, cfo) for n, cfo in wifi_trace.detections]
         events += [Event(KIND_WIFI_LTF, n) for n in wifi_trace.ltf]
     events.sort(key=Event.key)
@@ -397,7 +399,8 @@ def index_distance(later, earlier):
 
 
 class RingModel:
-    def __init__(self):
+    def __init__(self, base=0):
+        self.base = base
         self.i = []
         self.q = []
         self.next_sample = None
@@ -405,11 +408,11 @@ class RingModel:
 
     @property
     def now(self):
-        return len(self.i) & 0xFFFFFFFF
+        return (self.base + len(self.i)) & 0xFFFFFFFF
 
     @property
     def accepted(self):
-        return min(len(self.i), RING_SAMPLES)
+        return min(self.base + len(self.i), RING_SAMPLES)
 
     def in_window(self, sample):
         distance = index_distance(self.now, sample)
@@ -438,6 +441,8 @@ class RingModel:
         if not self.ready():
             return None
         first = len(self.i) - index_distance(self.now, self.next_sample)
+        if first < 0:
+            raise ValueError("replay of a sample from before the preset count")
         beat = pack_beat(self.i, self.q, first)
         self.next_sample = (self.next_sample + 2) & 0xFFFFFFFF
         return beat

@@ -281,6 +281,43 @@ def test_lane_ignores_samples_before_enable():
     assert first.times[0] == 119
 
 
+def test_lane_decimates_through_the_wrap():
+    band = signals.Band(9000, 3)
+    aa = 0x71764129
+    band.add(signals.gfsk(signals.ble_packet_bits(aa, [1, 0, 1, 1])), 300, 16e6, 400)
+    i, q = band.samples(30)
+    config = model.LaneConfig(signals.lane_frequency_word(2458), aa, 400)
+    base = 2 ** 32 - 5000
+    wrapped = model.run_lane(i, q, config, 0, base)
+    aligned = model.run_lane(i, q, config, 0, base % 40)
+    assert np.array_equal(wrapped.soft, aligned.soft)
+    assert np.array_equal(wrapped.times - aligned.times, np.full(len(aligned.times), base - base % 40))
+    assert set(np.diff(wrapped.times)) == {40}
+    assert len(wrapped.hits) == 1 and wrapped.hits[0] > 2 ** 32
+    assert (wrapped.hits[0] & 0xFFFFFFFF) % 40 == 23 and (wrapped.hits[0] & 0xFFFFFFFF) % 8 == 7
+    direct = DirectLane(config)
+    for n in range(len(i)):
+        direct.accept(base + n, int(i[n]), int(q[n]))
+    assert [r[0] for r in direct.record] == list(wrapped.times)
+    assert [r[1] for r in direct.record] == list(wrapped.soft)
+
+
+def test_ring_window_through_the_wrap():
+    ring = model.RingModel(base=2 ** 32 - 4096)
+    for n in range(4096 + 16):
+        ring.accept(n & 0x7FF, (n >> 11) & 0x7FF)
+    assert ring.now == 16
+    assert ring.in_window(0xFFFFFFF0) and ring.in_window(0xFFFFF050)
+    assert not ring.in_window(0xFFFFF04E) and not ring.in_window(0x00000012)
+    assert ring.start(0xFFFFFFF0)
+    first = ring.take()
+    assert first == model.pack_beat(ring.i, ring.q, 4096 + 16 - 32)
+    for _ in range(7):
+        ring.take()
+    assert ring.next_sample == 0
+    assert ring.take() == model.pack_beat(ring.i, ring.q, 4096)
+
+
 def test_packet_hits_its_lane_only():
     band = signals.Band(8000, 5)
     aa = signals.ADVERTISING_AA
