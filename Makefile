@@ -18,6 +18,8 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/equiv.mk
 include formal/model.mk
+include formal/mutant.mk
+include tools/mutant.mk
 
 .PHONY: kit synth floorplan place cts grt route routed-def eco-parasitics eco
 .PHONY: place-def place-timing picture check-cells check-cells-route check-floorplan flow-checks
