@@ -192,13 +192,15 @@ mode and checks that their contents stay as before (run B1: 28 of 30 and
      - mutant
      - why no test catches it
    * - 11
-     - ``rtl/nco_mixer.sv``: bit 4 of a mixer's ``sin_magnitude`` stuck at 1
-       while the lane is cleared.
-     - The stuck value exists only while the lane is cleared, and in those
-       cycles the sample registers that it multiplies are cleared to zero
-       as well. The first cycle after the clear loads a new magnitude. No
-       output of the block can show the bit, so no bench test can catch it;
-       it has not been proved equivalent by a tool.
+     - ``rtl/nco_mixer.sv``: bit 4 of lane 2's ``sin_magnitude`` stuck at 1
+       at the output of the clear multiplexer, so in both of its branches.
+     - The mutation is observable. In a running lane it adds up to 16 to
+       the sine magnitude, which moves the correlation by a few units. With
+       the packet of the model's test of direct steps (AA 0x71764129, lane
+       at 2458 MHz) the design peaks at 760 and the mutant at 762, so a
+       threshold of 761 gives a hit in the mutant alone. It survived
+       because no bench case brings lane 2's correlation that close to its
+       threshold.
    * - 15
      - ``rtl/ble_lane.sv``: bit 24 of lane 4's ``soft_index`` stuck at 0,
        which is bit 27 of ``ble_hit_time``.
@@ -206,3 +208,25 @@ mode and checks that their contents stay as before (run B1: 28 of 30 and
        sample count has no preset at the interface. The bench's runs are
        far shorter. A test needs a run of that length or a preset that the
        interface does not define.
+
+``make mutant-proof`` compares a lane carrying the mutation with the lane's
+RTL from reset, at the lane's outputs, with registers free to differ. On
+commit 60e9f94 it gave the verdicts below, each in 74 to 81 s at three
+threads. The clear-branch variant is the reading of the mutant that this
+table gave before, and its proof is complete, not bounded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - bit 4 stuck at 1
+     - verdict
+   * - ``signoff``
+     - at the clear multiplexer's output, as the sign-off forms mutant 11
+     - differs, ``hit`` in cycle 2,570 after reset
+   * - ``clear``
+     - in the clear branch only
+     - equivalent
+   * - ``run``
+     - outside the clear branch only (control)
+     - differs, ``hit`` in cycle 2,570 after reset
