@@ -42,9 +42,18 @@ PNR_INPUTS = $(PNR_TOOL) $(FLOW_HOME)/Makefile
 # a database as DEF and Verilog: PNR_EXPORT ODB OUTPUT_STEM
 PNR_EXPORT = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit flow/scripts/write_def.tcl
 
-# hand-off timing model of one corner, and the abstract LEF with the slow one:
+# hand-off timing model of one corner, with the abstract and netlists where VIEW_PHYSICAL is set:
 # PNR_VIEWS VIEW_CORNER VIEW_LIBS ODB SPEF VIEW_SDC OUTPUT
 PNR_VIEWS = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit flow/scripts/views.tcl
+
+# mean register clock arrival of one mode and corner:
+# PNR_ARRIVAL ARRIVAL_LIBS ODB SPEF ARRIVAL_SDC ARRIVAL_FILE
+PNR_ARRIVAL = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit flow/scripts/clock_arrival.tcl
+
+# port timing of the final layout or of its timing model:
+# PNR_VIEW_TIMING TIMING_SIDE TIMING_DRIVEN TIMING_LIBS TIMING_SDC TIMING_SKIP TIMING_REPORT,
+# with ODB SPEF or MODEL_LIB WRAPPER WRAPPER_TOP
+PNR_VIEW_TIMING = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit checks/view_timing.tcl
 
 # slack of a database at each corner: PNR_TIMING ODB SDC REPORT
 PNR_TIMING = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit flow/scripts/timing.tcl
