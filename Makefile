@@ -137,19 +137,60 @@ final: eco
 	    cp $(FINAL_RESULTS)/6_final.def $(FLOW_BUILD)/final.def && \
 	    cp $(FINAL_RESULTS)/6_final.v $(FLOW_BUILD)/final.v && cp $(FINAL_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds'
 
-# hand-off views: timing models, abstract, GDS, netlist, SPEF and constraints
+# hand-off views: timing models, abstract, GDS, netlists, SPEF, constraints and scan
+# Every timing view comes from the sign-off extraction of the final layout, one SPEF a corner.
 VIEWS_DIR := $(BUILD_DIR)/views
-views: final
-	@$(STAGE) views --inputs $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef flow/scripts/views.tcl \
-	    $(FLOW_SDC) flow/sdc/func.sdc flow/sdc/shift.sdc $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v \
-	    --outputs $(foreach corner,slow typ fast,$(VIEWS_DIR)/pdet_$(corner).lib) $(VIEWS_DIR)/pdet.lef $(VIEWS_DIR)/pdet.gds \
-	    $(VIEWS_DIR)/pdet.v $(VIEWS_DIR)/pdet.spef -- \
-	    sh -c 'mkdir -p $(VIEWS_DIR) && for corner in slow typ fast; do \
-	    case $$corner in slow) libs="$(CORNER_LIBS_slow)";; typ) libs="$(CORNER_LIBS_typ)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
-	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs" ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef \
-	    VIEW_SDC=flow/sdc/func.sdc OUTPUT=$(VIEWS_DIR) $(PNR_VIEWS) > $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; done && \
-	    cp $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/pdet.gds && cp $(FLOW_BUILD)/final.v $(VIEWS_DIR)/pdet.v && \
-	    cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/pdet.spef && cp $(FLOW_SDC) flow/sdc/func.sdc flow/sdc/shift.sdc $(VIEWS_DIR)/'
+VIEW_WORK := $(VIEWS_DIR)/work
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEW_PARASITICS := $(BUILD_DIR)/signoff/views/parasitics
+VIEW_SPEF_slow := $(VIEW_PARASITICS)/slow_1p08V_125C.spef
+VIEW_SPEF_typ := $(VIEW_PARASITICS)/typ_1p20V_25C.spef
+VIEW_SPEF_fast := $(VIEW_PARASITICS)/fast_1p32V_m40C.spef
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_SPEF_$(corner)))
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pdet_$(mode)_$(corner).sdc))
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pdet_$(corner).lib $(VIEWS_DIR)/pdet_$(corner).spef) \
+    $(VIEWS_DIR)/pdet.lef $(VIEWS_DIR)/pdet.gds $(VIEWS_DIR)/pdet.v $(VIEWS_DIR)/pdet_power.v $(VIEWS_DIR)/pdet.stil
+# The reset pins have no clocked budget, only a maximum delay that ignores clock latency,
+# which a timing model cannot carry.
+VIEW_ASYNC_PORTS := rst_n aresetn
+
+.PHONY: view-parasitics view-sdc view-files
+
+view-parasitics: final
+	@$(STAGE) view-parasitics --inputs $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds \
+	    $(SIGNOFF_CONFIG) signoff/pdet.limits.toml --outputs $(VIEW_SPEFS) -- \
+	    signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD_DIR)/signoff/views
+
+# constraints of each mode and corner, with the mean register arrival resolved
+# $(call view_sdc,MODE,CORNER)
+view_sdc = ARRIVAL_LIBS="$(CORNER_LIBS_$(2))" ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(VIEW_SPEF_$(2)) \
+    ARRIVAL_SDC=flow/sdc/$(1).sdc ARRIVAL_FILE=$(VIEW_WORK)/arrival_$(1)_$(2).txt \
+    $(PNR_ARRIVAL) > $(VIEW_WORK)/arrival_$(1)_$(2).log 2>&1 || { tail -3 $(VIEW_WORK)/arrival_$(1)_$(2).log; exit 1; }; \
+    tclsh flow/scripts/resolve_sdc.tcl $(FLOW_SDC) $(1) $(VIEW_WORK)/arrival_$(1)_$(2).txt $(VIEWS_DIR)/pdet_$(1)_$(2).sdc || exit 1;
+
+view-sdc: view-parasitics
+	@$(STAGE) view-sdc --inputs $(FINAL_RESULTS)/6_final.odb $(VIEW_SPEFS) $(FLOW_SDC) flow/sdc/func.sdc flow/sdc/shift.sdc \
+	    flow/scripts/clock_arrival.tcl flow/scripts/resolve_sdc.tcl --outputs $(VIEW_SDCS) -- \
+	    sh -c 'mkdir -p $(VIEW_WORK); $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call view_sdc,$(mode),$(corner))))'
+
+# timing model of each corner; abstract and netlists with the slow one
+# $(call view_model,CORNER)
+view_model = VIEW_CORNER=$(1) VIEW_LIBS="$(CORNER_LIBS_$(1))" ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(VIEW_SPEF_$(1)) \
+    VIEW_SDC=$(VIEWS_DIR)/pdet_func_$(1).sdc OUTPUT=$(VIEWS_DIR) $(if $(filter slow,$(1)),VIEW_PHYSICAL=1) \
+    $(PNR_VIEWS) > $(VIEW_WORK)/views_$(1).log 2>&1 || { tail -3 $(VIEW_WORK)/views_$(1).log; exit 1; }; \
+    cp $(VIEW_SPEF_$(1)) $(VIEWS_DIR)/pdet_$(1).spef || exit 1;
+
+view-files: view-sdc
+	@$(STAGE) view-files --inputs $(FINAL_RESULTS)/6_final.odb $(VIEW_SPEFS) $(VIEW_SDCS) $(FLOW_BUILD)/final.gds \
+	    flow/scripts/views.tcl flow/scripts/scan_stil.py checks/scan_shift.py $(KIT_LIBERTY) --outputs $(VIEW_FILES) -- \
+	    sh -c '$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(corner))) \
+	    cp $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/pdet.gds && \
+	    python3 flow/scripts/scan_stil.py --netlist $(VIEWS_DIR)/pdet.v --liberty $(KIT_LIBERTY) --top $(TOP) \
+	    --chains $(SCAN_CHAINS) --out $(VIEWS_DIR)/pdet.stil > $(VIEW_WORK)/scan_stil.log 2>&1 || { cat $(VIEW_WORK)/scan_stil.log; exit 1; }'
+	@tail -1 $(VIEW_WORK)/scan_stil.log
+
+views: view-files
 
 hold-buffers: final
 	python3 checks/hold_buffers.py --def $(FLOW_BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEFS)
