@@ -155,7 +155,7 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pdet_$(corner).lib $
 # which a timing model cannot carry.
 VIEW_ASYNC_PORTS := rst_n aresetn
 
-.PHONY: view-parasitics view-sdc view-files
+.PHONY: view-parasitics view-sdc view-files check-views
 
 view-parasitics: final
 	@$(STAGE) view-parasitics --inputs $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds \
@@ -190,7 +190,36 @@ view-files: view-sdc
 	    --chains $(SCAN_CHAINS) --out $(VIEWS_DIR)/pdet.stil > $(VIEW_WORK)/scan_stil.log 2>&1 || { cat $(VIEW_WORK)/scan_stil.log; exit 1; }'
 	@tail -1 $(VIEW_WORK)/scan_stil.log
 
+# each timing model against flat timing of the final layout, same constraints and SPEF
+VIEW_CHECKS := $(BUILD_DIR)/checks/views
+# $(call view_timing,CORNER,DRIVEN,SIDE,OUTPUT)
+view_timing = TIMING_LIBS="$(CORNER_LIBS_$(1))" TIMING_SDC=$(VIEWS_DIR)/pdet_func_$(1).sdc TIMING_SKIP="$(VIEW_ASYNC_PORTS)" \
+    TIMING_DRIVEN=$(2) TIMING_SIDE=$(3) TIMING_REPORT=$(4).txt ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(VIEW_SPEF_$(1)) \
+    MODEL_LIB=$(VIEWS_DIR)/pdet_$(1).lib WRAPPER=$(VIEW_CHECKS)/model_top.v WRAPPER_TOP=pdet_model \
+    $(PNR_VIEW_TIMING) > $(4).log 2>&1;
+# The check holds each model to flat timing with the ideal input edge it was written with.
+# With the SDC's driving cell the model's lumped port load slows the driver, which is
+# measured and printed, not judged.
+# $(call view_check,CORNER)
+view_check = $(call view_timing,$(1),0,flat,$(VIEW_CHECKS)/flat_$(1)) $(call view_timing,$(1),0,model,$(VIEW_CHECKS)/model_$(1)) \
+    python3 checks/view_timing.py compare --flat $(VIEW_CHECKS)/flat_$(1).txt --model $(VIEW_CHECKS)/model_$(1).txt \
+    --label $(1) || status=1; \
+    $(call view_timing,$(1),1,flat,$(VIEW_CHECKS)/flat_driven_$(1)) $(call view_timing,$(1),1,model,$(VIEW_CHECKS)/model_driven_$(1)) \
+    python3 checks/view_timing.py compare --flat $(VIEW_CHECKS)/flat_driven_$(1).txt \
+    --model $(VIEW_CHECKS)/model_driven_$(1).txt --label "$(1) driven" --measure-only || status=1;
+
+check-views:
+	@mkdir -p $(VIEW_CHECKS)
+	@rm -f $(VIEW_CHECKS)/*.txt
+	@python3 checks/view_timing.py wrapper --netlist $(VIEWS_DIR)/pdet.v --top $(TOP) --model-top pdet_model \
+	    --instance block --out $(VIEW_CHECKS)/model_top.v
+	@status=0; $(foreach corner,$(VIEW_CORNERS),$(call view_check,$(corner))) \
+	python3 checks/abstract_lef.py --lef $(VIEWS_DIR)/pdet.lef --netlist $(VIEWS_DIR)/pdet.v --top $(TOP) \
+	    --free-layer TopMetal2 || status=1; \
+	exit $$status
+
 views: view-files
+	@$(MAKE) --no-print-directory check-views
 
 hold-buffers: final
 	python3 checks/hold_buffers.py --def $(FLOW_BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEFS)
