@@ -8,59 +8,147 @@ interface*, and the physical form in *pdet floorplan and clocking*.
 Views
 -----
 
+``make views`` writes the hand-off views of the final layout into
+``build/views``. Every timing view comes from the sign-off command's own
+extraction of the final layout (its parasitics group), which gives one SPEF a
+corner: slow at 1.08 V and 125 C with maximum RC, typical at 1.20 V and 25 C,
+and fast at 1.32 V and -40 C. Each Liberty model is written in a session that
+has only its own corner's libraries and SPEF loaded.
+
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - how it is made
+     - extraction
+   * - Liberty timing model, one for each corner
+     - ``pdet_slow.lib``, ``pdet_typ.lib``, ``pdet_fast.lib``
+     - the router's timing model of the final database, from that corner's
+       functional constraints read without ``set_driving_cell``, clocks
+       propagated
+     - sign-off, that corner
+   * - SPEF, one for each corner
+     - ``pdet_slow.spef``, ``pdet_typ.spef``, ``pdet_fast.spef``
+     - copied from the sign-off extraction
+     - sign-off, that corner
+   * - constraints, one for each mode and corner
+     - ``pdet_func_slow.sdc``, ``pdet_func_typ.sdc``,
+       ``pdet_func_fast.sdc``, ``pdet_shift_slow.sdc``,
+       ``pdet_shift_typ.sdc``, ``pdet_shift_fast.sdc``
+     - ``flow/sdc/pdet.sdc`` with the mean register clock arrival written
+       in as numbers (see Ports), so that they read without the sign-off
+       installation
+     - the arrivals from the sign-off extraction, that corner
+   * - LEF abstract
+     - ``pdet.lef``
+     - the router's abstract of the final database, each layer in use
+       blocked over the die
+     - none
+   * - GDS
+     - ``pdet.gds``
+     - copied from ``build/flow/final.gds``
+     - none
+   * - netlist, without and with supplies
+     - ``pdet.v``, ``pdet_power.v``
+     - written from the final database; ``pdet.v`` leaves out the fill
+       cells, ``pdet_power.v`` holds every cell with its ``VDD`` and ``VSS``
+       connections
+     - none
+   * - scan description
+     - ``pdet.stil``
+     - chains traced in ``pdet.v`` from each ``scan_in`` through the scan
+       flops to ``scan_out`` (see Test mode and scan)
+     - none
+
+The flow's intermediate results stay where the flow writes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - file
      - make target
-     - state
-   * - synthesized netlist
+   * - synthesized netlist, ``scan_out`` tied low and ``scan_in`` unread
      - ``build/synth/pdet.v``
      - ``synth``
-     - built, with ``scan_out`` tied low and ``scan_in`` unread
-   * - placed netlist, scan chains stitched
-     - ``build/flow/place.v``
+   * - placed netlist and DEF, scan chains stitched
+     - ``build/flow/place.v``, ``build/flow/place.def``
      - ``place-def``
-     - built
-   * - placed layout as DEF
-     - ``build/flow/place.def``
-     - ``place-def``
-     - built
-   * - scan chain list
+   * - chain list of the stitching step
      - ``build/flow/results/scan_chains.txt``
      - ``place``
-     - built
-   * - constraints
-     - ``flow/sdc/func.sdc``, ``flow/sdc/shift.sdc``, both reading
-       ``flow/sdc/pdet.sdc``, copied to ``build/views``
-     - ``views``
-     - in the repository; ``pdet.sdc`` takes its port budgets from the
-       mean clock arrival through the SDC procedures of the installed
-       sign-off command, so reading it needs that installation
-   * - routed layout after the ECO
+   * - routed database after the ECO, in the router's own format
      - ``build/flow/results/5_eco.odb``
      - ``eco``
-     - built, in the router's own database format
-   * - GDS, final DEF and netlist
+   * - final GDS, DEF and netlist
      - ``build/flow/final.gds``, ``build/flow/final.def``,
        ``build/flow/final.v``
      - ``final``
-     - built
-   * - LEF abstract
-     - ``build/views/pdet.lef``
-     - ``views``
-     - built
-   * - Liberty, one file for each corner
-     - ``build/views/pdet_slow.lib``, ``pdet_typ.lib``, ``pdet_fast.lib``
-     - ``views``
-     - built, from the functional constraints without the driving cell,
-       one corner loaded at a time
-   * - SPEF
-     - ``build/views/pdet.spef``, from the flow's extraction of the final
-       layout
-     - ``views``
-     - built
+
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SoC must apply the block's derates (5% early and late) to the block's
+instance as to its own cells. The models' clock-to-output arcs are written
+without them, and with the instance left underated the slow model read
+clock-to-output 210 ps short of flat timing at ``scan_out[10]``.
+
+A model gives each input as a single capacitance at its pin, which includes
+the net inside the block. A driver at the top therefore sees the whole net as
+a lumped load and comes out slower than in flat timing. With the constraints'
+``sg13g2_buf_4`` on every input, the worst case was ``rf_i[1]`` (0.378 pF):
+the model's setup slack was 103 ps short of flat timing and its hold slack
+92 ps over it at the slow corner (83 and 67 ps at typical, 55 and 42 ps at
+fast). Hold at the top on the ``rf_*`` inputs needs that margin, or flat
+timing of the block.
+
+Checks on the views
+~~~~~~~~~~~~~~~~~~~
+
+``make views`` holds each Liberty model to flat timing of the final layout at
+its corner, with the same constraints and the same SPEF, both without the
+driving cell so that each input sees the ideal edge the model was written
+with. For every input bit it compares the worst setup and hold requirement
+from the port to a register, and for every output bit the latest and earliest
+clock-to-output from a register, as times from the clock edge at the clock
+pin. It fails on a difference over 10 ps or 2% of the flat figure, whichever
+is larger, on an arc that one side has and the other lacks, and on a report
+that can't be read. The reset pins are left out, since their only constraint
+is a maximum delay that ignores clock latency, which a model can't carry. It
+also checks that the abstract has a pin shape for every port and supply and
+nothing on TopMetal2.
+
+On the layout of commit cdefd6b, 850 port arcs were compared at each corner.
+The worst differences, model less flat, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup (ps)
+     - input hold (ps)
+     - clock-to-output, late (ps)
+     - clock-to-output, early (ps)
+   * - slow
+     - +0.1
+     - +0.1
+     - +4.9 (``ble_gnt``)
+     - -2.8
+   * - typical
+     - +0.1
+     - -0.1
+     - +3.3 (``ble_gnt``)
+     - -2.0
+   * - fast
+     - +0.1
+     - +0.1
+     - +2.2 (``ble_gnt``)
+     - -1.6
+
+The check was seen to fail on a slow model written from the typical SPEF
+(769 arcs over the limit, up to 238 ps at ``scan_out[5]``), on a model report
+with one arc removed, and on an abstract with a TopMetal2 obstruction added.
 
 Clocks
 ------
@@ -162,6 +250,52 @@ with 10 fF.
      - 1.00
      - 5.06
 
+The budgets count from the mean clock arrival over every register and
+memory clock pin of the port's clock, on the rising edge: 18,232 pins for
+``clk`` and 607 for ``aclk``. Under the constraints' derates that arrival has
+a late and an early value, and each delay counts from the one that a
+neighbour's register would see in the same check. Input maximum and output
+minimum delays count from the late mean, input minimum and output maximum
+delays from the early mean. ``flow/sdc/pdet.sdc`` finds the mean through the
+SDC procedures of the installed sign-off command, which name a register near
+the mean as reference pin. The hand-off constraints in ``build/views`` carry
+the mean of each corner as a number added to the budget instead, with the
+values below from the sign-off extraction of the layout of commit cdefd6b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` late (ns)
+     - ``clk`` early (ns)
+     - ``aclk`` late (ns)
+     - ``aclk`` early (ns)
+   * - slow
+     - 2.1292
+     - 1.9264
+     - 2.2664
+     - 2.0506
+   * - typical
+     - 1.3667
+     - 1.2365
+     - 1.4115
+     - 1.2770
+   * - fast
+     - 0.9263
+     - 0.8381
+     - 0.9493
+     - 0.8589
+
+Both modes have the same arrivals. The two forms do not time alike. The
+reference pin shares the block's tree with the registers on port paths and so
+earns a reconvergence credit, which a neighbour's register on the SoC's tree
+does not, and it lies a little off the mean. On that layout, flat timing with
+the hand-off constraints read up to 220 ps less slack on outputs than with
+``flow/sdc/pdet.sdc`` (``axi_rdata[7]``, slow corner), and input slack within
+34 ps of it either way. Every port path still met at every corner, the
+closest being input setup of ``wifi_rp_ptr[28]`` with 6 ps at the slow
+corner.
+
 Each functional input lands in a flop and each functional output leaves one,
 with two exceptions. ``*_rp_ready`` drives the load enable of its port's
 replay output flops, and ``axi_bready`` and ``axi_rready`` act on their
@@ -211,12 +345,50 @@ outside the block. While ``test_mode`` is high each domain's reset follows
 its pin directly, so the tester controls reset in capture. The constraints
 define ``func`` and ``shift`` only, and capture has no timing mode of its own.
 
-No chain mixes the two clocks. In the current build
-(``build/flow/results/scan_chains.txt``) 15 chains hold 1,214 or 1,215
-``clk`` flops each and one holds 607 ``aclk`` flops, so a load takes about
-1,215 shifts, about 49 us at 25 MHz. The chains are stitched by location after
-placement, so their order changes with each layout and is read from the chain
-list of that layout.
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - shift
+     - capture
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``rst_n``, ``aresetn``
+     - 1
+     - 1, or driven by the tester
+   * - ``clk``, ``aclk``
+     - pulsed together
+     - pulsed together
+
+No chain mixes the two clocks. In the current build 15 chains hold 1,214 or
+1,215 ``clk`` flops each and chain 15 holds 607 ``aclk`` flops, so a load
+takes about 1,215 shifts, about 49 us at 25 MHz. The chains are stitched by
+location after placement, so their order changes with each layout.
+
+``build/views/pdet.stil`` describes the chains of the final layout for a
+pattern generator. It is a subset of STIL (IEEE 1450-1999) and holds the
+blocks ``Signals``, ``SignalGroups``, ``Timing``, ``ScanStructures`` and
+``Procedures``. Each ``ScanChain`` gives its length, ``ScanIn`` and
+``ScanOut`` port, ``ScanInversion``, ``ScanMasterClock`` and every flop
+instance in shift order, from the ``scan_in`` end. The instance names are
+those of ``pdet.v`` without the Verilog escape. The procedure ``load_unload``
+holds the shift values of the table above and ``capture`` the capture values.
+The one waveform table runs at the 40 ns shift period, with the clocks high
+for the first 20 ns, the scan inputs changed at 5 ns and the scan outputs
+strobed at 35 ns, inside the 10 ns that the shift constraints leave outside
+the block on each side.
+
+The description is written by ``flow/scripts/scan_stil.py``, which traces
+each chain from ``scan_in`` through the scan data input and Q of each flop and
+any buffers or inverters to ``scan_out``, follows each flop's clock to its
+clock port and its shift enable to ``scan_en``, and fails on a broken or
+forked chain, a flop left off every chain, a chain with two clocks, or a
+shift enable that does not follow ``scan_en``. It was seen to fail on a copy
+of the netlist with one scan input moved to an open net.
 
 Antenna switch and arbiter errors
 ---------------------------------
