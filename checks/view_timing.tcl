@@ -25,6 +25,7 @@ proc figure {kind path_end} {
     set clock [get_full_name [get_property $path_end endpoint_clock]]
     switch $kind {
         input_setup {
+            # both clocks rise at zero, so setup captures at the endpoint clock's period
             set edge [get_property [get_clocks $clock] period]
             set value [expr {$edge - [get_property [lindex $points 0] arrival] - $slack}]
         }
@@ -45,25 +46,21 @@ foreach clock [all_clocks] {
         lappend skipped [get_full_name $source]
     }
 }
-set out [open $::env(TIMING_REPORT) w]
+set ports {}
 foreach object [all_inputs] {
-    set port [get_full_name $object]
-    if {$port in $skipped} {
-        continue
-    }
-    foreach {kind delay} {input_setup max input_hold min} {
-        set path_end [find_timing_paths -from $object -path_delay $delay]
-        if {$path_end eq ""} {
-            puts $out "$kind $port none"
-        } else {
-            puts $out "$kind $port [figure $kind $path_end]"
-        }
+    if {[get_full_name $object] ni $skipped} {
+        lappend ports $object input -from
     }
 }
 foreach object [all_outputs] {
+    lappend ports $object output -to
+}
+
+set out [open $::env(TIMING_REPORT) w]
+foreach {object direction side} $ports {
     set port [get_full_name $object]
-    foreach {kind delay} {output_setup max output_hold min} {
-        set path_end [find_timing_paths -to $object -path_delay $delay]
+    foreach kind [list ${direction}_setup ${direction}_hold] delay {max min} {
+        set path_end [find_timing_paths $side $object -path_delay $delay]
         if {$path_end eq ""} {
             puts $out "$kind $port none"
         } else {
