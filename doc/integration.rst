@@ -316,6 +316,63 @@ The block's own static drop must stay within 3% of the supply on each rail,
 measured from its TopMetal1 pins. The drop of the SoC grid up to those pins
 adds to it, so the chip's budget has to be split between the two levels.
 
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - inside the block
+     - for the SoC over the block
+   * - Metal1 to Metal4
+     - cells, signal wires, the macros' own wiring and supply pins
+     - nothing
+   * - Metal5
+     - signal wires, supply straps over the macros
+     - nothing
+   * - TopMetal1
+     - ``VDD`` and ``VSS`` straps, which are the supply pins
+     - vias down onto the straps only
+   * - TopMetal2
+     - nothing
+     - free for the SoC's grid and wiring
+
+The abstract marks Metal1 to TopMetal1 as obstructed over the whole block,
+except for the signal pins and the TopMetal1 straps. Signal pins lie on the
+die edge, on Metal2 along the north and south edges and on Metal3 along the
+east and west edges, and the SoC reaches each on its own layer from outside.
+No cell of the SoC may stand within the block's outline. Pins, their edges
+and their positions are listed in *Pins* below.
+
+Memories
+--------
+
+The twelve SRAMs are internal to the block and have no pin at its boundary.
+Each wrapper ties the pins below, so the SoC has nothing to drive for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - tied to
+     - reason
+   * - ``A_DLY``
+     - 1
+     - the macro's timing as its Liberty view gives it
+   * - ``A_BM``
+     - all ones
+     - every write writes the whole word
+   * - ``A_BIST_EN``, ``A_BIST_CLK`` and the other ``A_BIST_*`` inputs
+     - 0
+     - no memory BIST in this block
+   * - ``A_MEN``
+     - ``enable`` and not ``test_mode``
+     - contents are kept while scan shifts
+
+Memory contents are not reset and are not part of any scan chain. A memory
+test from the SoC is therefore not possible through this block.
+
 Test mode and scan
 ------------------
 
