@@ -69,9 +69,7 @@
       "+test=ble",
       "+test=wifi",
       "+test=replay",
-      "+test=replay +seed=2",
-      "+test=arbiter",
-      "+test=axi",
+      "+test=arbiter+axi",
       "+test=resets",
       "+test=lanes",
       "+test=enable",

@@ -152,6 +152,7 @@ module pdet_tb;
   int watchdog_cycles;
   int lanes;
   int unsigned random_state;
+  int unsigned run_seed;
 
   // clk domain reset
   bit rst_cmd;
@@ -335,6 +336,10 @@ module pdet_tb;
     return random_state;
   endfunction
 
+  function automatic int unsigned seed_state(int unsigned seed);
+    return seed * 32'h9E37_79B9 + 1;
+  endfunction
+
   function automatic int unsigned rand_below(int unsigned n);
     return rand32() % n;
   endfunction
@@ -354,6 +359,11 @@ module pdet_tb;
       $error("bench failed");
     end
     $finish;
+  endfunction
+
+  // Each test of a run gets its own limit, counted from its start.
+  function automatic void set_watchdog(int n);
+    watchdog_cycles = cycle + n;
   endfunction
 
   function automatic int distance(int unsigned later, int unsigned earlier);
@@ -1735,7 +1745,7 @@ module pdet_tb;
     int unsigned from;
     logic [31:0] events;
     int irq_served;
-    watchdog_cycles = 1500000;
+    set_watchdog(1500000);
     irq_served = 0;
     begin_case("workload");
     write_reg(12'h014, 32'h3F);
@@ -1790,47 +1800,42 @@ module pdet_tb;
     $display("FIGURE grant_latency_cycles %0d", grant_latency_max);
     $display("FIGURE wifi_detect_latency_cycles %0d", wifi_latency_max);
     $display("full-rate replay: %0d beats in %0d cycles; largest hit latency %0d cycles; %0d interrupts served", figure_beats[BLE], figure_last[BLE] - figure_first[BLE] + 1, ble_latency_max, irq_served);
-    report_common();
   endtask
 
   task automatic run_ble();
-    watchdog_cycles = 1000000;
+    set_watchdog(1000000);
     run_case("ble_adjacent");
     run_case("ble_tone");
     if (case_exists("ble_basic"))
       run_case("ble_basic");
-    report_common();
   endtask
 
   task automatic run_enable();
-    watchdog_cycles = 200000;
+    set_watchdog(200000);
     run_case("lane_enable");
-    report_common();
   endtask
 
   task automatic run_levels();
-    watchdog_cycles = 200000;
+    set_watchdog(200000);
     run_case("wifi_levels");
-    report_common();
   endtask
 
   task automatic run_wifi();
-    watchdog_cycles = 1000000;
+    set_watchdog(1000000);
     run_case("wifi_channels");
     run_case("wifi_legacy");
     run_case("wifi_tail");
     run_case("two_tones");
     $display("largest detection latency %0d cycles", wifi_latency_max);
-    report_common();
   endtask
 
-  task automatic run_replay();
+  task automatic replay_pass();
     int unsigned p;
     int unsigned before_reset;
     int unsigned first_index;
     int unsigned word;
     int beats;
-    watchdog_cycles = 300000;
+    set_watchdog(300000);
     reset_both();
     read_id();
     event_mode = EVENTS_NONE;
@@ -2032,7 +2037,13 @@ module pdet_tb;
     start_replay(BLE, now_index - 450);
     wait_replay_caught_up(BLE);
     drop_grant(BLE);
-    report_common();
+  endtask
+
+  // The second pass draws from the seed that a run of its own with +seed=2 had.
+  task automatic run_replay();
+    replay_pass();
+    random_state = seed_state(run_seed + 2);
+    replay_pass();
   endtask
 
   task automatic run_arbiter();
@@ -2046,7 +2057,7 @@ module pdet_tb;
     int err_rises;
     logic [31:0] value;
     logic [1:0] resp;
-    watchdog_cycles = 100000;
+    set_watchdog(100000);
     reset_both();
     read_id();
     event_mode = EVENTS_NONE;
@@ -2192,7 +2203,6 @@ module pdet_tb;
     expect_write(12'h010, 32'h1, 2'b00);
     wait_cycles(16);
     drop_grant(WIFI);
-    report_common();
   endtask
 
   function automatic logic [11:0] listed_reg(int n);
@@ -2226,7 +2236,7 @@ module pdet_tb;
     int first_kept;
     int last_cleared;
     int first_dip;
-    watchdog_cycles = 100000;
+    set_watchdog(100000);
     reset_both();
     read_id();
     event_mode = EVENTS_ANY;
@@ -2318,6 +2328,9 @@ module pdet_tb;
     rready_delay = 0;
 
     // events and irq
+    // The lanes that the steps above left enabled, with zero settings, can hit on the random stream and
+    // set EVENT bit 1, so they are switched off first.
+    write_reg(12'h004, 32'h0);
     take_grant(BLE);
     write_reg(12'h014, 32'h30);
     start_replay(BLE, now_index + 100);
@@ -2422,7 +2435,6 @@ module pdet_tb;
     write_reg(12'h014, 32'h0);
     drop_grant(BLE);
     read_all_regs();
-    report_common();
   endtask
 
   // busy configuration on noise
@@ -2486,7 +2498,7 @@ module pdet_tb;
     int latest_edge;
     int errs;
     int beats;
-    watchdog_cycles = 150000;
+    set_watchdog(150000);
     reset_both();
     read_id();
     write_busy_config();
@@ -2673,7 +2685,6 @@ module pdet_tb;
       rst_cmd = 1;
       end_case("wifi_legacy");
     end
-    report_common();
   endtask
 
   // lane and detector switching
@@ -2684,7 +2695,7 @@ module pdet_tb;
     int n;
     int unsigned stop_index;
     logic [63:0] e;
-    watchdog_cycles = 1000000;
+    set_watchdog(1000000);
     load_case("workload");
     lane_a = hit_count > 0 ? int'(expect_mem[hit_expect[0]][59:48]) : 0;
     lane_b = -1;
@@ -2751,7 +2762,6 @@ module pdet_tb;
 
     // one instant, sparse stream
     run_case("ble_basic", 25);
-    report_common();
   endtask
 
   // test mode
@@ -2803,7 +2813,7 @@ module pdet_tb;
     int unsigned first;
     int dets_before;
     int beats;
-    watchdog_cycles = 60000;
+    set_watchdog(60000);
     reset_both();
     read_id();
 
@@ -2866,16 +2876,35 @@ module pdet_tb;
     wait_cycles(32);
     expect_steady_detection(first, dets_before, 1, "steady tone after restart");
     write_reg(12'h008, 32'h0);
-    report_common();
+  endtask
+
+  // A run may name several tests, as in +test=arbiter+axi, which then follow each other.
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "ble": run_ble();
+      "wifi": run_wifi();
+      "replay": run_replay();
+      "arbiter": run_arbiter();
+      "axi": run_axi();
+      "resets": run_resets();
+      "lanes": run_lanes();
+      "enable": run_enable();
+      "levels": run_levels();
+      "testmode": run_testmode();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
   endtask
 
   initial begin
+    int first;
     errors = 0;
     cycle = 0;
     lanes = 5;
+    run_seed = 0;
     random_state = 32'h2545_F491;
-    if ($value$plusargs("seed=%d", random_state))
-      random_state = random_state * 32'h9E37_79B9 + 1;
+    if ($value$plusargs("seed=%d", run_seed))
+      random_state = seed_state(run_seed);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     watchdog_cycles = 400000;
@@ -3034,20 +3063,14 @@ module pdet_tb;
     e2_cycle = -1000;
     a2_cycle = -1000;
     @(posedge clk);
-    case (test_name)
-      "workload": run_workload();
-      "ble": run_ble();
-      "wifi": run_wifi();
-      "replay": run_replay();
-      "arbiter": run_arbiter();
-      "axi": run_axi();
-      "resets": run_resets();
-      "lanes": run_lanes();
-      "enable": run_enable();
-      "levels": run_levels();
-      "testmode": run_testmode();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    first = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == "+") begin
+        run_test(test_name.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+    report_common();
     wait_cycles(4);
     finish_run();
   end
