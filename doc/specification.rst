@@ -269,12 +269,33 @@ sigma_Q alike), for the lags D in {32, 64} the terms are
 - t_r[k] = sigma_I[k] sigma_I[k-D] + sigma_Q[k] sigma_Q[k-D]
 - t_i[k] = sigma_Q[k] sigma_I[k-D] - sigma_I[k] sigma_Q[k-D]
 
-and V_D[n] is the sum of t over the newest 128 samples. Its size is taken as
-|V| = max(|V_r|, |V_i|) + (min(|V_r|, |V_i|) >>> 1). The veto is set when
-|V_32| or |V_64| reaches ``WIFI_VETO``. A single tone correlates at both
-lags. The short training field's tones lie at multiples of 1.25 MHz and
-cancel at both, and so do two BLE tones 4 or 6 MHz apart at one lag or the
-other.
+and V_D[n] is the sum of t over the newest 512 samples. Its size is taken as
+|V| = max(|V_r|, |V_i|) + (min(|V_r|, |V_i|) >>> 1), at most 1536. The veto
+is set when |V_32| or |V_64| reaches 4 ``WIFI_VETO``, so the register keeps
+the scale of a sum over 128 samples. The sample that leaves the window is
+the output of the 512-lag line.
+
+A single tone correlates at both lags. The short training field's tones lie
+at multiples of 1.25 MHz and cancel at both. Two BLE tones 4 or 6 MHz apart
+keep a correlation of 0.81 at lag 32, and after the sign limiter their
+|V_32| settles between 442 and 664 on the BLE channel grid.
+
+The window spans exactly one period of the long training field, so inside the
+field V is nearly constant and close to the sign correlation of the
+whole long symbol, whose linear value at lag 32 is 0.10. A window of 128
+samples sees a quarter of the symbol, whose local correlation at lag 32
+reaches 0.36, and the limiter adds to that at the band centre (channel 7),
+where the field does not turn against the I and Q axes. With that window a
+preamble on channel 7 needed a threshold of 133 to pass, while some tone
+pairs were rejected only up to 59, so no threshold served both.
+
+The preambles of every Wi-Fi channel pass with ``WIFI_VETO`` of 43 or more,
+and tone pairs are rejected up to 102, where the bound is set by the 380
+samples after the tones end, in which the 512-lag metric still passes on
+the tones left in its window while the veto decays. The sweep behind these
+figures is listed in *pdet design review*. A single BLE tone sets the veto
+130 to 230 samples after it starts, and the veto clears 340 to 420 samples
+after it ends.
 
 Qualification and plateaus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,6 +316,20 @@ other sample. ``wifi_det`` is raised when it reaches ``WIFI_PLATEAU.STF``. The
 clears on any other sample, because the short training field also repeats at
 512 samples. ``wifi_ltf`` is raised when it reaches ``WIFI_PLATEAU.LTF``. Both
 counters saturate at 2047, and a length of zero never matches.
+
+Simultaneous BLE packets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three or four BLE packets on the air together can still raise a false
+``wifi_ltf``. In the failing trials that were examined, the packets sent
+bits that repeat every three bits (480 samples, close to the lag of 512), so
+the 512-lag metric passed for several hundred samples while the 128-lag
+metric did not, and the sum of the packets kept |V| / 4 at 60 to 64, just
+under the threshold of the cases. With the thresholds of the test
+cases the model gave a false ``wifi_ltf`` in 0 of 2,048 two-packet, 9 of
+2,048 three-packet and 10 of 2,048 four-packet trials, on random channels
+with random access addresses, starts within 8 us of each other and 8 payload
+bits. No trial raised ``wifi_det``.
 
 Offset angle
 ~~~~~~~~~~~~
