@@ -74,7 +74,9 @@
       "+test=lanes",
       "+test=enable",
       "+test=levels",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=center",
+      "+test=multi"
     ]
   },
   "spec": "doc/specification.rst",

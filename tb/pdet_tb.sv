@@ -3,7 +3,7 @@
 module pdet_tb;
 
   localparam int HISTORY = 65536;
-  localparam int STIM_MAX = 262144;
+  localparam int STIM_MAX = 1048576;
   localparam int CONFIG_MAX = 1024;
   localparam int EXPECT_MAX = 4096;
   localparam int PAUSE_MAX = 64;
@@ -12,6 +12,15 @@ module pdet_tb;
   localparam int MAX_ERRORS = 8;
   localparam int BLE = 0;
   localparam int WIFI = 1;
+  localparam int STF_SAMPLES = 1280;
+
+  // False Wi-Fi events of simultaneous BLE packets, as the pdet specification states them (section
+  // Simultaneous BLE packets): wifi_ltf in 0 of 2,048 two-packet and 9 of 2,048 three-packet trials,
+  // wifi_det in none.
+  localparam int MULTI_TRIALS_STATED = 2048;
+  localparam int MULTI_FALSE_LTF_TWO = 0;
+  localparam int MULTI_FALSE_LTF_THREE = 9;
+  localparam int MULTI_FALSE_DET = 0;
 
   // pins
   logic clk;
@@ -277,6 +286,7 @@ module pdet_tb;
   int wifi_latency_max;
   int ble_latency_max;
   int lane_hits [8];
+  int unsigned det_times [EXPECT_MAX];
 
   // register shadow
   logic [31:0] shadow [1024];
@@ -760,6 +770,7 @@ module pdet_tb;
       end
     end
     if (det_now) begin
+      det_times[dets_seen % EXPECT_MAX] = wifi_det_time;
       dets_seen++;
       last_det_time = wifi_det_time;
       event_pulse(2);
@@ -2878,6 +2889,89 @@ module pdet_tb;
     write_reg(12'h008, 32'h0);
   endtask
 
+  // Wi-Fi channel 7
+  // Each preamble that the case's summary lists must raise wifi_det inside its short training field,
+  // whatever expect.hex holds.
+  task automatic run_center();
+    int fd;
+    string line;
+    int unsigned start;
+    int unsigned starts [16];
+    int preambles;
+    int dets_before;
+    int found;
+    set_watchdog(200000);
+    preambles = 0;
+    fd = $fopen("tests/cases/wifi_center/summary.txt", "r");
+    if (fd == 0) begin
+      fail("case wifi_center has no summary.txt");
+    end else begin
+      while ($fgets(line, fd) > 0) begin
+        if ($sscanf(line, "largest tone correlation in the preamble from %d", start) == 1 && preambles < 16) begin
+          starts[preambles] = start;
+          preambles++;
+        end
+      end
+      $fclose(fd);
+    end
+    if (preambles == 0)
+      fail("the summary of wifi_center lists no preamble");
+    dets_before = dets_seen;
+    run_case("wifi_center");
+    for (int k = 0; k < preambles; k++) begin
+      found = 0;
+      for (int n = dets_before; n < dets_seen; n++) begin
+        if (det_times[n % EXPECT_MAX] - starts[k] < STF_SAMPLES)
+          found++;
+      end
+      if (found != 1)
+        fail($sformatf("preamble from %0d raised wifi_det %0d times in its short training field", starts[k], found));
+    end
+    if (dets_seen - dets_before != preambles)
+      fail($sformatf("%0d preambles on channel 7 raised %0d wifi_det", preambles, dets_seen - dets_before));
+    $display("%0d preambles on channel 7, %0d wifi_det", preambles, dets_seen - dets_before);
+  endtask
+
+  // simultaneous BLE packets
+  task automatic run_multi();
+    int fd;
+    string line;
+    int two;
+    int three;
+    int false_ltf;
+    int false_det;
+    int dets_before;
+    int ltfs_before;
+    set_watchdog(1000000);
+    two = 0;
+    three = 0;
+    fd = $fopen("tests/cases/ble_multi/summary.txt", "r");
+    if (fd == 0) begin
+      fail("case ble_multi has no summary.txt");
+    end else begin
+      while ($fgets(line, fd) > 0) begin
+        if ($sscanf(line, "%d trials of 2 packets, %d trials of 3 packets", two, three) == 2)
+          break;
+      end
+      $fclose(fd);
+    end
+    if (two <= 0 || three <= 0)
+      fail("the summary of ble_multi gives no trial counts");
+    dets_before = dets_seen;
+    ltfs_before = ltfs_seen;
+    run_case("ble_multi");
+    false_ltf = ltfs_seen - ltfs_before;
+    false_det = dets_seen - dets_before;
+    $display("FIGURE false_ltf %0d", false_ltf);
+    $display("FIGURE false_det %0d", false_det);
+    $display("%0d two-packet and %0d three-packet trials: %0d false wifi_ltf, %0d false wifi_det", two, three, false_ltf, false_det);
+    if (false_ltf * MULTI_TRIALS_STATED > two * MULTI_FALSE_LTF_TWO + three * MULTI_FALSE_LTF_THREE)
+      fail($sformatf("%0d false wifi_ltf in %0d trials, above %0d and %0d of %0d", false_ltf, two + three,
+                     MULTI_FALSE_LTF_TWO, MULTI_FALSE_LTF_THREE, MULTI_TRIALS_STATED));
+    if (false_det * MULTI_TRIALS_STATED > (two + three) * MULTI_FALSE_DET)
+      fail($sformatf("%0d false wifi_det in %0d trials", false_det, two + three));
+  endtask
+
   // A run may name several tests, as in +test=arbiter+axi, which then follow each other.
   task automatic run_test(string name);
     case (name)
@@ -2892,6 +2986,8 @@ module pdet_tb;
       "enable": run_enable();
       "levels": run_levels();
       "testmode": run_testmode();
+      "center": run_center();
+      "multi": run_multi();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
