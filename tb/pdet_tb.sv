@@ -250,6 +250,11 @@ module pdet_tb;
   int figure_last [2];
   int figure_beats [2];
 
+  // count presets, which the wrap bench deposits
+  bit preset_request;
+  longint unsigned preset_number;
+  int presets_served;
+
   // arbiter error
   bit inject_pending;
   int inject_cycle;
@@ -2972,6 +2977,163 @@ module pdet_tb;
       fail($sformatf("%0d false wifi_det in %0d trials", false_det, two + three));
   endtask
 
+  // count wrap
+  // The interface has no preset, so the surrounding wrap bench deposits the count and the registers that
+  // follow it. The stream is stopped, lanes and detector are off and no grant is held, as the deposit requires.
+  task automatic preset_count(longint unsigned number);
+    int served;
+    stim_mode = 0;
+    write_reg(12'h004, 32'h0);
+    write_reg(12'h008, 32'h0);
+    for (int r = 0; r < 2; r++) begin
+      if (request_wanted[r])
+        drop_grant(r);
+    end
+    wait_cycles(8);
+    served = presets_served;
+    @(posedge clk);
+    preset_number = number;
+    preset_request = 1;
+    wait_cycles(2);
+    if (presets_served != served + 1) begin
+      fail("count preset not served, test=wrap runs only in the wrap bench");
+      finish_run();
+    end
+    now_index = 32'(number);
+    accepted_count = number >= RING ? RING : 32'(number);
+    $display("count preset to %h", now_index);
+  endtask
+
+  task automatic stream_samples(int n);
+    stream_random(100);
+    wait_samples(n);
+    stim_mode = 0;
+    wait_cycles(20);
+  endtask
+
+  // A case that starts at a multiple of 160 samples since reset meets the decimation instants and the
+  // stored power at the same phase as from index 0, so every event moves by the start.
+  task automatic case_across(string name, longint unsigned crossing, int offset);
+    longint unsigned start;
+    int unsigned mark;
+    int earlier;
+    int later;
+    logic [31:0] time_field;
+    start = crossing - offset;
+    start -= start % 160;
+    mark = 32'(crossing);
+    preset_count(start);
+    load_case(name);
+    earlier = 0;
+    later = 0;
+    for (int n = 0; n < EXPECT_MAX && expect_mem[n][63:60] != 4'hF; n++) begin
+      time_field = expect_mem[n][47:16] + 32'(start);
+      expect_mem[n][47:16] = time_field;
+      if (distance(time_field, mark) < 0)
+        earlier++;
+      else
+        later++;
+    end
+    $display("case %s from %h: %0d events before %h and %0d after", name, 32'(start), earlier, mark, later);
+    if (earlier == 0 || later == 0)
+      fail($sformatf("case %s does not straddle %h", name, mark));
+    write_case_config();
+    @(posedge clk);
+    gap_percent = 0;
+    case_line = 0;
+    case_done = 0;
+    stim_mode = 2;
+    event_mode = EVENTS_CASE;
+    end_case(name);
+  endtask
+
+  task automatic expect_replay(int unsigned pointer, int beats);
+    start_replay(BLE, pointer);
+    wait_cycles(beats + 30);
+    if (replay_beats[BLE] != beats || !replay_run[BLE])
+      fail($sformatf("replay from %h at now %h gave %0d beats, expected %0d", pointer, now_index, replay_beats[BLE], beats));
+  endtask
+
+  task automatic replay_across(longint unsigned crossing);
+    int unsigned mark;
+    int unsigned p;
+    mark = 32'(crossing);
+
+    // traffic through the crossing
+    preset_count(crossing - 6000);
+    event_mode = EVENTS_NONE;
+    stream_random(100);
+    wait_samples(4400);
+    take_grant(BLE);
+    set_ready(BLE, 100);
+    start_replay(BLE, now_index - 1000);
+    wait_replay_caught_up(BLE);
+    while (distance(now_index, mark) < 600)
+      @(posedge clk);
+    if (!replay_run[BLE] || distance(replay_next[BLE], mark) < 512)
+      fail($sformatf("replay from before %h did not follow the stream past it", mark));
+    stream_random(85);
+    for (int k = 0; k < 12; k++) begin
+      set_ready(BLE, 30 + rand_below(70));
+      p = now_index - 64 - rand_below(3000);
+      p[0] = k[0];
+      start_replay(BLE, p);
+      wait_cycles(100 + rand_below(300));
+    end
+    set_ready(BLE, 0);
+    start_replay(BLE, now_index - 3801);
+    wait_rp_err(BLE, 400);
+    set_ready(BLE, 100);
+    start_replay(BLE, now_index - 200);
+    wait_replay_caught_up(BLE);
+    drop_grant(BLE);
+
+    // window edges with the stream stopped 16 samples earlier and later the crossing
+    preset_count(crossing - 16 - 4100);
+    stream_samples(4100);
+    take_grant(BLE);
+    set_ready(BLE, 100);
+    start_replay(BLE, mark);
+    wait_rp_err(BLE);
+    start_replay(BLE, now_index + 1);
+    wait_rp_err(BLE);
+    start_replay(BLE, now_index - 4033);
+    wait_rp_err(BLE);
+    start_replay(BLE, now_index - 4032);
+    wait_replay_caught_up(BLE);
+    expect_replay(now_index, 0);
+    stream_samples(32);
+    expect_replay(mark - 16, 16);
+    expect_replay(mark - 2, 9);
+    expect_replay(mark, 8);
+    start_replay(BLE, now_index - 4034);
+    wait_rp_err(BLE);
+    start_replay(BLE, now_index + 2);
+    wait_rp_err(BLE);
+    start_replay(BLE, now_index + 32'h8000_0000);
+    wait_rp_err(BLE);
+    start_replay(BLE, now_index - 32'h7FFF_FFFF);
+    wait_rp_err(BLE);
+    expect_replay(now_index - 4032, 2016);
+    expect_replay(mark - 2048, 1032);
+    stream_samples(64);
+    wait_replay_caught_up(BLE);
+    drop_grant(BLE);
+  endtask
+
+  task automatic run_wrap();
+    longint unsigned crossing;
+    set_watchdog(600000);
+    reset_both();
+    read_id();
+    for (int k = 0; k < 2; k++) begin
+      crossing = k == 0 ? 64'h0800_0000 : 64'h1_0000_0000;
+      case_across("workload", crossing, 8400);
+      case_across("wifi_channels", crossing, 5900);
+      replay_across(crossing);
+    end
+  endtask
+
   // A run may name several tests, as in +test=arbiter+axi, which then follow each other.
   task automatic run_test(string name);
     case (name)
@@ -2988,6 +3150,7 @@ module pdet_tb;
       "testmode": run_testmode();
       "center": run_center();
       "multi": run_multi();
+      "wrap": run_wrap();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3158,6 +3321,9 @@ module pdet_tb;
     write_accept_high_edges = 0;
     e2_cycle = -1000;
     a2_cycle = -1000;
+    preset_request = 0;
+    preset_number = 0;
+    presets_served = 0;
     @(posedge clk);
     first = 0;
     for (int k = 0; k <= test_name.len(); k++) begin
