@@ -90,3 +90,7 @@ clock-insertion:
 	    > $(BUILD_DIR)/checks/clock_insertion_$$corner.log 2>&1 || status=1; \
 	    grep -h "^clock insertion" $(BUILD_DIR)/checks/clock_insertion_$$corner.log || { echo "clock-insertion: no result at $$corner"; status=1; }; \
 	done; exit $$status
+
+# Verilator-compatible build of a bench, as the sign-off runs the main one
+SIM_VERILATE = $(SIM_TOOL) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -DFUNCTIONAL --x-initial unique --x-assign unique -j $(SIM_THREADS)
