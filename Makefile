@@ -160,10 +160,31 @@ check-cells-final: final
 	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
 	    --netlist $(FLOW_BUILD)/final.v --gds $(FLOW_BUILD)/final.gds
 
+# sample count wrap
+# The interface has no preset, so this run deposits the count from a bench around the main one. The
+# sign-off's mutant draw flattens the design, where those registers cannot be named.
+WRAP_DIR = $(CHECKS_DIR)/count_wrap
+WRAP_SOURCES = $(SIM_MACROS) $(RTL_FILES) tb/pdet_tb.sv tb/pdet_wrap_tb.sv
+WRAP_TIMEOUT := 300
+
+count-wrap: $(CHECKS_DIR)/cells/sg13g2_stdcell.v
+	@test -n "$(RTL_FILES)" || { echo "count-wrap: no RTL files, $(DESIGN_JSON) is missing or lists none"; exit 1; }
+	@for file in $(WRAP_SOURCES) $(SIM_CELLS); do test -f $$file || { echo "count-wrap: $$file not found"; exit 1; }; done
+	@rm -rf $(WRAP_DIR)
+	@mkdir -p $(WRAP_DIR)
+	@$(SIM_VERILATE) --Mdir $(WRAP_DIR)/obj --top-module pdet_wrap_tb -o bench $(addprefix -v ,$(SIM_CELLS)) \
+	    $(WRAP_SOURCES) > $(WRAP_DIR)/build.log 2>&1 || { tail -20 $(WRAP_DIR)/build.log; echo "count-wrap: FAILED, the bench does not build"; exit 1; }
+	@status=0; timeout $(WRAP_TIMEOUT) $(WRAP_DIR)/obj/bench +test=wrap > $(WRAP_DIR)/run.log 2>&1 || status=$$?; \
+	grep -E '^(ERROR|BENCH|case|count)' $(WRAP_DIR)/run.log | head -60; \
+	if [ $$status -eq 124 ]; then echo "count-wrap: FAILED, the run timed out after $(WRAP_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "count-wrap: FAILED, exit status $$status, log in $(WRAP_DIR)/run.log"; exit 1; fi; \
+	test "$$(grep -E '^BENCH (PASS|FAIL)' $(WRAP_DIR)/run.log | tail -1)" = "BENCH PASS" || { echo "count-wrap: FAILED, the bench gave no verdict"; exit 1; }; \
+	echo "count-wrap: passed, log in $(WRAP_DIR)/run.log"
+
 # sign-off
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-.PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff
+.PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff count-wrap
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -178,7 +199,7 @@ layout-check: route-def
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_BUILD)/route --only placement,macros,grid,routing,slack,sdc,constrained,exceptions \
 	    --out $(SIGNOFF_OUT)/layout
 
-ci: bench model-test reset-xcheck early check-floorplan check-cells layout-check check-cells-route
+ci: bench count-wrap model-test reset-xcheck early check-floorplan check-cells layout-check check-cells-route
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/route.v
 	$(MAKE) equiv NETLIST=$(FLOW_BUILD)/route.v
 
@@ -187,7 +208,7 @@ ci: bench model-test reset-xcheck early check-floorplan check-cells layout-check
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/pdet || status=1; \
-	$(MAKE) -k check-cells-final reset-xcheck check-floorplan hold-buffers clock-insertion || status=1; \
+	$(MAKE) -k check-cells-final reset-xcheck count-wrap check-floorplan hold-buffers clock-insertion || status=1; \
 	$(MAKE) reset-xcheck-netlist NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status
