@@ -153,6 +153,19 @@ views: final
 	    cp $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/pdet.gds && cp $(FLOW_BUILD)/final.v $(VIEWS_DIR)/pdet.v && \
 	    cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/pdet.spef && cp $(FLOW_SDC) flow/sdc/func.sdc flow/sdc/shift.sdc $(VIEWS_DIR)/'
 
+# picture of the final layout from its GDS: Metal2 to Metal4 and the macro outlines
+gds-picture: final
+	@$(STAGE) gds-picture --inputs $(FLOW_BUILD)/final.gds flow/scripts/gds_picture.py --outputs $(FLOW_BUILD)/final.png -- \
+	    sh -c 'GDS=$(FLOW_BUILD)/final.gds IMAGE=$(FLOW_BUILD)/final.png LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
+	    SHOWN_LAYERS="10 30 50" QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/gds_picture.py'
+
+# pin table of the integration notes, and every pin in the views
+pin-table: final
+	@test -n "$(PIN_SOURCE)" || { echo "pin-table: set PIN_SOURCE to the run and commit of the layout"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/views
+	python3 flow/scripts/pin_table.py --def $(FLOW_BUILD)/final.def --source "$(PIN_SOURCE)" \
+	    --out doc/pins.rst --csv $(BUILD_DIR)/views/pdet_pins.csv
+
 hold-buffers: final
 	python3 checks/hold_buffers.py --def $(FLOW_BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEFS)
 
@@ -184,7 +197,7 @@ count-wrap: $(CHECKS_DIR)/cells/sg13g2_stdcell.v
 # sign-off
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-.PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff count-wrap
+.PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff worst-paths gds-picture pin-table count-wrap
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -202,6 +215,11 @@ layout-check: route-def
 ci: bench count-wrap model-test reset-xcheck early check-floorplan check-cells layout-check check-cells-route
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/route.v
 	$(MAKE) equiv NETLIST=$(FLOW_BUILD)/route.v
+
+# worst endpoints of the last whole sign-off, for the run records
+worst-paths:
+	python3 flow/scripts/worst_paths.py --timing $(SIGNOFF_OUT)/pdet/timing --mode func
+	python3 flow/scripts/worst_paths.py --timing $(SIGNOFF_OUT)/pdet/timing --mode shift
 
 # The own checks run even when the sign-off command fails, and the target fails
 # if either does.
