@@ -3088,7 +3088,7 @@ module pdet_tb;
     wait_replay_caught_up(BLE);
     drop_grant(BLE);
 
-    // window edges with the stream stopped 16 samples earlier and later the crossing
+    // window edges, stream stopped 16 samples before and after the crossing
     preset_count(crossing - 16 - 4100);
     stream_samples(4100);
     take_grant(BLE);
