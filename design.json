@@ -69,14 +69,14 @@
       "+test=ble",
       "+test=wifi",
       "+test=replay",
-      "+test=replay +seed=2",
-      "+test=arbiter",
-      "+test=axi",
+      "+test=arbiter+axi",
       "+test=resets",
       "+test=lanes",
       "+test=enable",
       "+test=levels",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=center",
+      "+test=multi"
     ]
   },
   "spec": "doc/specification.rst",

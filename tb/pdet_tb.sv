@@ -3,7 +3,7 @@
 module pdet_tb;
 
   localparam int HISTORY = 65536;
-  localparam int STIM_MAX = 262144;
+  localparam int STIM_MAX = 1048576;
   localparam int CONFIG_MAX = 1024;
   localparam int EXPECT_MAX = 4096;
   localparam int PAUSE_MAX = 64;
@@ -12,6 +12,15 @@ module pdet_tb;
   localparam int MAX_ERRORS = 8;
   localparam int BLE = 0;
   localparam int WIFI = 1;
+  localparam int STF_SAMPLES = 1280;
+
+  // False Wi-Fi events of simultaneous BLE packets, as the pdet specification states them (section
+  // Simultaneous BLE packets): wifi_ltf in 0 of 2,048 two-packet and 9 of 2,048 three-packet trials,
+  // wifi_det in none.
+  localparam int MULTI_TRIALS_STATED = 2048;
+  localparam int MULTI_FALSE_LTF_TWO = 0;
+  localparam int MULTI_FALSE_LTF_THREE = 9;
+  localparam int MULTI_FALSE_DET = 0;
 
   // pins
   logic clk;
@@ -152,6 +161,7 @@ module pdet_tb;
   int watchdog_cycles;
   int lanes;
   int unsigned random_state;
+  int unsigned run_seed;
 
   // clk domain reset
   bit rst_cmd;
@@ -240,6 +250,11 @@ module pdet_tb;
   int figure_last [2];
   int figure_beats [2];
 
+  // count presets, which the wrap bench deposits
+  bit preset_request;
+  longint unsigned preset_number;
+  int presets_served;
+
   // arbiter error
   bit inject_pending;
   int inject_cycle;
@@ -276,6 +291,7 @@ module pdet_tb;
   int wifi_latency_max;
   int ble_latency_max;
   int lane_hits [8];
+  int unsigned det_times [EXPECT_MAX];
 
   // register shadow
   logic [31:0] shadow [1024];
@@ -335,6 +351,10 @@ module pdet_tb;
     return random_state;
   endfunction
 
+  function automatic int unsigned seed_state(int unsigned seed);
+    return seed * 32'h9E37_79B9 + 1;
+  endfunction
+
   function automatic int unsigned rand_below(int unsigned n);
     return rand32() % n;
   endfunction
@@ -354,6 +374,11 @@ module pdet_tb;
       $error("bench failed");
     end
     $finish;
+  endfunction
+
+  // Each test of a run gets its own limit, counted from its start.
+  function automatic void set_watchdog(int n);
+    watchdog_cycles = cycle + n;
   endfunction
 
   function automatic int distance(int unsigned later, int unsigned earlier);
@@ -750,6 +775,7 @@ module pdet_tb;
       end
     end
     if (det_now) begin
+      det_times[dets_seen % EXPECT_MAX] = wifi_det_time;
       dets_seen++;
       last_det_time = wifi_det_time;
       event_pulse(2);
@@ -1735,7 +1761,7 @@ module pdet_tb;
     int unsigned from;
     logic [31:0] events;
     int irq_served;
-    watchdog_cycles = 1500000;
+    set_watchdog(1500000);
     irq_served = 0;
     begin_case("workload");
     write_reg(12'h014, 32'h3F);
@@ -1790,47 +1816,42 @@ module pdet_tb;
     $display("FIGURE grant_latency_cycles %0d", grant_latency_max);
     $display("FIGURE wifi_detect_latency_cycles %0d", wifi_latency_max);
     $display("full-rate replay: %0d beats in %0d cycles; largest hit latency %0d cycles; %0d interrupts served", figure_beats[BLE], figure_last[BLE] - figure_first[BLE] + 1, ble_latency_max, irq_served);
-    report_common();
   endtask
 
   task automatic run_ble();
-    watchdog_cycles = 1000000;
+    set_watchdog(1000000);
     run_case("ble_adjacent");
     run_case("ble_tone");
     if (case_exists("ble_basic"))
       run_case("ble_basic");
-    report_common();
   endtask
 
   task automatic run_enable();
-    watchdog_cycles = 200000;
+    set_watchdog(200000);
     run_case("lane_enable");
-    report_common();
   endtask
 
   task automatic run_levels();
-    watchdog_cycles = 200000;
+    set_watchdog(200000);
     run_case("wifi_levels");
-    report_common();
   endtask
 
   task automatic run_wifi();
-    watchdog_cycles = 1000000;
+    set_watchdog(1000000);
     run_case("wifi_channels");
     run_case("wifi_legacy");
     run_case("wifi_tail");
     run_case("two_tones");
     $display("largest detection latency %0d cycles", wifi_latency_max);
-    report_common();
   endtask
 
-  task automatic run_replay();
+  task automatic replay_pass();
     int unsigned p;
     int unsigned before_reset;
     int unsigned first_index;
     int unsigned word;
     int beats;
-    watchdog_cycles = 300000;
+    set_watchdog(300000);
     reset_both();
     read_id();
     event_mode = EVENTS_NONE;
@@ -2032,7 +2053,13 @@ module pdet_tb;
     start_replay(BLE, now_index - 450);
     wait_replay_caught_up(BLE);
     drop_grant(BLE);
-    report_common();
+  endtask
+
+  // The second pass draws from the seed that a run of its own with +seed=2 had.
+  task automatic run_replay();
+    replay_pass();
+    random_state = seed_state(run_seed + 2);
+    replay_pass();
   endtask
 
   task automatic run_arbiter();
@@ -2046,7 +2073,7 @@ module pdet_tb;
     int err_rises;
     logic [31:0] value;
     logic [1:0] resp;
-    watchdog_cycles = 100000;
+    set_watchdog(100000);
     reset_both();
     read_id();
     event_mode = EVENTS_NONE;
@@ -2192,7 +2219,6 @@ module pdet_tb;
     expect_write(12'h010, 32'h1, 2'b00);
     wait_cycles(16);
     drop_grant(WIFI);
-    report_common();
   endtask
 
   function automatic logic [11:0] listed_reg(int n);
@@ -2226,7 +2252,7 @@ module pdet_tb;
     int first_kept;
     int last_cleared;
     int first_dip;
-    watchdog_cycles = 100000;
+    set_watchdog(100000);
     reset_both();
     read_id();
     event_mode = EVENTS_ANY;
@@ -2318,6 +2344,9 @@ module pdet_tb;
     rready_delay = 0;
 
     // events and irq
+    // The lanes that the steps above left enabled, with zero settings, can hit on the random stream and
+    // set EVENT bit 1, so they are switched off first.
+    write_reg(12'h004, 32'h0);
     take_grant(BLE);
     write_reg(12'h014, 32'h30);
     start_replay(BLE, now_index + 100);
@@ -2422,7 +2451,6 @@ module pdet_tb;
     write_reg(12'h014, 32'h0);
     drop_grant(BLE);
     read_all_regs();
-    report_common();
   endtask
 
   // busy configuration on noise
@@ -2486,7 +2514,7 @@ module pdet_tb;
     int latest_edge;
     int errs;
     int beats;
-    watchdog_cycles = 150000;
+    set_watchdog(150000);
     reset_both();
     read_id();
     write_busy_config();
@@ -2673,7 +2701,6 @@ module pdet_tb;
       rst_cmd = 1;
       end_case("wifi_legacy");
     end
-    report_common();
   endtask
 
   // lane and detector switching
@@ -2684,7 +2711,7 @@ module pdet_tb;
     int n;
     int unsigned stop_index;
     logic [63:0] e;
-    watchdog_cycles = 1000000;
+    set_watchdog(1000000);
     load_case("workload");
     lane_a = hit_count > 0 ? int'(expect_mem[hit_expect[0]][59:48]) : 0;
     lane_b = -1;
@@ -2751,7 +2778,6 @@ module pdet_tb;
 
     // one instant, sparse stream
     run_case("ble_basic", 25);
-    report_common();
   endtask
 
   // test mode
@@ -2803,7 +2829,7 @@ module pdet_tb;
     int unsigned first;
     int dets_before;
     int beats;
-    watchdog_cycles = 60000;
+    set_watchdog(60000);
     reset_both();
     read_id();
 
@@ -2866,16 +2892,278 @@ module pdet_tb;
     wait_cycles(32);
     expect_steady_detection(first, dets_before, 1, "steady tone after restart");
     write_reg(12'h008, 32'h0);
-    report_common();
+  endtask
+
+  // Wi-Fi channel 7
+  // Each preamble that the case's summary lists must raise wifi_det inside its short training field,
+  // whatever expect.hex holds.
+  task automatic run_center();
+    int fd;
+    string line;
+    int unsigned start;
+    int unsigned starts [16];
+    int preambles;
+    int dets_before;
+    int found;
+    set_watchdog(200000);
+    preambles = 0;
+    fd = $fopen("tests/cases/wifi_center/summary.txt", "r");
+    if (fd == 0) begin
+      fail("case wifi_center has no summary.txt");
+    end else begin
+      while ($fgets(line, fd) > 0) begin
+        if ($sscanf(line, "largest tone correlation in the preamble from %d", start) == 1 && preambles < 16) begin
+          starts[preambles] = start;
+          preambles++;
+        end
+      end
+      $fclose(fd);
+    end
+    if (preambles == 0)
+      fail("the summary of wifi_center lists no preamble");
+    dets_before = dets_seen;
+    run_case("wifi_center");
+    for (int k = 0; k < preambles; k++) begin
+      found = 0;
+      for (int n = dets_before; n < dets_seen; n++) begin
+        if (det_times[n % EXPECT_MAX] - starts[k] < STF_SAMPLES)
+          found++;
+      end
+      if (found != 1)
+        fail($sformatf("preamble from %0d raised wifi_det %0d times in its short training field", starts[k], found));
+    end
+    if (dets_seen - dets_before != preambles)
+      fail($sformatf("%0d preambles on channel 7 raised %0d wifi_det", preambles, dets_seen - dets_before));
+    $display("%0d preambles on channel 7, %0d wifi_det", preambles, dets_seen - dets_before);
+  endtask
+
+  // simultaneous BLE packets
+  task automatic run_multi();
+    int fd;
+    string line;
+    int two;
+    int three;
+    int false_ltf;
+    int false_det;
+    int dets_before;
+    int ltfs_before;
+    set_watchdog(1000000);
+    two = 0;
+    three = 0;
+    fd = $fopen("tests/cases/ble_multi/summary.txt", "r");
+    if (fd == 0) begin
+      fail("case ble_multi has no summary.txt");
+    end else begin
+      while ($fgets(line, fd) > 0) begin
+        if ($sscanf(line, "%d trials of 2 packets, %d trials of 3 packets", two, three) == 2)
+          break;
+      end
+      $fclose(fd);
+    end
+    if (two <= 0 || three <= 0)
+      fail("the summary of ble_multi gives no trial counts");
+    dets_before = dets_seen;
+    ltfs_before = ltfs_seen;
+    run_case("ble_multi");
+    false_ltf = ltfs_seen - ltfs_before;
+    false_det = dets_seen - dets_before;
+    $display("FIGURE false_ltf %0d", false_ltf);
+    $display("FIGURE false_det %0d", false_det);
+    $display("%0d two-packet and %0d three-packet trials: %0d false wifi_ltf, %0d false wifi_det", two, three, false_ltf, false_det);
+    if (false_ltf * MULTI_TRIALS_STATED > two * MULTI_FALSE_LTF_TWO + three * MULTI_FALSE_LTF_THREE)
+      fail($sformatf("%0d false wifi_ltf in %0d trials, above %0d and %0d of %0d", false_ltf, two + three,
+                     MULTI_FALSE_LTF_TWO, MULTI_FALSE_LTF_THREE, MULTI_TRIALS_STATED));
+    if (false_det * MULTI_TRIALS_STATED > (two + three) * MULTI_FALSE_DET)
+      fail($sformatf("%0d false wifi_det in %0d trials", false_det, two + three));
+  endtask
+
+  // count wrap
+  // The interface has no preset, so the surrounding wrap bench deposits the count and the registers that
+  // follow it. The stream is stopped, lanes and detector are off and no grant is held, as the deposit requires.
+  task automatic preset_count(longint unsigned number);
+    int served;
+    stim_mode = 0;
+    write_reg(12'h004, 32'h0);
+    write_reg(12'h008, 32'h0);
+    for (int r = 0; r < 2; r++) begin
+      if (request_wanted[r])
+        drop_grant(r);
+    end
+    wait_cycles(8);
+    served = presets_served;
+    @(posedge clk);
+    preset_number = number;
+    preset_request = 1;
+    wait_cycles(2);
+    if (presets_served != served + 1) begin
+      fail("count preset not served, test=wrap runs only in the wrap bench");
+      finish_run();
+    end
+    now_index = 32'(number);
+    accepted_count = number >= RING ? RING : 32'(number);
+    $display("count preset to %h", now_index);
+  endtask
+
+  task automatic stream_samples(int n);
+    stream_random(100);
+    wait_samples(n);
+    stim_mode = 0;
+    wait_cycles(20);
+  endtask
+
+  // A case that starts at a multiple of 160 samples since reset meets the decimation instants and the
+  // stored power at the same phase as from index 0, so every event moves by the start.
+  task automatic case_across(string name, longint unsigned crossing, int offset);
+    longint unsigned start;
+    int unsigned mark;
+    int earlier;
+    int later;
+    logic [31:0] time_field;
+    start = crossing - offset;
+    start -= start % 160;
+    mark = 32'(crossing);
+    preset_count(start);
+    load_case(name);
+    earlier = 0;
+    later = 0;
+    for (int n = 0; n < EXPECT_MAX && expect_mem[n][63:60] != 4'hF; n++) begin
+      time_field = expect_mem[n][47:16] + 32'(start);
+      expect_mem[n][47:16] = time_field;
+      if (distance(time_field, mark) < 0)
+        earlier++;
+      else
+        later++;
+    end
+    $display("case %s from %h: %0d events before %h and %0d after", name, 32'(start), earlier, mark, later);
+    if (earlier == 0 || later == 0)
+      fail($sformatf("case %s does not straddle %h", name, mark));
+    write_case_config();
+    @(posedge clk);
+    gap_percent = 0;
+    case_line = 0;
+    case_done = 0;
+    stim_mode = 2;
+    event_mode = EVENTS_CASE;
+    end_case(name);
+  endtask
+
+  task automatic expect_replay(int unsigned pointer, int beats);
+    start_replay(BLE, pointer);
+    wait_cycles(beats + 30);
+    if (replay_beats[BLE] != beats || !replay_run[BLE])
+      fail($sformatf("replay from %h at now %h gave %0d beats, expected %0d", pointer, now_index, replay_beats[BLE], beats));
+  endtask
+
+  task automatic replay_across(longint unsigned crossing);
+    int unsigned mark;
+    int unsigned p;
+    mark = 32'(crossing);
+
+    // traffic through the crossing
+    preset_count(crossing - 6000);
+    event_mode = EVENTS_NONE;
+    stream_random(100);
+    wait_samples(4400);
+    take_grant(BLE);
+    set_ready(BLE, 100);
+    start_replay(BLE, now_index - 1000);
+    wait_replay_caught_up(BLE);
+    while (distance(now_index, mark) < 600)
+      @(posedge clk);
+    if (!replay_run[BLE] || distance(replay_next[BLE], mark) < 512)
+      fail($sformatf("replay from before %h did not follow the stream past it", mark));
+    stream_random(85);
+    for (int k = 0; k < 12; k++) begin
+      set_ready(BLE, 30 + rand_below(70));
+      p = now_index - 64 - rand_below(3000);
+      p[0] = k[0];
+      start_replay(BLE, p);
+      wait_cycles(100 + rand_below(300));
+    end
+    set_ready(BLE, 0);
+    start_replay(BLE, now_index - 3801);
+    wait_rp_err(BLE, 400);
+    set_ready(BLE, 100);
+    start_replay(BLE, now_index - 200);
+    wait_replay_caught_up(BLE);
+    drop_grant(BLE);
+
+    // window edges, stream stopped 16 samples before and after the crossing
+    preset_count(crossing - 16 - 4100);
+    stream_samples(4100);
+    take_grant(BLE);
+    set_ready(BLE, 100);
+    start_replay(BLE, mark);
+    wait_rp_err(BLE);
+    start_replay(BLE, now_index + 1);
+    wait_rp_err(BLE);
+    start_replay(BLE, now_index - 4033);
+    wait_rp_err(BLE);
+    start_replay(BLE, now_index - 4032);
+    wait_replay_caught_up(BLE);
+    expect_replay(now_index, 0);
+    stream_samples(32);
+    expect_replay(mark - 16, 16);
+    expect_replay(mark - 2, 9);
+    expect_replay(mark, 8);
+    start_replay(BLE, now_index - 4034);
+    wait_rp_err(BLE);
+    start_replay(BLE, now_index + 2);
+    wait_rp_err(BLE);
+    start_replay(BLE, now_index + 32'h8000_0000);
+    wait_rp_err(BLE);
+    start_replay(BLE, now_index - 32'h7FFF_FFFF);
+    wait_rp_err(BLE);
+    expect_replay(now_index - 4032, 2016);
+    expect_replay(mark - 2048, 1032);
+    stream_samples(64);
+    wait_replay_caught_up(BLE);
+    drop_grant(BLE);
+  endtask
+
+  task automatic run_wrap();
+    longint unsigned crossing;
+    set_watchdog(600000);
+    reset_both();
+    read_id();
+    for (int k = 0; k < 2; k++) begin
+      crossing = k == 0 ? 64'h0800_0000 : 64'h1_0000_0000;
+      case_across("workload", crossing, 8400);
+      case_across("wifi_channels", crossing, 5900);
+      replay_across(crossing);
+    end
+  endtask
+
+  // A run may name several tests, as in +test=arbiter+axi, which then follow each other.
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "ble": run_ble();
+      "wifi": run_wifi();
+      "replay": run_replay();
+      "arbiter": run_arbiter();
+      "axi": run_axi();
+      "resets": run_resets();
+      "lanes": run_lanes();
+      "enable": run_enable();
+      "levels": run_levels();
+      "testmode": run_testmode();
+      "center": run_center();
+      "multi": run_multi();
+      "wrap": run_wrap();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
   endtask
 
   initial begin
+    int first;
     errors = 0;
     cycle = 0;
     lanes = 5;
+    run_seed = 0;
     random_state = 32'h2545_F491;
-    if ($value$plusargs("seed=%d", random_state))
-      random_state = random_state * 32'h9E37_79B9 + 1;
+    if ($value$plusargs("seed=%d", run_seed))
+      random_state = seed_state(run_seed);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     watchdog_cycles = 400000;
@@ -3033,21 +3321,18 @@ module pdet_tb;
     write_accept_high_edges = 0;
     e2_cycle = -1000;
     a2_cycle = -1000;
+    preset_request = 0;
+    preset_number = 0;
+    presets_served = 0;
     @(posedge clk);
-    case (test_name)
-      "workload": run_workload();
-      "ble": run_ble();
-      "wifi": run_wifi();
-      "replay": run_replay();
-      "arbiter": run_arbiter();
-      "axi": run_axi();
-      "resets": run_resets();
-      "lanes": run_lanes();
-      "enable": run_enable();
-      "levels": run_levels();
-      "testmode": run_testmode();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    first = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == "+") begin
+        run_test(test_name.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+    report_common();
     wait_cycles(4);
     finish_run();
   end
