@@ -7,5 +7,10 @@ foreach port {rst_n aresetn} {
         utl::error FLW 171 "no net at the reset port $port"
     }
     insert_buffer -net $port -buffer_cell sg13g2_buf_2 -buffer_name ${port}_input -net_name ${port}_buffered
+
+    # Later timing repair rebuffered the port net and moved the synchronizer's input back onto
+    # the pin, so the port net and its buffer are kept as inserted.
+    set_dont_touch [get_nets $port]
+    set_dont_touch [get_cells ${port}_input]
 }
 utl::info FLW 172 "buffered the reset ports rst_n and aresetn"
