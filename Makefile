@@ -49,7 +49,7 @@ floorplan: synth
 	    cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc && $(ORFS_MAKE) do-1_synth do-floorplan'
 
 place: floorplan
-	@$(STAGE) place --inputs $(FLOW_CONFIG) flow/scripts/port_regions.tcl flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/macro_flops.tcl flow/scripts/post_global_place.tcl flow/scripts/reset_ports.tcl \
+	@$(STAGE) place --inputs $(FLOW_CONFIG) flow/scripts/port_regions.tcl flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/scripts/macro_flops.tcl flow/scripts/first_mux.tcl flow/scripts/post_global_place.tcl flow/scripts/reset_ports.tcl \
 	    $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc \
 	    --outputs $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc -- $(ORFS_MAKE) do-place
 
