@@ -293,13 +293,14 @@ the horizontal Metal5 straps. Every signal pin of a macro lies on one long
 edge. The macros stand in pairs, the upper one R0 with its pins facing down
 and the lower one MX with its pins facing up, so both face one shared channel.
 
-The channel is 60 um wide. With the 5 um keep-out at each pin edge it leaves
-50 um, thirteen rows of 3.78 um. These rows are for both macros' capture
-flops, the write-data fan-out and the first read mux level, and their tracks
-carry every signal pin of both macros. Each macro has a keep-out of 10 um on
-its other three edges, with a placement blockage over it. Pairs and columns
-stand 20 um apart, so their keep-outs close the gap and no row runs between
-them.
+The channel is 90 um wide. With the 5 um keep-out at each pin edge it leaves
+80 um, 21 rows of 3.78 um. These rows are for both macros' capture flops, the
+write-data fan-out and the first read mux level, and their tracks carry every
+signal pin of both macros. Each macro has a keep-out of 10 um on its other
+three edges, with a placement blockage over it. Pairs stand 20 um apart, so
+their keep-outs close the gap and no row runs between them. The ring's two
+columns stand 120 um apart, and a placement blockage keeps the whole column
+gap free of cells.
 
 .. list-table::
    :header-rows: 1
@@ -311,22 +312,48 @@ them.
    * - ring
      - eight 256x48, each 596.48 x 118.78 um
      - north-east corner, two columns of two pairs
-     - 1,212.96 x 615.12
+     - 1,312.96 x 675.12
    * - Wi-Fi lines
      - two 256x48 lag lines and two 256x64 window lines, each window line
        784.48 x 118.78 um
      - south-east corner, two pairs, each lag line over its window line
-     - 784.48 x 615.12
+     - 784.48 x 675.12
 
-A pair is 2 x 118.78 + 60 = 297.56 um tall, and two pairs with the 20 um gap
-between them are 615.12 um tall. The ring is two banks and the column gap
-wide, 2 x 596.48 + 20 = 1,212.96 um. Banks 0 to 3 share the upper channel of
+A pair is 2 x 118.78 + 90 = 327.56 um tall, and two pairs with the 20 um gap
+between them are 675.12 um tall. The ring is two banks and the column gap
+wide, 2 x 596.48 + 120 = 1,312.96 um. Banks 0 to 3 share the upper channel of
 the ring and banks 4 to 7 the lower one, so that each channel can hold the
 first read mux level of its banks. The ring's channels run west through both
 columns and open into the core. The lag line of 512 stands over its window
 line at the south edge, with the pair of the 128 lag above it. The Wi-Fi
 datapath fills the channels of its lines and the core west and north of
 them.
+
+Channels and passages
+~~~~~~~~~~~~~~~~~~~~~
+
+Metal3 is closed over the whole of each macro, and global routing finds no
+Metal2 or Metal4 track across a bank, so a wire leaves a channel only along
+it, on Metal3 and Metal5, and crosses the ring from north to south only in the
+column gap or in the 10 um die margin east of the ring. Metal5 over the banks
+is open, but serves only wires that pass the ring. The registers of the ring's
+central buffer lie south of the ring, under the column gap.
+
+A ring channel carries the pins of four banks: the shared write data
+(48 wires), two pair words of 48 bits, four addresses of 8 bits, the enables
+and the selects, about 200 wires besides clock and scan. A Wi-Fi channel
+carries every pin of a lag line and a window line, 48 + 48 + 64 + 64 data
+bits and two addresses, about 240 wires. Global routing gives a channel about
+3.1 tracks per um of its width on Metal3 and Metal5 together (22 tracks on a
+7.2 um gcell edge, after the layer adjustments), so 240 wires need about
+78 um, and the two pin keep-outs add 10 um. The channels are therefore 90 um
+wide, the most that the floorplan check allows.
+
+South of the lower banks about 300 wires leave the ring: the four pair words
+(192), the write data (48) and the clock, scan, select and address wires.
+Metal2 at half and Metal4 at 85% of their 2.08 tracks per um give 2.8 upright
+tracks per um, so the column gap needs about 107 um, and it is 120 um wide.
+The die margin east of the ring adds about 27 tracks.
 
 Pins
 ~~~~
@@ -360,9 +387,9 @@ and west edges on Metal3.
      - from 60 um east of the middle to 10 um short of the Wi-Fi lines
 
 The Wi-Fi window is the core height less both macro blocks and both
-clearances, 1,806.84 - 2 x 615.12 - 20 = 556.6 um on the current die, and it
-grows and shrinks with the die. In ``build/flow/place.def`` the Wi-Fi pins
-span y = 635.46 to 1,191.54 um.
+clearances, 1,806.84 - 2 x 675.12 - 20 = 436.6 um on the current die before
+the macros are rounded down to the rows, and it grows and shrinks with the
+die. In ``build/flow/grt.def`` the Wi-Fi pins span y = 695.94 to 1,120.14 um.
 
 Logic placement
 ~~~~~~~~~~~~~~~
@@ -422,6 +449,7 @@ and derive every position from the core, the die and the macro masters.
 instances whose master is a block, and stops unless exactly one matches. It
 reads the sizes from the masters, places each pair from the core's north-east
 or south-east corner, and rounds each position down to the site and row grid.
+It puts the placement blockage over the ring's column gap.
 It fails if any macro of the netlist is left without a place.
 
 ``pins.tcl`` collects the ports of each group by name pattern and fails on a
@@ -443,7 +471,17 @@ ring capture flops stayed up to 688 um from their pins and their reads missed
 setup by 0.55 ns. Following inverter pairs too, it moves 608 flops and every
 ring capture flop ends within 38 um of its pin after legalization.
 
-``reset_ports.tcl`` runs after it and puts an input buffer on ``rst_n`` and
+``first_mux.tcl`` runs next. Each gate of the ring's first read mux level
+joins one read bit of the two banks that face each other across a channel.
+Left to the placer, these gates followed their registers south of the ring,
+and both banks' bits left the channel. The script follows each capture flop's
+output past buffers and inverters, and moves every gate reached from the
+capture flops of exactly two banks to the midpoint of those flops, with the
+buffers and inverters in front of it. It moves 184 of the 192 gates, and one
+wire a bit then leaves the channel. The other eight are mapped with another
+structure and stay where the placer put them.
+
+``reset_ports.tcl`` runs after them and puts an input buffer on ``rst_n`` and
 ``aresetn``. The port buffering skips both, since each reaches a reset bypass
 mux that is kept untouched, and every port needs a buffer between it and the
 logic.

@@ -1,7 +1,7 @@
 # spacing in um
-set ::macro_channel 60.0
+set ::macro_channel 90.0
 set ::macro_pair_gap 20.0
-set ::macro_column_gap 20.0
+set ::macro_column_gap 120.0
 set ::macro_halo 10.0
 set ::macro_pin_halo 5.0
 
@@ -99,6 +99,14 @@ foreach channel {0 1} {
         macro_pair [lindex $banks $first] [lindex $banks [expr {$first + 1}]] $right $top
     }
 }
+
+# column gap of the ring, kept free of cells
+# The router lays no upright wire across a bank, so every wire between the two channels,
+# or from them to the logic south of the ring, runs up this gap or along the die's east edge.
+set gap_right [lindex [macro_snap [expr {$core_right - $bank_width}] $core_top] 0]
+set gap_left [expr {$gap_right - $::macro_column_gap}]
+set ring_bottom [expr {$core_top - 2 * $pair_height - $::macro_pair_gap}]
+create_blockage -region [list $gap_left $ring_bottom $gap_right $core_top]
 
 # wi-fi lines, south-east corner: each lag line over its window line
 set lag128 [macro_find "*u_wifi_det*u_lag128*u_macro*"]
