@@ -21,6 +21,7 @@ include formal/model.mk
 
 .PHONY: kit synth floorplan place cts grt route routed-def eco-parasitics eco
 .PHONY: place-def place-timing picture check-cells check-cells-route check-floorplan flow-checks
+.PHONY: grt-def congestion-picture
 
 # approved cells
 kit:
@@ -85,6 +86,19 @@ picture: place-def
 	@$(STAGE) picture --inputs $(FLOW_BUILD)/place.def flow/scripts/picture.tcl --outputs $(FLOW_BUILD)/place.png -- \
 	    sh -c 'DEF=$(FLOW_BUILD)/place.def IMAGE=$(FLOW_BUILD)/place.png LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/scripts/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1'
+
+# global route for the open tools: gcell edges over capacity after the step's repairs
+grt-def: grt
+	@$(STAGE) grt-def --inputs $(ORFS_RESULTS)/5_1_grt.odb flow/scripts/write_def.tcl \
+	    --outputs $(FLOW_BUILD)/grt.def $(FLOW_BUILD)/grt.v -- \
+	    sh -c 'ODB=$(ORFS_RESULTS)/5_1_grt.odb OUTPUT=$(FLOW_BUILD)/grt $(PNR_EXPORT) > $(FLOW_BUILD)/grt_def.log 2>&1'
+
+congestion-picture: grt-def
+	@$(STAGE) congestion-picture --inputs $(FLOW_BUILD)/grt.def $(ORFS_WORK)/reports/congestion_post_recover_power.rpt \
+	    flow/scripts/congestion_picture.tcl --outputs $(FLOW_BUILD)/congestion.png -- \
+	    sh -c 'DEF=$(FLOW_BUILD)/grt.def REPORT=$(ORFS_WORK)/reports/congestion_post_recover_power.rpt \
+	    IMAGE=$(FLOW_BUILD)/congestion.png LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/scripts/congestion_picture.tcl > $(FLOW_BUILD)/congestion_picture.log 2>&1'
 
 # checks
 check-cells: synth place-def
