@@ -24,8 +24,8 @@ proc macro_size {inst} {
     return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# lower left on the site and row grid, rounded down
-proc macro_snap {x y} {
+# lower left on the site and row grid, rounded down, or up in y with "up"
+proc macro_snap {x y {vertical down}} {
     set core [[ord::get_db_block] getCoreArea]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set x0 [expr {[$core xMin] / double($dbu)}]
@@ -33,8 +33,9 @@ proc macro_snap {x y} {
     set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
     set site_width [expr {[$site getWidth] / double($dbu)}]
     set row_height [expr {[$site getHeight] / double($dbu)}]
-    return [list [expr {$x0 + floor(($x - $x0) / $site_width + 1e-6) * $site_width}] \
-                [expr {$y0 + floor(($y - $y0) / $row_height + 1e-6) * $row_height}]]
+    set rows [expr {($y - $y0) / $row_height}]
+    set rows [expr {$vertical eq "up" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
+    return [list [expr {$x0 + floor(($x - $x0) / $site_width + 1e-6) * $site_width}] [expr {$y0 + $rows * $row_height}]]
 }
 
 # place one macro with its halo and a placement blockage over the halo
@@ -69,9 +70,13 @@ proc macro_put {inst x y orient} {
 proc macro_pair {upper lower right top} {
     lassign [macro_size $upper] upper_width height
     lassign [macro_size $lower] lower_width
-    set upper_y [expr {$top - $height}]
-    macro_put $upper [expr {$right - $upper_width}] $upper_y R0
-    macro_put $lower [expr {$right - $lower_width}] [expr {$upper_y - $::macro_channel - $height}] MX
+    lassign [macro_snap [expr {$right - $upper_width}] [expr {$top - $height}]] upper_x upper_y
+    macro_put $upper $upper_x $upper_y R0
+
+    # The lower macro is rounded up to its row, so that the channel never grows past its
+    # width: the floorplan check allows 90 um at most.
+    lassign [macro_snap [expr {$right - $lower_width}] [expr {$upper_y - $::macro_channel - $height}] up] lower_x lower_y
+    macro_put $lower $lower_x $lower_y MX
     return [expr {2 * $height + $::macro_channel}]
 }
 
