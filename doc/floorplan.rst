@@ -231,14 +231,16 @@ of the ring's first mux level it read +0.19 ns where sign-off read -0.41 ns.
 It reports the worst setup and hold slack and the slew, capacitance and
 fan-out misses of the standard cells, repairs slew and capacitance with the
 flow's margins, setup where the slack is under 0.1 ns and hold where it is
-under 0.02 ns. Unchanged cells are locked while the new and changed ones are
-legalized, the wires of every net whose pins changed or that touches a
-changed cell are taken up, and incremental global routing and detailed
-routing wire them again before the fill cells return. With nothing changed,
-the layout passes on as it was. The final stage reads the ECO's database. The
-memories' Liberty views give their outputs a capacitance limit of 6.4e-14 in
-units of pF, which no load meets; the ECO counts those pins apart and leaves
-them.
+under 0.07 ns. The hold repair at global route keeps 0.1 ns in the flow's
+estimate, which the sign-off extraction reads down to about 0.05 ns at the
+scan-in ports, so the ECO pads hold back to 0.07 ns. Unchanged cells are
+locked while the new and changed ones are legalized, the wires of every net
+whose pins changed or that touches a changed cell are taken up, and
+incremental global routing and detailed routing wire them again before the
+fill cells return. With nothing changed, the layout passes on as it was. The
+final stage reads the ECO's database. The memories' Liberty views give their
+outputs a capacitance limit of 6.4e-14 in units of pF, which no load meets;
+the ECO counts those pins apart and leaves them.
 
 Floorplan
 ---------

@@ -14,8 +14,10 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] dont_use.tcl]
 
 # slack kept in hand against the small remaining differences from the sign-off timing
+# Hold is padded to 0.07 ns: the sign-off extraction reads the scan-in ports' hold down to
+# 0.05 ns after the repair at global route, which keeps 0.1 ns in the flow's own estimate.
 set ::eco_setup_margin 0.1
-set ::eco_hold_margin 0.02
+set ::eco_hold_margin 0.07
 set ::eco_block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
