@@ -129,6 +129,33 @@ macros. Every run used four threads.
      - 3,282 tracks at global route
      - 0
      - 2.20
+   * - G1
+     - 26e3b9a
+     - global route
+     - -0.57 (global route)
+     - -4.01 (global route)
+     -
+     - 3,364 tracks at global route, 4,464 after its repairs
+     -
+     -
+   * - G2
+     - 26e3b9a with an 80 um column gap
+     - global route
+     - -1.07 (global route)
+     - -2.94 (global route)
+     -
+     - 3,308 tracks at global route, 4,049 after its repairs
+     -
+     -
+   * - G3
+     - f29504f
+     - GDS, sign-off slack and electrical
+     - +0.264
+     - 0
+     - +0.100
+     - 343 tracks at global route, 253 after its repairs
+     - 0
+     - 2.21
 
 S1, first synthesis at full size
 --------------------------------
@@ -380,3 +407,176 @@ R7, make signoff from a clean checkout with the test-mode run
 PASS again: 30 checks passed, bench 16 of 16 runs, the lock and record 19 of
 19 among them, with R5's layout figures. Every own check passed and the
 target exited 0 after 36 minutes. Excerpt in ``signoff_r7.txt``.
+
+G1 to G3, global routing without overflow
+-----------------------------------------
+
+R5's layout, rebuilt at commit cdefd6b with four flow threads, reproduced
+R5's figures exactly (3,282 tracks in the last round of global routing,
+ECO input -0.460 ns, sign-off setup +0.006 ns and hold +0.069 ns). After the
+global route step's repairs, 2,348 tracks on 1,111 gcell edges were still over
+the adjusted capacity, 925 of them horizontal (Metal3 and Metal5) and 1,423
+upright (Metal2 and Metal4). From ``build/flow/logs/5_1_grt.log``::
+
+    [INFO GRT-9038] Overflow: 3282 tracks on 1288 gcell edges, 48 edges short of tracks.
+    [INFO GRT-9010] 1111 gcell edges exceed the adjusted capacity by 2348 tracks; all have free tracks.
+
+The congestion report after the repairs put 750 tracks in the first 200 um
+of the ring's lower channel behind its west mouth, 520 in the 20 um column
+gap, 390 in the 10 um die margin east of the ring, 150 west of the ring's
+lower banks and 350 at the mouths of the Wi-Fi lines' channels and in the
+margin beside them. The route guides hold no Metal2 or Metal4 wire over any
+bank, so the gap and the margin are the ring's only north-south passages.
+The grid's Metal5 straps lie over the macros only and cross none of these
+edges. The nets that cross the overflowed edges, by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - all edges
+     - column gap
+     - east margin, ring
+     - lower channel mouth
+   * - memory outputs to capture flops
+     - 34
+     -
+     - 1
+     - 21
+   * - capture flop to first mux level
+     - 269
+     - 91
+     - 49
+     - 82
+   * - first mux level to pair word, pair word to central buffer
+     - 105
+     - 7
+     -
+     - 59
+   * - write data (ring and Wi-Fi lines)
+     - 371
+     - 53
+     - 11
+     - 70
+   * - addresses, enables and selects
+     - 166
+     - 9
+     -
+     - 90
+   * - clock
+     - 88
+     - 9
+     - 7
+     - 16
+   * - scan data and scan enable
+     - 100
+     - 11
+     - 6
+     - 19
+   * - ties at the memory pins
+     - 128
+     - 9
+     - 6
+     - 44
+   * - Wi-Fi datapath and other logic
+     - 663
+     - 6
+     - 1
+     - 30
+
+The cause was the first read mux level. Its gates for the two eastern pairs
+stood south of the ring by their registers (medians at y = 1,145 and
+1,136 um, under the ring's south edge at 1,190.7 um), so all 2 x 48 bits of
+each of those pairs ran through the gap or the margin, and the write data
+followed from its registers south-west of the ring. A 60 um channel gave
+22 tracks on a 7.2 um gcell edge, about 180 at a mouth, for up to 240 wires.
+At global route the setup slack was -1.57 ns, on a write-data net to bank 3
+that the congestion had detoured (3.54 ns of slew at the pin).
+
+G1 moved each first mux gate between its two capture flops after global
+placement (184 of 192 gates). The overflow rose to 4,464 tracks: the pair
+words of the western pairs now also took the gap (964 tracks there), and the
+Wi-Fi channel mouths, untouched, rose from 146 to 970 tracks as the router
+gave way elsewhere. G2 added an 80 um column gap under a placement blockage
+and reached 4,049 tracks: the gap was still about 65 tracks short at the
+lower banks, where about 300 wires pass, and each Wi-Fi channel carried
+about 240 wires on about 180 tracks. G3 widened the gap to 120 um and every
+channel to 90 um, the floorplan check's limit. Its first run left 162
+tracks, but rounding to the rows made the 128 Wi-Fi channel 92.9 um, and the
+floorplan check failed. The lower macro of each pair is now rounded up, every
+channel is 89.12 um, and the run below is that layout. Its first ECO left
+hold at +0.053 ns, on the scan-in path ``scan_in[1]`` into chain 1, under
+R5's +0.069 ns on ``scan_in[14]``, so the ECO now pads hold to 0.07 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - R5, rebuilt at cdefd6b
+     - G3, f29504f
+   * - overflow, last round of global routing (tracks)
+     - 3,282
+     - 343
+   * - overflow after the global route step's repairs (tracks, gcell edges)
+     - 2,348 on 1,111
+     - 253 on 212
+   * - setup at global route, flow's report (ns)
+     - -1.57
+     - met, +0.25 worst
+   * - hold at global route, flow's report (ns)
+     - 0.00
+     - +0.10
+   * - setup, sign-off, slow corner (ns)
+     - +0.006
+     - +0.264 (+0.292 with the ECO's hold at 0.02 ns)
+   * - hold, sign-off, fast corner (ns)
+     - +0.069
+     - +0.100 (+0.053 with the ECO's hold at 0.02 ns)
+   * - hold buffers, final (cells, share of cell area)
+     - 1,009, 0.42%
+     - 1,901, 0.79% (1,125, 0.47% with the ECO's hold at 0.02 ns)
+   * - utilization at placement, floorplan check
+     - 62.3%
+     - 62.2%
+   * - router violations, first pass and last
+     - 5,171 and 0
+     - 846 and 0
+   * - detailed routing (s)
+     - 42
+     - 15
+   * - ECO: cells changed, nets routed again
+     - 563, 1,087
+     - 810, 1,492 (34, 65 with the ECO's hold at 0.02 ns)
+   * - ``make final`` from the floorplan (min)
+     - 12.8
+     - 10.6 with the ECO's hold at 0.02 ns, then 1.8 for the ECO and final
+       again
+
+Sign-off's slack and electrical groups passed on both (``make route-def``,
+then ``signoff run signoff/pdet.toml -D layout=build/flow/route --only
+slack,electrical``). The worst setup path moved from ``wifi_rp_ptr[28]`` to
+``wifi_rp_ready`` into the Wi-Fi port's ``rp_data``. The floorplan check and
+the hold-buffer check passed on G3. Every run used four flow threads, and
+the R5 rebuild shared the machine with G3's runs.
+
+.. image:: congestion_r5.png
+   :width: 320
+   :alt: gcell edges over capacity after global routing, R5 rebuilt
+
+.. image:: congestion_g3.png
+   :width: 320
+   :alt: gcell edges over capacity after global routing, G3
+
+The pictures come from ``make congestion-picture``, which marks every gcell
+edge of the congestion report after the global route step's repairs. G3 still
+overflows, all upright and with free tracks left: 159 tracks where the
+column gap opens south of the ring, on the pair words (115 nets) and the
+write data, 51 in the east margin beside the lower eastern banks, and 36 in
+the margin beside the 128 lag line, whose write-data registers the placer
+put north of it. What remains is set by the rows of the central buffer
+under the gap's south end and by the 10 um margin, not by the channels. The
+eight first mux gates with another structure, and the scan chains and scan
+enable tree, which are built before the capture flops and gates move, were
+left as they were. The whole sign-off, DRC, LVS, antennas and the
+equivalence check were not run on G3, and the README's figures and placement
+picture still show R5.
