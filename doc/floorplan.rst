@@ -295,14 +295,15 @@ the horizontal Metal5 straps. Every signal pin of a macro lies on one long
 edge. The macros stand in pairs, the upper one R0 with its pins facing down
 and the lower one MX with its pins facing up, so both face one shared channel.
 
-The channel is 90 um wide. With the 5 um keep-out at each pin edge it leaves
-80 um, 21 rows of 3.78 um. These rows are for both macros' capture flops, the
-write-data fan-out and the first read mux level, and their tracks carry every
-signal pin of both macros. Each macro has a keep-out of 10 um on its other
-three edges, with a placement blockage over it. Pairs stand 20 um apart, so
-their keep-outs close the gap and no row runs between them. The ring's two
-columns stand 120 um apart, and a placement blockage keeps the whole column
-gap free of cells.
+The channel is set to 90 um, and the lower macro of each pair is rounded up to
+its row, so every channel is 89.12 um wide. With the 5 um keep-out at each pin
+edge it leaves 79.12 um, 20 whole rows of 3.78 um. These rows are for both
+macros' capture flops, the write-data fan-out and the first read mux level,
+and their tracks carry every signal pin of both macros. Each macro has a
+keep-out of 10 um on its other three edges, with a placement blockage over it.
+Pairs stand 20 um apart, so their keep-outs close the gap and no row runs
+between them. The ring's two columns stand 120 um apart, and a placement
+blockage keeps the whole column gap free of cells.
 
 .. list-table::
    :header-rows: 1
@@ -348,8 +349,8 @@ carries every pin of a lag line and a window line, 48 + 48 + 64 + 64 data
 bits and two addresses, about 240 wires. Global routing gives a channel about
 3.1 tracks per um of its width on Metal3 and Metal5 together (22 tracks on a
 7.2 um gcell edge, after the layer adjustments), so 240 wires need about
-78 um, and the two pin keep-outs add 10 um. The channels are therefore 90 um
-wide, the most that the floorplan check allows.
+78 um, and the two pin keep-outs add 10 um. The channels are therefore set to
+90 um, the most that the floorplan check allows.
 
 South of the lower banks about 300 wires leave the ring: the four pair words
 (192), the write data (48) and the clock, scan, select and address wires.
