@@ -1,7 +1,7 @@
 # spacing in um
-set ::macro_channel 60.0
+set ::macro_channel 90.0
 set ::macro_pair_gap 20.0
-set ::macro_column_gap 20.0
+set ::macro_column_gap 120.0
 set ::macro_halo 10.0
 set ::macro_pin_halo 5.0
 
@@ -24,8 +24,8 @@ proc macro_size {inst} {
     return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# lower left on the site and row grid, rounded down
-proc macro_snap {x y} {
+# lower left on the site and row grid, rounded down, or up in y with "up"
+proc macro_snap {x y {vertical down}} {
     set core [[ord::get_db_block] getCoreArea]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set x0 [expr {[$core xMin] / double($dbu)}]
@@ -33,8 +33,9 @@ proc macro_snap {x y} {
     set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
     set site_width [expr {[$site getWidth] / double($dbu)}]
     set row_height [expr {[$site getHeight] / double($dbu)}]
-    return [list [expr {$x0 + floor(($x - $x0) / $site_width + 1e-6) * $site_width}] \
-                [expr {$y0 + floor(($y - $y0) / $row_height + 1e-6) * $row_height}]]
+    set rows [expr {($y - $y0) / $row_height}]
+    set rows [expr {$vertical eq "up" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
+    return [list [expr {$x0 + floor(($x - $x0) / $site_width + 1e-6) * $site_width}] [expr {$y0 + $rows * $row_height}]]
 }
 
 # place one macro with its halo and a placement blockage over the halo
@@ -69,9 +70,13 @@ proc macro_put {inst x y orient} {
 proc macro_pair {upper lower right top} {
     lassign [macro_size $upper] upper_width height
     lassign [macro_size $lower] lower_width
-    set upper_y [expr {$top - $height}]
-    macro_put $upper [expr {$right - $upper_width}] $upper_y R0
-    macro_put $lower [expr {$right - $lower_width}] [expr {$upper_y - $::macro_channel - $height}] MX
+    lassign [macro_snap [expr {$right - $upper_width}] [expr {$top - $height}]] upper_x upper_y
+    macro_put $upper $upper_x $upper_y R0
+
+    # The lower macro is rounded up to its row, so that the channel never grows past its
+    # width: the floorplan check allows 90 um at most.
+    lassign [macro_snap [expr {$right - $lower_width}] [expr {$upper_y - $::macro_channel - $height}] up] lower_x lower_y
+    macro_put $lower $lower_x $lower_y MX
     return [expr {2 * $height + $::macro_channel}]
 }
 
@@ -99,6 +104,14 @@ foreach channel {0 1} {
         macro_pair [lindex $banks $first] [lindex $banks [expr {$first + 1}]] $right $top
     }
 }
+
+# column gap of the ring, kept free of cells
+# The router lays no upright wire across a bank, so every wire between the two channels,
+# or from them to the logic south of the ring, runs up this gap or along the die's east edge.
+set gap_right [lindex [macro_snap [expr {$core_right - $bank_width}] $core_top] 0]
+set gap_left [expr {$gap_right - $::macro_column_gap}]
+set ring_bottom [expr {$core_top - 2 * $pair_height - $::macro_pair_gap}]
+create_blockage -region [list $gap_left $ring_bottom $gap_right $core_top]
 
 # wi-fi lines, south-east corner: each lag line over its window line
 set lag128 [macro_find "*u_wifi_det*u_lag128*u_macro*"]
