@@ -40,6 +40,7 @@ class Packet:
     lane: int
     start: int
     aa_end: int
+    hit: bool = True
 
 
 @dataclass
@@ -69,12 +70,23 @@ class Case:
     weak_tail: bool = False
     trials: list = field(default_factory=list)
     segments: dict = field(default_factory=dict)
-    repeat: int = 1
+    plays: list = None
     wifi_thresh512: int = WIFI_T512
 
     def __post_init__(self):
         self.band = signals.Band(self.length, self.seed)
         self.rng = np.random.default_rng(self.seed + 1000)
+
+    # band sample ranges in stream order
+    def played(self):
+        return self.plays or [(0, self.length)]
+
+    def stream_length(self):
+        return sum(stop - start for start, stop in self.played())
+
+    def stream(self):
+        i, q = self.band.samples(NOISE_RMS)
+        return tuple(np.concatenate([values[start:stop] for start, stop in self.played()]) for values in (i, q))
 
     def lane(self, lane, rf_mhz, aa):
         assert lane < LANES, f"lane {lane} is not built at LANES = {LANES}"
@@ -85,7 +97,7 @@ class Case:
         self.segments.setdefault(lane, []).append((start, stop, threshold))
 
     def lane_segments(self, lane):
-        return self.segments.get(lane, [(0, self.length * self.repeat, LANE_THRESH)])
+        return self.segments.get(lane, [(0, self.stream_length(), LANE_THRESH)])
 
     def lane_threshold(self, lane, index=0):
         return next((threshold for start, stop, threshold in self.lane_segments(lane) if start <= index < stop),
@@ -135,7 +147,7 @@ class Case:
     # writes made with the stream paused, disables first and enables last
     def paused_writes(self):
         writes = []
-        end = self.length * self.repeat
+        end = self.stream_length()
         marks = sorted({index for lane in self.lanes for segment in self.lane_segments(lane) for index in segment[:2]
                         if 0 < index < end})
         enabled = {lane for lane in self.lanes if self.lane_segments(lane)[0][0] == 0}
@@ -263,36 +275,48 @@ def lane_enable():
     channels = [37, 38, 39, 5, 30]
     starts = [200, 500, 800, 1100, 1400]
     enables = [1845, 2129, 2447, 2733, 3051]
+    rounds = [(0, "peak"), (0, "before"), (0, "above"), (1, "peak"), (1, "above")]
 
-    def build(high=None, low=None):
-        case = Case("lane_enable", length, 19)
+    def build(thresholds=None):
+        case = Case("lane_enable", 2 * length, 19)
         case.wifi = True
-        case.repeat = 2
+        case.plays = [(block * length, (block + 1) * length) for block, _ in rounds]
         for lane, channel in enumerate(channels):
             case.lane(lane, signals.ble_channel_mhz(channel), AA_LIST[lane])
-        for lane in range(len(channels)):
-            case.ble(lane, starts[lane], random_bits(case, 16))
-            first = case.packets[-1]
-            case.packets.append(Packet(lane, first.start + length, first.aa_end + length))
-            case.enable(lane, enables[lane], length, high[lane] if high else LANE_THRESH)
-            case.enable(lane, length + enables[lane], 2 * length, low[lane] if low else LANE_THRESH)
+        for block in range(2):
+            for lane in range(len(channels)):
+                case.ble(lane, block * length + starts[lane], random_bits(case, 16))
+        blocks = case.packets
+        case.packets = []
+        for number, (block, kind) in enumerate(rounds):
+            shift = (number - block) * length
+            for packet in blocks[block * len(channels):(block + 1) * len(channels)]:
+                lane = packet.lane
+                case.packets.append(Packet(lane, packet.start + shift, packet.aa_end + shift, hit=kind != "above"))
+                threshold = thresholds[number][lane] if thresholds else LANE_THRESH
+                case.enable(lane, number * length + enables[lane], (number + 1) * length, threshold)
         return case
 
-    # Both rounds see the same samples at the same phase of the 40-sample instant. The first threshold is the
-    # largest correlation and the second is one above the largest before it, so each hit needs the exact sum.
+    # Every round of a block sees the same samples at the same phase of the 40-sample instant. The threshold is
+    # the largest correlation, one above the largest before it or one above the largest, so the first two need
+    # the exact sum for a hit and the third must give none. The second block repeats the peak and the one above
+    # it with other payloads, because a small error in the correlation can leave a single peak unchanged.
     probe = build()
-    i, q = probe.band.samples(NOISE_RMS)
-    high = []
-    low = []
+    i, q = probe.stream()
+    config = model.decode_registers(probe.registers())
+    thresholds = [[0] * len(channels) for _ in rounds]
     for lane in range(len(channels)):
-        trace = model.run_lane(i, q, model.decode_registers(probe.registers()).lanes[lane], probe.lane_segments(lane)[0][0])
-        peak = int(np.argmax(trace.correlation))
-        high.append(int(trace.correlation[peak]))
-        low.append(int(trace.correlation[:peak].max()) + 1)
-    case = build(high, low)
-    case.notes.append("the samples repeat after sample " + str(length) + ", and lanes are written with the stream paused at "
+        for number, (start, stop, _) in enumerate(probe.lane_segments(lane)):
+            correlation = model.run_lane(i[:stop], q[:stop], config.lanes[lane], start).correlation
+            peak = int(np.argmax(correlation))
+            thresholds[number][lane] = {"peak": int(correlation[peak]), "before": int(correlation[:peak].max()) + 1,
+                                        "above": int(correlation[peak]) + 1}[rounds[number][1]]
+    case = build(thresholds)
+    case.notes.append(f"band samples 0 to {length} are played three times and samples {length} to {2 * length} "
+                      f"twice, and lanes are written with the stream paused at "
                       + ", ".join(sorted({str(index) for index, _, _ in case.paused_writes()}, key=int)))
-    case.notes.append("thresholds " + ", ".join(f"{lane}: {high[lane]} then {low[lane]}" for lane in range(len(channels))))
+    case.notes.append("thresholds " + ", ".join(f"{lane}: " + " then ".join(str(values[lane]) for values in thresholds)
+                                                for lane in range(len(channels))))
     return case
 
 
@@ -392,8 +416,9 @@ def check_case(case, events, lane_traces, wifi_trace):
         summary.append(f"lane {packet.lane} packet from {packet.start}: peak correlation {peak}, "
                        f"threshold {threshold}, ratio {peak / threshold:.2f}, hit at "
                        f"{[e.index for e in found]} ({[e.index - packet.aa_end for e in found]} after the access address)")
-        if len(found) != 1:
-            problems.append(f"lane {packet.lane}: {len(found)} hits for the packet from {packet.start}")
+        if len(found) != int(packet.hit):
+            problems.append(f"lane {packet.lane}: {len(found)} hits for the packet from {packet.start}, "
+                            f"{int(packet.hit)} expected")
         expected.update((packet.lane, e.index) for e in found)
     for lane, trace in lane_traces.items():
         outside = np.ones(len(trace.times), dtype=bool)
@@ -543,9 +568,7 @@ def run_model(case, i, q):
 
 
 def write_case(case, directory):
-    i, q = case.band.samples(NOISE_RMS)
-    i = np.tile(i, case.repeat)
-    q = np.tile(q, case.repeat)
+    i, q = case.stream()
     writes, (events, lane_traces, wifi_trace) = run_model(case, i, q)
     problems, summary = check_case(case, events, lane_traces, wifi_trace)
 
