@@ -202,7 +202,59 @@ The sign-off's mutant draw caught 27 of 30 mutants of the whole design and
 in the enable of the 256x64 memory wrapper) survived there and is now caught
 by ``test=testmode``, which holds the ring and the Wi-Fi window lines in test
 mode and checks that their contents stay as before (run B1: 28 of 30 and
-20 of 20). Two mutants survive, and each stays listed here.
+20 of 20).
+
+Mutant 11 sets bit 4 of lane 2's ``sin_magnitude`` in ``rtl/nco_mixer.sv``
+to 1 at the output of the clear multiplexer, so in both of its branches. In
+a running lane it adds up to 16 to the sine magnitude, which moves the
+correlation by a few units. With the packet of the model's test of direct
+steps (AA 0x71764129, lane at 2458 MHz) the design peaks at 760 and the
+mutant at 762, so a threshold of 761 gives a hit in the mutant alone.
+
+It survived because no bench case brought lane 2's correlation within a few
+units of its threshold from above. ``lane_enable`` tested each lane at its
+peak correlation and at one above the largest correlation before the peak.
+It now also tests each lane at one above the peak, where no hit is allowed,
+and it repeats the peak and the one above it on a second packet per lane
+(Test cases, section Cases). One packet is not enough. On the samples of the
+former case the mutant changed lane 2's correlation at 103 soft samples, but
+neither at the peak (753) nor at the largest value before it (688). In the
+new case lane 2 peaks at 756 and 759 on its two packets, and the mutant at
+752 and 758, so both of the mutant's hits at the peak are missing. These
+values were read in the model with the mutated sine table and agree with a
+simulation of the RTL carrying the mutation. The sign-off's run of the
+mutant fails ``test=enable`` with exactly those two errors::
+
+    ERROR cycle 8130 (50812500): hit lane 2 time 7559 missing
+    ERROR cycle 39690 (248062500): hit lane 2 time 38759 missing
+
+The sign-off's design, bench and mutants groups gave the results below at
+three threads, in about 8 minutes each. Both runs drew the same mutants.
+Each proved one mutant of each draw equivalent, and each set number 18 aside
+under the sign-off's rule for memories and scan mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - ``lane_enable``
+     - mutant 11
+     - whole design
+     - control logic
+   * - 2e96bac
+     - two rounds, 20,800 samples
+     - survived
+     - 29 of 30
+     - 20 of 20
+   * - 49f557f
+     - five rounds, 52,000 samples
+     - caught by ``test=enable``
+     - 30 of 30
+     - 20 of 20
+
+The mutant below survived in the draw of run B1. The draw on the present
+RTL does not contain it, and its number 15 is now a CORDIC bit that the
+bench catches.
 
 .. list-table::
    :header-rows: 1
@@ -211,16 +263,6 @@ mode and checks that their contents stay as before (run B1: 28 of 30 and
    * - draw
      - mutant
      - why no test catches it
-   * - 11
-     - ``rtl/nco_mixer.sv``: bit 4 of lane 2's ``sin_magnitude`` stuck at 1
-       at the output of the clear multiplexer, so in both of its branches.
-     - The mutation is observable. In a running lane it adds up to 16 to
-       the sine magnitude, which moves the correlation by a few units. With
-       the packet of the model's test of direct steps (AA 0x71764129, lane
-       at 2458 MHz) the design peaks at 760 and the mutant at 762, so a
-       threshold of 761 gives a hit in the mutant alone. It survived
-       because no bench case brings lane 2's correlation that close to its
-       threshold.
    * - 15
      - ``rtl/ble_lane.sv``: bit 24 of lane 4's ``soft_index`` stuck at 0,
        which is bit 27 of ``ble_hit_time``.
