@@ -262,14 +262,23 @@ bench catches.
 
    * - draw
      - mutant
-     - why no test catches it
-   * - 15
+     - status
+   * - 15 (B1)
      - ``rtl/ble_lane.sv``: bit 24 of lane 4's ``soft_index`` stuck at 0,
        which is bit 27 of ``ble_hit_time``.
-     - The bit first turns 1 after 2^27 samples, 0.84 s of stream, and the
-       sample count has no preset at the interface. The bench's runs are
-       far shorter. A test needs a run of that length or a preset that the
-       interface does not define.
+     - Caught by ``make count-wrap``, which presets the sample count a short
+       way below bit 27 and below the wrap (*pdet interface*, section Sample
+       count and its wrap). With the mutation made in a copy of the RTL the
+       run failed with "hit lane 4 time 1151, expected 134218879". The
+       sign-off's mutant check does not run that target, because the preset
+       names registers inside the design and its mutated netlist is
+       flattened, so the sign-off's own count cannot show the catch.
+
+The same run found a fault of the design. Before commit 105e2a9 the lanes
+restarted their count modulo 40 at the index 0xFFFF_FFFF, so one
+decimation interval was 36 samples, the decimator gave three outputs up to
+eight times too large, and every BLE hit after the wrap was reported 16
+samples late. The lanes now count on through the wrap.
 
 ``make mutant-proof`` compares a lane carrying the mutation with the lane's
 RTL from reset, at the lane's outputs, with registers free to differ. On
