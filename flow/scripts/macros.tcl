@@ -4,6 +4,7 @@ set ::macro_pair_gap 20.0
 set ::macro_column_gap 120.0
 set ::macro_halo 10.0
 set ::macro_pin_halo 5.0
+set ::macro_east_clearance 10.0
 
 proc macro_find {pattern} {
     set found {}
@@ -83,7 +84,10 @@ proc macro_pair {upper lower right top} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_right [expr {[$core xMax] / double($dbu)}]
+# The macros stand back from the core's east edge, so that with the die margin a passage of
+# about 20 um runs beside them. The 10 um die margin alone was 2 to 4 upright tracks short
+# beside the lower eastern banks and beside the 128 lag line.
+set east_edge [expr {[$core xMax] / double($dbu) - $::macro_east_clearance}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 
@@ -99,7 +103,7 @@ set pair_height [expr {2 * $bank_height + $::macro_channel}]
 foreach channel {0 1} {
     set top [expr {$core_top - $channel * ($pair_height + $::macro_pair_gap)}]
     foreach column {0 1} {
-        set right [expr {$core_right - (1 - $column) * ($bank_width + $::macro_column_gap)}]
+        set right [expr {$east_edge - (1 - $column) * ($bank_width + $::macro_column_gap)}]
         set first [expr {4 * $channel + 2 * $column}]
         macro_pair [lindex $banks $first] [lindex $banks [expr {$first + 1}]] $right $top
     }
@@ -108,7 +112,7 @@ foreach channel {0 1} {
 # column gap of the ring, kept free of cells
 # The router lays no upright wire across a bank, so every wire between the two channels,
 # or from them to the logic south of the ring, runs up this gap or along the die's east edge.
-set gap_right [lindex [macro_snap [expr {$core_right - $bank_width}] $core_top] 0]
+set gap_right [lindex [macro_snap [expr {$east_edge - $bank_width}] $core_top] 0]
 set gap_left [expr {$gap_right - $::macro_column_gap}]
 set ring_bottom [expr {$core_top - 2 * $pair_height - $::macro_pair_gap}]
 create_blockage -region [list $gap_left $ring_bottom $gap_right $core_top]
@@ -120,8 +124,8 @@ set lag512 [macro_find "*u_wifi_det*u_lag512*u_macro*"]
 set win512 [macro_find "*u_wifi_det*u_win512*u_macro*"]
 lassign [macro_size $win512] window_width window_height
 set lower_top [expr {$core_bottom + 2 * $window_height + $::macro_channel}]
-macro_pair $lag512 $win512 $core_right $lower_top
-macro_pair $lag128 $win128 $core_right [expr {$lower_top + $::macro_pair_gap + $pair_height}]
+macro_pair $lag512 $win512 $east_edge $lower_top
+macro_pair $lag128 $win128 $east_edge [expr {$lower_top + $::macro_pair_gap + $pair_height}]
 
 set placed 0
 foreach inst [$block getInsts] {
