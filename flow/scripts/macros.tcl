@@ -5,6 +5,7 @@ set ::macro_column_gap 120.0
 set ::macro_halo 10.0
 set ::macro_pin_halo 5.0
 set ::macro_east_clearance 10.0
+set ::macro_gap_apron 30.0
 
 proc macro_find {pattern} {
     set found {}
@@ -114,8 +115,16 @@ foreach channel {0 1} {
 # or from them to the logic south of the ring, runs up this gap or along the die's east edge.
 set gap_right [lindex [macro_snap [expr {$east_edge - $bank_width}] $core_top] 0]
 set gap_left [expr {$gap_right - $::macro_column_gap}]
-set ring_bottom [expr {$core_top - 2 * $pair_height - $::macro_pair_gap}]
+set ring_bottom [expr {[[[lindex $banks 5] getBBox] yMin] / double($dbu)}]
 create_blockage -region [list $gap_left $ring_bottom $gap_right $core_top]
+
+# apron at the gap's south end
+# The rows south of the ring lose about a fifth of their upright tracks to the grid's via
+# stacks, so the gap's wires need a wider front than the gap before they meet cells. The
+# apron reaches 30 um south of the ring and 30 um under each lower bank.
+set apron [list [expr {$gap_left - $::macro_gap_apron}] [expr {$ring_bottom - $::macro_gap_apron}] \
+               [expr {$gap_right + $::macro_gap_apron}] $ring_bottom]
+create_blockage -region $apron
 
 # wi-fi lines, south-east corner: each lag line over its window line
 set lag128 [macro_find "*u_wifi_det*u_lag128*u_macro*"]

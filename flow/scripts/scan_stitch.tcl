@@ -133,6 +133,25 @@ proc scan_drop_tie {net} {
     odb::dbNet_destroy $net
 }
 
+# buffers and inverters left with no load after a scan input moved, back to the driver
+proc scan_drop_repeaters {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} return
+        }
+        set driver [scan_driver $net]
+        if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} return
+        set inst [$driver getInst]
+        set pair [scan_repeater $inst]
+        if {![llength $pair]} return
+        set input [[lindex $pair 0] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr ::scan_dropped
+        set net $input
+    }
+}
+
 # scan flops by clock port
 set domains {}
 foreach inst [$::scan_block getInsts] {
@@ -179,6 +198,7 @@ foreach {port flops} $domains {
 }
 
 # wiring: scan_in, Q to the next SCD, the last Q to scan_out
+set ::scan_dropped 0
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set index 0
 foreach item $chains {
@@ -195,8 +215,12 @@ foreach item $chains {
     }
     foreach inst $chain {
         set scd [$inst findITerm SCD]
+        set old [$scd getNet]
         $scd disconnect
         $scd connect $net
+        if {$old ne "NULL" && $old ne $net} {
+            scan_drop_repeaters $old
+        }
         set net [[$inst findITerm Q] getNet]
     }
 
@@ -211,3 +235,4 @@ foreach item $chains {
     incr index
 }
 close $report
+utl::info FLW 135 "removed $::scan_dropped buffers and inverters left without a load"
