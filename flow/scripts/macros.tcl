@@ -119,7 +119,7 @@ set ring_bottom [expr {[[[lindex $banks 5] getBBox] yMin] / double($dbu)}]
 create_blockage -region [list $gap_left $ring_bottom $gap_right $core_top]
 
 # apron at the gap's south end
-# The rows south of the ring lose about a fifth of their upright tracks to the grid's via
+# The rows south of the ring lose about a sixth of their upright tracks to the grid's via
 # stacks, so the gap's wires need a wider front than the gap before they meet cells. The
 # apron reaches 30 um south of the ring and 30 um under each lower bank.
 set apron [list [expr {$gap_left - $::macro_gap_apron}] [expr {$ring_bottom - $::macro_gap_apron}] \

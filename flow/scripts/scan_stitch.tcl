@@ -134,6 +134,7 @@ proc scan_drop_tie {net} {
 }
 
 # buffers and inverters left with no load after a scan input moved, back to the driver
+# A port's own buffer stays, since the next chain may start from it.
 proc scan_drop_repeaters {net} {
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
         foreach iterm [$net getITerms] {
@@ -145,11 +146,33 @@ proc scan_drop_repeaters {net} {
         set pair [scan_repeater $inst]
         if {![llength $pair]} return
         set input [[lindex $pair 0] getNet]
+        if {$input ne "NULL" && [llength [$input getBTerms]]} return
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
         incr ::scan_dropped
         set net $input
     }
+}
+
+# the buffer that the port buffering put between a scan port and its chain, or nothing
+proc scan_port_buffer {net} {
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    if {[llength $inputs] == 1 && [llength [set pair [scan_repeater [[lindex $inputs 0] getInst]]]]} {
+        return $pair
+    }
+    set driver [scan_driver $net]
+    if {$driver ne "NULL" && ![string match "*dbBTerm*" $driver]} {
+        return [scan_repeater [$driver getInst]]
+    }
+    return {}
 }
 
 # scan flops by clock port
@@ -208,10 +231,14 @@ foreach item $chains {
     if {$input eq "NULL" || $output eq "NULL"} {
         utl::error FLW 133 "scan_in\[$index\] or scan_out\[$index\] is missing"
     }
+    # Stitched again after the port buffering, a chain runs from the scan_in buffer's
+    # output and ends at the scan_out buffer's input, so that no port meets a flop.
     set net [$input getNet]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $::scan_block "scan_in\[$index\]"]
         $input connect $net
+    } elseif {[llength [set pair [scan_port_buffer $net]]]} {
+        set net [[lindex $pair 1] getNet]
     }
     foreach inst $chain {
         set scd [$inst findITerm SCD]
@@ -225,10 +252,20 @@ foreach item $chains {
     }
 
     set old [$output getNet]
-    $output disconnect
-    $output connect $net
-    if {$old ne "NULL"} {
-        scan_drop_tie $old
+    if {[llength [set pair [scan_port_buffer $old]]]} {
+        set buffer_input [lindex $pair 0]
+        set previous [$buffer_input getNet]
+        $buffer_input disconnect
+        $buffer_input connect $net
+        if {$previous ne "NULL" && $previous ne $net} {
+            scan_drop_repeaters $previous
+        }
+    } else {
+        $output disconnect
+        $output connect $net
+        if {$old ne "NULL"} {
+            scan_drop_tie $old
+        }
     }
     puts $report "chain $index clock $port length [llength $chain] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
     utl::info FLW 134 "scan chain $index: [llength $chain] flops on $port"
