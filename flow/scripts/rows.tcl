@@ -1,10 +1,10 @@
 # rows around the macros
 cut_rows -row_min_width 5.0
 
-# no rows under the ring's column gap
+# no rows under the ring's column gap and its apron
 # No cell may stand there, but each row's rails would still get a via stack 6 um wide up to
 # every TopMetal1 strap, and those stacks took up to 14 of the 19 upright tracks of a gcell
-# in the gap. A row is cut where a placement blockage of its own covers its full height.
+# in the gap. A row is cut where a placement blockage of no macro covers its full height.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cut 0
