@@ -303,7 +303,9 @@ and their tracks carry every signal pin of both macros. Each macro has a
 keep-out of 10 um on its other three edges, with a placement blockage over it.
 Pairs stand 20 um apart, so their keep-outs close the gap and no row runs
 between them. The ring's two columns stand 120 um apart, and a placement
-blockage keeps the whole column gap free of cells.
+blockage keeps the whole column gap free of cells. It goes on as an apron
+30 um deep south of the ring, 30 um wider than the gap on each side. The ring
+and the Wi-Fi lines stand 10 um back from the core's east edge.
 
 .. list-table::
    :header-rows: 1
@@ -314,12 +316,14 @@ blockage keeps the whole column gap free of cells.
      - extent (um)
    * - ring
      - eight 256x48, each 596.48 x 118.78 um
-     - north-east corner, two columns of two pairs
+     - north-east corner, 10 um from the east core edge, two columns of two
+       pairs
      - 1,312.96 x 675.12
    * - Wi-Fi lines
      - two 256x48 lag lines and two 256x64 window lines, each window line
        784.48 x 118.78 um
-     - south-east corner, two pairs, each lag line over its window line
+     - south-east corner, 10 um from the east core edge, two pairs, each lag
+       line over its window line
      - 784.48 x 675.12
 
 A pair is 2 x 118.78 + 90 = 327.56 um tall, and two pairs with the 20 um gap
@@ -338,9 +342,11 @@ Channels and passages
 Metal3 is closed over the whole of each macro, and global routing finds no
 Metal2 or Metal4 track across a bank, so a wire leaves a channel only along
 it, on Metal3 and Metal5, and crosses the ring from north to south only in the
-column gap or in the 10 um die margin east of the ring. Metal5 over the banks
-is open, but serves only wires that pass the ring. The registers of the ring's
-central buffer lie south of the ring, under the column gap.
+column gap or in the east passage. The east passage is the 10 um between the
+macros and the core edge together with the 10 um die margin, and it runs past
+the Wi-Fi lines as well. Metal5 over the banks is open, but serves only wires
+that pass the ring. The registers of the ring's central buffer lie south of
+the ring, below the column gap and its apron.
 
 A ring channel carries the pins of four banks: the shared write data
 (48 wires), two pair words of 48 bits, four addresses of 8 bits, the enables
@@ -356,7 +362,19 @@ South of the lower banks about 300 wires leave the ring: the four pair words
 (192), the write data (48) and the clock, scan, select and address wires.
 Metal2 at half and Metal4 at 85% of their 2.08 tracks per um give 2.8 upright
 tracks per um, so the column gap needs about 107 um, and it is 120 um wide.
-The die margin east of the ring adds about 27 tracks.
+This holds only where no row runs. The core grid joins the rails of each row
+to every TopMetal1 strap through a via stack 6 um wide, and in a gcell under a
+strap these stacks leave as few as 5 of its 19 upright tracks. Across the gap
+they took about 50 of its 320 tracks. No cell may stand in the gap, so its rows
+are cut (``rows.tcl``). South of the ring the rows lose the same share, and the
+gap's wires need a front about 1.2 times as wide as the gap before they reach
+cells. The apron gives them 180 um.
+
+The east passage is about 20 um wide and gives about 53 upright tracks. The
+10 um die margin alone gave 27, which was 2 to 4 tracks short beside the lower
+eastern banks and beside the 128 lag line. Beside the 128 lag line the passage
+is still about 3 tracks short at global routing, on the lag line's write data
+and capture flop outputs.
 
 Pins
 ~~~~
@@ -452,8 +470,12 @@ and derive every position from the core, the die and the macro masters.
 instances whose master is a block, and stops unless exactly one matches. It
 reads the sizes from the masters, places each pair from the core's north-east
 or south-east corner, and rounds each position down to the site and row grid.
-It puts the placement blockage over the ring's column gap.
+It puts the placement blockages over the ring's column gap and its apron.
 It fails if any macro of the netlist is left without a place.
+
+``rows.tcl`` cuts the rows around the macros, and it removes each row, or the
+part of a row, that lies under a placement blockage of no macro over the
+row's full height.
 
 ``pins.tcl`` collects the ports of each group by name pattern and fails on a
 pattern that matches none. It takes the extents of the ring and the Wi-Fi
@@ -555,8 +577,15 @@ equal length. A chain that would end on a synchronizer's first stage is turned
 so that the flop starts it instead, since ``scan_out`` would otherwise read
 that stage outside the scan path.
 
+The chains are stitched again after global placement, once the flops at the
+memory pins and the first read mux level have moved
+(``post_global_place.tcl``). Chained where they first stood, south of the
+ring, the moved flops had scan links that crossed the column gap and the east
+passage for no other reason. The second stitching keeps the buffers of the
+scan ports, and buffers and inverters left without a load are removed.
+
 ``build/flow/results/scan_chains.txt`` of the current build lists 15 chains of
-1,214 or 1,215 ``clk`` flops and one chain of 607 ``aclk`` flops.
+1,215 or 1,216 ``clk`` flops and one chain of 607 ``aclk`` flops.
 
 ``scan_en`` reaches the scan enables through a buffer tree in which no net
 drives more than eight pins. The clock gates are ``sg13g2_slgcp_1``, one in
