@@ -156,6 +156,24 @@ macros. Every run used four threads.
      - 343 tracks at global route, 253 after its repairs
      - 0
      - 2.21
+   * - G4
+     - 787d338
+     - global route
+     - +0.23 (global route)
+     - 0 (global route)
+     -
+     - 239 tracks at global route, 172 after its repairs
+     -
+     -
+   * - G5
+     - e1e7ce5
+     - GDS, sign-off slack and electrical
+     - +0.108
+     - 0
+     - +0.093
+     - 109 tracks at global route, 71 after its repairs
+     - 0
+     - 2.20
 
 S1, first synthesis at full size
 --------------------------------
@@ -580,3 +598,201 @@ enable tree, which are built before the capture flops and gates move, were
 left as they were. The whole sign-off, DRC, LVS, antennas and the
 equivalence check were not run on G3, and the README's figures and placement
 picture still show R5.
+
+G4 and G5, the rest of the overflow at global route
+---------------------------------------------------
+
+Main at 527b80b, with the tone veto, rebuilt with four flow threads, left
+362 tracks on 259 gcell edges over the adjusted capacity after the global
+route step's repairs, all upright: 263 in the column gap, 51 in the die margin
+beside the lower eastern banks, 37 in the margin beside the 128 lag line and
+11 elsewhere. Setup at global route was +0.36 ns. From
+``build/flow/logs/5_1_grt.log``::
+
+    [INFO GRT-9038] Overflow: 500 tracks on 337 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9010] 259 gcell edges exceed the adjusted capacity by 362 tracks; all have free tracks.
+
+Every overflowed edge of the gap lay between y = 1,094 and 1,246 um, beside
+the lower banks. The congestion report gave a gap gcell 19 upright tracks,
+but only 5 to 17 where a TopMetal1 strap crossed it (x = 2,035, 2,065 and
+2,095 um). The gap still had rows, and the core grid joined their rails to
+every strap through a via stack 6 um wide, although no cell may stand there.
+The stacks took about 50 of the gap's 320 upright tracks at every height, and
+the gap was about 13 tracks short at each height. Both margins had their full
+27 tracks and carried 29 to 31 wires.
+
+The nets over the overflowed edges, each traced through buffers and inverters
+to its driver and loads, in the rebuilt main:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - column gap
+     - margin, lower banks
+     - margin, 128 lag line
+     - elsewhere
+   * - capture flop outputs
+     - 46
+     - 11
+     - 8
+     - 26
+   * - first mux level to pair word
+     - 95
+     - 3
+     -
+     - 4
+   * - pair word to central buffer
+     - 39
+     -
+     -
+     - 1
+   * - write data
+     - 27
+     -
+     - 18
+     - 31
+   * - addresses, enables, ties and read data at the memory pins
+     - 4
+     -
+     -
+     - 4
+   * - clock
+     - 10
+     - 2
+     -
+     - 4
+   * - Wi-Fi datapath
+     - 16
+     - 9
+     - 5
+     - 22
+   * - other logic
+     - 54
+     - 5
+     -
+     - 52
+   * - all
+     - 291
+     - 30
+     - 31
+     - 144
+   * - of these, crossing only for a scan link
+     - 88
+     - 19
+     - 4
+     - 22
+
+A net crosses only for a scan link when its scan load lies more than 60 um
+from its driver in y and all its other loads lie within 60 um. The scan
+chains were stitched after the first global placement, before the capture
+flops and the first mux level moved into the channels, so each moved flop
+kept neighbours south of the ring.
+
+G4 cut the rows under the column gap (``rows.tcl`` cuts every row that a
+placement blockage of its own covers) and placed the ring and the Wi-Fi lines
+10 um back from the core's east edge, so that the east passage is about 20 um
+wide. The gap then overflowed only at its south end (51 tracks, y = 1,109 to
+1,137 um), where its wires met the rows of the central buffer. The east
+passage had 53 tracks and drew more wires: 38 tracks over beside the lower
+banks, 70 beside the 128 lag line. There, 7 of 59 nets crossed only for a scan
+link, against 75 of 288 in the gap and 36 of 59 beside the lower banks.
+
+G5 added a placement blockage 30 um deep south of the gap, 30 um wider than
+the gap on each side, and stitched the scan chains again after the capture
+flops and the first mux level move. Its first run (549b11c) left 70 tracks,
+but the second stitching had joined six ``scan_out`` ports straight to flops,
+past their port buffers, and sign-off's electrical group failed
+(``port_buffers``). The stitching now starts at the ``scan_in`` buffer and
+ends at the ``scan_out`` buffer (e1e7ce5), and the figures below are that
+layout. The gap and the passage beside the lower banks are clear. What is
+left is 53 tracks on 18 edges in the passage beside the 128 lag line and 18
+single tracks, 6 of them at the west ends of the ring's lower banks and the
+rest under straps in the core. Beside the lag line, 29 of the 58 nets are the
+write data of the 128 lines, 21 are capture flop outputs and none crosses
+only for a scan link. The write-data registers stand north of the lag line
+next to the gates that also read them, so moving a register to the pin side
+would only move the crossing to its input. That move was not tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - G3, f29504f
+     - main, 527b80b
+     - G4, 787d338
+     - G5, e1e7ce5
+   * - overflow, last round of global routing (tracks)
+     - 343
+     - 500
+     - 239
+     - 109
+   * - overflow after the step's repairs (tracks, gcell edges)
+     - 253 on 212
+     - 362 on 259
+     - 172 on 85
+     - 71 on 36
+   * - of which column gap, lower banks, 128 lag line, elsewhere
+     - 159, 51, 36, 7
+     - 263, 51, 37, 11
+     - 51, 38, 70, 13
+     - 0, 0, 53, 18
+   * - setup at global route, flow's report (ns)
+     - +0.25
+     - +0.36
+     - +0.23
+     - +0.25
+   * - hold at global route, flow's report (ns)
+     - +0.10
+     - +0.02
+     - +0.08
+     - +0.10
+   * - hold buffers inserted at global route
+     -
+     - 456
+     - 76
+     - 167
+   * - setup, sign-off, slow corner (ns)
+     - +0.264
+     -
+     -
+     - +0.108
+   * - hold, sign-off, fast corner (ns)
+     - +0.100
+     -
+     -
+     - +0.093
+   * - hold buffers, final (cells, share of cell area)
+     - 1,901, 0.79%
+     -
+     -
+     - 1,701, 0.70%
+   * - utilization at placement, floorplan check
+     - 62.2%
+     -
+     -
+     - 62.3%
+   * - router violations, first pass and last
+     - 846 and 0
+     -
+     -
+     - 934 and 0
+   * - ECO: cells changed, nets routed again
+     - 810, 1,492
+     -
+     -
+     - 1,067, 1,941
+
+Sign-off's slack and electrical groups passed on G5 (``make final``, then
+``signoff run signoff/pdet.toml -D layout=build/flow/final --only
+slack,electrical``). The worst setup path is the one that was worst on G3,
+``wifi_rp_ready`` into the Wi-Fi port's ``rp_data``, now at +0.108 ns against
++0.264 ns; this loss was not traced further. The ECO read -0.186 ns at its
+input and padded hold with 1,065 buffers. The floorplan check and the
+hold-buffer check passed. G4 was not taken past global route. The whole
+sign-off, DRC, LVS, antennas, the equivalence check and the bench were not
+run on G5.
+
+.. image:: congestion_g5.png
+   :width: 320
+   :alt: gcell edges over capacity after global routing, G5
