@@ -167,6 +167,40 @@ slow corner, and balances the ``aclk`` tree to the mean register arrival of
 count from the mean register arrival, not from the pins, so a neighbour's
 registers meet the block's budgets only once its tree is balanced this way.
 
+The table gives the clock arrival at the register and memory clock pins of
+the final layout (run R9), from the clock insertion check at each corner
+with the sign-off extraction, and the mean arrival that the port budgets
+count from, as the hand-off constraints hold it (late and early under the
+5% derates). The SoC balances its trees at the slow corner to the late mean
+of ``clk``, 2.23 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` pins (ns)
+     - ``clk`` mean, late and early (ns)
+     - ``aclk`` pins (ns)
+     - ``aclk`` mean, late and early (ns)
+   * - slow
+     - 2.258 to 2.361
+     - 2.230, 2.018
+     - 2.376 to 2.386
+     - 2.372, 2.146
+   * - typical
+     - 1.478 to 1.604
+     - 1.414, 1.279
+     - 1.508 to 1.518
+     - 1.492, 1.350
+   * - fast
+     - 1.017 to 1.175
+     - 0.948, 0.857
+     - 1.041 to 1.051
+     - 1.023, 0.925
+
+The ``aclk`` tree ends about 0.14 ns after the mean of ``clk`` at the slow
+corner, which the paths between the domains absorb inside the block.
+
 Both clocks must keep running through reset. In shift mode both run at 25 MHz
 in phase, so the SoC's divider must be able to pass ``clk`` unchanged to
 ``aclk`` in test.
@@ -302,6 +336,11 @@ replay output flops, and ``axi_bready`` and ``axi_rready`` act on their
 response flops. The reset pins enter their synchronizers, and ``scan_en`` and
 ``test_mode`` steer the scan and test logic.
 
+Pins
+~~~~
+
+.. include:: pins.rst
+
 Power
 -----
 
@@ -421,9 +460,9 @@ define ``func`` and ``shift`` only, and capture has no timing mode of its own.
      - pulsed together
      - pulsed together
 
-No chain mixes the two clocks. In the current build 15 chains hold 1,214 or
-1,215 ``clk`` flops each and chain 15 holds 607 ``aclk`` flops, so a load
-takes about 1,215 shifts, about 49 us at 25 MHz. The chains are stitched by
+No chain mixes the two clocks. In the final layout (run R9) chains 0 to 14
+hold 1,215 or 1,216 ``clk`` flops each and chain 15 holds 607 ``aclk``
+flops, so a load takes 1,216 shifts, about 49 us at 25 MHz. The chains are stitched by
 location after placement, so their order changes with each layout.
 
 ``build/views/pdet.stil`` describes the chains of the final layout for a
