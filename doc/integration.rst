@@ -92,15 +92,16 @@ Using the timing models
 The SoC must apply the block's derates (5% early and late) to the block's
 instance as to its own cells. The models' clock-to-output arcs are written
 without them, and with the instance left underated the slow model read
-clock-to-output 210 ps short of flat timing at ``scan_out[10]``.
+clock-to-output 210 ps short of flat timing at ``scan_out[10]`` (layout of
+commit cdefd6b; not measured again on the final layout).
 
 A model gives each input as a single capacitance at its pin, which includes
 the net inside the block. A driver at the top therefore sees the whole net as
 a lumped load and comes out slower than in flat timing. With the constraints'
-``sg13g2_buf_4`` on every input, the worst case was ``rf_i[1]`` (0.378 pF):
-the model's setup slack was 103 ps short of flat timing and its hold slack
-92 ps over it at the slow corner (83 and 67 ps at typical, 55 and 42 ps at
-fast). Hold at the top on the ``rf_*`` inputs needs that margin, or flat
+``sg13g2_buf_4`` on every input, the worst case in the final layout (run R9)
+was ``rf_i[2]``: the model's setup slack was 58 ps short of flat timing and
+its hold slack 53 ps over it at the slow corner (45 and 38 ps at typical, 33
+and 23 ps at fast). Hold at the top on the ``rf_*`` inputs needs that margin, or flat
 timing of the block.
 
 Checks on the views
@@ -119,7 +120,7 @@ is a maximum delay that ignores clock latency, which a model can't carry. It
 also checks that the abstract has a pin shape for every port and supply and
 nothing on TopMetal2.
 
-On the layout of commit cdefd6b, 850 port arcs were compared at each corner.
+On the final layout (run R9), 850 port arcs were compared at each corner.
 The worst differences, model less flat, were:
 
 .. list-table::
@@ -131,20 +132,20 @@ The worst differences, model less flat, were:
      - clock-to-output, late (ps)
      - clock-to-output, early (ps)
    * - slow
-     - +0.1
-     - +0.1
-     - +4.9 (``ble_gnt``)
-     - -2.8
-   * - typical
-     - +0.1
      - -0.1
-     - +3.3 (``ble_gnt``)
-     - -2.0
+     - +0.1
+     - +4.3 (``scan_out[6]``)
+     - -3.4 (``wifi_det_time[0]``)
+   * - typical
+     - -0.1
+     - -0.1
+     - +3.8 (``scan_out[6]``)
+     - -2.3 (``wifi_det_time[19]``)
    * - fast
+     - -0.1
      - +0.1
-     - +0.1
-     - +2.2 (``ble_gnt``)
-     - -1.6
+     - +2.8 (``scan_out[6]``)
+     - -1.6 (``wifi_det_time[5]``)
 
 The check was seen to fail on a slow model written from the typical SPEF
 (769 arcs over the limit, up to 238 ps at ``scan_out[5]``), on a model report
@@ -285,8 +286,7 @@ with 10 fF.
      - 5.06
 
 The budgets count from the mean clock arrival over every register and
-memory clock pin of the port's clock, on the rising edge: 18,232 pins for
-``clk`` and 607 for ``aclk``. Under the constraints' derates that arrival has
+memory clock pin of the port's clock, on the rising edge. Under the constraints' derates that arrival has
 a late and an early value, and each delay counts from the one that a
 neighbour's register would see in the same check. Input maximum and output
 minimum delays count from the late mean, input minimum and output maximum
@@ -294,7 +294,7 @@ delays from the early mean. ``flow/sdc/pdet.sdc`` finds the mean through the
 SDC procedures of the installed sign-off command, which name a register near
 the mean as reference pin. The hand-off constraints in ``build/views`` carry
 the mean of each corner as a number added to the budget instead, with the
-values below from the sign-off extraction of the layout of commit cdefd6b.
+values below from the sign-off extraction of the final layout (run R9).
 
 .. list-table::
    :header-rows: 1
@@ -305,30 +305,31 @@ values below from the sign-off extraction of the layout of commit cdefd6b.
      - ``aclk`` late (ns)
      - ``aclk`` early (ns)
    * - slow
-     - 2.1292
-     - 1.9264
-     - 2.2664
-     - 2.0506
+     - 2.2301
+     - 2.0177
+     - 2.3716
+     - 2.1457
    * - typical
-     - 1.3667
-     - 1.2365
-     - 1.4115
-     - 1.2770
+     - 1.4136
+     - 1.2790
+     - 1.4921
+     - 1.3500
    * - fast
-     - 0.9263
-     - 0.8381
-     - 0.9493
-     - 0.8589
+     - 0.9475
+     - 0.8573
+     - 1.0225
+     - 0.9252
 
 Both modes have the same arrivals. The two forms do not time alike. The
 reference pin shares the block's tree with the registers on port paths and so
 earns a reconvergence credit, which a neighbour's register on the SoC's tree
-does not, and it lies a little off the mean. On that layout, flat timing with
+does not, and it lies a little off the mean. On the layout of commit
+cdefd6b, flat timing with
 the hand-off constraints read up to 220 ps less slack on outputs than with
 ``flow/sdc/pdet.sdc`` (``axi_rdata[7]``, slow corner), and input slack within
 34 ps of it either way. Every port path still met at every corner, the
 closest being input setup of ``wifi_rp_ptr[28]`` with 6 ps at the slow
-corner.
+corner. That comparison was not repeated on the final layout.
 
 Each functional input lands in a flop and each functional output leaves one,
 with two exceptions. ``*_rp_ready`` drives the load enable of its port's
@@ -353,7 +354,27 @@ run its straps along the SoC's TopMetal2 instead of across it.
 
 The block's own static drop must stay within 3% of the supply on each rail,
 measured from its TopMetal1 pins. The drop of the SoC grid up to those pins
-adds to it, so the chip's budget has to be split between the two levels.
+adds to it, so the chip's budget has to be split between the two levels. The
+figures below are from the whole sign-off of the final layout (run R9), at
+the typical corner, on the activity of the bench's workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - power, workload, 160 MHz
+     - 217.7 mW
+   * - static drop, ``VDD``
+     - 0.049% (0.59 mV)
+   * - static drop, ``VSS``
+     - 0.066% (0.80 mV)
+   * - left to the SoC grid up to the block's pins
+     - 2.93% on each rail
+
+The drop was computed with every TopMetal1 pin shape held at the supply, so
+the SoC's share assumes that its grid feeds each of the 135 straps of each
+rail, as a TopMetal2 grid crossing them does.
 
 Layers and keep-outs
 --------------------
@@ -540,3 +561,23 @@ What a neighbour must not assume
    * - a grant can come sooner than three cycles
      - With the switch free a request gives its grant three cycles later,
        never sooner.
+
+Sources of the figures
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view or figure
+     - run
+     - commit
+   * - layout, views, pins, clock arrivals, chains, power and drop
+     - R9, whole sign-off, SIGNOFF PASS
+     - 9d56c6c (layout inputs), recorded at 101e162
+   * - the same layout rebuilt from a clean checkout, with views and their
+       checks
+     - R10
+     - 101e162
+
+Run records are kept in the repository's run table.
+
