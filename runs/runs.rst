@@ -174,6 +174,51 @@ macros. Every run used four threads.
      - 109 tracks at global route, 71 after its repairs
      - 0
      - 2.20
+   * - B2
+     - 2e96bac
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - B3
+     - 49f557f
+     - bench, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R8
+     - c9f2b7e
+     - GDS, whole sign-off
+     - +0.214
+     - 0
+     - +0.106
+     - 500 tracks at global route, 362 after its repairs
+     - 0
+     - 2.21
+   * - R9
+     - 9d56c6c, recorded at 101e162
+     - GDS, whole sign-off, views
+     - +0.108
+     - 0
+     - +0.093
+     - 109 tracks at global route, 71 after its repairs
+     - 0
+     - 2.20
+   * - R10
+     - 101e162, clean checkout
+     - GDS, ``make signoff``, ``make views``, release run
+     - +0.108
+     - 0
+     - +0.093
+     - 109 tracks at global route, 71 after its repairs
+     - 0
+     - 2.20
 
 S1, first synthesis at full size
 --------------------------------
@@ -796,3 +841,83 @@ run on G5.
 .. image:: congestion_g5.png
    :width: 320
    :alt: gcell edges over capacity after global routing, G5
+
+B2 and B3, bench on the changed RTL
+-----------------------------------
+
+The bench now has twelve runs with the new ones: ``test=center`` (case
+``wifi_center``, preambles on channel 7 at the programmed veto threshold,
+with and without an offset, each checked to raise ``wifi_det`` once) and
+``test=multi`` (case ``ble_multi``, 32 two-packet and 32 three-packet BLE
+trials, with the false ``wifi_ltf`` and ``wifi_det`` counted against the
+specification's figure). Room was made by running the second replay seed
+inside ``test=replay`` and by joining ``test=arbiter`` and ``test=axi`` into
+one run. All twelve runs take about 4 to 5 s of simulation.
+
+B2 (sign-off design, bench, coverage and mutants on 2e96bac) gave lines
+99.7%, branches 97.7%, mutants 29 of 30 and 20 of 20. Mutant 11, a bit of
+lane 2's sine magnitude, survived, and a formal comparison of the mutated
+lane (``make mutant-proof``) showed that it changes ``hit``. The case
+``lane_enable`` now tests every lane at its peak correlation and at one
+above it on two packets, and B3 (49f557f) caught all 30 and 20 of 20. The
+false ``wifi_ltf`` count of ``test=multi`` is 0 of 64 trials.
+
+The count preset run (``make count-wrap``) found the lanes reporting BLE
+hits 16 samples late after the 2^32 wrap, which 105e2a9 fixed. The run
+fails on the RTL before that commit, on B1's surviving mutant 15 and on a
+window test made non-modular, each made in a scratch copy.
+
+R8, the changed RTL on floorplan G3
+-----------------------------------
+
+The first whole sign-off of the changed RTL, on the G3 floorplan, failed
+only the electrical group on the port buffer of ``rst_n``: timing repair
+had rebuffered the port net and moved the synchronizer's input back onto
+the pin. The reset port net and its buffer are now kept untouched after
+insertion (02f8876), and R8 then gave SIGNOFF PASS with setup +0.214 ns and
+hold +0.106 ns, 362 tracks of global-route overflow after repairs and
+0.70% hold buffers (``signoff_r8.txt``).
+
+R9 and R10, the final layout
+----------------------------
+
+R9 is the G5 floorplan on the changed RTL, in the working build, with a
+whole sign-off that recorded its figures (``signoff_r9.txt``): SIGNOFF PASS,
+setup +0.108 ns, hold +0.093 ns, 217.7 mW, IR drop 0.066%, hold buffers
+0.70%, every own check passing and the views within 4.3 ps of flat timing.
+R10 is ``make signoff`` from a clean checkout of 101e162 beside the lock. It
+rebuilt the same layout in 1,910 s and gave SIGNOFF PASS with 30 checks
+passed, the lock and the record (21 of 21) among them, and every own check
+passed. The figures equal R9's.
+
+The 20 worst setup endpoints at the slow corner and the 20 worst hold
+endpoints at the fast corner of the functional mode, from the sign-off's
+timing tables (``make worst-paths``, full list with shift mode in
+``worst_paths_r9.txt``):
+
+::
+
+    setup, slow corner
+    paths  worst ns   best ns  from -> to
+        9     0.108     0.173  wifi_rp_ready -> u_ring.u_wifi_port.rp_data[*]/D
+        5     0.150     0.208  g_lane[*].u_lane.u_cic.comb_first/Q -> g_lane[*].u_lane.u_cic.comb_work[*]/D
+        1     0.153     0.153  g_lane[*].u_lane.u_correlator.rotation_step[*]/Q -> g_lane[*].u_lane.u_correlator.sum[*]/D
+        1     0.174     0.174  g_lane[*].u_lane.u_correlator.rotation_step[*]/Q -> g_lane[*].u_lane.u_correlator.partial[*]/D
+        1     0.176     0.176  g_lane[*].u_lane.u_fir.step[*]/Q -> g_lane[*].u_lane.u_fir.pair[*]/D
+        1     0.189     0.189  g_lane[*].u_lane.u_discriminator.iteration[*]/Q -> g_lane[*].u_lane.u_discriminator.x[*]/D
+        2     0.209     0.215  g_lane[*].u_lane.u_fir.tap[*]/Q -> g_lane[*].u_lane.u_fir.pair[*]/D
+
+    hold, fast corner
+    paths  worst ns   best ns  from -> to
+       15     0.093     0.111  axi_wdata[*] -> u_axi_regs.write_data[*]/D
+        2     0.104     0.105  axi_wstrb[*] -> u_axi_regs.write_strobe[*]/D
+        3     0.104     0.111  axi_araddr[*] -> u_axi_regs.read_address[*]/D
+
+No group has less than 30 ps of slack. The tightest setup group is the
+Wi-Fi replay output, whose ready input has 2.0 ns inside the block and
+drives the load enable of 48 output flops; it lost 0.16 ns between G3 and
+G5 without a traced cause, and a registered ready, which the interface
+does not allow, or a duplicated enable tree would buy margin. The hold
+groups are register-port inputs with no minimum outside delay, padded by
+the ECO to its 0.07 ns margin.
+
