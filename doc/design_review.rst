@@ -157,8 +157,10 @@ has its own testbench run or flow run. Bench runs are named by their
        ``WIFI_VETO`` is compared with |V| / 4. Preambles on channels 1 to 13
        with offsets of 0, +40, -60 and +100 kHz pass from 43, and tone pairs
        on the BLE grid are rejected up to 102. The cases program 66.
-     - ``test=wifi`` (case ``two_tones``); case ``wifi_center``, which the
-       bench does not replay yet; ``model/sweep.py veto``
+     - ``test=wifi`` (case ``two_tones``); ``test=center`` (case
+       ``wifi_center``, three channel-7 preambles, each raising
+       ``wifi_det``, runs R9 and R10 at 9d56c6c and 101e162);
+       ``model/sweep.py veto``
 
 Open weaknesses
 ---------------
@@ -192,7 +194,9 @@ arithmetic.
      - medium
      - Open. ``wifi_det`` is not affected (longest 128-lag run 476 of the
        640 programmed). Case ``ble_multi`` records 32 two-packet and 32
-       three-packet trials, none with a false event.
+       three-packet trials, none with a false event, and ``test=multi``
+       holds the design to the specification's figure (0 of 64 in runs R9
+       and R10).
 
 Surviving mutants
 -----------------
