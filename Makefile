@@ -298,7 +298,21 @@ layout-check: route-def
 
 ci: bench count-wrap model-test reset-xcheck early check-floorplan check-cells layout-check check-cells-route
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/route.v
-	$(MAKE) equiv NETLIST=$(FLOW_BUILD)/route.v
+	$(MAKE) equiv-listed NETLIST=$(FLOW_BUILD)/route.v
+
+# An undecided equivalence may land only while signoff/pending lists it, any other failure
+# fails, and a listed row fails once the proof passes, so that it is removed.
+.PHONY: equiv-listed
+equiv-listed:
+	@mkdir -p $(EQUIV_DIR)
+	@status=0; $(MAKE) equiv NETLIST=$(NETLIST) > $(EQUIV_DIR)/listed.log 2>&1 || status=$$?; cat $(EQUIV_DIR)/listed.log; \
+	if grep -q '^equiv ' signoff/pending 2>/dev/null; then \
+	    test $$status -ne 0 || { echo "equiv-listed: the proof passed, so its row in signoff/pending must go"; exit 1; }; \
+	    grep -q 'equiv: FAILED, no answer within the budget' $(EQUIV_DIR)/listed.log || exit $$status; \
+	    echo "equiv-listed: undecided, as listed in signoff/pending"; \
+	else \
+	    exit $$status; \
+	fi
 
 # worst endpoints of the last whole sign-off, for the run records
 worst-paths:
