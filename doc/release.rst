@@ -1,0 +1,99 @@
+pdet release notes
+==================
+
+Release 1.0
+-----------
+
+Release 1.0 of the ``pdet`` block is commit 101e162. Its layout is that of run
+R9, the frozen outline of 2,727.36 x 1,818.18 um with the G5 floorplan, and
+a clean checkout of the commit rebuilds it exactly.
+
+Contents
+~~~~~~~~
+
+- RTL of the block, 27 modules, with five BLE lanes, and the self-checking
+  testbench with its twelve runs and the count preset run
+- the reference model, the generator of the test cases and the cases, and
+  the Murphi models of the ring
+- constraints for the functional and shift modes, the synthesis, scan,
+  floorplan, power grid, placement, clock, routing and ECO scripts
+- the sign-off configuration with the locked limits, and the project's own
+  checks
+- ``make views``: Liberty models, SPEF and constraints for the slow,
+  typical and fast corners, the abstract LEF, GDS, the netlist with and
+  without supplies, and the scan chains in STIL (*pdet integration notes*)
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - verdict
+   * - R9
+     - whole sign-off with the figures recorded, on the working build of
+       the layout, with every own check and ``make views``
+     - SIGNOFF PASS, 29 checks passed, every own check and view check passed
+   * - R10
+     - ``make signoff`` from a clean checkout of 101e162 beside the lock,
+       then ``make views``
+     - SIGNOFF PASS, 30 checks passed, the lock and the record among them;
+       every own check passed; the views and their checks passed (279 s)
+   * - R10
+     - ``signoff run signoff/pdet.toml --release`` on that build
+     - SIGNOFF PASS, 30 checks passed, with the release bars
+
+The figures of R9 and R10 are equal: setup +0.108 ns at the slow corner,
+hold +0.093 ns at the fast corner, 217.7 mW on the workload, static drop
+0.066%, hold buffers 0.70% of cell area, clock insertion at most 2.39 ns,
+lines 99.7% and branches 97.7% covered, and 30 of 30 and 20 of 20 mutants
+caught. The README's table gives every target.
+
+Open at release
+~~~~~~~~~~~~~~~
+
+The release run found nothing open. After it, a clean run of ``make ci``
+on the release's build inputs found the project's own register-by-register
+equivalence check of the routed netlist undecided, and it now stands in
+``signoff/pending``. The release goes out with these items open, each listed
+with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - why 1.0 goes out with it
+   * - false ``wifi_ltf`` with three or four simultaneous BLE packets
+       (*pdet design review*, row W1)
+     - model: 0 of 2,048 two-packet, 9 of 2,048 three-packet and 10 of
+       2,048 four-packet trials; bench: 0 of 64
+     - ``wifi_det`` is not affected, and the rate is the specification's
+       stated figure. No rule was found that rejects these signals without
+       losing a preamble.
+   * - global-route overflow
+     - 71 tracks on 36 gcell edges, beside the 128 lag line
+     - Five attempts took it from 3,282; detailed routing clears it with no
+       violation, and the sign-off passes on the routed layout.
+   * - the count preset run is outside the sign-off's mutant check
+     - ``make count-wrap`` passes and catches run B1's mutant 15
+     - The preset names registers inside the design, which the sign-off's
+       bench may not do. The run is part of ``make ci`` and ``make signoff``.
+   * - input loads in the timing models
+     - ``rf_i[2]`` with the constraints' driver: model setup slack 58 ps
+       short of flat timing, hold 53 ps over, slow corner
+     - A model gives each input one lumped capacitance. The integration notes
+       give the margin that the SoC keeps on the ``rf_*`` inputs.
+   * - the project's own equivalence check of the routed netlist in CI
+     - undecided within its 480 s budget, in the register-by-register claim
+       and in two looser claims tried by hand
+     - Bits 1:0 of the tone veto's two size registers are read only by a
+       compare with 4 ``WIFI_VETO``, so synthesis removes them and they have
+       no partner. The sign-off's own equivalence and RTL groups prove the
+       synthesized and final netlists equal to the RTL in R9 and R10.
+   * - the scan description
+     - 16 chains in STIL
+     - No STIL reader was run on it; the chains it lists were traced from
+       the netlist, and the scan shift simulation flushes every chain.
