@@ -913,6 +913,24 @@ timing tables (``make worst-paths``, full list with shift mode in
         2     0.104     0.105  axi_wstrb[*] -> u_axi_regs.write_strobe[*]/D
         3     0.104     0.111  axi_araddr[*] -> u_axi_regs.read_address[*]/D
 
+The release bars (``signoff run signoff/pdet.toml --release`` on R10's
+build) gave SIGNOFF PASS with 30 checks passed, and ``make views`` on the same
+build passed its view checks at every corner in 279 s.
+
+A clean run of ``.ci/run`` on e55913b, which has the build inputs of
+101e162, failed at the project's own equivalence check of the routed netlist
+(``make equiv``), which ended undecided after 58 s of search::
+
+    diagnosis: registers without partner (none found): golden _7891_[0], golden _7891_[1], golden _7896_[0], golden _7896_[1]
+    Verdict: INCONCLUSIVE (exit 2): unmatched-registers
+
+The four registers are bits 1:0 of the tone veto's ``size`` of each lag,
+which only the compare with 4 ``WIFI_VETO`` reads, so synthesis removed them.
+Claims that let registers differ (settled, reset, replace) ran out of their
+480 s budget. The sign-off's equiv and rtl groups prove the netlists equal
+to the RTL. The check stays in CI, and its undecided result is listed in
+``signoff/pending``.
+
 No group has less than 30 ps of slack. The tightest setup group is the
 Wi-Fi replay output, whose ready input has 2.0 ns inside the block and
 drives the load enable of 48 output flops; it lost 0.16 ns between G3 and
