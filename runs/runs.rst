@@ -913,6 +913,14 @@ timing tables (``make worst-paths``, full list with shift mode in
         2     0.104     0.105  axi_wstrb[*] -> u_axi_regs.write_strobe[*]/D
         3     0.104     0.111  axi_araddr[*] -> u_axi_regs.read_address[*]/D
 
+No group has less than 30 ps of slack. The tightest setup group is the
+Wi-Fi replay output, whose ready input has 2.0 ns inside the block and
+drives the load enable of 48 output flops; it lost 0.16 ns between G3 and
+G5 without a traced cause, and a registered ready, which the interface
+does not allow, or a duplicated enable tree would buy margin. The hold
+groups are register-port inputs with no minimum outside delay, padded by
+the ECO to its 0.07 ns margin.
+
 The release bars (``signoff run signoff/pdet.toml --release`` on R10's
 build) gave SIGNOFF PASS with 30 checks passed, and ``make views`` on the same
 build passed its view checks at every corner in 279 s.
@@ -930,12 +938,3 @@ Claims that let registers differ (settled, reset, replace) ran out of their
 480 s budget. The sign-off's equiv and rtl groups prove the netlists equal
 to the RTL. The check stays in CI, and its undecided result is listed in
 ``signoff/pending``.
-
-No group has less than 30 ps of slack. The tightest setup group is the
-Wi-Fi replay output, whose ready input has 2.0 ns inside the block and
-drives the load enable of 48 output flops; it lost 0.16 ns between G3 and
-G5 without a traced cause, and a registered ready, which the interface
-does not allow, or a duplicated enable tree would buy margin. The hold
-groups are register-port inputs with no minimum outside delay, padded by
-the ECO to its 0.07 ns margin.
-
