@@ -53,7 +53,8 @@ module tone_veto (
     logic signed [10:0] sum_i;
     logic [9:0]         size_r;
     logic [9:0]         size_i;
-    logic [10:0]        size;
+    logic [10:0]        full_size;
+    logic [8:0]         size;
 
     assign enter_r = half_term(negative_i, history_i[DISTANCE-1], negative_q, history_q[DISTANCE-1], 1'b0);
     assign enter_i = half_term(negative_q, history_i[DISTANCE-1], negative_i, history_q[DISTANCE-1], 1'b1);
@@ -86,18 +87,21 @@ module tone_veto (
     end
 
     // max plus half the min, at full scale
+    assign full_size = (size_r >= size_i) ? {size_r, 1'b0} + 11'(size_i)
+                                          : {size_i, 1'b0} + 11'(size_r);
+
+    // The threshold is held at the scale of a 128-sample window: the veto
+    // compares |V| with 4 WIFI_VETO, which is the same as comparing
+    // floor(|V| / 4) with WIFI_VETO, so only that quotient is kept.
     always_ff @(posedge clk) begin
       if (clear) begin
         size <= '0;
-      end else if (size_r >= size_i) begin
-        size <= {size_r, 1'b0} + 11'(size_i);
       end else begin
-        size <= {size_i, 1'b0} + 11'(size_r);
+        size <= full_size[10:2];
       end
     end
 
-    // the threshold is held at the scale of a 128-sample window
-    assign over[d] = size >= {threshold, 2'b00};
+    assign over[d] = size >= threshold;
   end
 
   // veto
