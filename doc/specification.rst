@@ -272,8 +272,10 @@ sigma_Q alike), for the lags D in {32, 64} the terms are
 and V_D[n] is the sum of t over the newest 512 samples. Its size is taken as
 |V| = max(|V_r|, |V_i|) + (min(|V_r|, |V_i|) >>> 1), at most 1536. The veto
 is set when |V_32| or |V_64| reaches 4 ``WIFI_VETO``, so the register keeps
-the scale of a sum over 128 samples. The sample that leaves the window is
-the output of the 512-lag line.
+the scale of a sum over 128 samples. Since 4 ``WIFI_VETO`` is a multiple of
+4, that is the same as floor(|V| / 4) reaching ``WIFI_VETO``, and the block
+keeps each size as that 9-bit quotient (at most 384). The sample that leaves
+the window is the output of the 512-lag line.
 
 A single tone correlates at both lags. The short training field's tones lie
 at multiples of 1.25 MHz and cancel at both. Two BLE tones 4 or 6 MHz apart

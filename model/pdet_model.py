@@ -312,7 +312,9 @@ def run_wifi(i, q, config, k0=0, base=0):
     since = np.arange(len(i))
     veto32 = tone_correlation(i, q, 32)
     veto64 = tone_correlation(i, q, 64)
-    vetoed = (veto32 >= 4 * config.veto) | (veto64 >= 4 * config.veto)
+    # |V| reaches 4 WIFI_VETO exactly when floor(|V| / 4) reaches WIFI_VETO; the block keeps
+    # only that 9-bit quotient of each size.
+    vetoed = ((veto32 >> 2) >= config.veto) | ((veto64 >> 2) >= config.veto)
 
     lags = {}
     for lag, thresh, rmin in ((128, config.thresh128, config.rmin128),
