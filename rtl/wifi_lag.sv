@@ -42,8 +42,8 @@ module wifi_lag #(
   logic [3:0][11:0]   partial_qq;
   logic [3:0][11:0]   partial_qi;
   logic [3:0][11:0]   partial_iq;
-  logic [2:0][11:0]   partial_square_i;
-  logic [2:0][11:0]   partial_square_q;
+  logic [34:0]        partial_square_i;
+  logic [34:0]        partial_square_q;
   logic               window_ready_partial;
 
   logic signed [23:0] product_ii;
@@ -112,16 +112,17 @@ module wifi_lag #(
     return (24'(signed'(part[3])) <<< 12) + (24'(signed'(part[2])) <<< 6) + (24'(signed'(part[1])) <<< 6) + 24'(part[0]);
   endfunction
 
-  function automatic logic [2:0][11:0] square_parts(input logic signed [11:0] a);
+  // h squared is at most 1024, so its part keeps 11 bits.
+  function automatic logic [34:0] square_parts(input logic signed [11:0] a);
     logic signed [5:0] a_high;
     logic signed [6:0] a_low;
     a_high = a[11:6];
     a_low = {1'b0, a[5:0]};
-    return {12'(a_high * a_high), 12'(a_high * a_low), 12'(a_low * a_low)};
+    return {11'(a_high * a_high), 12'(a_high * a_low), 12'(a_low * a_low)};
   endfunction
 
-  function automatic logic [22:0] square(input logic [2:0][11:0] part);
-    return 23'((24'(part[2]) << 12) + (24'(signed'(part[1])) <<< 7) + 24'(part[0]));
+  function automatic logic [22:0] square(input logic [34:0] part);
+    return 23'((24'(part[34:24]) << 12) + (24'(signed'(part[23:12])) <<< 7) + 24'(part[11:0]));
   endfunction
 
   always_ff @(posedge clk) begin
