@@ -27,6 +27,7 @@ module wifi_det (
   logic active_last;
   logic gate_enable;
   logic gated_clk;
+  logic memory_clk;
   logic clear;
 
   logic               lead;
@@ -134,6 +135,15 @@ module wifi_det (
     .enable    (gate_enable),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
+  );
+
+  // The lag and window memories have a gate of their own, since their clock
+  // runs on an early branch apart from the register tree.
+  clock_gate u_memory_clock_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (memory_clk)
   );
 
   // input stage
@@ -244,7 +254,7 @@ module wifi_det (
   );
 
   sram_256x48 u_lag128 (
-    .clk        (gated_clk),
+    .clk        (memory_clk),
     .test_mode  (test_mode),
     .enable     (lag128_enable),
     .write      (lag128_write),
@@ -254,7 +264,7 @@ module wifi_det (
   );
 
   sram_256x64 u_win128 (
-    .clk        (gated_clk),
+    .clk        (memory_clk),
     .test_mode  (test_mode),
     .enable     (window128_enable),
     .write      (window128_write),
@@ -299,7 +309,7 @@ module wifi_det (
   );
 
   sram_256x48 u_lag512 (
-    .clk        (gated_clk),
+    .clk        (memory_clk),
     .test_mode  (test_mode),
     .enable     (lag512_enable),
     .write      (lag512_write),
@@ -309,7 +319,7 @@ module wifi_det (
   );
 
   sram_256x64 u_win512 (
-    .clk        (gated_clk),
+    .clk        (memory_clk),
     .test_mode  (test_mode),
     .enable     (window512_enable),
     .write      (window512_write),
