@@ -2,8 +2,9 @@
 # The memory clock pins that pre_cts.tcl took off are joined again here, on a branch from
 # the clock port of their own. Memories that shared a net get one tree, built on that net
 # alone, and buffers at its head then bring their mean arrival to 1.1 ns before the mean
-# register arrival at the slow corner. Memories behind a clock gate get a copy of the
-# gate at the head of their branch, since the shared gate sits deep in the register tree.
+# register arrival at the slow corner. A clock gate that serves only memories moves to the
+# head of their branch. Memories behind a gate shared with registers get a copy of it
+# there instead, since the shared gate sits deep in the register tree.
 set ::memory_clock_lead 1.1
 set ::memory_clock_tolerance 0.06
 set ::memory_clock_block [ord::get_db_block]
@@ -70,19 +71,33 @@ dict for {net_name iterms} $groups {
             utl::error FLW 164 "memory clock net $net_name has neither a port nor a gate"
         }
         lassign [memory_clock_center $iterms] x y
-        set copy [odb::dbInst_create $::memory_clock_block [$gate getMaster] "[$gate getName]_memories"]
-        set output [odb::dbNet_create $::memory_clock_block "memory_clock_$index"]
+        set others [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]]
         set sinks {}
-        foreach iterm [$gate getITerms] {
-            set gate_net [$iterm getNet]
-            if {$gate_net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-            set copy_iterm [$copy findITerm [[$iterm getMTerm] getName]]
-            if {[$iterm isOutputSignal]} {
-                $copy_iterm connect $output
-            } elseif {[sta::is_clock [sta::find_pin "[$gate getName]/[[$iterm getMTerm] getName]"]]} {
-                lappend sinks $copy_iterm
-            } else {
-                $copy_iterm connect $gate_net
+        if {$others == 0} {
+            # a gate of the memories alone moves to the head of their branch
+            set copy $gate
+            set output $net
+            foreach iterm [$gate getITerms] {
+                if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+                if {![$iterm isOutputSignal] && [sta::is_clock [sta::find_pin "[$gate getName]/[[$iterm getMTerm] getName]"]]} {
+                    $iterm disconnect
+                    lappend sinks $iterm
+                }
+            }
+        } else {
+            set copy [odb::dbInst_create $::memory_clock_block [$gate getMaster] "[$gate getName]_memories"]
+            set output [odb::dbNet_create $::memory_clock_block "memory_clock_$index"]
+            foreach iterm [$gate getITerms] {
+                set gate_net [$iterm getNet]
+                if {$gate_net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+                set copy_iterm [$copy findITerm [[$iterm getMTerm] getName]]
+                if {[$iterm isOutputSignal]} {
+                    $copy_iterm connect $output
+                } elseif {[sta::is_clock [sta::find_pin "[$gate getName]/[[$iterm getMTerm] getName]"]]} {
+                    lappend sinks $copy_iterm
+                } else {
+                    $copy_iterm connect $gate_net
+                }
             }
         }
         foreach iterm $iterms {
