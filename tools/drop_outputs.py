@@ -40,7 +40,12 @@ def main():
         declaration = re.compile(
             rf"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?){re.escape(port)}\s*;", re.MULTILINE
         )
-        body, count = declaration.subn(rf"\g<1>wire\g<2>{port};", body)
+        # a netlist that declares the port's wire as well only loses the output line
+        wire = re.compile(rf"^\s*wire\s+(?:\[[^\]]*\]\s*)?{re.escape(port)}\s*;", re.MULTILINE)
+        wires = len(wire.findall(body))
+        if wires > 1:
+            fail(f"{args.netlist} declares wire {port} of {args.top} {wires} times")
+        body, count = declaration.subn("" if wires else rf"\g<1>wire\g<2>{port};", body)
         if count != 1:
             fail(f"{args.netlist} declares output {port} of {args.top} {count} times")
 

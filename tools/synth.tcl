@@ -31,7 +31,7 @@ foreach folder $::env(RTL_INCLUDES) {
 read_rtl -top $::env(SYNTH_TOP) {*}$includes {*}[words_of $::env(RTL_FILE_LIST)]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $report_dir/stages
+synthesize -stages $report_dir/stages -words $report_dir/words.v
 report_results
 report_cell_usage > $report_dir/cells.txt
 report_design_area > $report_dir/area.txt
