@@ -37,7 +37,7 @@ synth: kit
 	@mkdir -p $(SYNTH_DIR)
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl_files.f
 	@$(STAGE) synth --inputs $(RTL_FILES) $(SYNTH_DIR)/rtl_files.f $(FLOW_SDC) $(KIT_DIR)/dont_use.txt $(SYNTH_INPUTS) \
-	    --variables RTL_INCLUDES --outputs $(SYNTH_NETLIST) $(SYNTH_DIR)/stages/hints.lec -- \
+	    --variables RTL_INCLUDES --outputs $(SYNTH_NETLIST) $(SYNTH_DIR)/stages/hints.lec $(SYNTH_DIR)/words.v -- \
 	    sh -c '$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }'
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
 
@@ -298,21 +298,7 @@ layout-check: route-def
 
 ci: bench count-wrap model-test reset-xcheck early check-floorplan check-cells layout-check check-cells-route
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/route.v
-	$(MAKE) equiv-listed NETLIST=$(FLOW_BUILD)/route.v
-
-# An undecided equivalence may land only while signoff/pending lists it, any other failure
-# fails, and a listed row fails once the proof passes, so that it is removed.
-.PHONY: equiv-listed
-equiv-listed:
-	@mkdir -p $(EQUIV_DIR)
-	@status=0; $(MAKE) equiv NETLIST=$(NETLIST) > $(EQUIV_DIR)/listed.log 2>&1 || status=$$?; cat $(EQUIV_DIR)/listed.log; \
-	if grep -q '^equiv ' signoff/pending 2>/dev/null; then \
-	    test $$status -ne 0 || { echo "equiv-listed: the proof passed, so its row in signoff/pending must go"; exit 1; }; \
-	    grep -q 'equiv: FAILED, no answer within the budget' $(EQUIV_DIR)/listed.log || exit $$status; \
-	    echo "equiv-listed: undecided, as listed in signoff/pending"; \
-	else \
-	    exit $$status; \
-	fi
+	$(MAKE) equiv NETLIST=$(FLOW_BUILD)/route.v
 
 # worst endpoints of the last whole sign-off, for the run records
 worst-paths:
