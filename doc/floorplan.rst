@@ -209,9 +209,10 @@ it, each group of SRAMs that shared a net gets its own branch from the clock
 port, a small tree of its own, and buffers at the branch head until the
 group's mean arrival lies 1.1 ns, within 0.06 ns, before the mean register
 arrival at the slow corner (``flow/scripts/memory_clock.tcl``). The four
-Wi-Fi lines sit behind the detector's clock gate, whose output lies deep in
-the register tree, so their branch starts with a copy of that gate with the
-same enable and test enable. Once the tree exists the constraints are read
+Wi-Fi lines have a clock gate of their own in the detector, with the same
+enable and test enable as the gate of its registers, and that gate is moved
+to the head of their branch. A gate that served memories and registers
+alike would be copied there instead. Once the tree exists the constraints are read
 again, so that port budgets count from the mean register arrival, and timing
 repair runs only then. Hold repair keeps 0.1 ns of margin. Repair of slew and
 capacitance keeps 20% below Liberty's limits (``CAP_MARGIN``,
