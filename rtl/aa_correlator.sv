@@ -15,7 +15,7 @@ module aa_correlator (
   // samples must be at least 33 cycles apart.
   localparam logic [4:0] LAST_STEP = 5'd31;
 
-  logic [126:0][4:0]     window;
+  logic [125:0][4:0]     window;
   logic                  window_clk;
   logic                  step_clk;
   logic                  rotating;
@@ -33,6 +33,8 @@ module aa_correlator (
 
   // window
   // Position p holds d[m-p] and takes access address bit (126 - p) / 4.
+  // d[m-126] is read from position 125 on the edge that brings d[m+1], so
+  // no flop holds position 126.
   clock_gate u_window_gate (
     .clk(clk),
     .enable(in_valid || clear),
@@ -44,7 +46,7 @@ module aa_correlator (
     if (clear) begin
       window <= '0;
     end else begin
-      window <= {window[125:0], in_soft};
+      window <= {window[124:0], in_soft};
     end
   end
 
@@ -79,6 +81,7 @@ module aa_correlator (
   assign newest_term = access_address[31] ? 12'(signed'(in_soft)) : -12'(signed'(in_soft));
 
   // partial sum
+  // Without a sample or clear, this clock runs only while rotating is set.
   clock_gate u_step_gate (
     .clk(clk),
     .enable(in_valid || rotating || clear),
@@ -102,7 +105,7 @@ module aa_correlator (
         rotation_step <= 5'd0;
         read_step <= 5'd0;
         partial <= 12'd0;
-      end else if (rotating) begin
+      end else begin
         rotation_step <= rotation_step + 5'd1;
         read_step <= read_step + 5'd1;
         partial <= partial + term[0] + term[1] + term[2] + term[3];
