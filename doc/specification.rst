@@ -216,6 +216,14 @@ raised at soft sample m when S[m] >= ``LANE_THRESH`` and S[m-1] <
 after enable is taken as zero. Its time is n mod 2^32, with n the accepted
 sample at which z[m] was taken (n mod 40 = 39).
 
+The correlator stores d[m-125] to d[m] in a window that shifts only when a
+soft sample arrives. In the 32 cycles after d[m] arrives, the partial sum of
+S[m+1] adds the terms of d[m-126] to d[m], four a cycle, one from each
+quarter of the window through multiplexers (d[m-126] is read as it leaves
+the window). The term of d[m+1] is added when that sample arrives. Soft
+samples must therefore be at least 33 cycles apart, and the lane gives one
+every 40 accepted samples.
+
 Hit reporting
 ~~~~~~~~~~~~~
 
