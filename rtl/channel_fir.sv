@@ -70,6 +70,12 @@ module channel_fir (
   logic [13:0] previous_r;
   logic [13:0] previous_i;
   logic [28:0] cross_r;
+  logic        take_filtered;
+  logic        take_previous;
+  logic        take_cross_r;
+  logic        filtered_clk;
+  logic        previous_clk;
+  logic        cross_r_clk;
 
   logic [13:0] near_tap_i;
   logic [13:0] near_tap_q;
@@ -287,36 +293,73 @@ module channel_fir (
     end
   end
 
-  // pair sums and results
+  // pair sums
   always_ff @(posedge clk) begin
     if (clear) begin
       pair_active <= 1'b0;
       pair_first <= 1'b0;
       pair <= 15'sd0;
       coefficient <= 15'sd0;
-      filtered_r <= 14'd0;
-      filtered_i <= 14'd0;
-      previous_r <= 14'd0;
-      previous_i <= 14'd0;
-      cross_r <= 29'd0;
     end else begin
       pair_active <= read_active;
       pair_first <= read_first;
       pair <= read_negate ? operand_near - operand_far : operand_near + operand_far;
       coefficient <= read_coefficient;
-      if (reading && step == TAKE_FILTERED_R) begin
-        filtered_r <= saturate(accumulator);
-      end
-      if (reading && step == TAKE_FILTERED_I) begin
-        filtered_i <= saturate(accumulator);
-      end
-      if (crossing && cross_step == LAST_CROSS_READ) begin
-        previous_r <= filtered_r;
-        previous_i <= filtered_i;
-      end
-      if (crossing && cross_step == TAKE_CROSS_R) begin
-        cross_r <= accumulator[28:0];
-      end
+    end
+  end
+
+  // result gates
+  assign take_filtered = reading && (step == TAKE_FILTERED_R || step == TAKE_FILTERED_I);
+  assign take_previous = crossing && cross_step == LAST_CROSS_READ;
+  assign take_cross_r = crossing && cross_step == TAKE_CROSS_R;
+
+  clock_gate u_filtered_gate (
+    .clk(clk),
+    .enable(take_filtered || clear),
+    .scan_en(scan_en),
+    .gated_clk(filtered_clk)
+  );
+
+  clock_gate u_previous_gate (
+    .clk(clk),
+    .enable(take_previous || clear),
+    .scan_en(scan_en),
+    .gated_clk(previous_clk)
+  );
+
+  clock_gate u_cross_r_gate (
+    .clk(clk),
+    .enable(take_cross_r || clear),
+    .scan_en(scan_en),
+    .gated_clk(cross_r_clk)
+  );
+
+  always_ff @(posedge filtered_clk) begin
+    if (clear) begin
+      filtered_r <= 14'd0;
+      filtered_i <= 14'd0;
+    end else if (step == TAKE_FILTERED_R) begin
+      filtered_r <= saturate(accumulator);
+    end else begin
+      filtered_i <= saturate(accumulator);
+    end
+  end
+
+  always_ff @(posedge previous_clk) begin
+    if (clear) begin
+      previous_r <= 14'd0;
+      previous_i <= 14'd0;
+    end else begin
+      previous_r <= filtered_r;
+      previous_i <= filtered_i;
+    end
+  end
+
+  always_ff @(posedge cross_r_clk) begin
+    if (clear) begin
+      cross_r <= 29'd0;
+    end else begin
+      cross_r <= accumulator[28:0];
     end
   end
 
