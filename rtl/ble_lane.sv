@@ -26,6 +26,9 @@ module ble_lane (
   logic [1:0]  in_flags;
   logic [28:0] instant_index;
   logic [28:0] soft_index;
+  logic        take_instant;
+  logic        instant_clk;
+  logic        soft_index_clk;
 
   logic        mixed_valid;
   logic [12:0] mixed_i;
@@ -88,15 +91,29 @@ module ble_lane (
       in_i <= 12'd0;
       in_q <= 12'd0;
       in_flags <= 2'd0;
-      instant_index <= 29'd0;
     end else begin
       in_valid <= smp_valid;
       in_i <= smp_i;
       in_q <= smp_q;
       in_flags <= {phase == 6'd39, phase == 6'd19 || phase == 6'd39};
-      if (smp_valid && phase == 6'd39) begin
-        instant_index <= smp_index[31:3];
-      end
+    end
+  end
+
+  // instant index
+  assign take_instant = smp_valid && phase == 6'd39;
+
+  clock_gate u_instant_gate (
+    .clk(lane_clk),
+    .enable(take_instant || clear),
+    .scan_en(scan_en),
+    .gated_clk(instant_clk)
+  );
+
+  always_ff @(posedge instant_clk) begin
+    if (clear) begin
+      instant_index <= 29'd0;
+    end else begin
+      instant_index <= smp_index[31:3];
     end
   end
 
@@ -167,10 +184,17 @@ module ble_lane (
   // hit time
   // The next instant overwrites instant_index before this hit, so the index
   // moves on with the cross product. An instant index always ends in 111.
-  always_ff @(posedge lane_clk) begin
+  clock_gate u_soft_index_gate (
+    .clk(lane_clk),
+    .enable(product_valid || clear),
+    .scan_en(scan_en),
+    .gated_clk(soft_index_clk)
+  );
+
+  always_ff @(posedge soft_index_clk) begin
     if (clear) begin
       soft_index <= 29'd0;
-    end else if (product_valid) begin
+    end else begin
       soft_index <= instant_index;
     end
   end
