@@ -10,6 +10,11 @@ synth = "build/synth/pdet.v"
 def = "$layout.def"
 gds = "build/flow/final.gds"
 
+# power on the workload: 10% below the 217.68 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 195
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/func.sdc"]
