@@ -597,7 +597,7 @@ scan ports, and buffers and inverters left without a load are removed.
 drives more than eight pins. The clock gates are ``sg13g2_slgcp_1``, one in
 each gate wrapper of the RTL, with ``scan_en`` on the test enable so that
 every clock runs while shifting. The build adds no clock gates of its own, and
-the current netlist holds 36 (``build/synth/cells.txt``). In test mode the
+the current netlist holds 37 (``build/synth/cells.txt``). In test mode the
 wrappers hold every macro's enable low, and the reset synchronizers are
 bypassed. Shift runs both clocks in phase at 25 MHz.
 

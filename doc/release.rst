@@ -1,6 +1,70 @@
 pdet release notes
 ==================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 of the ``pdet`` block closes the one gate that 1.0 left open:
+CI proves the routed netlist equal to the RTL, register by register, and the
+proof is decided. Its layout is that of run R11, on the G5 floorplan with the
+settings, outline and pins of 1.0.
+
+Changes
+~~~~~~~
+
+- The tone veto keeps floor(\|V\|/4) of each size, the only part its
+  compare with ``WIFI_VETO`` reads (1f6bd8f); the specification and model
+  state it (3c0018e).
+- The Wi-Fi lag paths keep 11 bits of the high part of each partial square,
+  whose bit 11 is never set (016ce89).
+- The Wi-Fi lag and window memories have a clock gate of their own, which
+  the layout moves to the head of their early clock branch instead of
+  copying the detector's gate (0fbcd4a, ce77a9c).
+- Synthesis also writes its word-level reading of the RTL with the
+  netlist's register names, and ``make equiv`` proves the netlist against it
+  and against the reference written from the RTL (d85bdfc). CI runs it on
+  the routed netlist, and ``signoff/pending`` is empty (8fe0a2b).
+- Every pin is placed at its position in the layout of 1.0
+  (``flow/pin_placement.tcl``, 16ba275). Before, the io placer chose
+  positions within each edge window anew for each netlist, and the first
+  layout of the new RTL (run X3) had moved pins by up to 380 um.
+
+The three RTL changes change no function: each removed a register or gate
+that had no partner in the proof. The bench, the cases and the workload are
+those of 1.0, which the lock now holds.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - verdict
+   * - E5, R11
+     - ``make equiv`` on a scratch copy of the routed netlist with one gate
+       changed
+     - differs (exit 1), with a counterexample, in 70 s and 19 s
+   * - R11
+     - whole sign-off with the figures recorded, on the working build, with
+       every own check and ``make views``
+     - SIGNOFF PASS, 29 checks passed, every own check and view check passed
+
+Figures of R11 (the README's table gives every target beside 1.0's): setup
++0.249 ns at the slow corner, hold +0.107 ns at the fast corner, 216.6 mW on
+the workload, static drop 0.090%, hold buffers 0.70% of cell area, clock
+insertion at most 2.48 ns, global-route overflow 43 tracks after its
+repairs, lines 99.7% and branches 97.7% covered, and 30 of 30 and 20 of 20
+mutants caught.
+
+Open at release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~
+
+The items of 1.0 below stay open, with the overflow now at 43 tracks on 25
+gcell edges, the input-load margin of the timing models now largest at
+``rf_q[6]``, and the equivalence item closed.
+
 Release 1.0
 -----------
 

@@ -219,6 +219,34 @@ macros. Every run used four threads.
      - 109 tracks at global route, 71 after its repairs
      - 0
      - 2.20
+   * - E1 to E5
+     - 3c0018e to d85bdfc
+     - register-by-register proofs of the routed netlist, one with a gate
+       changed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - X3
+     - 8a943a8
+     - GDS, whole sign-off (pins not those of 1.0)
+     - +0.107
+     - 0
+     - +0.068
+     - 77 tracks at global route, 64 after its repairs
+     - 0
+     - 2.19
+   * - R11
+     - 16ba275
+     - GDS, whole sign-off with the figures recorded, views
+     - +0.249
+     - 0
+     - +0.107
+     - 80 tracks at global route, 43 after its repairs
+     - 0
+     - 2.20
 
 S1, first synthesis at full size
 --------------------------------
@@ -420,13 +448,8 @@ The ECO now reads the parasitics that the sign-off command writes for the
 routed layout at each corner. Its input read -0.460 ns of setup, +0.062 ns
 of hold and 12 slew and 17 capacitance misses; it resized and added cells
 (563 cells new, changed or moved, 1,087 nets routed again) and detailed
-routing ended with no violation. From ``build/flow/logs/5_eco.log``::
-
-    [INFO FLW-0181] ECO input: setup -0.460 ns, hold 0.062 ns, 12 slew, 17 capacitance,
-        0 fanout misses (and 617 at memory pins)
-    [INFO FLW-0183] ECO: 563 cells new, changed or moved; 1087 nets to route again,
-        409 wires taken up
-    [INFO DRT-0199]   Number of violations = 0.
+routing ended with no violation (``build/flow/logs/5_eco.log``; the lines
+are in the tools folder's log excerpts, run R5).
 
 The whole sign-off with ``--record`` gave SIGNOFF PASS, 28 checks passed
 (excerpt in ``signoff_r5.txt``): setup +0.006 ns, hold +0.069 ns, no slew or
@@ -479,10 +502,8 @@ R5's figures exactly (3,282 tracks in the last round of global routing,
 ECO input -0.460 ns, sign-off setup +0.006 ns and hold +0.069 ns). After the
 global route step's repairs, 2,348 tracks on 1,111 gcell edges were still over
 the adjusted capacity, 925 of them horizontal (Metal3 and Metal5) and 1,423
-upright (Metal2 and Metal4). From ``build/flow/logs/5_1_grt.log``::
-
-    [INFO GRT-9038] Overflow: 3282 tracks on 1288 gcell edges, 48 edges short of tracks.
-    [INFO GRT-9010] 1111 gcell edges exceed the adjusted capacity by 2348 tracks; all have free tracks.
+upright (Metal2 and Metal4), by ``build/flow/logs/5_1_grt.log`` (lines in
+the tools folder's log excerpts, R5 rebuilt).
 
 The congestion report after the repairs put 750 tracks in the first 200 um
 of the ring's lower channel behind its west mouth, 520 in the 20 um column
@@ -651,11 +672,8 @@ Main at 527b80b, with the tone veto, rebuilt with four flow threads, left
 362 tracks on 259 gcell edges over the adjusted capacity after the global
 route step's repairs, all upright: 263 in the column gap, 51 in the die margin
 beside the lower eastern banks, 37 in the margin beside the 128 lag line and
-11 elsewhere. Setup at global route was +0.36 ns. From
-``build/flow/logs/5_1_grt.log``::
-
-    [INFO GRT-9038] Overflow: 500 tracks on 337 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9010] 259 gcell edges exceed the adjusted capacity by 362 tracks; all have free tracks.
+11 elsewhere. Setup at global route was +0.36 ns (``build/flow/logs/5_1_grt.log``;
+lines in the tools folder's log excerpts, run R8).
 
 Every overflowed edge of the gap lay between y = 1,094 and 1,246 um, beside
 the lower banks. The congestion report gave a gap gcell 19 upright tracks,
@@ -927,10 +945,9 @@ build passed its view checks at every corner in 279 s.
 
 A clean run of ``.ci/run`` on e55913b, which has the build inputs of
 101e162, failed at the project's own equivalence check of the routed netlist
-(``make equiv``), which ended undecided after 58 s of search::
-
-    diagnosis: registers without partner (none found): golden _7891_[0], golden _7891_[1], golden _7896_[0], golden _7896_[1]
-    Verdict: INCONCLUSIVE (exit 2): unmatched-registers
+(``make equiv``), which ended undecided after 58 s of search, on four
+registers of the RTL without a partner in the netlist (lines in the tools
+folder's log excerpts, CI at e55913b).
 
 The four registers are bits 1:0 of the tone veto's ``size`` of each lag,
 which only the compare with 4 ``WIFI_VETO`` reads, so synthesis removed them.
@@ -938,3 +955,135 @@ Claims that let registers differ (settled, reset, replace) ran out of their
 480 s budget. The sign-off's equiv and rtl groups prove the netlists equal
 to the RTL. The check stays in CI, and its undecided result is listed in
 ``signoff/pending``.
+
+E1 to E5, a decided proof of the routed netlist
+-----------------------------------------------
+
+The RTL now keeps only floor(\|V\|/4) of each tone veto size, the one part
+its compare reads (1f6bd8f), and the specification and model say so
+(3c0018e). The layout rebuilt on that RTL proved equal to it register by
+register in 57 s (E1). A proof that cannot fail shows little, so a scratch
+copy of the routed netlist had one gate changed, a ``nand2`` that feeds a
+mixer register of lane 2 made an ``and2``. The proof ended undecided again
+(E2), on two kinds of register without a partner: the netlist's gate
+``u_wifi_det.u_clock_gate.u_cell``, and four bits 35 of the RTL's partial
+square registers, on which no port rests (lines in the tools folder's log
+excerpts, E2).
+
+Bit 35 of each partial square register in the Wi-Fi lag paths holds bit 11
+of h squared, which is never set and which the square's 23-bit sum drops,
+so synthesis removed it. The RTL now keeps 11 bits of that part (016ce89),
+with the same function. The clock gate without a partner was the layout's
+copy of the Wi-Fi detector's gate at the head of the memories' early clock
+branch. The memories now have a gate of their own in the RTL (0fbcd4a),
+which the layout moves to the branch head instead of copying it
+(ce77a9c). With one gate of lane 4's FIR changed in the new routed
+netlist, the proof was still undecided (E4): the data pin of
+``g_lane[4].u_lane.u_fir.pair[0]`` differed, with registers that no name
+pairs (lines in the tools folder's log excerpts, E4).
+
+The reference written from the RTL names its registers by cell numbers, so
+all 18,843 registers had been paired by their behaviour, and a difference
+leaves the pairing in doubt. Synthesis now also writes its word-level
+reading of the RTL with the netlist's register names (d85bdfc). Against it
+the registers pair by name, and the same changed netlist fails with a
+counterexample in 70 s (E5): one point differs, the data pin of
+``g_lane[4].u_lane.u_fir.pair[0]``, and the changed gate ``_089313_`` is
+named as the cell whose change can mend it (lines in the tools folder's log
+excerpts, E5).
+
+The report gives the register values under which the reference's data pin
+is 1 and the netlist's 0. ``make equiv`` now runs both proofs, the one by
+name first, and CI runs it on the routed netlist with nothing listed in
+``signoff/pending``. On the unchanged routed netlists of X3 and R11 both
+passed, in 78 s and 81 s, and in 89 s and 87 s. The changed netlist was made by::
+
+    sed -E '0,/^ sg13g2_nand2_1 (\S+) \(\.Y\(/s//\ sg13g2_and2_1 \1 (.X(/' build/flow/route.v > route_one_gate.v
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - reference
+     - verdict
+   * - E1
+     - routed, RTL of 3c0018e
+     - written from the RTL
+     - equal, 57 s
+   * - E2
+     - E1's with one gate changed
+     - written from the RTL
+     - undecided, registers without a partner (bit 35, gate copy)
+   * - E3
+     - E2's, reference of 016ce89
+     - written from the RTL
+     - undecided, the gate copy alone
+   * - E4
+     - routed, RTL of 0fbcd4a, one gate changed
+     - written from the RTL
+     - undecided, registers that no name pairs
+   * - E5
+     - E4's
+     - synthesis's word-level reading, netlist's names
+     - differs (exit 1), with a counterexample, 70 s
+
+X3 and R11, the layout of release 1.0.1
+---------------------------------------
+
+X3 was the G5 floorplan, with the same settings and outline, on the RTL of
+0fbcd4a and the memory branch of ce77a9c. Its whole sign-off passed (29
+checks), but its pin table differed from that of release 1.0: the io placer
+chooses positions within each edge window anew for each netlist, and it had
+moved ``wifi_req`` from y = 711.06 to 1,092.42 um, among others. X3 was not
+kept. The pins are now placed from ``flow/pin_placement.tcl``, the positions
+of a rebuild of 101e162 (16ba275), and the placed pins of the new netlist
+equal those of 1.0 in position, layer and shape.
+
+R11 is that layout, in the working build, with a whole sign-off that recorded
+its figures (``signoff_r11.txt``): SIGNOFF PASS with 29 checks passed, and
+every own check and view check passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R9, release 1.0
+     - R11
+   * - setup, slow corner
+     - +0.108 ns
+     - +0.249 ns
+   * - hold, fast corner
+     - +0.093 ns
+     - +0.107 ns
+   * - power on the workload
+     - 217.7 mW
+     - 216.6 mW
+   * - static drop, VSS and VDD
+     - 0.066%, 0.049%
+     - 0.090%, 0.065%
+   * - global-route overflow after its repairs
+     - 71 tracks on 36 edges
+     - 43 tracks on 25 edges
+   * - hold buffers
+     - 0.70% (1,701)
+     - 0.70% (1,677)
+   * - clock insertion, slow corner
+     - 2.258 to 2.386 ns
+     - 2.317 to 2.484 ns
+   * - clock pin slew, typical corner
+     - 64 ps
+     - 65 ps
+   * - synthesized cells
+     - 106,925
+     - 106,981
+   * - lines, branches, mutants
+     - 99.7%, 97.7%, 30 of 30, 20 of 20
+     - 99.7%, 97.7%, 30 of 30, 20 of 20
+
+The worst setup group is now a lane's frequency register into its mixer
+phase (+0.249 ns), with the Wi-Fi replay output next (+0.251 ns); the worst
+hold group is again ``axi_wdata`` into the register port (+0.107 ns)
+(``worst_paths_r11.txt``). With one gate changed, the routed netlist of R11
+failed the proof by name in 19 s with the counterexample at the same FIR
+register as E5.
