@@ -143,6 +143,19 @@ def main():
         rows.append(row)
     print(table("Largest register groups", header, rows))
 
+    if len(runs) == 2:
+        first, last = runs[0][3], runs[1][3]
+        change = {group: last.get(group, [0, 0.0])[1] - first.get(group, [0, 0.0])[1]
+                  for group in set(first) | set(last)}
+        rows = []
+        for group in sorted(change, key=lambda group: change[group])[:args.groups]:
+            row = [group]
+            for run in runs:
+                entry = run[3].get(group, [0, 0.0])
+                row += [str(entry[0]), mw(entry[1])]
+            rows.append(row)
+        print(table("Register groups whose power fell most", header, rows))
+
 
 if __name__ == "__main__":
     main()
