@@ -4,10 +4,12 @@ pdet release notes
 Release 1.0.1
 -------------
 
-Release 1.0.1 of the ``pdet`` block closes the one gate that 1.0 left open:
+Release 1.0.1 of the ``pdet`` block is commit 1588c5c. It closes the one
+gate that 1.0 left open:
 CI proves the routed netlist equal to the RTL, register by register, and the
 proof is decided. Its layout is that of run R11, on the G5 floorplan with the
-settings, outline and pins of 1.0.
+settings, outline and pins of 1.0, and a clean checkout of the commit
+rebuilds it exactly.
 
 Changes
 ~~~~~~~
@@ -50,6 +52,17 @@ Sign-off
      - whole sign-off with the figures recorded, on the working build, with
        every own check and ``make views``
      - SIGNOFF PASS, 29 checks passed, every own check and view check passed
+   * - R12
+     - ``make signoff`` from a clean checkout of 1588c5c beside the lock,
+       then ``make views``
+     - SIGNOFF PASS, 30 checks passed, the lock and the record among them;
+       every own check passed (2,310 s); the views and their checks passed
+       (about 290 s)
+   * - CI
+     - ``.ci/run`` on a clean checkout of 1588c5c with an empty home
+       folder and the lock beside it
+     - passed in 2,130 s, with both proofs of the routed netlist decided
+       (80 s each), while R12 ran on the same machine
 
 Figures of R11 (the README's table gives every target beside 1.0's): setup
 +0.249 ns at the slow corner, hold +0.107 ns at the fast corner, 216.6 mW on

@@ -247,6 +247,15 @@ macros. Every run used four threads.
      - 80 tracks at global route, 43 after its repairs
      - 0
      - 2.20
+   * - R12
+     - 1588c5c, clean checkout
+     - GDS, ``make signoff``, ``make views``
+     - +0.249
+     - 0
+     - +0.107
+     - 80 tracks at global route, 43 after its repairs
+     - 0
+     - 2.20
 
 S1, first synthesis at full size
 --------------------------------
@@ -1087,3 +1096,11 @@ hold group is again ``axi_wdata`` into the register port (+0.107 ns)
 (``worst_paths_r11.txt``). With one gate changed, the routed netlist of R11
 failed the proof by name in 19 s with the counterexample at the same FIR
 register as E5.
+
+R12 is ``make signoff`` from a clean checkout of 1588c5c, release 1.0.1,
+beside the lock. It rebuilt R11's layout, with the same figures, and gave
+SIGNOFF PASS with 30 checks passed, the lock (with the locked testbench) and
+the record among them, and every own check passed; the target took 2,310 s.
+``make views`` on its build then passed its checks at every corner. A clean run of ``.ci/run`` on 1588c5c, with an empty home folder,
+passed in 2,130 s while R12 ran beside it, with both proofs of the routed
+netlist decided in 80 s each.
