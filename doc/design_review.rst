@@ -159,8 +159,8 @@ has its own testbench run or flow run. Bench runs are named by their
        on the BLE grid are rejected up to 102. The cases program 66.
      - ``test=wifi`` (case ``two_tones``); ``test=center`` (case
        ``wifi_center``, three channel-7 preambles, each raising
-       ``wifi_det``, runs R9 and R10 at 9d56c6c and 101e162, and R11 at
-       16ba275);
+       ``wifi_det``, runs R9 and R10 at 9d56c6c and 101e162, R11 at 16ba275 and
+       R13 at 830a25d);
        ``model/sweep.py veto``
 
 Open weaknesses
@@ -197,7 +197,7 @@ arithmetic.
        640 programmed). Case ``ble_multi`` records 32 two-packet and 32
        three-packet trials, none with a false event, and ``test=multi``
        holds the design to the specification's figure (0 of 64 in runs R9,
-       R10 and R11).
+       R10, R11 and R13).
 
 Surviving mutants
 -----------------

@@ -591,7 +591,7 @@ passage for no other reason. The second stitching keeps the buffers of the
 scan ports, and buffers and inverters left without a load are removed.
 
 ``build/flow/results/scan_chains.txt`` of the current build lists 15 chains of
-1,215 or 1,216 ``clk`` flops and one chain of 607 ``aclk`` flops.
+1,222 or 1,223 ``clk`` flops and one chain of 607 ``aclk`` flops.
 
 ``scan_en`` reaches the scan enables through a buffer tree in which no net
 drives more than eight pins. The clock gates are ``sg13g2_slgcp_1``, one in

@@ -98,10 +98,10 @@ commit cdefd6b; not measured again on the final layout).
 A model gives each input as a single capacitance at its pin, which includes
 the net inside the block. A driver at the top therefore sees the whole net as
 a lumped load and comes out slower than in flat timing. With the constraints'
-``sg13g2_buf_4`` on every input, the worst case in the final layout (run R11)
-was ``rf_i[7]``: the model's setup slack was 70 ps short of flat timing and
-its hold slack 62 ps over it at the slow corner (52 and 39 ps at typical, 34
-and 25 ps at fast). Hold at the top on the ``rf_*`` inputs needs that margin, or flat
+``sg13g2_buf_4`` on every input, the worst case in the final layout (run R13)
+was ``scan_in[4]``: the model's setup slack was 96 ps short of flat timing and
+its hold slack 85 ps over it at the slow corner (72 and 55 ps at typical, 47
+and 37 ps at fast). Hold at the top on the ``rf_*`` inputs needs that margin, or flat
 timing of the block.
 
 Checks on the views
@@ -120,7 +120,7 @@ is a maximum delay that ignores clock latency, which a model can't carry. It
 also checks that the abstract has a pin shape for every port and supply and
 nothing on TopMetal2.
 
-On the final layout (run R11), 850 port arcs were compared at each corner.
+On the final layout (run R13), 850 port arcs were compared at each corner.
 The worst differences, model less flat, were:
 
 .. list-table::
@@ -132,20 +132,20 @@ The worst differences, model less flat, were:
      - clock-to-output, late (ps)
      - clock-to-output, early (ps)
    * - slow
-     - -0.1
-     - -0.1
-     - +5.3 (``scan_out[6]``)
-     - -3.4 (``ble_rp_err``)
+     - +0.1
+     - +0.1
+     - +2.9 (``wifi_ltf``)
+     - -3.1 (``irq``)
    * - typical
-     - -0.1
-     - -0.1
-     - +3.8 (``wifi_det_time[27]``)
-     - -1.8 (``wifi_det_time[16]``)
+     - +0.1
+     - +0.1
+     - +2.1 (``wifi_cfo[13]``)
+     - -2.3 (``wifi_det_time[31]``)
    * - fast
-     - -0.1
-     - -0.1
-     - +3.0 (``scan_out[1]``)
-     - -1.4 (``scan_out[14]``)
+     - +0.1
+     - +0.1
+     - +1.7 (``wifi_rp_valid``)
+     - -2.0 (``wifi_det_time[23]``)
 
 The check was seen to fail on a slow model written from the typical SPEF
 (769 arcs over the limit, up to 238 ps at ``scan_out[5]``), on a model report
@@ -169,11 +169,11 @@ count from the mean register arrival, not from the pins, so a neighbour's
 registers meet the block's budgets only once its tree is balanced this way.
 
 The table gives the clock arrival at the register and memory clock pins of
-the final layout (run R11), from the clock insertion check at each corner
+the final layout (run R13), from the clock insertion check at each corner
 with the sign-off extraction, and the mean arrival that the port budgets
 count from, as the hand-off constraints hold it (late and early under the
 5% derates). The SoC balances its trees at the slow corner to the late mean
-of ``clk``, 2.28 ns.
+of ``clk``, 2.35 ns.
 
 .. list-table::
    :header-rows: 1
@@ -184,20 +184,20 @@ of ``clk``, 2.28 ns.
      - ``aclk`` pins (ns)
      - ``aclk`` mean, late and early (ns)
    * - slow
-     - 2.317 to 2.462
-     - 2.281, 2.064
-     - 2.472 to 2.484
-     - 2.440, 2.208
+     - 2.348 to 2.484
+     - 2.351, 2.127
+     - 2.497 to 2.507
+     - 2.543, 2.301
    * - typical
-     - 1.546 to 1.681
-     - 1.460, 1.321
-     - 1.562 to 1.579
-     - 1.530, 1.384
+     - 1.565 to 1.690
+     - 1.515, 1.370
+     - 1.585 to 1.595
+     - 1.596, 1.444
    * - fast
-     - 1.075 to 1.236
-     - 0.985, 0.891
-     - 1.064 to 1.088
-     - 1.038, 0.939
+     - 1.101 to 1.234
+     - 1.030, 0.932
+     - 1.091 to 1.104
+     - 1.089, 0.986
 
 The ``aclk`` tree ends about 0.14 ns after the mean of ``clk`` at the slow
 corner, which the paths between the domains absorb inside the block.
@@ -294,7 +294,7 @@ delays from the early mean. ``flow/sdc/pdet.sdc`` finds the mean through the
 SDC procedures of the installed sign-off command, which name a register near
 the mean as reference pin. The hand-off constraints in ``build/views`` carry
 the mean of each corner as a number added to the budget instead, with the
-values below from the sign-off extraction of the final layout (run R11).
+values below from the sign-off extraction of the final layout (run R13).
 
 .. list-table::
    :header-rows: 1
@@ -305,20 +305,20 @@ values below from the sign-off extraction of the final layout (run R11).
      - ``aclk`` late (ns)
      - ``aclk`` early (ns)
    * - slow
-     - 2.2808
-     - 2.0636
-     - 2.4403
-     - 2.2079
+     - 2.3507
+     - 2.1268
+     - 2.5430
+     - 2.3008
    * - typical
-     - 1.4599
-     - 1.3208
-     - 1.5298
-     - 1.3841
+     - 1.5147
+     - 1.3704
+     - 1.5960
+     - 1.4440
    * - fast
-     - 0.9849
-     - 0.8911
-     - 1.0379
-     - 0.9390
+     - 1.0302
+     - 0.9321
+     - 1.0893
+     - 0.9856
 
 Both modes have the same arrivals. The two forms do not time alike. The
 reference pin shares the block's tree with the registers on port paths and so
@@ -355,7 +355,7 @@ run its straps along the SoC's TopMetal2 instead of across it.
 The block's own static drop must stay within 3% of the supply on each rail,
 measured from its TopMetal1 pins. The drop of the SoC grid up to those pins
 adds to it, so the chip's budget has to be split between the two levels. The
-figures below are from the whole sign-off of the final layout (run R11), at
+figures below are from the whole sign-off of the final layout (run R13), at
 the typical corner, on the activity of the bench's workload run.
 
 .. list-table::
@@ -364,13 +364,13 @@ the typical corner, on the activity of the bench's workload run.
    * - quantity
      - value
    * - power, workload, 160 MHz
-     - 216.6 mW
+     - 185.5 mW (216.6 mW at release 1.0.1, 217.7 mW at 1.0)
    * - static drop, ``VDD``
-     - 0.065% (0.78 mV)
+     - 0.054%
    * - static drop, ``VSS``
-     - 0.090% (1.08 mV)
+     - 0.118%
    * - left to the SoC grid up to the block's pins
-     - 2.91% on each rail
+     - 2.88% on each rail
 
 The drop was computed with every TopMetal1 pin shape held at the supply, so
 the SoC's share assumes that its grid feeds each of the 135 straps of each
@@ -481,9 +481,9 @@ define ``func`` and ``shift`` only, and capture has no timing mode of its own.
      - pulsed together
      - pulsed together
 
-No chain mixes the two clocks. In the final layout (run R11) chains 0 to 14
-hold 1,215 or 1,216 ``clk`` flops each and chain 15 holds 607 ``aclk``
-flops, so a load takes 1,216 shifts, about 49 us at 25 MHz. The chains are stitched by
+No chain mixes the two clocks. In the final layout (run R13) chains 0 to 14
+hold 1,222 or 1,223 ``clk`` flops each and chain 15 holds 607 ``aclk``
+flops, so a load takes 1,223 shifts, about 49 us at 25 MHz. The chains are stitched by
 location after placement, so their order changes with each layout.
 
 ``build/views/pdet.stil`` describes the chains of the final layout for a
@@ -572,8 +572,11 @@ Sources of the figures
      - run
      - commit
    * - layout, views, pins, clock arrivals, chains, power and drop
-     - R11, whole sign-off, SIGNOFF PASS
-     - 16ba275 (layout inputs), release 1.0.1
+     - R13, whole sign-off, SIGNOFF PASS
+     - 830a25d (layout inputs), release 1.1
+   * - release 1.0.1, for comparison
+     - R11 and R12
+     - 1588c5c
    * - release 1.0, for comparison
      - R9 and R10
      - 101e162

@@ -1,6 +1,63 @@
 pdet release notes
 ==================
 
+Release 1.1
+-----------
+
+Release 1.1 of the ``pdet`` block lowers its power on the workload to
+185.5 mW at the typical corner (run R13), from 217.7 mW at release 1.0
+and 216.6 mW at 1.0.1, below the goal of 195 mW that ``signoff/pdet.toml``
+now holds. The outline, pins, port budgets, testbench and workload are those
+of 1.0.1, and every target of 1.0 still holds.
+
+Changes
+~~~~~~~
+
+- The BLE correlator's window shifts only when a soft sample arrives, and
+  its partial sum reads four entries a cycle through multiplexers (556dd78).
+  Before, the window rotated on 33 of every 40 cycles to bring its entries to
+  fixed wires. The specification's section "Correlator and hit" states the
+  rule, and the lane gives one soft sample every 40 cycles, where at least 33
+  are needed.
+- The channel filter's results and the lane's instant and soft indexes,
+  which load once in 40 cycles, sit behind clock gates of their own in the
+  RTL, opened by their load condition or by clear (bffad89, 9e4b45d).
+- The block has 62 clock gates, every one instantiated in the RTL with
+  ``scan_en`` on its test enable, so every gate is open in shift mode; in
+  capture they follow their enables.
+- ``signoff/pdet.toml`` holds the power goal (fd3098f).
+
+Gates inferred by synthesis were tried (run Q1) and not kept: they saved 12
+mW, and with them synthesis writes no word-level reading of the RTL, so the
+proof by name of 1.0.1 could not run.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - verdict
+   * - R13
+     - whole sign-off with the figures recorded, on the working build, with
+       every own check and ``make views``
+     - SIGNOFF PASS pdet: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures of R13 (the README's table gives every target beside 1.0's and
+1.0.1's): 185.5 mW on the workload, setup +0.233 ns at the slow
+corner, hold +0.102 ns at the fast corner, static drop 0.118%, hold
+buffers 0.68% (1,679 cells) of cell area, clock insertion 2.348 to 2.507 ns at the
+slow corner, global-route overflow 26 tracks after its repairs,
+and 99.7%, 97.7%, mutants 100% and control 100%.
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+The items of 1.0.1 stay open, with the overflow now at 26 tracks on
+20 gcell edges.
+
 Release 1.0.1
 -------------
 

@@ -247,6 +247,42 @@ macros. Every run used four threads.
      - 80 tracks at global route, 43 after its repairs
      - 0
      - 2.20
+   * - Q1
+     - 1.0's RTL, synthesis-inferred clock gates (not kept)
+     - GDS, power and timing groups
+     - +0.156
+     - 0
+     - +0.098
+     - 63 after its repairs
+     -
+     -
+   * - Q2
+     - 556dd78, correlator window
+     - GDS, power and timing groups
+     - +0.176
+     - 0
+     - +0.082
+     - 88 tracks at global route, 54 after its repairs
+     -
+     -
+   * - Q3
+     - 325e4ab, Q2 with the filter and lane gates
+     - GDS, power and timing groups
+     - +0.243
+     - 0
+     - +0.104
+     - 44 after its repairs
+     -
+     -
+   * - R13
+     - 830a25d, Q3 with the frozen pins of 1.0
+     - GDS, whole sign-off with the figures recorded, views
+     - +0.233
+     - 0
+     - +0.102
+     - 42 tracks at global route, 26 after its repairs
+     - 0
+     - 2.24
    * - R12
      - 1588c5c, clean checkout
      - GDS, ``make signoff``, ``make views``
@@ -1104,3 +1140,113 @@ the record among them, and every own check passed; the target took 2,310 s.
 ``make views`` on its build then passed its checks at every corner. A clean run of ``.ci/run`` on 1588c5c, with an empty home folder,
 passed in 2,130 s while R12 ran beside it, with both proofs of the routed
 netlist decided in 80 s each.
+
+Q1 to Q3 and R13, power on the workload (release 1.1)
+-----------------------------------------------------
+
+Release 1.1 asks for at most 195 mW on the workload, 10% below release 1.0,
+with every other target of 1.0 held. The power table of R11 (the sign-off's
+per-instance power, read by ``flow/scripts/power_table.py``) put 107 mW in
+18,843 scan flops and 36 mW in the clock tree. Two causes stood out:
+
+- The five correlators' windows (3,175 flops) rotated once around between
+  soft samples, so that four ring ends could be read by fixed wires. Their
+  gated clock ran on 33 of every 40 cycles, with every bit moving: 21.9 mW,
+  6.9 uW a flop.
+- 4,985 flops held their value through a load-enable multiplexer while
+  taking every clock edge: 32.7 mW, 6.6 uW a flop. In the lanes, the
+  filter's results and the sample indexes load once in 40 cycles.
+
+Q1 left the RTL as it was and let synthesis turn load enables into clock
+gates of 4 to 8 flops (``sg13g2_slgcp_1``, test enable on ``scan_en``), with
+registers that load on most cycles left as multiplexers. It first gated only
+1,650 bits, because the reset bypass mux carried the reset pins' path
+exception onto nearly every synchronous reset. A synthesis-only constraint
+that timed the reset pins as inputs gave 350 gates over 2,558 flops.
+The sign-off's power group read 205.7 mW, 12 mW short of the goal.
+The register port's enables kept their multiplexers, since they read a reset
+of the other clock domain. Synthesis also writes no word-level reading of
+the RTL beside inferred gates (the tools folder's log excerpts, Q1), so the
+proof by name of release 1.0.1 could not run. Q1 was not kept.
+
+Q2 changed the correlator: the window shifts only when a soft sample
+arrives, behind a gate of its own, and each of the 32 steps reads its four
+entries through 32:1 multiplexers, registered one step ahead (556dd78; the
+specification's section "Correlator and hit" states the rule). A throwaway
+bench drove the old and new correlator side by side for about 5 million
+cycles with each of three seeds, in the simulator and in Verilator, with
+sample spacings from 33 to 120 cycles, clears at any cycle and the access
+address and threshold rewritten mid-sum: no cycle differed in ``hit``.
+Variants with one read position or one weight group wrong, or a stale entry,
+were caught. The window flops fell from 21.9 to 1.2 mW and the clock tree
+from 37.2 to 32.9 mW, for 192.5 mW.
+
+Q3 added clock gates in the RTL for the filter's results (three a lane) and
+the lane's instant and soft indexes (two a lane), each opened by the
+existing load condition or by clear (bffad89, 9e4b45d). A throwaway
+Verilator bench ran the old and new filter and lane for 2 million cycles
+with clears, resets and enable changes, and no gated register or output
+differed; with clear left out of two enables it failed from cycle 4,544.
+Q3 read 185.1 mW. Q1 to Q3 still had the io placer's pins of their own.
+
+R13 is Q3 on release 1.0.1 with the pins frozen at 1.0's positions, in the
+working build of the 1.1 branch, with a whole sign-off that recorded its
+figures (``signoff_r13.txt``): SIGNOFF PASS pdet: 29 passed; not applicable: frozen, rebuilt, levels, faults, record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R11, release 1.0.1
+     - R13, release 1.1
+   * - power on the workload, typical corner
+     - 216.6 mW
+     - 185.5 mW
+   * - setup, slow corner
+     - +0.249 ns
+     - +0.233 ns
+   * - hold, fast corner
+     - +0.107 ns
+     - +0.102 ns
+   * - static drop, VSS and VDD
+     - 0.090%, 0.065%
+     - 0.118%, 0.054%
+   * - global-route overflow after its repairs
+     - 43 tracks on 25 edges
+     - 26 tracks on 20 edges
+   * - hold buffers
+     - 0.70% (1,677)
+     - 0.68% (1,679 cells)
+   * - clock insertion, slow corner
+     - 2.317 to 2.484 ns
+     - 2.348 to 2.507 ns
+   * - clock pin slew, typical corner
+     - 65 ps
+     - 69 ps
+   * - synthesized cells, registers
+     - 106,981, 18,843
+     - 109,503, 18,943
+   * - synthesized cell area
+     - 2,669,595 um2
+     - 2,696,425 um2
+   * - placed cell area (sign-off), utilization at placement
+     - 2,203,609 um2, 62.3%
+     - 2,240,519 um2, 63.0%
+   * - clock gates, all instantiated in the RTL
+     - 37
+     - 62
+   * - flops with a load-enable multiplexer
+     - 4,985
+     - 4,205
+   * - lines, branches, mutants
+     - 99.7%, 97.7%, 30 of 30, 20 of 20
+     - 99.7%, 97.7%, mutants 100% and control 100%
+
+The worst setup group is ``wifi_rp_ready`` into the Wi-Fi replay output (+0.233 ns, 14 endpoints); the worst hold group is
+``axi_wdata`` into the register port (+0.102 ns) (``worst_paths_r13.txt``).
+
+The power of R11 and R13 by part, by unit and by the register groups whose
+power fell most, from the two runs' per-instance tables
+(``flow/scripts/power_table.py``; the five lanes are summed):
+
+.. include:: power_r11_r13.rst
