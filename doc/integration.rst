@@ -461,6 +461,12 @@ the tester sets both high, holds both resets high, and drives ``clk`` and
 outside the block. While ``test_mode`` is high each domain's reset follows
 its pin directly, so the tester controls reset in capture. The constraints
 define ``func`` and ``shift`` only, and capture has no timing mode of its own.
+The block's 62 clock gates are open while ``scan_en`` is high, so every
+chain shifts. In capture ``scan_en`` is low, and each gate passes the capture
+pulse only while its functional enable, which chain flops drive, is high;
+flops behind a closed gate keep their shifted value. A pattern generator
+therefore models the gates from the cells' Liberty, and ``pdet.stil`` notes
+this in its capture procedure.
 
 .. list-table::
    :header-rows: 1

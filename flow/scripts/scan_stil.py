@@ -72,7 +72,7 @@ def quoted(name):
     return '"' + name.replace("\\", "\\\\").replace('"', '\\"') + '"'
 
 
-def write_stil(path, chains, shift_clock):
+def write_stil(path, chains, shift_clock, gate_count):
     scan_ins = [f"scan_in[{k}]" for k, *_ in chains]
     scan_outs = [f"scan_out[{k}]" for k, *_ in chains]
     width = len(chains)
@@ -102,6 +102,8 @@ def write_stil(path, chains, shift_clock):
               f"    C {{ {conditions(SHIFT)} \"_clocks\" = 00; }}",
               f"    Shift {{ V {{ \"_si\" = {'#' * width}; \"_so\" = {'#' * width}; \"_clocks\" = PP; }} }}",
               "  }", '  "capture" {', '    W "_shift";',
+              f"    Ann {{* {gate_count} clock gates: with scan_en low each passes the capture pulse only while"
+              " its functional enable, which chain flops drive, is high *}",
               f"    C {{ {conditions(CAPTURE)} }}",
               '    V { "_clocks" = PP; }', "  }", "}", ""]
     Path(path).write_text("\n".join(lines))
@@ -149,7 +151,10 @@ def main():
         print(f"scan_stil: {problem}")
     if problems or len(chains) != arguments.chains:
         sys.exit(1)
-    write_stil(arguments.out, chains, shift_clock)
+    gate_count = sum(1 for cell, _, _ in instances if cell in gates)
+    if not gate_count:
+        sys.exit("scan_stil: the netlist has no clock gate")
+    write_stil(arguments.out, chains, shift_clock, gate_count)
     for k, length, parity, _ in chains:
         print(f"scan_stil: chain {k} scan_in[{k}] to scan_out[{k}] clock {shift_clock[k]} length {length}"
               f"{' inverting' if parity else ''}")
