@@ -4,7 +4,7 @@ pdet release notes
 Release 1.1
 -----------
 
-Release 1.1 of the ``pdet`` block lowers its power on the workload to
+Release 1.1 of the ``pdet`` block is commit dee3700. It lowers its power on the workload to
 185.5 mW at the typical corner (run R13), from 217.7 mW at release 1.0
 and 216.6 mW at 1.0.1, below the goal of 195 mW that ``signoff/pdet.toml``
 now holds. The outline, pins, port budgets, testbench and workload are those
@@ -43,9 +43,21 @@ Sign-off
    * - R13
      - whole sign-off with the figures recorded, on the working build, with
        every own check and ``make views``
-     - SIGNOFF PASS pdet: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+     - SIGNOFF PASS, 29 checks passed, the power goal among them; every own
+       check and view check passed
+   * - R14
+     - ``make signoff`` from a clean checkout of dee3700 beside the lock,
+       then ``make views``
+     - SIGNOFF PASS, 30 checks passed, the power goal, the lock and the
+       record among them; every own check passed (2,313 s); the views and
+       their checks passed
+   * - CI
+     - ``.ci/run`` on a clean checkout of dee3700 with an empty home folder
+       and the lock beside it
+     - passed in 2,108 s, both proofs of the routed netlist decided (77 s
+       and 81 s), while R14 ran on the same machine
 
-Figures of R13 (the README's table gives every target beside 1.0's and
+Figures of R13 (R14's are equal) (the README's table gives every target beside 1.0's and
 1.0.1's): 185.5 mW on the workload, setup +0.233 ns at the slow
 corner, hold +0.102 ns at the fast corner, static drop 0.118%, hold
 buffers 0.68% (1,679 cells) of cell area, clock insertion 2.348 to 2.507 ns at the
