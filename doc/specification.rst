@@ -324,22 +324,39 @@ The 128-lag counter counts consecutive qualifying samples and clears on any
 other sample. ``wifi_det`` is raised when it reaches ``WIFI_PLATEAU.STF``. The
 512-lag counter counts samples that qualify at lag 512 and not at lag 128, and
 clears on any other sample, because the short training field also repeats at
-512 samples. ``wifi_ltf`` is raised when it reaches ``WIFI_PLATEAU.LTF``. Both
-counters saturate at 2047, and a length of zero never matches.
+512 samples. Both counters saturate at 2047, and a length of zero never
+matches.
+
+``wifi_ltf`` is raised when the 512-lag counter reaches ``WIFI_PLATEAU.LTF`` at
+a sample that lies at most 4,095 samples after a sample that raised
+``wifi_det``. A preamble's long training field starts 1,280 samples after its
+short one, and with the cases' lengths ``wifi_ltf`` follows ``wifi_det`` by
+about 1,600 samples. The window therefore holds for any pair of plateau
+lengths. A sample that raises ``wifi_det`` starts the window again, and a
+long training field in the window is reported however many times its counter
+reaches the length.
+
+The window is empty after reset and whenever the detector is disabled, so
+after an enable no ``wifi_ltf`` can be raised until a ``wifi_det`` has been.
+A detector that is enabled in the middle of a frame reports neither event for
+that frame unless at least ``WIFI_PLATEAU.STF`` of its short-field samples
+qualify after the windows have filled (2L - 1 samples after the enable). The
+window does not depend on the ``EVENT`` bit of ``wifi_det``, which software may
+clear at any time.
 
 Simultaneous BLE packets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three or four BLE packets on the air together can still raise a false
-``wifi_ltf``. In the failing trials that were examined, the packets sent
-bits that repeat every three bits (480 samples, close to the lag of 512), so
-the 512-lag metric passed for several hundred samples while the 128-lag
-metric did not, and the sum of the packets kept |V| / 4 at 60 to 64, just
-under the threshold of the cases. With the thresholds of the test
-cases the model gave a false ``wifi_ltf`` in 0 of 2,048 two-packet, 9 of
-2,048 three-packet and 10 of 2,048 four-packet trials, on random channels
-with random access addresses, starts within 8 us of each other and 8 payload
-bits. No trial raised ``wifi_det``.
+Three or four BLE packets on the air together can pass the 512-lag metric
+without a short training field. In the trials that were examined, the packets
+sent bits that repeat every three bits (480 samples, close to the lag of 512),
+so the 512-lag metric passed for several hundred samples while the 128-lag
+metric did not, and the sum of the packets kept |V| / 4 at 60 to 64, under the
+veto threshold of the cases. Without the window, the model raised a false
+``wifi_ltf`` in 0 of 2,048 two-packet, 9 of 2,048 three-packet and 10 of 2,048
+four-packet trials, on random channels with random access addresses, starts
+within 8 us of each other and 8 payload bits. No trial raised ``wifi_det``, so
+with the window none of them raises ``wifi_ltf``.
 
 Offset angle
 ~~~~~~~~~~~~

@@ -11,6 +11,7 @@ RING_SAMPLES = 4096
 RING_WINDOW = 4032
 COUNTER_MAX = 2047
 VETO_WINDOW = 512
+LTF_WINDOW = 4095
 
 FIR_TAPS = np.array([
     0, -44, -86, -90, 0, 191, 381, 370, 0, -665, -1248, -1176, 0, 2273, 5044,
@@ -103,6 +104,9 @@ class WifiConfig:
     plateau_stf: int = 0
     plateau_ltf: int = 0
     veto: int = 0
+    # samples after a detection in which a long field may be reported; None gives
+    # release 1.1, which reported a long field with no detection before it
+    ltf_window: int | None = LTF_WINDOW
 
 
 @dataclass
@@ -333,6 +337,7 @@ def run_wifi(i, q, config, k0=0, base=0):
     ltf = []
     run128 = 0
     run512 = 0
+    window = 0
     q128 = lags[128].qualifies
     q512 = lags[512].qualifies
     for n in range(len(i)):
@@ -342,11 +347,17 @@ def run_wifi(i, q, config, k0=0, base=0):
         run512 = min(run512 + 1, COUNTER_MAX) if q512[n] and not q128[n] else 0
         count128[n] = run128
         count512[n] = run512
-        if run128 == config.plateau_stf and run128 not in (0, last128):
+        detected = run128 == config.plateau_stf and run128 not in (0, last128)
+        if detected:
             p_r, p_i = lags[128].scaled[:, n]
             detections.append((base + k0 + n, angle(int(p_r), int(p_i), 16)))
         if run512 == config.plateau_ltf and run512 not in (0, last512):
-            ltf.append(base + k0 + n)
+            if config.ltf_window is None or window > 0:
+                ltf.append(base + k0 + n)
+        if detected:
+            window = config.ltf_window or 0
+        elif window > 0:
+            window -= 1
     return WifiTrace(lag128=lags[128], lag512=lags[512], veto32=veto32, veto64=veto64,
                      vetoed=vetoed, power_old=power_old, count128=count128,
                      count512=count512, detections=detections, ltf=ltf)
