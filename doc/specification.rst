@@ -299,11 +299,13 @@ where the field does not turn against the I and Q axes. With that window a
 preamble on channel 7 needed a threshold of 133 to pass, while some tone
 pairs were rejected only up to 59, so no threshold served both.
 
-The preambles of every Wi-Fi channel pass with ``WIFI_VETO`` of 43 or more,
-and tone pairs are rejected up to 102, where the bound is set by the 380
-samples after the tones end, in which the 512-lag metric still passes on
-the tones left in its window while the veto decays. The sweep behind these
-figures is listed in *pdet design review*. A single BLE tone sets the veto
+The preambles of every Wi-Fi channel pass with ``WIFI_VETO`` of 40 or more.
+Tone pairs raise no ``wifi_det`` at any threshold up to 511, and so, with the
+long-field window below, no ``wifi_ltf`` either. Without the window they were
+rejected only up to 102, a bound set by the 380 samples after the tones end,
+in which the 512-lag metric still passes on the tones left in its window while
+the veto decays. The sweep behind these figures is listed in *pdet design
+review*. A single BLE tone sets the veto
 130 to 230 samples after it starts, and the veto clears 340 to 420 samples
 after it ends.
 

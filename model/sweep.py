@@ -1,5 +1,6 @@
 import argparse
 import sys
+import time
 from multiprocessing import Pool
 
 import numpy as np
@@ -16,10 +17,23 @@ TONE_LENGTH = 3200
 VETO_LIMIT = 511
 
 
-def wifi_config(veto):
-    return model.WifiConfig(enable=True, thresh128=cases.WIFI_T128, thresh512=cases.WIFI_T512,
+# ltf_window None is release 1.1, which raised wifi_ltf with no wifi_det before it
+WINDOW = {"value": model.LTF_WINDOW}
+
+
+def wifi_config(veto, ltf_window="default", thresh512=cases.WIFI_T512):
+    if ltf_window == "default":
+        ltf_window = WINDOW["value"]
+    return model.WifiConfig(enable=True, thresh128=cases.WIFI_T128, thresh512=thresh512,
                             rmin128=cases.WIFI_RMIN128, rmin512=cases.WIFI_RMIN512,
-                            plateau_stf=cases.WIFI_PLATEAU_STF, plateau_ltf=cases.WIFI_PLATEAU_LTF, veto=veto)
+                            plateau_stf=cases.WIFI_PLATEAU_STF, plateau_ltf=cases.WIFI_PLATEAU_LTF, veto=veto,
+                            ltf_window=ltf_window)
+
+
+def old_and_new(i, q, veto=cases.WIFI_VETO, thresh512=cases.WIFI_T512):
+    """Traces without the long-field window (release 1.1) and with it."""
+    return (model.run_wifi(i, q, wifi_config(veto, None, thresh512)),
+            model.run_wifi(i, q, wifi_config(veto, model.LTF_WINDOW, thresh512)))
 
 
 # signals
@@ -130,8 +144,9 @@ def sweep_veto(pool, seeds):
 
 # multi-packet BLE
 
-def free_trial(key):
-    count, seed = key
+# The band of one free trial: packets on any of the 40 BLE channels, with random access addresses, starting
+# within 8 us of each other. gen_cases.py's ble_false_ltf case replays these bands, so keep them as they are.
+def free_band(count, seed):
     rng = np.random.default_rng(seed)
     channels = rng.choice(40, size=count, replace=False)
     delays = rng.integers(0, 8 * signals.BLE_SYMBOL, size=count)
@@ -143,53 +158,128 @@ def free_trial(key):
         rf_mhz = signals.ble_channel_mhz(int(channel))
         band.add(signals.gfsk(bits), 1000 + int(delay), (rf_mhz - signals.BAND_CENTRE_MHZ) * 1e6, cases.BLE_AMPLITUDE)
         packets.append((rf_mhz, 1000 + int(delay)))
-    trace = model.run_wifi(*band.samples(cases.NOISE_RMS), wifi_config(cases.WIFI_VETO))
-    return key, packets, trace.ltf, len(trace.detections), int(trace.count512.max()), int(trace.count128.max())
+    i, q = band.samples(cases.NOISE_RMS)
+    return i, q, packets
+
+
+def free_seed(count, seed):
+    return 20000 + 1000 * count + seed
+
+
+def free_trial(key):
+    count, seed = key
+    i, q, packets = free_band(count, seed)
+    old, new = old_and_new(i, q)
+    return (key, packets, old.ltf, new.ltf, len(old.detections), len(new.detections),
+            int(old.count512.max()), int(old.count128.max()))
 
 
 def trials_like_case(count, number, seed):
     case = cases.ble_multi({count: number}, seed)
     i, q = case.band.samples(cases.NOISE_RMS)
-    trace = model.run_wifi(i, q, wifi_config(cases.WIFI_VETO))
-    found = 0
+    found = []
     longest = 0
-    for start, end, _, _ in case.trials:
-        stop = end + cases.MULTI_GAP
-        found += any(start <= n < stop for n in trace.ltf)
-        longest = max(longest, int(trace.count512[start:stop].max()))
+    for trace in old_and_new(i, q):
+        found.append(0)
+        for start, end, _, _ in case.trials:
+            stop = end + cases.MULTI_GAP
+            found[-1] += any(start <= n < stop for n in trace.ltf)
+            longest = max(longest, int(trace.count512[start:stop].max()))
     return count, number, found, longest, len(trace.detections)
 
 
 def sweep_multi(pool, trials, case_trials):
+    began = time.time()
     print(f"trials as in the case (lanes on channels {', '.join(str(c) for c in cases.MULTI_CHANNELS)}, seed 24)")
     for count, number, found, longest, detections in pool.starmap(trials_like_case, [(2, case_trials, 24), (3, case_trials, 24)]):
-        print(f"  {count} packets: false wifi_ltf in {found} of {number}, wifi_det {detections}, "
-              f"longest 512-lag plateau {longest}")
-    print("trials on any of the 40 BLE channels with random access addresses")
+        print(f"  {count} packets: false wifi_ltf in {found[0]} of {number} without the window (release 1.1), "
+              f"{found[1]} with it, wifi_det {detections}, longest 512-lag plateau {longest}")
+    print("trials on any of the 40 BLE channels with random access addresses, seeds 20000 + 1000 * count + seed")
+    failing = {}
+    left = 0
     for count in (2, 3, 4):
-        results = pool.map(free_trial, [(count, 20000 + 1000 * count + seed) for seed in range(trials)])
-        found = [r for r in results if r[2]]
-        print(f"  {count} packets: false wifi_ltf in {len(found)} of {trials}, wifi_det {sum(r[3] for r in results)}, "
-              f"longest 512-lag plateau {max(r[4] for r in results)}, longest 128-lag plateau {max(r[5] for r in results)}")
-        for key, packets, ltf, _, longest, _ in found:
+        results = pool.map(free_trial, [(count, free_seed(count, seed)) for seed in range(trials)])
+        old = [r for r in results if r[2]]
+        new = [r for r in results if r[3]]
+        left += len(new)
+        failing[count] = [r[0][1] for r in old]
+        print(f"  {count} packets: false wifi_ltf in {len(old)} of {trials} without the window (release 1.1), "
+              f"{len(new)} with it; wifi_det {sum(r[4] for r in results)} and {sum(r[5] for r in results)}, "
+              f"longest 512-lag plateau {max(r[6] for r in results)}, longest 128-lag plateau {max(r[7] for r in results)}")
+        for key, packets, ltf, _, _, _, longest, _ in old:
             first = min(start for _, start in packets)
             print(f"    seed {key[1]}: packets {', '.join(f'{mhz} MHz from {start}' for mhz, start in packets)}, "
                   f"wifi_ltf at {ltf} ({(ltf[0] - first) / signals.BLE_SYMBOL:.1f} bits after the first start), "
                   f"plateau {longest}")
-    return 0
+        for key, _, _, ltf, _, _, _, _ in new:
+            print(f"    seed {key[1]}: wifi_ltf at {ltf} with the window")
+    print("failing seeds without the window: " + "; ".join(f"{count} packets: {', '.join(map(str, seeds)) or 'none'}"
+                                                           for count, seeds in failing.items()))
+    print(f"{sum(len(seeds) for seeds in failing.values())} trials raise a false wifi_ltf without the window, "
+          f"{left} with it")
+    print(f"multi sweep took {time.time() - began:.0f} s")
+    return 1 if left else 0
+
+
+# real frames
+
+FRAME_LEVELS = ((300, cases.WIFI_T512), (500, cases.WIFI_T512), (20, 160), (23, 160), (26, 160), (29, 160))
+FRAME_LENGTH = 5200
+
+
+def frame_job(key):
+    channel, offset_hz, rms, thresh512, seed = key
+    band = signals.Band(FRAME_LENGTH, seed)
+    wave = signals.wifi_preamble(2, np.random.default_rng(seed))
+    rf_hz = (signals.wifi_channel_mhz(channel) - signals.BAND_CENTRE_MHZ) * 1e6 + offset_hz
+    band.add(wave, PREAMBLE_START, rf_hz, rms * np.sqrt(2))
+    old, new = old_and_new(*band.samples(cases.NOISE_RMS), thresh512=thresh512)
+    return key, old.detections, old.ltf, new.detections, new.ltf
+
+
+def sweep_frames(pool, seeds):
+    began = time.time()
+    keys = [(channel, offset, rms, thresh512, 7000 + 131 * seed + 13 * channel + rms)
+            for channel in range(1, 14) for offset in WIFI_OFFSETS for rms, thresh512 in FRAME_LEVELS
+            for seed in range(seeds)]
+    results = pool.map(frame_job, keys)
+    differ = [r for r in results if r[1] != r[3] or r[2] != r[4]]
+    print(f"{len(results)} legacy preambles: channels 1 to 13, offsets "
+          f"{', '.join(f'{o / 1e3:+.0f}' for o in WIFI_OFFSETS)} kHz, {seeds} seeds, at "
+          + ", ".join(f"{rms} rms (lag 512 threshold {thresh512})" for rms, thresh512 in FRAME_LEVELS))
+    ltf_start = PREAMBLE_START + STF_LENGTH
+    for rms, thresh512 in FRAME_LEVELS:
+        some = [r for r in results if r[0][2] == rms]
+        dets = sum(len(r[3]) == 1 and PREAMBLE_START <= r[3][0][0] < ltf_start for r in some)
+        ltfs = sum(len(r[4]) == 1 and ltf_start <= r[4][0] < ltf_start + STF_LENGTH for r in some)
+        gaps = [r[4][0] - r[3][0][0] for r in some if r[3] and r[4]]
+        print(f"  {rms} rms: wifi_det in the short field {dets} of {len(some)}, wifi_ltf in the long field "
+              f"{ltfs} of {len(some)}, other events {sum(len(r[3]) + len(r[4]) for r in some) - dets - ltfs}, "
+              f"wifi_ltf {min(gaps, default=0)} to {max(gaps, default=0)} samples after wifi_det")
+    for key, old_det, old_ltf, new_det, new_ltf in differ:
+        print(f"  DIFFERS channel {key[0]} offset {key[1] / 1e3:+.0f} kHz {key[2]} rms seed {key[4]}: "
+              f"without the window wifi_det {old_det} wifi_ltf {old_ltf}, with it {new_det} {new_ltf}")
+    print(f"{len(differ)} of {len(results)} frames differ with the window")
+    print(f"frame sweep took {time.time() - began:.0f} s")
+    return 1 if differ else 0
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("what", choices=["veto", "multi"])
+    parser.add_argument("what", choices=["veto", "multi", "frames"])
     parser.add_argument("--seeds", type=int, default=4)
     parser.add_argument("--trials", type=int, default=256)
     parser.add_argument("--case-trials", type=int, default=256)
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--no-window", action="store_true", help="veto sweep of release 1.1, without the long-field window")
     args = parser.parse_args()
+    if args.no_window:
+        WINDOW["value"] = None
     with Pool(args.threads) as pool:
         if args.what == "veto":
             return sweep_veto(pool, args.seeds)
+        if args.what == "frames":
+            return sweep_frames(pool, args.seeds)
         return sweep_multi(pool, args.trials, args.case_trials)
 
 

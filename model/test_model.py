@@ -81,6 +81,7 @@ class DirectWifi:
         self.tone_terms = {lag: deque([(2, 0)] * 512, maxlen=512) for lag in (32, 64)}
         self.stored = deque([0] * 16, maxlen=16)
         self.counts = [0, 0]
+        self.last_detection = None
         self.events = []
         self.record = []
 
@@ -140,7 +141,11 @@ class DirectWifi:
         if self.counts[0] == config.plateau_stf and self.counts[0] not in (0, last[0]):
             scaled = results[128][3]
             self.events.append((model.KIND_WIFI_DET, n, model.angle(scaled[0], scaled[1], 16)))
-        if self.counts[1] == config.plateau_ltf and self.counts[1] not in (0, last[1]):
+            self.last_detection = n
+        # wifi_ltf only at most ltf_window samples after a sample that raised wifi_det (None: release 1.1, no window)
+        in_window = config.ltf_window is None or (self.last_detection is not None
+                                                   and n - self.last_detection <= config.ltf_window)
+        if self.counts[1] == config.plateau_ltf and self.counts[1] not in (0, last[1]) and in_window:
             self.events.append((model.KIND_WIFI_LTF, n, 0))
         self.record.append((results[128][:3], results[512][:3], sizes[32], sizes[64], q128, q512,
                             tuple(self.counts)))
@@ -151,10 +156,10 @@ def wifi_test_config():
                             plateau_stf=300, plateau_ltf=340, veto=66)
 
 
-def preamble_stream(seed, length=4200, start=500, offset_hz=30e3):
+def preamble_stream(seed, length=4200, start=500, offset_hz=30e3, stf=True):
     band = signals.Band(length, seed)
     rng = np.random.default_rng(seed)
-    band.add(signals.wifi_preamble(1, rng), start, -30e6 + offset_hz, 300 * math.sqrt(2))
+    band.add(signals.wifi_preamble(1, rng, stf=stf), start, -30e6 + offset_hz, 300 * math.sqrt(2))
     return band.samples(4)
 
 
@@ -425,6 +430,82 @@ def test_zero_length_never_matches():
     config.plateau_ltf = 0
     trace = model.run_wifi(i, q, config)
     assert trace.count128.max() > 300 and not trace.detections and not trace.ltf
+
+
+# long-field window: wifi_ltf only within ltf_window samples after a sample that raised wifi_det
+
+def test_long_field_without_detection():
+    i, q = preamble_stream(12, stf=False)
+    old_config = wifi_test_config()
+    old_config.ltf_window = None
+    old = model.run_wifi(i, q, old_config)
+    new = model.run_wifi(i, q, wifi_test_config())
+    assert not old.detections and not new.detections
+    assert len(old.ltf) == 1 and 500 <= old.ltf[0] < 500 + 1280, old.ltf
+    assert new.ltf == [], new.ltf
+    assert np.array_equal(old.count512, new.count512)
+    for config, trace in ((old_config, old), (wifi_test_config(), new)):
+        direct = DirectWifi(config)
+        for n in range(len(i)):
+            direct.accept(n, int(i[n]), int(q[n]))
+        assert direct.events == [(model.KIND_WIFI_LTF, n, 0) for n in trace.ltf]
+
+
+# Zero samples with R_MIN of zero and WIFI_VETO at its top pass every rule but the metric, which the test
+# replaces with hand-made masks, so the plateau counters see a chosen qualifying sequence.
+def run_masks(masks, length, window=model.LTF_WINDOW):
+    config = model.WifiConfig(enable=True, thresh128=1, thresh512=2, rmin128=0, rmin512=0,
+                              plateau_stf=300, plateau_ltf=340, veto=511, ltf_window=window)
+    original = model.metric
+
+    def chosen(p_r, p_i, r, thresh):
+        scaled, _ = original(p_r, p_i, r, thresh)
+        return scaled, masks[{1: 128, 2: 512}[thresh]][:len(r)].copy()
+
+    model.metric = chosen
+    try:
+        zeros = np.zeros(length, np.int64)
+        return model.run_wifi(zeros, zeros, config)
+    finally:
+        model.metric = original
+
+
+def plateau_masks(length, stf_starts, ltf_ends):
+    masks = {128: np.zeros(length, bool), 512: np.zeros(length, bool)}
+    for start in stf_starts:
+        masks[128][start:start + 300] = True
+    for end in ltf_ends:
+        masks[512][end - 339:end + 1] = True
+    return masks
+
+
+def test_long_field_window_boundary():
+    length = 12000
+    detection = 1000 + 299
+    # the long field's counter reaches its length this many samples after the detection
+    for after, reported in ((340, True), (4095, True), (4096, False), (6000, False)):
+        masks = plateau_masks(length, [1000], [detection + after])
+        trace = run_masks(masks, length)
+        assert [n for n, _ in trace.detections] == [detection]
+        assert trace.count512[detection + after] == 340
+        assert trace.ltf == ([detection + after] if reported else []), (after, trace.ltf)
+        assert run_masks(masks, length, None).ltf == [detection + after]
+
+
+def test_long_field_window_restarts():
+    length = 16000
+    first, second = 1299, 1299 + 3000
+    # a second detection starts the window again, and each long field in it is reported
+    trace = run_masks(plateau_masks(length, [1000, 4000], [second + 2000, second + 4095, second + 4096 + 400]), length)
+    assert [n for n, _ in trace.detections] == [first, second]
+    assert trace.ltf == [second + 2000, second + 4095]
+    # without the second detection the window of the first has closed
+    trace = run_masks(plateau_masks(length, [1000], [second + 2000]), length)
+    assert trace.ltf == []
+    # a long field before any detection, or before the next one, is not reported
+    trace = run_masks(plateau_masks(length, [6000], [3000, 12000]), length)
+    assert [n for n, _ in trace.detections] == [6299] and trace.ltf == []
+    assert run_masks(plateau_masks(length, [6000], [3000, 12000]), length, None).ltf == [3000, 12000]
 
 
 def test_register_decoding():
