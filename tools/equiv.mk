@@ -72,3 +72,17 @@ equiv-reference: equiv-check-inputs
 	    > $(EQUIV_DIR)/reference/out/ref.log 2>&1 || \
 	    { tail -20 $(EQUIV_DIR)/reference/out/ref.log; echo "equiv reference: FAILED, no reference was written from the RTL"; exit 1; }
 	$(call equiv_run,reference,tools/equiv_job.yaml)
+
+# A proof that must fail: the netlist against RTL that it is known to differ from, such as a
+# patched layout against the RTL before the patch. Only a counterexample passes; a proof,
+# no answer or a crash fails.
+.PHONY: equiv-differs
+equiv-differs: equiv-check-inputs
+	@mkdir -p $(EQUIV_DIR)
+	@status=0; $(MAKE) --no-print-directory equiv-names > $(EQUIV_DIR)/differs.log 2>&1 || status=$$?; \
+	grep -E '^equiv names' $(EQUIV_DIR)/differs.log; \
+	grep -h 'diagnosis: points that differ' $(EQUIV_DIR)/names/out/eqcheck.out 2>/dev/null | head -3; \
+	if [ $$status -eq 0 ]; then echo "equiv-differs: FAILED, the netlist was proved equal"; exit 1; fi; \
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_DIR)/names/out/eqcheck.out 2>/dev/null || \
+	    { echo "equiv-differs: FAILED, the proof ended without a counterexample"; exit 1; }; \
+	echo "equiv-differs: passed, $(EQUIV_NETLIST) differs from the RTL with a counterexample"
