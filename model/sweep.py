@@ -237,8 +237,22 @@ def frame_job(key):
     return key, old.detections, old.ltf, new.detections, new.ltf
 
 
+# Below the levels of the cases the short field no longer raises wifi_det while the long field
+# still passes at lag 512, so the window costs those frames their wifi_ltf. Reported, not judged.
+WEAK_LEVELS = ((8, 160), (10, 160), (12, 160), (14, 160), (16, 160), (18, 160))
+
+
 def sweep_frames(pool, seeds):
     began = time.time()
+    weak = pool.map(frame_job, [(channel, offset, rms, thresh512, 7000 + 131 * seed + 13 * channel + rms)
+                                for channel in range(1, 14) for offset in WIFI_OFFSETS
+                                for rms, thresh512 in WEAK_LEVELS for seed in range(seeds)])
+    print("below the cases' levels, frames with wifi_det, and with wifi_ltf without the window (release 1.1) "
+          "and with it")
+    for rms, thresh512 in WEAK_LEVELS:
+        some = [r for r in weak if r[0][2] == rms]
+        print(f"  {rms} rms: wifi_det {sum(bool(r[3]) for r in some)}, wifi_ltf {sum(bool(r[2]) for r in some)} "
+              f"and {sum(bool(r[4]) for r in some)} of {len(some)}")
     keys = [(channel, offset, rms, thresh512, 7000 + 131 * seed + 13 * channel + rms)
             for channel in range(1, 14) for offset in WIFI_OFFSETS for rms, thresh512 in FRAME_LEVELS
             for seed in range(seeds)]
@@ -264,9 +278,74 @@ def sweep_frames(pool, seeds):
     return 1 if differ else 0
 
 
+# BLE bursts and tone pairs just after a real frame, which the window alone does not stop
+AFTER_FRAME_START = 400
+AFTER_STARTS = (3000, 3400, 3800, 4200)
+AFTER_WINDOWS = (None, 4095, model.LTF_WINDOW)
+
+
+def after_job(key):
+    kind, count, seed, start = key
+    length = start + cases.multi_trial_length() + 2000
+    band = signals.Band(length, seed)
+    if kind == "burst":
+        rng = np.random.default_rng(seed)
+        channels = rng.choice(40, size=count, replace=False)
+        delays = rng.integers(0, 8 * signals.BLE_SYMBOL, size=count)
+        for channel, delay in zip(channels, delays):
+            aa = int(rng.integers(0, 1 << 32))
+            bits = signals.ble_packet_bits(aa, [int(b) for b in rng.integers(0, 2, cases.MULTI_PAYLOAD)])
+            rf_mhz = signals.ble_channel_mhz(int(channel))
+            band.add(signals.gfsk(bits), start - 1000 + int(delay), (rf_mhz - signals.BAND_CENTRE_MHZ) * 1e6,
+                     cases.BLE_AMPLITUDE)
+    else:
+        for rf_mhz in (2420, 2424):
+            band.add(signals.tone(1500, signals.BLE_DEVIATION), start, (rf_mhz - signals.BAND_CENTRE_MHZ) * 1e6,
+                     cases.BLE_AMPLITUDE)
+    wave = signals.wifi_preamble(0, np.random.default_rng(seed))
+    band.add(wave, AFTER_FRAME_START, (signals.wifi_channel_mhz(6) - signals.BAND_CENTRE_MHZ) * 1e6,
+             cases.WIFI_RMS * np.sqrt(2))
+    i, q = band.samples(cases.NOISE_RMS)
+    frame_end = AFTER_FRAME_START + STF_LENGTH + STF_LENGTH
+    found = []
+    for window in AFTER_WINDOWS:
+        trace = model.run_wifi(i, q, wifi_config(cases.WIFI_VETO, window))
+        own = [n for n in trace.ltf if n < frame_end + 200]
+        found.append((len(own), len(trace.ltf) - len(own)))
+    return key, found
+
+
+def sweep_after(pool, failing):
+    began = time.time()
+    keys = [("burst", count, seed, start) for count, seeds in failing.items() for seed in seeds
+            for start in AFTER_STARTS]
+    keys += [("tones", 0, 9100 + k, start) for k in range(4) for start in AFTER_STARTS]
+    results = pool.map(after_job, keys)
+    print(f"a legacy preamble on channel 6 from sample {AFTER_FRAME_START}, then the bursts of the "
+          f"{sum(len(s) for s in failing.values())} failing trials or a tone pair at 2420 and 2424 MHz, "
+          f"starting at {', '.join(map(str, AFTER_STARTS))}")
+    worst = 0
+    for index, window in enumerate(AFTER_WINDOWS):
+        name = "no window (release 1.1)" if window is None else f"window {window}"
+        for kind in ("burst", "tones"):
+            some = [r for r in results if r[0][0] == kind]
+            lost = sum(r[1][index][0] == 0 for r in some)
+            extra = sum(r[1][index][1] > 0 for r in some)
+            print(f"  {name}, {kind}: the frame's own wifi_ltf missing in {lost} of {len(some)}, "
+                  f"a further wifi_ltf in {extra}")
+            if window == model.LTF_WINDOW:
+                worst += extra
+    print(f"after-frame sweep took {time.time() - began:.0f} s")
+    return 1 if worst else 0
+
+
+FAILING_SEEDS = {3: [23212, 23665, 23735, 23839, 24169, 24526, 24840, 24949, 25042],
+                 4: [24043, 24243, 24766, 24779, 24823, 25590, 25620, 25661, 25680, 25743]}
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("what", choices=["veto", "multi", "frames"])
+    parser.add_argument("what", choices=["veto", "multi", "frames", "after"])
     parser.add_argument("--seeds", type=int, default=4)
     parser.add_argument("--trials", type=int, default=256)
     parser.add_argument("--case-trials", type=int, default=256)
@@ -280,6 +359,8 @@ def main():
             return sweep_veto(pool, args.seeds)
         if args.what == "frames":
             return sweep_frames(pool, args.seeds)
+        if args.what == "after":
+            return sweep_after(pool, FAILING_SEEDS)
         return sweep_multi(pool, args.trials, args.case_trials)
 
 

@@ -483,7 +483,8 @@ def test_long_field_window_boundary():
     length = 12000
     detection = 1000 + 299
     # the long field's counter reaches its length this many samples after the detection
-    for after, reported in ((340, True), (4095, True), (4096, False), (6000, False)):
+    window = model.LTF_WINDOW
+    for after, reported in ((340, True), (window, True), (window + 1, False), (window + 2000, False)):
         masks = plateau_masks(length, [1000], [detection + after])
         trace = run_masks(masks, length)
         assert [n for n, _ in trace.detections] == [detection]
@@ -496,9 +497,10 @@ def test_long_field_window_restarts():
     length = 16000
     first, second = 1299, 1299 + 3000
     # a second detection starts the window again, and each long field in it is reported
-    trace = run_masks(plateau_masks(length, [1000, 4000], [second + 2000, second + 4095, second + 4096 + 400]), length)
+    window = model.LTF_WINDOW
+    trace = run_masks(plateau_masks(length, [1000, 4000], [second + 1600, second + window, second + window + 401]), length)
     assert [n for n, _ in trace.detections] == [first, second]
-    assert trace.ltf == [second + 2000, second + 4095]
+    assert trace.ltf == [second + 1600, second + window]
     # without the second detection the window of the first has closed
     trace = run_masks(plateau_masks(length, [1000], [second + 2000]), length)
     assert trace.ltf == []
