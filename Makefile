@@ -20,6 +20,7 @@ include tools/equiv.mk
 include formal/model.mk
 include formal/mutant.mk
 include tools/mutant.mk
+include flow/eco.mk
 
 .PHONY: kit synth floorplan place cts grt route routed-def eco-parasitics eco
 .PHONY: place-def place-timing picture check-cells check-cells-route check-floorplan flow-checks
@@ -155,6 +156,11 @@ final: eco
 
 # hand-off views: timing models, abstract, GDS, netlists, SPEF, constraints and scan
 # Every timing view comes from the sign-off extraction of the final layout, one SPEF a corner.
+# The views are those of the ECO's layout, release 1.2.
+VIEW_FINAL := eco-final
+VIEW_FLOW := $(ECO_FLOW)
+VIEW_FINAL_RESULTS := $(ECO_FINAL_RESULTS)
+VIEW_CONFIG := $(ECO_CONFIG)
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := slow typ fast
@@ -173,35 +179,35 @@ VIEW_ASYNC_PORTS := rst_n aresetn
 
 .PHONY: view-parasitics view-sdc view-files check-views
 
-view-parasitics: final
-	@$(STAGE) view-parasitics --inputs $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds \
-	    $(SIGNOFF_CONFIG) signoff/pdet.limits.toml --outputs $(VIEW_SPEFS) -- \
-	    signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD_DIR)/signoff/views
+view-parasitics: $(VIEW_FINAL)
+	@$(STAGE) view-parasitics --inputs $(VIEW_FLOW)/final.def $(VIEW_FLOW)/final.v $(VIEW_FLOW)/final.gds \
+	    $(VIEW_CONFIG) signoff/pdet.limits.toml --outputs $(VIEW_SPEFS) -- \
+	    signoff run $(VIEW_CONFIG) --only parasitics --out $(BUILD_DIR)/signoff/views
 
 # constraints of each mode and corner, with the mean register arrival resolved
 # $(call view_sdc,MODE,CORNER)
-view_sdc = ARRIVAL_LIBS="$(CORNER_LIBS_$(2))" ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(VIEW_SPEF_$(2)) \
+view_sdc = ARRIVAL_LIBS="$(CORNER_LIBS_$(2))" ODB=$(VIEW_FINAL_RESULTS)/6_final.odb SPEF=$(VIEW_SPEF_$(2)) \
     ARRIVAL_SDC=flow/sdc/$(1).sdc ARRIVAL_FILE=$(VIEW_WORK)/arrival_$(1)_$(2).txt \
     $(PNR_ARRIVAL) > $(VIEW_WORK)/arrival_$(1)_$(2).log 2>&1 || { tail -3 $(VIEW_WORK)/arrival_$(1)_$(2).log; exit 1; }; \
     tclsh flow/scripts/resolve_sdc.tcl $(FLOW_SDC) $(1) $(VIEW_WORK)/arrival_$(1)_$(2).txt $(VIEWS_DIR)/pdet_$(1)_$(2).sdc || exit 1;
 
 view-sdc: view-parasitics
-	@$(STAGE) view-sdc --inputs $(FINAL_RESULTS)/6_final.odb $(VIEW_SPEFS) $(FLOW_SDC) flow/sdc/func.sdc flow/sdc/shift.sdc \
+	@$(STAGE) view-sdc --inputs $(VIEW_FINAL_RESULTS)/6_final.odb $(VIEW_SPEFS) $(FLOW_SDC) flow/sdc/func.sdc flow/sdc/shift.sdc \
 	    flow/scripts/clock_arrival.tcl flow/scripts/resolve_sdc.tcl --outputs $(VIEW_SDCS) -- \
 	    sh -c 'mkdir -p $(VIEW_WORK); $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(call view_sdc,$(mode),$(corner))))'
 
 # timing model of each corner; abstract and netlists with the slow one
 # $(call view_model,CORNER)
-view_model = VIEW_CORNER=$(1) VIEW_LIBS="$(CORNER_LIBS_$(1))" ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(VIEW_SPEF_$(1)) \
+view_model = VIEW_CORNER=$(1) VIEW_LIBS="$(CORNER_LIBS_$(1))" ODB=$(VIEW_FINAL_RESULTS)/6_final.odb SPEF=$(VIEW_SPEF_$(1)) \
     VIEW_SDC=$(VIEWS_DIR)/pdet_func_$(1).sdc OUTPUT=$(VIEWS_DIR) $(if $(filter slow,$(1)),VIEW_PHYSICAL=1) \
     $(PNR_VIEWS) > $(VIEW_WORK)/views_$(1).log 2>&1 || { tail -3 $(VIEW_WORK)/views_$(1).log; exit 1; }; \
     cp $(VIEW_SPEF_$(1)) $(VIEWS_DIR)/pdet_$(1).spef || exit 1;
 
 view-files: view-sdc
-	@$(STAGE) view-files --inputs $(FINAL_RESULTS)/6_final.odb $(VIEW_SPEFS) $(VIEW_SDCS) $(FLOW_BUILD)/final.gds \
+	@$(STAGE) view-files --inputs $(VIEW_FINAL_RESULTS)/6_final.odb $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_FLOW)/final.gds \
 	    flow/scripts/views.tcl flow/scripts/scan_stil.py checks/scan_shift.py $(KIT_LIBERTY) --outputs $(VIEW_FILES) -- \
 	    sh -c '$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(corner))) \
-	    cp $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/pdet.gds && \
+	    cp $(VIEW_FLOW)/final.gds $(VIEWS_DIR)/pdet.gds && \
 	    python3 flow/scripts/scan_stil.py --netlist $(VIEWS_DIR)/pdet.v --liberty $(KIT_LIBERTY) --top $(TOP) \
 	    --chains $(SCAN_CHAINS) --out $(VIEWS_DIR)/pdet.stil > $(VIEW_WORK)/scan_stil.log 2>&1 || { cat $(VIEW_WORK)/scan_stil.log; exit 1; }'
 	@tail -1 $(VIEW_WORK)/scan_stil.log
@@ -210,7 +216,7 @@ view-files: view-sdc
 VIEW_CHECKS := $(BUILD_DIR)/checks/views
 # $(call view_timing,CORNER,DRIVEN,SIDE,OUTPUT)
 view_timing = TIMING_LIBS="$(CORNER_LIBS_$(1))" TIMING_SDC=$(VIEWS_DIR)/pdet_func_$(1).sdc TIMING_SKIP="$(VIEW_ASYNC_PORTS)" \
-    TIMING_DRIVEN=$(2) TIMING_SIDE=$(3) TIMING_REPORT=$(4).txt ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(VIEW_SPEF_$(1)) \
+    TIMING_DRIVEN=$(2) TIMING_SIDE=$(3) TIMING_REPORT=$(4).txt ODB=$(VIEW_FINAL_RESULTS)/6_final.odb SPEF=$(VIEW_SPEF_$(1)) \
     MODEL_LIB=$(VIEWS_DIR)/pdet_$(1).lib WRAPPER=$(VIEW_CHECKS)/model_top.v WRAPPER_TOP=pdet_model \
     $(PNR_VIEW_TIMING) > $(4).log 2>&1;
 # The check holds each model to flat timing with the ideal input edge it was written with.
@@ -293,7 +299,7 @@ pin-placement:
 # sign-off
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-.PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff worst-paths gds-picture pin-table count-wrap
+.PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff signoff-base worst-paths gds-picture pin-table count-wrap
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -308,18 +314,27 @@ layout-check: route-def
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_BUILD)/route --only placement,macros,grid,routing,slack,sdc,constrained,exceptions \
 	    --out $(SIGNOFF_OUT)/layout
 
-ci: bench count-wrap model-test reset-xcheck early check-floorplan check-cells layout-check check-cells-route
-	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/route.v
-	$(MAKE) equiv NETLIST=$(FLOW_BUILD)/route.v
+# Release 1.1's layout is built and checked through placement, and the ECO of release 1.2
+# is applied to its routed database and checked and proved in eco-ci.
+ci: model-test early check-floorplan check-cells
+	$(MAKE) eco-ci
 
 # worst endpoints of the last whole sign-off, for the run records
+WORST_PATHS_RUN ?= pdet_eco
 worst-paths:
-	python3 flow/scripts/worst_paths.py --timing $(SIGNOFF_OUT)/pdet/timing --mode func
-	python3 flow/scripts/worst_paths.py --timing $(SIGNOFF_OUT)/pdet/timing --mode shift
+	python3 flow/scripts/worst_paths.py --timing $(SIGNOFF_OUT)/$(WORST_PATHS_RUN)/timing --mode func
+	python3 flow/scripts/worst_paths.py --timing $(SIGNOFF_OUT)/$(WORST_PATHS_RUN)/timing --mode shift
 
 # The own checks run even when the sign-off command fails, and the target fails
-# if either does.
-signoff: final
+# if either does. signoff signs off release 1.2, the ECO's layout, and signoff-base
+# release 1.1's.
+signoff: eco-final eco-source
+	@status=0; \
+	signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/pdet_eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+signoff-base: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/pdet || status=1; \
 	$(MAKE) -k check-cells-final reset-xcheck count-wrap check-floorplan hold-buffers clock-insertion || status=1; \

@@ -22,14 +22,14 @@
    end
  
 +  // long field window
-+  // A long field is reported only in the 4,095 samples after a detection, because a
-+  // preamble's long field follows its short one. Several BLE packets on the air together
-+  // can pass the 512-lag metric without a short field.
++  // A long field is reported only in the 2,560 samples after a detection, the length of
++  // both training fields, because a preamble's long field follows its short one. Several
++  // BLE packets on the air together can pass the 512-lag metric without a short field.
 +  always_ff @(posedge gated_clk) begin
 +    if (clear) begin
 +      ltf_window <= '0;
 +    end else if (detect) begin
-+      ltf_window <= '1;
++      ltf_window <= 12'd2560;
 +    end else if (valid[9] && ltf_window != '0) begin
 +      ltf_window <= ltf_window - 1'b1;
 +    end

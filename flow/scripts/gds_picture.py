@@ -55,8 +55,33 @@ node.dither_pattern = 0
 node.transparent = False
 view.insert_layer(view.end_layers(), node)
 
+# cells that an ECO added, as red boxes over everything
+marks_file = os.environ.get("MARKS", "")
+if marks_file:
+    marked = layout.layer(pya.LayerInfo(1001, 0, "marks"))
+    marks = 0
+    with open(marks_file) as stream:
+        for line in stream:
+            x0, y0, x1, y1 = (float(value) for value in line.split()[:4])
+            top.shapes(marked).insert(pya.DBox(x0, y0, x1, y1))
+            marks += 1
+    if not marks:
+        fail(f"no mark in {marks_file}")
+    node = pya.LayerPropertiesNode()
+    node.source = "1001/0@1"
+    node.fill_color = 0xe02020
+    node.frame_color = 0x800000
+    node.dither_pattern = 0
+    node.transparent = False
+    view.insert_layer(view.end_layers(), node)
+
 view.zoom_fit()
 box = top.dbbox()
+zoom = os.environ.get("ZOOM", "")
+if zoom:
+    x0, y0, x1, y1 = (float(value) for value in zoom.split())
+    box = pya.DBox(x0, y0, x1, y1)
+    view.zoom_box(box)
 height = round(width * box.height() / box.width())
 view.save_image(image, width, height)
 print(f"{image}: {width} x {height} pixels, top cell {top.name}, {box.width():.2f} x {box.height():.2f} um, {macros} macros")

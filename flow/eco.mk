@@ -1,0 +1,147 @@
+# functional ECO on the routed layout of release 1.1
+# The RTL and test changes are patches in eco/, applied to a copy under build/eco/src. The
+# release's own database is built as before and stays as it is; the ECO works on a copy.
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_SOURCE_REL := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN_JSON := $(ECO_DIR)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/pdet.v
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_RESULTS := $(ECO_FLOW)/results
+ECO_FINAL_RESULTS := $(ECO_FLOW)/final/results
+ECO_CONFIG := signoff/pdet_eco.toml
+ECO_STAGE = python3 flow/scripts/stage.py --stamps $(ECO_DIR)/stamps
+ECO_CASES := ble_false_ltf
+# the patch's test, run ahead of the release's test that prints the same figure
+ECO_BENCH := --test false_ltf --ahead-of multi --plusargs "+cases=$(ECO_SOURCE_REL)/tests/cases/"
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE_REL)/,$(RTL_FILES))
+ECO_LIBERTY = $(SYNTH_LIBS)
+ECO_ORFS = $(call ORFS_MAKE_IN,$(ECO_RESULTS),$(ECO_FLOW))
+ECO_FINAL_ORFS = $(call ORFS_MAKE_IN,$(ECO_FINAL_RESULTS),$(ECO_FLOW)/final)
+ECO_PARASITICS := $(BUILD_DIR)/signoff/eco-patch/parasitics
+ECO_PATCH_SPEFS := $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef
+
+.PHONY: eco-source eco-synth eco-cones eco-patch eco-routed-def eco-patch-parasitics eco-repair eco-final eco-route-def
+
+# patched copy of the RTL, bench and model, the cases that only the patch has, and design.json
+eco-source:
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in eco/"; exit 1; }
+	@mkdir -p $(ECO_DIR)
+	@$(ECO_STAGE) source --inputs $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(DESIGN_JSON) \
+	    $(wildcard tests/cases/*/*) \
+	    flow/scripts/eco_design.py --outputs $(ECO_DESIGN_JSON) -- \
+	    sh -c 'rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl tb model tests $(ECO_SOURCE)/ && \
+	    for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done && \
+	    $(if $(ECO_CASES),python3 $(ECO_SOURCE)/model/gen_cases.py --out $(ECO_SOURCE)/tests/cases $(ECO_CASES) &&) \
+	    python3 flow/scripts/eco_design.py $(DESIGN_JSON) --source $(ECO_SOURCE_REL) $(ECO_BENCH) --out $(ECO_DESIGN_JSON)'
+
+# synthesis of the patched RTL, with the release's script
+eco-synth: eco-source
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) FLOW_BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)"
+
+# changed registers and their cones
+eco-cones: eco-synth
+	@$(ECO_STAGE) cones --inputs $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_LIBERTY) flow/scripts/eco_cones.py \
+	    --outputs $(ECO_DIR)/cones.tcl $(ECO_DIR)/cones.txt -- \
+	    python3 flow/scripts/eco_cones.py --liberty $(ECO_LIBERTY) --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) \
+	    --tcl $(ECO_DIR)/cones.tcl --report $(ECO_DIR)/cones.txt
+
+# the cones copied into the release's routed database, placed and routed
+eco-patch: final eco-cones
+	@$(ECO_STAGE) patch --inputs $(FLOW_CONFIG) flow/scripts/eco_patch.tcl flow/scripts/fastroute.tcl flow/scripts/dont_use.tcl \
+	    $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.sdc $(ECO_DIR)/cones.tcl \
+	    --outputs $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc -- \
+	    sh -c 'mkdir -p $(ECO_RESULTS) && cp $(FINAL_RESULTS)/6_final.odb $(ECO_RESULTS)/6_start.odb && \
+	    cp $(FINAL_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_start.sdc && \
+	    ECO_CONES=$(ECO_DIR)/cones.tcl $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_patch.tcl) RUN_LOG_NAME_STEM=5_patch'
+
+eco-routed-def: eco-patch
+	@$(ECO_STAGE) routed-def --inputs $(ECO_RESULTS)/5_route.odb flow/scripts/write_def.tcl \
+	    --outputs $(ECO_FLOW)/routed.def $(ECO_FLOW)/routed.v -- \
+	    sh -c 'ODB=$(ECO_RESULTS)/5_route.odb OUTPUT=$(ECO_FLOW)/routed $(PNR_EXPORT) > $(ECO_FLOW)/routed_def.log 2>&1'
+
+# timing repair of the patched layout from its sign-off extraction, as in the release's flow
+eco-patch-parasitics: eco-routed-def
+	@$(ECO_STAGE) patch-parasitics --inputs $(ECO_FLOW)/routed.def $(ECO_FLOW)/routed.v $(ECO_CONFIG) \
+	    signoff/pdet.limits.toml --outputs $(ECO_PATCH_SPEFS) -- \
+	    signoff run $(ECO_CONFIG) -D layout=$(ECO_FLOW)/routed --only parasitics --out $(BUILD_DIR)/signoff/eco-patch
+
+eco-repair: eco-patch-parasitics
+	@$(ECO_STAGE) repair --inputs $(FLOW_CONFIG) flow/scripts/eco.tcl flow/scripts/fastroute.tcl flow/scripts/dont_use.tcl \
+	    $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_PATCH_SPEFS) \
+	    --outputs $(ECO_RESULTS)/5_eco.odb -- \
+	    env ECO_SLOW_SPEF=$(word 1,$(ECO_PATCH_SPEFS)) ECO_FAST_SPEF=$(word 2,$(ECO_PATCH_SPEFS)) \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_eco
+
+# fill, final report and GDS of the ECO
+eco-final: eco-repair
+	@$(ECO_STAGE) final --inputs $(FLOW_CONFIG) $(ECO_RESULTS)/5_eco.odb $(ECO_RESULTS)/5_route.sdc \
+	    --outputs $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.gds -- \
+	    sh -c 'mkdir -p $(ECO_FINAL_RESULTS) && cp $(ECO_RESULTS)/5_eco.odb $(ECO_FINAL_RESULTS)/5_route.odb && \
+	    cp $(ECO_RESULTS)/5_route.sdc $(ECO_FINAL_RESULTS)/5_route.sdc && $(ECO_FINAL_ORFS) do-finish do-gds && \
+	    cp $(ECO_FINAL_RESULTS)/6_final.def $(ECO_FLOW)/final.def && \
+	    cp $(ECO_FINAL_RESULTS)/6_final.v $(ECO_FLOW)/final.v && cp $(ECO_FINAL_RESULTS)/6_final.gds $(ECO_FLOW)/final.gds'
+
+# routed netlist of the ECO, before fill, for the proofs in CI
+eco-route-def: eco-repair
+	@$(ECO_STAGE) route-def --inputs $(ECO_RESULTS)/5_eco.odb flow/scripts/write_def.tcl \
+	    --outputs $(ECO_FLOW)/route.def $(ECO_FLOW)/route.v -- \
+	    sh -c 'ODB=$(ECO_RESULTS)/5_eco.odb OUTPUT=$(ECO_FLOW)/route $(PNR_EXPORT) > $(ECO_FLOW)/route_def.log 2>&1'
+
+# The ECO's netlist is proved equal to the patched RTL, and must differ from release 1.1's.
+ECO_EQUIV_NETLIST = $(or $(NETLIST),$(ECO_FLOW)/route.v)
+
+.PHONY: eco-equiv eco-bench eco-checks eco-layout-check eco-picture
+
+eco-equiv:
+	@$(MAKE) --no-print-directory equiv NETLIST=$(ECO_EQUIV_NETLIST) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	    RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(ECO_DIR)/equiv
+	@$(MAKE) --no-print-directory equiv-differs NETLIST=$(ECO_EQUIV_NETLIST) EQUIV_DIR=$(ECO_DIR)/equiv-release
+
+# the patched RTL with the locked bench and the false long-field run
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco-function
+
+eco-layout-check: eco-route-def
+	signoff run $(ECO_CONFIG) -D layout=$(ECO_FLOW)/route --only frozen,placement,macros,grid,routing,slack,sdc,constrained,exceptions \
+	    --out $(SIGNOFF_OUT)/eco-layout
+
+# the own checks on the ECO's layout and patched RTL; each runs, and the target fails if any does
+eco-checks: eco-final
+	@status=0; \
+	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
+	    --netlist $(ECO_FLOW)/final.v --gds $(ECO_FLOW)/final.gds || status=1; \
+	python3 checks/floorplan_check.py --def $(ECO_FLOW)/final.def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	    --config flow/config.mk --outline flow/design.mk --scan-chains 16 || status=1; \
+	python3 checks/hold_buffers.py --def $(ECO_FLOW)/final.def --lef $(CELL_LEF) $(SRAM_LEFS) || status=1; \
+	$(MAKE) --no-print-directory clock-insertion CLOCK_ODB=$(ECO_FINAL_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory -k reset-xcheck count-wrap RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck-netlist NETLIST=$(ECO_FLOW)/final.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_FLOW)/final.v SCAN_REPORT= || status=1; \
+	exit $$status
+
+# pictures of the ECO's layout with the added cells marked: the die, and the patch's region
+eco-picture: eco-final
+	@python3 flow/scripts/eco_marks.py --start $(FLOW_BUILD)/final.def --def $(ECO_FLOW)/final.def \
+	    --out $(ECO_DIR)/marks.txt --zoom $(ECO_DIR)/zoom.txt
+	@GDS=$(ECO_FLOW)/final.gds IMAGE=$(ECO_DIR)/eco_die.png LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
+	    SHOWN_LAYERS="10 30 50" MARKS=$(ECO_DIR)/marks.txt QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/gds_picture.py
+	@GDS=$(ECO_FLOW)/final.gds IMAGE=$(ECO_DIR)/eco_region.png LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
+	    SHOWN_LAYERS="10 30 50" MARKS=$(ECO_DIR)/marks.txt ZOOM="$$(cat $(ECO_DIR)/zoom.txt)" WIDTH=900 \
+	    QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/gds_picture.py
+
+# CI on release 1.2: the patched RTL's bench, coverage and mutants, the ECO's routed layout,
+# its cells and scan chains, and both proofs
+.PHONY: eco-ci
+eco-ci: eco-route-def
+	@status=0; \
+	$(MAKE) --no-print-directory eco-bench || status=1; \
+	$(MAKE) --no-print-directory -k reset-xcheck count-wrap RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	$(MAKE) --no-print-directory eco-layout-check || status=1; \
+	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
+	    --netlist $(ECO_FLOW)/route.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_FLOW)/route.v SCAN_REPORT= || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	exit $$status

@@ -1,0 +1,52 @@
+#!/usr/bin/env python3
+"""Boxes around the cells that an ECO added, for the layout picture."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def components(path):
+    text = Path(path).read_text()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not units or not section:
+        sys.exit(f"eco_marks: {path} has no units or no components")
+    scale = int(units.group(1))
+    cells = {}
+    for m in re.finditer(r"-\s+(\S+)\s+(\S+)(.*?);", section.group(1), re.S):
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", m.group(3))
+        if place:
+            cells[m.group(1)] = (m.group(2), int(place.group(1)) / scale, int(place.group(2)) / scale)
+    return cells
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True, help="DEF of the layout before the ECO")
+    parser.add_argument("--def", dest="final", required=True, help="DEF of the layout after the ECO")
+    parser.add_argument("--size", type=float, default=24.0, help="side of a mark in um")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--zoom", help="file for a box around every mark, 60 um wider on each side")
+    args = parser.parse_args()
+    before = components(args.start)
+    after = components(args.final)
+    added = {name: item for name, item in after.items()
+             if name not in before and not re.match(r"sg13g2_(fill|decap)", item[0])}
+    if not added:
+        sys.exit("eco_marks: the ECO added no cell")
+    half = args.size / 2
+    lines = [f"{x - half:.3f} {y - half:.3f} {x + half:.3f} {y + half:.3f} {name}" for name, (_, x, y) in sorted(added.items())]
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    xs = [x for _, x, _ in added.values()]
+    ys = [y for _, _, y in added.values()]
+    if args.zoom:
+        Path(args.zoom).write_text(f"{min(xs) - 60:.1f} {min(ys) - 60:.1f} {max(xs) + 60:.1f} {max(ys) + 60:.1f}\n")
+    print(f"eco_marks: {len(added)} added cells between x {min(xs):.1f} and {max(xs):.1f} um, "
+          f"y {min(ys):.1f} and {max(ys):.1f} um")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

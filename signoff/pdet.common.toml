@@ -1,0 +1,61 @@
+include = "signoff/pdet.limits.toml"
+patience = 3
+
+# power on the workload: 10% below the 217.68 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 195
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "outside reset pins, each entering its own two-flop synchronizer"
+
+[decks]
+extra_rules = false
+
+# The locked limits give the scan ports no budget in func and no port a budget
+# in shift. Scan ports keep a small budget in func so that their hold paths are
+# repaired, and in shift every port gets a quarter of the 40 ns tester period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[allow]]
+what = "constant_output"
+names = ["wifi_cfo[0]"]
+reason = "every step angle of the 16-step CORDIC is added or taken away, so bit 0 of the angle is the fixed parity of the odd step angles"
