@@ -74,15 +74,20 @@ equiv-reference: equiv-check-inputs
 	$(call equiv_run,reference,tools/equiv_job.yaml)
 
 # A proof that must fail: the netlist against RTL that it is known to differ from, such as a
-# patched layout against the RTL before the patch. Only a counterexample passes; a proof,
-# no answer or a crash fails.
+# patched layout against the RTL before the patch. It passes on a counterexample, or where
+# the proof by name stops because registers of the netlist have no partner in the RTL, as
+# registers that a patch adds have none. A proof, a budget run out or a crash fails.
 .PHONY: equiv-differs
 equiv-differs: equiv-check-inputs
 	@mkdir -p $(EQUIV_DIR)
 	@status=0; $(MAKE) --no-print-directory equiv-names > $(EQUIV_DIR)/differs.log 2>&1 || status=$$?; \
-	grep -E '^equiv names' $(EQUIV_DIR)/differs.log; \
-	grep -h 'diagnosis: points that differ' $(EQUIV_DIR)/names/out/eqcheck.out 2>/dev/null | head -3; \
+	log=$(EQUIV_DIR)/names/out/eqcheck.out; \
+	grep -E '^equiv names' $(EQUIV_DIR)/differs.log | grep -v FAILED; \
+	grep -h -m1 -E 'diagnosis: (points that differ|registers without partner)' $$log 2>/dev/null | sed 's/^.*diagnosis: /equiv-differs: /'; \
 	if [ $$status -eq 0 ]; then echo "equiv-differs: FAILED, the netlist was proved equal"; exit 1; fi; \
-	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_DIR)/names/out/eqcheck.out 2>/dev/null || \
-	    { echo "equiv-differs: FAILED, the proof ended without a counterexample"; exit 1; }; \
-	echo "equiv-differs: passed, $(EQUIV_NETLIST) differs from the RTL with a counterexample"
+	if grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $$log 2>/dev/null; then \
+	    echo "equiv-differs: passed, $(EQUIV_NETLIST) differs from the RTL with a counterexample"; \
+	elif grep -q 'Verdict: INCONCLUSIVE (exit 2): unmatched-registers' $$log 2>/dev/null && \
+	    grep -q 'diagnosis: registers without partner' $$log; then \
+	    echo "equiv-differs: passed, $(EQUIV_NETLIST) holds registers that the RTL lacks"; \
+	else echo "equiv-differs: FAILED, the proof ended with neither a counterexample nor unpartnered registers"; exit 1; fi
