@@ -171,8 +171,8 @@ The reference model was swept over about 190 signals beyond the cases
 simultaneous BLE packets, Wi-Fi data). After the fix of S5,
 ``model/sweep.py`` sweeps the veto over 832 preambles and 2,400 tone pairs
 (``veto --seeds 16``) and the simultaneous packets over 2,048 trials of each
-size (``multi --trials 2048``). One weakness remains with the specified
-arithmetic.
+size (``multi --trials 2048``). The weakness below was open until release
+1.2.
 
 .. list-table::
    :header-rows: 1
@@ -187,17 +187,99 @@ arithmetic.
        bits repeat every three bits, close to the lag of 512, the 512-lag
        metric passes for up to 509 samples. In the three failing trials
        that were examined, |V| / 4 stayed at 60 to 64, under the threshold
-       of 66. A false ``wifi_ltf`` follows in 0 of 2,048 two-packet, 9 of
+       of 66. A false ``wifi_ltf`` followed in 0 of 2,048 two-packet, 9 of
        2,048 three-packet and 10 of 2,048 four-packet trials. With the
        128-sample veto at 124 it followed in 9, 9 and 5 of 256, and two
        two-packet trials also raised ``wifi_det``. A threshold of 60 still
        left 5 and 6 of 2,048.
      - medium
-     - Open. ``wifi_det`` is not affected (longest 128-lag run 476 of the
-       640 programmed). Case ``ble_multi`` records 32 two-packet and 32
-       three-packet trials, none with a false event, and ``test=multi``
-       holds the design to the specification's figure (0 of 64 in runs R9,
-       R10, R11 and R13).
+     - Fixed in release 1.2 by the long-field window (*pdet specification*,
+       section Qualification and plateaus): ``wifi_ltf`` only within 2,560
+       samples after a ``wifi_det``. No trial raised ``wifi_det`` (longest
+       128-lag run 476 of the 640 programmed), so the model now gives 0 of
+       2,048 for each size (``model/sweep.py multi --trials 2048``). The
+       patched bench's ``test=false_ltf`` replays the 19 failing trials and
+       16 more: 19 false ``wifi_ltf`` on the RTL of release 1.1, 0 on the
+       patched RTL and on the ECO's netlists.
+
+Review of the long-field window
+-------------------------------
+
+The window was reviewed from the specification alone by working concrete
+cases through it in the reference model, with the cases' thresholds. The
+first draft had a window of 4,095 samples. The findings below, and the changes
+they caused, are part of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - #
+     - case
+     - severity
+     - status
+   * - L1
+     - A legacy preamble on channel 6 from sample 400 raises ``wifi_det`` at
+       1,277 and its own ``wifi_ltf`` at 2,860. A four-packet burst (trial
+       24243) that starts just after the frame reaches the long-field length
+       at 5,143, 3,866 samples after the detection, inside a window of 4,095,
+       and raises a second, false ``wifi_ltf``. Trials 25680 and 24766 did
+       the same at 4,060 and 4,048; a tone pair at 2420 and 2424 MHz did at
+       2,949 with ``WIFI_VETO`` of 150 or more.
+     - medium
+     - Fixed: the window is 2,560 samples, the length of both training
+       fields. ``model/sweep.py after`` plays the 19 failing bursts and a
+       tone pair at four starts after a frame: a further ``wifi_ltf`` in 71 of
+       76 without a window, 11 of 76 with 4,095 and 0 with 2,560. The
+       frame's own ``wifi_ltf`` is lost in 15 of 76 in every variant, where
+       the burst overlaps the long field.
+   * - L2
+     - The window ties ``wifi_ltf`` to ``wifi_det``. Frames whose short field
+       is too weak for ``wifi_det`` lose the ``wifi_ltf`` that the long field
+       alone raised before. Of 208 preambles on channels 1 to 13 at each
+       level, 198 lose it at 8 rms, 208 at 10, 207 at 12, 127 at 14 and 21
+       at 16 rms (``model/sweep.py frames``). ``WIFI_PLATEAU.STF`` of zero or above the longest short-field
+       run (about 1,050) silences ``wifi_ltf`` too.
+     - medium
+     - Accepted and stated in the specification: a ``wifi_ltf`` without
+       ``wifi_det`` is what the fault looked like. The cases' levels (20 rms
+       and above) and the sweep's 1,248 preambles at 20 to 500 rms are
+       unchanged.
+   * - L3
+     - With ``WIFI_PLATEAU.LTF`` of 150 or 1, a clean frame raises
+       ``wifi_ltf`` twice, the first about 800 samples early from the short
+       field still in the 512-lag window. The interface said one pulse for
+       each long training field, the first draft "however many times".
+     - low
+     - Stated in the specification: one pulse for each long field with
+       lengths from about 192, and every pulse in the window reported. As
+       before the window.
+   * - L4
+     - "2L - 1 samples after the enable" did not say which lag; read with L
+       = 512 it predicts no detection for an enable 200 samples into a
+       frame, which the model detects.
+     - low
+     - The text names the 128-lag window, 255 samples after the enable.
+   * - L5
+     - The window's unit (samples or cycles), its counter, a write of 1 to
+       ``WIFI_CTRL`` while enabled, and the delay of ``wifi_ltf`` at its pin
+       were not stated, so the 2,560th sample could not be verified.
+     - low
+     - Stated: accepted samples, a counter of its own loaded at each
+       ``wifi_det``, no new enable, and the delay of ``wifi_det``.
+
+These cases held: the window's edge (with the first draft's window, a long
+field 4,094 and 4,095 samples after the detection reported, 4,096 and 4,097
+not; the unit tests hold the edge of 2,560 in the same way); ``wifi_det`` and the long-field count never meet at
+one sample; clean frames on channels 1, 6, 7 and 11 (gap 1,582, as before);
+``WIFI_PLATEAU.STF`` of 1 or 2 with ``WIFI_PLATEAU.LTF`` of 1 to 629 (largest
+gap 2,509); back-to-back frames with gaps of 0 and 1,600 samples; enables 0
+to 700 samples into a frame (both events) and during the long field (none);
+disable, ``rst_n`` and ``aresetn`` in the window; the ``EVENT`` bit cleared;
+the index wrap (``wifi_ltf`` 1,582 samples after a detection at 2^32 - 123);
+gaps in ``rf_valid``; isolated bursts (0 of 2,048) and isolated tone pairs at
+``WIFI_VETO`` 66 to 511. The unit tests of the model build their plateaus
+by hand (``model/test_model.py``).
 
 Surviving mutants
 -----------------

@@ -529,6 +529,22 @@ still holds its request is granted again three cycles later, as from idle,
 so the SoC sees a dropped grant and then a fresh one. ``ant_sel`` at zero
 connects the antenna to neither radio.
 
+Wi-Fi events
+------------
+
+``wifi_det`` marks a short training field and wakes the Wi-Fi radio.
+``wifi_ltf`` marks the long training field that follows it. From release 1.2
+``wifi_ltf`` comes only within 2,560 accepted samples after a ``wifi_det``, so
+software and the radio can take it as the second half of the same preamble.
+Without a ``wifi_det`` since the detector was enabled there is no
+``wifi_ltf``. At release 1.1 three or four simultaneous BLE packets could
+raise ``wifi_ltf`` alone (in 19 of 4,096 model trials), and a weak frame could
+raise it from its long field alone, below about 18 rms. A radio that woke on
+``wifi_ltf`` alone must now wake on ``wifi_det``. With ``WIFI_PLATEAU.LTF``
+more than about 630 above ``WIFI_PLATEAU.STF`` the long field ends outside the
+window and is not reported (*pdet specification*, section Qualification and
+plateaus).
+
 LANES
 -----
 

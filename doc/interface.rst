@@ -397,10 +397,11 @@ Wi-Fi detection
 ``wifi_det`` is high for one cycle for each detection, with
 ``wifi_det_time``. From the last qualifying sample at the ``rf_`` pins to
 ``wifi_det`` at its pin the delay is at most 14 cycles. ``wifi_ltf`` is high
-for one cycle for each long training field and carries no time. It is raised
-only within 4,095 samples after a ``wifi_det``, so it never comes without one
-since the detector was enabled (*pdet specification*, section Qualification
-and plateaus).
+for one cycle for each long training field and carries no time. It comes from
+the same pipeline stage as ``wifi_det``, with the same delay from the sample
+that completes its count. It is raised only within 2,560 accepted samples
+after a ``wifi_det``, so it never comes without one since the detector was
+enabled (*pdet specification*, section Qualification and plateaus).
 ``wifi_cfo_valid`` is high exactly 20 cycles after each ``wifi_det``, with
 ``wifi_cfo`` as defined in *pdet specification*.
 

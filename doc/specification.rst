@@ -300,9 +300,9 @@ preamble on channel 7 needed a threshold of 133 to pass, while some tone
 pairs were rejected only up to 59, so no threshold served both.
 
 The preambles of every Wi-Fi channel pass with ``WIFI_VETO`` of 40 or more.
-Tone pairs raise no ``wifi_det`` at any threshold up to 511, and so, with the
-long-field window below, no ``wifi_ltf`` either. Without the window they were
-rejected only up to 102, a bound set by the 380 samples after the tones end,
+Tone pairs alone raise no ``wifi_det`` at any threshold up to 511, and so, with
+the long-field window below, no ``wifi_ltf`` either. Without the window they
+were rejected only up to 102, a bound set by the 380 samples after the tones end,
 in which the 512-lag metric still passes on the tones left in its window while
 the veto decays. The sweep behind these figures is listed in *pdet design
 review*. A single BLE tone sets the veto
@@ -330,21 +330,35 @@ clears on any other sample, because the short training field also repeats at
 matches.
 
 ``wifi_ltf`` is raised when the 512-lag counter reaches ``WIFI_PLATEAU.LTF`` at
-a sample that lies at most 4,095 samples after a sample that raised
-``wifi_det``. A preamble's long training field starts 1,280 samples after its
-short one, and with the cases' lengths ``wifi_ltf`` follows ``wifi_det`` by
-about 1,600 samples. The window therefore holds for any pair of plateau
-lengths. A sample that raises ``wifi_det`` starts the window again, and a
-long training field in the window is reported however many times its counter
-reaches the length.
+a sample that lies at most 2,560 samples (16 us, the length of both training
+fields) after a sample that raised ``wifi_det``. The window is counted in
+accepted samples by a counter of its own, which a sample that raises
+``wifi_det`` loads again. A preamble's long training field starts 1,280
+samples after its short one, and ``wifi_ltf`` follows ``wifi_det`` by
+1,883 + ``WIFI_PLATEAU.LTF`` - ``WIFI_PLATEAU.STF`` samples, to within about 40
+(1,579 to 1,618 with the cases' lengths). The window therefore holds a real
+long training field whenever ``WIFI_PLATEAU.LTF`` exceeds ``WIFI_PLATEAU.STF`` by
+no more than 630.
 
-The window is empty after reset and whenever the detector is disabled, so
-after an enable no ``wifi_ltf`` can be raised until a ``wifi_det`` has been.
-A detector that is enabled in the middle of a frame reports neither event for
-that frame unless at least ``WIFI_PLATEAU.STF`` of its short-field samples
-qualify after the windows have filled (2L - 1 samples after the enable). The
-window does not depend on the ``EVENT`` bit of ``wifi_det``, which software may
-clear at any time.
+A long training field gives one ``wifi_ltf``. With ``WIFI_PLATEAU.LTF`` below
+about 192, the short field's repetition at lag 512, which continues about 190
+samples into the long field, can give a second one about 800 samples early, as
+it did without the window. Each pulse in the window is reported.
+
+The window is empty after reset and while the detector is disabled, so after
+an enable no ``wifi_ltf`` can be raised until a ``wifi_det`` has been. A write
+of 1 to ``WIFI_CTRL`` while the detector is enabled is no new enable and leaves
+the window as it is. A detector that is enabled in the middle of a frame
+reports neither event for that frame unless at least ``WIFI_PLATEAU.STF`` of
+its short-field samples qualify after the 128-lag window has filled, 255
+samples after the enable. The window does not depend on the ``EVENT`` bit of
+``wifi_det``, which software may clear at any time.
+
+Because ``wifi_ltf`` needs ``wifi_det``, a frame whose short field does not
+raise ``wifi_det`` raises no ``wifi_ltf`` either. That happens below 18 rms (for
+21 of 208 frames at 16 rms and for all but one at 12 rms), where the long field
+alone still passed at lag 512 without the window, and whenever ``WIFI_PLATEAU.STF`` is zero or longer than the longest 128-lag
+plateau of a short field (about 1,050 samples).
 
 Simultaneous BLE packets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,6 +373,11 @@ veto threshold of the cases. Without the window, the model raised a false
 four-packet trials, on random channels with random access addresses, starts
 within 8 us of each other and 8 payload bits. No trial raised ``wifi_det``, so
 with the window none of them raises ``wifi_ltf``.
+
+The same bursts, and tone pairs, that start just after a real frame fall
+inside the window of that frame's ``wifi_det``. A window of 4,095 samples still
+let them raise a second ``wifi_ltf`` about 2,900 to 4,060 samples after the
+detection, and the window of 2,560 samples closes before that.
 
 Offset angle
 ~~~~~~~~~~~~

@@ -126,10 +126,12 @@ eco-checks: eco-final
 eco-picture: eco-final
 	@python3 flow/scripts/eco_marks.py --start $(FLOW_BUILD)/final.def --def $(ECO_FLOW)/final.def \
 	    --out $(ECO_DIR)/marks.txt --zoom $(ECO_DIR)/zoom.txt
+	@python3 flow/scripts/eco_marks.py --start $(FLOW_BUILD)/final.def --def $(ECO_FLOW)/final.def \
+	    --size 5 --out $(ECO_DIR)/marks_small.txt
 	@GDS=$(ECO_FLOW)/final.gds IMAGE=$(ECO_DIR)/eco_die.png LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
 	    SHOWN_LAYERS="10 30 50" MARKS=$(ECO_DIR)/marks.txt QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/gds_picture.py
 	@GDS=$(ECO_FLOW)/final.gds IMAGE=$(ECO_DIR)/eco_region.png LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
-	    SHOWN_LAYERS="10 30 50" MARKS=$(ECO_DIR)/marks.txt ZOOM="$$(cat $(ECO_DIR)/zoom.txt)" WIDTH=900 \
+	    SHOWN_LAYERS="50" MARKS=$(ECO_DIR)/marks_small.txt ZOOM="$$(cat $(ECO_DIR)/zoom.txt)" WIDTH=900 \
 	    QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/gds_picture.py
 
 # CI on release 1.2: the patched RTL's bench, coverage and mutants, the ECO's routed layout,

@@ -77,6 +77,7 @@ proc patch_net {ref} {
                 set net [odb::dbNet_create $::patch_block "${name}_$pin"]
                 $iterm connect $net
             }
+            dict set ::patch_leaf_nets [$net getName] $net
             return $net
         }
         port {
@@ -93,11 +94,12 @@ proc patch_net {ref} {
                 if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                     foreach iterm [$inst getITerms] {
                         if {[$iterm isOutputSignal]} {
-                            return [$iterm getNet]
+                            set net [$iterm getNet]
                         }
                     }
                 }
             }
+            dict set ::patch_leaf_nets [$net getName] $net
             return $net
         }
     }
@@ -147,6 +149,7 @@ proc patch_nearest_net {inst candidates pin limit} {
     utl::error FLW 196 "ECO: no $pin net near [$inst getName] has fewer than $limit loads"
 }
 
+set ::patch_leaf_nets [dict create]
 set cells_before [dict create]
 foreach inst [$::patch_block getInsts] {
     dict set cells_before [$inst getName] [[$inst getMaster] getName]
@@ -271,6 +274,54 @@ foreach inst $new_insts {
     if {[$inst getPlacementStatus] eq "NONE"} {
         utl::error FLW 198 "ECO: [$inst getName] connects to no placed cell"
     }
+}
+
+# fan-out of the kept nets that the cones read
+# A kept net that the new loads take over the fan-out limit of eight feeds them through a
+# buffer of their own, with the kept loads nearest to it where it still has too many, so
+# that the timing repair that follows has nothing to move.
+set fanout_buffers 0
+dict for {name net} $::patch_leaf_nets {
+    set kept {}
+    set added {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[lsearch -exact $new_insts [$iterm getInst]] >= 0} {
+            lappend added $iterm
+        } else {
+            lappend kept $iterm
+        }
+    }
+    if {[llength $kept] + [llength $added] <= 8} continue
+    set buffer [odb::dbInst_create $::patch_block [patch_master sg13g2_buf_2] "eco_fanout_$fanout_buffers"]
+    set output [odb::dbNet_create $::patch_block "eco_fanout_net_$fanout_buffers"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lappend new_insts $buffer
+    incr fanout_buffers
+    set xs {}
+    set ys {}
+    foreach iterm $added {
+        $iterm disconnect
+        $iterm connect $output
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setOrient R0
+    $buffer setPlacementStatus PLACED
+    set over [expr {[llength $kept] + 1 - 8}]
+    if {$over > 0} {
+        set anchor $buffer
+        set ranked [lsort -integer -index 0 [lmap iterm $kept {list [patch_distance $anchor [$iterm getInst]] $iterm}]]
+        foreach item [lrange $ranked 0 [expr {$over - 1}]] {
+            set iterm [lindex $item 1]
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    utl::info FLW 204 "ECO: [$buffer getName] takes [llength $added] new loads of $name, which had [llength $kept]"
 }
 
 # scan enable of new registers: the nearest branch of its tree with room, as a net of the

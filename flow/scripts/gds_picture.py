@@ -55,7 +55,7 @@ node.dither_pattern = 0
 node.transparent = False
 view.insert_layer(view.end_layers(), node)
 
-# cells that an ECO added, as red boxes over everything
+# cells that an ECO added, as blue boxes over everything
 marks_file = os.environ.get("MARKS", "")
 if marks_file:
     marked = layout.layer(pya.LayerInfo(1001, 0, "marks"))
@@ -69,8 +69,8 @@ if marks_file:
         fail(f"no mark in {marks_file}")
     node = pya.LayerPropertiesNode()
     node.source = "1001/0@1"
-    node.fill_color = 0xe02020
-    node.frame_color = 0x800000
+    node.fill_color = 0x1030ff
+    node.frame_color = 0x000040
     node.dither_pattern = 0
     node.transparent = False
     view.insert_layer(view.end_layers(), node)
