@@ -47,7 +47,7 @@ has only its own corner's libraries and SPEF loaded.
      - none
    * - GDS
      - ``pdet.gds``
-     - copied from ``build/flow/final.gds``
+     - copied from ``build/eco/flow/final.gds``, the final layout of the ECO
      - none
    * - netlist, without and with supplies
      - ``pdet.v``, ``pdet_power.v``
@@ -85,6 +85,14 @@ The flow's intermediate results stay where the flow writes them.
      - ``build/flow/final.gds``, ``build/flow/final.def``,
        ``build/flow/final.v``
      - ``final``
+   * - routed database of the ECO of release 1.2, before and after its
+       timing repair
+     - ``build/eco/flow/results/5_route.odb``, ``5_eco.odb``
+     - ``eco-patch``, ``eco-repair``
+   * - final GDS, DEF and netlist of the ECO
+     - ``build/eco/flow/final.gds``, ``build/eco/flow/final.def``,
+       ``build/eco/flow/final.v``
+     - ``eco-final``
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,7 +372,7 @@ the typical corner, on the activity of the bench's workload run.
    * - quantity
      - value
    * - power, workload, 160 MHz
-     - 185.5 mW (216.6 mW at release 1.0.1, 217.7 mW at 1.0)
+     - 185.6 mW at release 1.2 (run R15), 185.5 mW at 1.1 (216.6 mW at release 1.0.1, 217.7 mW at 1.0)
    * - static drop, ``VDD``
      - 0.054%
    * - static drop, ``VSS``
@@ -487,9 +495,11 @@ this in its capture procedure.
      - pulsed together
      - pulsed together
 
-No chain mixes the two clocks. In the final layout (run R13) chains 0 to 14
-hold 1,222 or 1,223 ``clk`` flops each and chain 15 holds 607 ``aclk``
-flops, so a load takes 1,223 shifts, about 49 us at 25 MHz. The chains are stitched by
+No chain mixes the two clocks. In the final layout of release 1.1 (run
+R13) chains 0 to 14 hold 1,222 or 1,223 ``clk`` flops each and chain 15 holds
+607 ``aclk`` flops. The ECO of release 1.2 puts its 12 new flops into chain 12,
+which then holds 1,235 (run R15), so a load takes 1,235 shifts, about 49 us at
+25 MHz. The chains are stitched by
 location after placement, so their order changes with each layout.
 
 ``build/views/pdet.stil`` describes the chains of the final layout for a
@@ -602,6 +612,12 @@ Sources of the figures
    * - release 1.0, for comparison
      - R9 and R10
      - 101e162
+
+The ECO of release 1.2 (run R15) changed 187 cells in the Wi-Fi detector and
+kept every other cell, the pins and the clock tree of release 1.1. It gave the
+same setup and hold slack, clock insertion, hold buffers and worst static
+drop as R13, whose figures these notes give elsewhere; the views of ``make
+views`` are written from the ECO's layout.
 
 Run records are kept in the repository's run table.
 

@@ -1,6 +1,96 @@
 pdet release notes
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 of the ``pdet`` block removes the false
+``wifi_ltf`` that three or four simultaneous BLE packets could raise (*pdet
+design review*, row W1): ``wifi_ltf`` now comes only within 2,560 accepted
+samples after a ``wifi_det`` (*pdet specification*, section Qualification and
+plateaus). The change is a functional ECO on the routed and signed-off
+database of release 1.1, so the closure of 1.1 is kept: the outline, pins,
+pin order and placement of 1.1, and its clock tree but for the new flops.
+Release 1.1 had no spare cells, so the ECO adds cells in free sites and is
+not metal-only.
+
+Changes
+~~~~~~~
+
+- ``eco/wifi_ltf_window.patch`` adds the window to the Wi-Fi detector: 12
+  flops and their count. ``eco/false_ltf_test.patch`` adds the case
+  ``ble_false_ltf`` and the bench's ``test=false_ltf``. The RTL, bench and
+  cases of 1.1 stay as they are, and ``make`` applies the patches to a copy
+  in ``build/eco/src``.
+- ``make eco-final`` synthesizes the patched RTL with the release's script,
+  copies the cones of the 13 changed registers into 1.1's routed database
+  (``flow/scripts/eco_cones.py``, ``flow/scripts/eco_patch.tcl``), runs
+  the release's timing repair on the sign-off's extraction of the result and
+  writes the final layout in ``build/eco/flow``.
+- ``signoff/pdet_eco.toml`` signs it off with the locked limits, the power
+  goal of 195 mW, a ``[frozen]`` table against 1.1's layout, and goals on the
+  false long-field figure (at most 0) and on ``cells_added`` (at most twice
+  the 173 cells of the changed cones). The common part of both
+  configurations is ``signoff/pdet.common.toml``.
+- ``make signoff`` and ``make views`` work on the ECO's layout; ``make
+  signoff-base`` signs off release 1.1. CI runs the ECO and proves its
+  netlist against the patched RTL, and shows that it differs from 1.1's.
+- The specification, the interface and the integration notes state the
+  window; the design review records the review of it (rows L1 to L5).
+
+Figures of the ECO
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - false ``wifi_ltf``, model, 2,048 trials each of two, three and four
+       packets
+     - 0, 0 and 0 (0, 9 and 10 at release 1.1)
+   * - false ``wifi_ltf``, ``test=false_ltf``, 35 trials
+     - 0 on the patched RTL and on the ECO's netlists (19 on 1.1's RTL)
+   * - changed cones in synthesis
+     - 161 cells and 12 flops, 37 register inputs
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``
+     - 187, 18, 2 (goal: at most 346 added)
+   * - ``cells_moved``, ``nets_rerouted``
+     - 1 (listed, by the timing repair), 326
+   * - equivalence of the routed netlist
+     - equal to the patched RTL by both proofs; against 1.1's RTL the proof
+       stops on the 12 new flops, which have no partner
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - verdict
+   * - R15
+     - whole sign-off of ``signoff/pdet_eco.toml`` with the figures recorded,
+       on the working build, with every own check (``make eco-checks``), both
+       proofs and ``make views``
+     - SIGNOFF PASS, 30 checks passed, ``[frozen]`` and the goals among them;
+       every own check passed; both proofs passed
+
+Figures of R15 (the README's table gives every target beside those of the
+earlier releases): 185.6 mW on the workload, setup +0.232 ns at the slow
+corner, hold +0.102 ns at the fast corner, static drop 0.118%, hold buffers
+0.68% (1,679 cells), clock insertion 2.348 to 2.507 ns at the slow corner,
+99.7%, 97.7%, mutants 100% and control 100% on the patched RTL.
+
+Open at release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- A frame whose short field is too weak for ``wifi_det`` no longer raises
+  ``wifi_ltf`` from its long field alone: below 18 rms in the model's frame
+  sweep (design review, row L2).
+- The items of 1.1 stay open.
+
 Release 1.1
 -----------
 
