@@ -110,6 +110,7 @@ eco-layout-check: eco-route-def
 
 # the own checks on the ECO's layout and patched RTL; each runs, and the target fails if any does
 eco-checks: eco-final
+	@mkdir -p $(BUILD_DIR)/checks
 	@status=0; \
 	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
 	    --netlist $(ECO_FLOW)/final.v --gds $(ECO_FLOW)/final.gds || status=1; \
