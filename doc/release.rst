@@ -4,7 +4,7 @@ pdet release notes
 Release 1.2
 -----------
 
-Release 1.2 of the ``pdet`` block removes the false
+Release 1.2 of the ``pdet`` block is commit cc1f4fa. It removes the false
 ``wifi_ltf`` that three or four simultaneous BLE packets could raise (*pdet
 design review*, row W1): ``wifi_ltf`` now comes only within 2,560 accepted
 samples after a ``wifi_det`` (*pdet specification*, section Qualification and
@@ -76,6 +76,21 @@ Sign-off
        proofs and ``make views``
      - SIGNOFF PASS, 30 checks passed, ``[frozen]`` and the goals among them;
        every own check passed; both proofs passed
+   * - R16
+     - ``make signoff`` from a clean checkout of cf859a5 beside the lock
+     - SIGNOFF PASS, 31 checks passed; the clock insertion check failed, as
+       it ran before the checks folder existed (mended in cc1f4fa)
+   * - R17
+     - ``make signoff`` from a clean checkout of cc1f4fa beside the lock, then
+       ``make views``
+     - SIGNOFF PASS, 31 checks passed, ``[frozen]``, the goals, the lock and
+       the record among them; every own check passed (2,436 s); the views and
+       their checks passed
+   * - CI
+     - ``.ci/run`` on clean checkouts of cf859a5 and cc1f4fa with an empty
+       home folder and the lock beside it
+     - passed in 2,667 s and 2,353 s, with both proofs of the ECO's netlist
+       and the proof against 1.1's RTL that must not pass
 
 Figures of R15 (the README's table gives every target beside those of the
 earlier releases): 185.6 mW on the workload, setup +0.232 ns at the slow

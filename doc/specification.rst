@@ -357,8 +357,9 @@ samples after the enable. The window does not depend on the ``EVENT`` bit of
 Because ``wifi_ltf`` needs ``wifi_det``, a frame whose short field does not
 raise ``wifi_det`` raises no ``wifi_ltf`` either. That happens below 18 rms (for
 21 of 208 frames at 16 rms and for all but one at 12 rms), where the long field
-alone still passed at lag 512 without the window, and whenever ``WIFI_PLATEAU.STF`` is zero or longer than the longest 128-lag
-plateau of a short field (about 1,050 samples).
+alone still passed at lag 512 without the window. It also happens whenever
+``WIFI_PLATEAU.STF`` is zero or longer than the longest 128-lag plateau of a
+short field (about 1,050 samples).
 
 Simultaneous BLE packets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,8 +375,8 @@ four-packet trials, on random channels with random access addresses, starts
 within 8 us of each other and 8 payload bits. No trial raised ``wifi_det``, so
 with the window none of them raises ``wifi_ltf``.
 
-The same bursts, and tone pairs, that start just after a real frame fall
-inside the window of that frame's ``wifi_det``. A window of 4,095 samples still
+The same bursts, and tone pairs with ``WIFI_VETO`` of 150 or more, that start
+just after a real frame fall inside the window of that frame's ``wifi_det``. A window of 4,095 samples still
 let them raise a second ``wifi_ltf`` about 2,900 to 4,060 samples after the
 detection, and the window of 2,560 samples closes before that.
 
