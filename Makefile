@@ -156,11 +156,18 @@ final: eco
 
 # hand-off views: timing models, abstract, GDS, netlists, SPEF, constraints and scan
 # Every timing view comes from the sign-off extraction of the final layout, one SPEF a corner.
-# The views are those of the ECO's layout, release 1.2.
+# The views are those of the block's own layout, or of the ECO's with a patch in eco/.
+ifeq ($(ECO_PATCHES),)
+VIEW_FINAL := final
+VIEW_FLOW := $(FLOW_BUILD)
+VIEW_FINAL_RESULTS := $(FINAL_RESULTS)
+VIEW_CONFIG := $(SIGNOFF_CONFIG)
+else
 VIEW_FINAL := eco-final
 VIEW_FLOW := $(ECO_FLOW)
 VIEW_FINAL_RESULTS := $(ECO_FINAL_RESULTS)
 VIEW_CONFIG := $(ECO_CONFIG)
+endif
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := slow typ fast
@@ -299,7 +306,7 @@ pin-placement:
 # sign-off
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-.PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff signoff-base worst-paths gds-picture pin-table count-wrap
+.PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff worst-paths gds-picture pin-table count-wrap
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -314,30 +321,39 @@ layout-check: route-def
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_BUILD)/route --only placement,macros,grid,routing,slack,sdc,constrained,exceptions \
 	    --out $(SIGNOFF_OUT)/layout
 
-# Release 1.1's layout is built and checked through placement, and the ECO of release 1.2
-# is applied to its routed database and checked and proved in eco-ci.
+# The block's layout is built through routing and checked, and its routed netlist proved.
+# With a patch in eco/, the block is built and checked through placement, and the ECO is
+# applied to its routed database and checked and proved in eco-ci.
+ifeq ($(ECO_PATCHES),)
+ci: bench count-wrap model-test reset-xcheck early check-floorplan check-cells layout-check check-cells-route
+	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/route.v
+	$(MAKE) equiv NETLIST=$(FLOW_BUILD)/route.v
+else
 ci: model-test early check-floorplan check-cells
 	$(MAKE) eco-ci
+endif
 
 # worst endpoints of the last whole sign-off, for the run records
-WORST_PATHS_RUN ?= pdet_eco
+WORST_PATHS_RUN ?= $(if $(ECO_PATCHES),pdet_eco,pdet)
 worst-paths:
 	python3 flow/scripts/worst_paths.py --timing $(SIGNOFF_OUT)/$(WORST_PATHS_RUN)/timing --mode func
 	python3 flow/scripts/worst_paths.py --timing $(SIGNOFF_OUT)/$(WORST_PATHS_RUN)/timing --mode shift
 
 # The own checks run even when the sign-off command fails, and the target fails
-# if either does. signoff signs off release 1.2, the ECO's layout, and signoff-base
-# release 1.1's.
-signoff: eco-final eco-source
-	@status=0; \
-	signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/pdet_eco || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	exit $$status
-
-signoff-base: final
+# if either does. With a patch in eco/, signoff signs off the ECO's layout.
+ifeq ($(ECO_PATCHES),)
+signoff: final
+	@mkdir -p $(BUILD_DIR)/checks
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/pdet || status=1; \
 	$(MAKE) -k check-cells-final reset-xcheck count-wrap check-floorplan hold-buffers clock-insertion || status=1; \
 	$(MAKE) reset-xcheck-netlist NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status
+else
+signoff: eco-final eco-source
+	@status=0; \
+	signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/pdet_eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+endif

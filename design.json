@@ -76,7 +76,7 @@
       "+test=levels",
       "+test=testmode",
       "+test=center",
-      "+test=multi"
+      "+test=false_ltf+multi"
     ]
   },
   "spec": "doc/specification.rst",

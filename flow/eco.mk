@@ -1,6 +1,8 @@
-# functional ECO on the routed layout of release 1.1
+# functional ECO on the routed layout of the release
 # The RTL and test changes are patches in eco/, applied to a copy under build/eco/src. The
 # release's own database is built as before and stays as it is; the ECO works on a copy.
+# With no patch in eco/ these targets are not used: make signoff, make views and make ci
+# then take the block's own layout.
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_SOURCE_REL := build/eco/src
@@ -13,9 +15,12 @@ ECO_RESULTS := $(ECO_FLOW)/results
 ECO_FINAL_RESULTS := $(ECO_FLOW)/final/results
 ECO_CONFIG := signoff/pdet_eco.toml
 ECO_STAGE = python3 flow/scripts/stage.py --stamps $(ECO_DIR)/stamps
-ECO_CASES := ble_false_ltf
-# the patch's test, run ahead of the release's test that prints the same figure
-ECO_BENCH := --test false_ltf --ahead-of multi --plusargs "+cases=$(ECO_SOURCE_REL)/tests/cases/"
+# An ECO names the cases that only its patched model generates, and its own test, which runs
+# ahead of the release's test that prints the same figure, for example
+#   ECO_CASES := CASE
+#   ECO_BENCH := --test TEST --ahead-of RELEASE_TEST --plusargs "+cases=$(ECO_SOURCE_REL)/tests/cases/"
+ECO_CASES :=
+ECO_BENCH :=
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE_REL)/,$(RTL_FILES))
 ECO_LIBERTY = $(SYNTH_LIBS)
 ECO_ORFS = $(call ORFS_MAKE_IN,$(ECO_RESULTS),$(ECO_FLOW))
@@ -90,7 +95,7 @@ eco-route-def: eco-repair
 	    --outputs $(ECO_FLOW)/route.def $(ECO_FLOW)/route.v -- \
 	    sh -c 'ODB=$(ECO_RESULTS)/5_eco.odb OUTPUT=$(ECO_FLOW)/route $(PNR_EXPORT) > $(ECO_FLOW)/route_def.log 2>&1'
 
-# The ECO's netlist is proved equal to the patched RTL, and must differ from release 1.1's.
+# The ECO's netlist is proved equal to the patched RTL, and must differ from the release's RTL.
 ECO_EQUIV_NETLIST = $(or $(NETLIST),$(ECO_FLOW)/route.v)
 
 .PHONY: eco-equiv eco-bench eco-checks eco-layout-check eco-picture
@@ -135,7 +140,7 @@ eco-picture: eco-final
 	    SHOWN_LAYERS="50" MARKS=$(ECO_DIR)/marks_small.txt ZOOM="$$(cat $(ECO_DIR)/zoom.txt)" WIDTH=900 \
 	    QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/gds_picture.py
 
-# CI on release 1.2: the patched RTL's bench, coverage and mutants, the ECO's routed layout,
+# CI of an ECO: the patched RTL's bench, coverage and mutants, the ECO's routed layout,
 # its cells and scan chains, and both proofs
 .PHONY: eco-ci
 eco-ci: eco-route-def

@@ -6,6 +6,12 @@ patience = 3
 figure = "power_mw"
 max = 195
 
+# the false long-field run of the bench, which comes before the run of simultaneous
+# packets and so gives the figure; with that run failing no figure is read, and the goal fails
+[[goal]]
+figure = "bench_false_ltf"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/func.sdc"]

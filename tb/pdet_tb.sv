@@ -156,7 +156,9 @@ module pdet_tb;
 
   // run state
   string test_name;
+  string cases_dir;
   int errors;
+  int max_errors;
   int cycle;
   int watchdog_cycles;
   int lanes;
@@ -292,6 +294,7 @@ module pdet_tb;
   int ble_latency_max;
   int lane_hits [8];
   int unsigned det_times [EXPECT_MAX];
+  int unsigned ltf_times [EXPECT_MAX];
 
   // register shadow
   logic [31:0] shadow [1024];
@@ -362,7 +365,7 @@ module pdet_tb;
   function automatic void fail(string message);
     errors++;
     $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
-    if (errors >= MAX_ERRORS)
+    if (errors >= max_errors)
       finish_run();
   endfunction
 
@@ -817,6 +820,7 @@ module pdet_tb;
     end
     detect_history = {detect_history[30:0], det_now};
     if (wifi_ltf === 1'b1) begin
+      ltf_times[ltfs_seen % EXPECT_MAX] = now_index;
       ltfs_seen++;
       event_pulse(3);
       if (event_mode == EVENTS_NONE)
@@ -1519,13 +1523,13 @@ module pdet_tb;
       expect_mem[i] = 64'hFFFF_FFFF_FFFF_FFFF;
     for (int i = 0; i < PAUSE_MAX; i++)
       pause_mem[i] = '1;
-    $readmemh({"tests/cases/", name, "/stim.hex"}, stim_mem);
-    $readmemh({"tests/cases/", name, "/config.hex"}, config_mem);
-    $readmemh({"tests/cases/", name, "/expect.hex"}, expect_mem);
+    $readmemh({cases_dir, name, "/stim.hex"}, stim_mem);
+    $readmemh({cases_dir, name, "/config.hex"}, config_mem);
+    $readmemh({cases_dir, name, "/expect.hex"}, expect_mem);
     if (!case_file_exists(name, "pause.hex"))
       fail($sformatf("case %s has no pause.hex", name));
     else
-      $readmemh({"tests/cases/", name, "/pause.hex"}, pause_mem);
+      $readmemh({cases_dir, name, "/pause.hex"}, pause_mem);
     case_lines = 0;
     while (case_lines < STIM_MAX && stim_mem[case_lines][31:25] == 0)
       case_lines++;
@@ -1736,7 +1740,7 @@ module pdet_tb;
 
   function automatic bit case_file_exists(string name, string file);
     int fd;
-    fd = $fopen({"tests/cases/", name, "/", file}, "r");
+    fd = $fopen({cases_dir, name, "/", file}, "r");
     if (fd == 0)
       return 0;
     $fclose(fd);
@@ -2907,7 +2911,7 @@ module pdet_tb;
     int found;
     set_watchdog(200000);
     preambles = 0;
-    fd = $fopen("tests/cases/wifi_center/summary.txt", "r");
+    fd = $fopen({cases_dir, "wifi_center/summary.txt"}, "r");
     if (fd == 0) begin
       fail("case wifi_center has no summary.txt");
     end else begin
@@ -2950,7 +2954,7 @@ module pdet_tb;
     set_watchdog(1000000);
     two = 0;
     three = 0;
-    fd = $fopen("tests/cases/ble_multi/summary.txt", "r");
+    fd = $fopen({cases_dir, "ble_multi/summary.txt"}, "r");
     if (fd == 0) begin
       fail("case ble_multi has no summary.txt");
     end else begin
@@ -2975,6 +2979,48 @@ module pdet_tb;
                      MULTI_FALSE_LTF_TWO, MULTI_FALSE_LTF_THREE, MULTI_TRIALS_STATED));
     if (false_det * MULTI_TRIALS_STATED > (two + three) * MULTI_FALSE_DET)
       fail($sformatf("%0d false wifi_det in %0d trials", false_det, two + three));
+  endtask
+
+  // simultaneous BLE packets that raised a false wifi_ltf in release 1.1
+  // The case ble_false_ltf, which the model makes only when named, plays the trials of three and four packets
+  // that raised wifi_ltf without any wifi_det in the model of release 1.1, and further random trials. With the
+  // long-field window of the specification it expects no Wi-Fi event. Every event is checked against
+  // expect.hex, and the error limit is raised for the case so that every wifi_ltf pulse is counted.
+  task automatic run_false_ltf();
+    int fd;
+    string line;
+    int trials;
+    int false_ltf;
+    int dets_before;
+    int ltfs_before;
+    set_watchdog(1500000);
+    trials = 0;
+    fd = $fopen({cases_dir, "ble_false_ltf/summary.txt"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("case ble_false_ltf has no summary.txt in %s", cases_dir));
+    end else begin
+      while ($fgets(line, fd) > 0) begin
+        if ($sscanf(line, "%d trials, one every", trials) == 1)
+          break;
+      end
+      $fclose(fd);
+    end
+    if (trials <= 0)
+      fail("the summary of ble_false_ltf gives no trial count");
+    dets_before = dets_seen;
+    ltfs_before = ltfs_seen;
+    max_errors = errors + MAX_ERRORS + 4 * trials;
+    run_case("ble_false_ltf");
+    false_ltf = ltfs_seen - ltfs_before;
+    for (int n = ltfs_before; n < ltfs_seen; n++)
+      $display("wifi_ltf before sample %0d", ltf_times[n % EXPECT_MAX]);
+    $display("FIGURE false_ltf %0d", false_ltf);
+    $display("%0d trials of three or four BLE packets: %0d wifi_ltf, %0d wifi_det", trials, false_ltf, dets_seen - dets_before);
+    if (det_count != 0 || ltf_count != 0)
+      fail($sformatf("case ble_false_ltf expects %0d wifi_det and %0d wifi_ltf, none are wanted", det_count, ltf_count));
+    if (false_ltf > 0)
+      fail($sformatf("%0d false wifi_ltf in %0d trials", false_ltf, trials));
+    max_errors = MAX_ERRORS;
   endtask
 
   // count wrap
@@ -3150,6 +3196,7 @@ module pdet_tb;
       "testmode": run_testmode();
       "center": run_center();
       "multi": run_multi();
+      "false_ltf": run_false_ltf();
       "wrap": run_wrap();
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -3166,6 +3213,12 @@ module pdet_tb;
       random_state = seed_state(run_seed);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    // +cases=DIR names the folder that holds the case folders
+    if (!$value$plusargs("cases=%s", cases_dir) || cases_dir.len() == 0)
+      cases_dir = "tests/cases/";
+    else if (cases_dir[cases_dir.len() - 1] != "/")
+      cases_dir = {cases_dir, "/"};
+    max_errors = MAX_ERRORS;
     watchdog_cycles = 400000;
     rst_cmd = 0;
     areset_cmd = 0;
