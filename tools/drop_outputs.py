@@ -16,6 +16,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--drop-instances", metavar="PREFIX",
+                        help="instances whose names start with PREFIX are left out, such as spare cells")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -48,6 +50,22 @@ def main():
         body, count = declaration.subn("" if wires else rf"\g<1>wire\g<2>{port};", body)
         if count != 1:
             fail(f"{args.netlist} declares output {port} of {args.top} {count} times")
+
+    # spare cells, which have no partner in the RTL
+    if args.drop_instances:
+        instance = re.compile(rf"^\s*\w+\s+\\?{re.escape(args.drop_instances)}\S*\s*\(.*?\);\s*$",
+                              re.MULTILINE | re.DOTALL)
+        outputs = set()
+        for match in instance.finditer(body):
+            outputs.update(re.findall(r"\.(?:Q|Q_N|Y|X|L_LO|L_HI)\s*\(\s*(\S+?)\s*\)", match[0]))
+        body, dropped = instance.subn("", body)
+        if not dropped:
+            fail(f"{args.netlist} has no instance named {args.drop_instances}*")
+        # A spare flop's output still reaches the scan data pin of the next flop in its
+        # chain; held low, as scan_en at 0 leaves it unread.
+        held = sorted(net for net in outputs if re.search(rf"\(\s*{re.escape(net)}\s*\)", body))
+        body += "".join(f"  assign {net} = 1'b0;\n" for net in held)
+        print(f"drop_outputs: left out {dropped} instances named {args.drop_instances}*, held {len(held)} of their outputs low")
 
     with open(args.output, "w") as target:
         target.write(text[:start.end()])

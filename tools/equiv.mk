@@ -12,6 +12,11 @@ EQUIV_CLOCKS = $(shell python3 -c 'import json; print(" ".join(clock["port"] for
 # the routed netlist where it exists, else the placed one
 EQUIV_NETLIST = $(or $(NETLIST),$(if $(wildcard $(FLOW_BUILD)/route.v),$(FLOW_BUILD)/route.v,$(FLOW_BUILD)/place.v))
 
+# The spare cells of a layout have no partner in the RTL, so the copy of a netlist that
+# holds them leaves them out. A spare flop sits in a scan chain, and the scan data pin of
+# the flop after it is then undriven, which scan_en held at 0 leaves unread.
+EQUIV_SPARES = $(if $(shell grep -m1 -l '^ *sg13g2_[a-z0-9_]* spare_x' $(EQUIV_NETLIST) 2>/dev/null),spare_)
+
 .PHONY: equiv equiv-names equiv-reference
 
 # Two references of the RTL, each proved register by register against the netlist.
@@ -26,7 +31,8 @@ equiv: equiv-names equiv-reference
 # runs in the real path of the run folder with its inputs one folder below.
 define equiv_run
 	@python3 tools/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/$(1)/in/net.v --top $(TOP) \
-	    $(addprefix --port ,$(EQUIV_SCAN_OUTPUTS)) || { echo "equiv $(1): FAILED, the netlist copy was not written"; exit 1; }
+	    $(addprefix --port ,$(EQUIV_SCAN_OUTPUTS)) $(if $(EQUIV_SPARES),--drop-instances $(EQUIV_SPARES)) \
+	    || { echo "equiv $(1): FAILED, the netlist copy was not written"; exit 1; }
 	@cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/$(1)/in/stages
 	@libraries=$$(printf "'%s', " $(SYNTH_LIBS)); clocks=$$(printf "'%s', " $(EQUIV_CLOCKS)); \
 	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBERTY@|$${libraries%, }|" -e "s|@CLOCKS@|$${clocks%, }|" \
