@@ -53,7 +53,7 @@ floorplan: synth
 	    cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc && $(ORFS_MAKE) do-1_synth do-floorplan'
 
 place: floorplan
-	@$(STAGE) place --inputs $(FLOW_CONFIG) flow/scripts/port_regions.tcl flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl flow/pin_placement.tcl flow/scripts/macro_flops.tcl flow/scripts/first_mux.tcl flow/scripts/post_global_place.tcl flow/scripts/reset_ports.tcl \
+	@$(STAGE) place --inputs $(FLOW_CONFIG) flow/scripts/port_regions.tcl flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl flow/scripts/post_global_place_skip_io.tcl flow/scripts/port_buffers.tcl flow/scripts/pins.tcl flow/pin_placement.tcl flow/scripts/macro_flops.tcl flow/scripts/first_mux.tcl flow/scripts/post_global_place.tcl flow/scripts/reset_ports.tcl \
 	    $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc \
 	    --outputs $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc -- $(ORFS_MAKE) do-place
 
@@ -226,16 +226,15 @@ view_timing = TIMING_LIBS="$(CORNER_LIBS_$(1))" TIMING_SDC=$(VIEWS_DIR)/pdet_fun
     TIMING_DRIVEN=$(2) TIMING_SIDE=$(3) TIMING_REPORT=$(4).txt ODB=$(VIEW_FINAL_RESULTS)/6_final.odb SPEF=$(VIEW_SPEF_$(1)) \
     MODEL_LIB=$(VIEWS_DIR)/pdet_$(1).lib WRAPPER=$(VIEW_CHECKS)/model_top.v WRAPPER_TOP=pdet_model \
     $(PNR_VIEW_TIMING) > $(4).log 2>&1;
-# The check holds each model to flat timing with the ideal input edge it was written with.
-# With the SDC's driving cell the model's lumped port load slows the driver, which is
-# measured and printed, not judged.
+# The check holds each model to flat timing twice: with the ideal input edge it was written
+# with, and with the SDC's driving cell and loads on both sides, as the SoC will read it.
 # $(call view_check,CORNER)
 view_check = $(call view_timing,$(1),0,flat,$(VIEW_CHECKS)/flat_$(1)) $(call view_timing,$(1),0,model,$(VIEW_CHECKS)/model_$(1)) \
     python3 checks/view_timing.py compare --flat $(VIEW_CHECKS)/flat_$(1).txt --model $(VIEW_CHECKS)/model_$(1).txt \
     --label $(1) || status=1; \
     $(call view_timing,$(1),1,flat,$(VIEW_CHECKS)/flat_driven_$(1)) $(call view_timing,$(1),1,model,$(VIEW_CHECKS)/model_driven_$(1)) \
     python3 checks/view_timing.py compare --flat $(VIEW_CHECKS)/flat_driven_$(1).txt \
-    --model $(VIEW_CHECKS)/model_driven_$(1).txt --label "$(1) driven" --measure-only || status=1;
+    --model $(VIEW_CHECKS)/model_driven_$(1).txt --label "$(1) driven" --by-slack || status=1;
 
 check-views:
 	@mkdir -p $(VIEW_CHECKS)
@@ -256,12 +255,32 @@ gds-picture: final
 	    sh -c 'GDS=$(FLOW_BUILD)/final.gds IMAGE=$(FLOW_BUILD)/final.png LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
 	    SHOWN_LAYERS="10 30 50" QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/gds_picture.py'
 
+# the final layout with the spare cells marked
+spare-picture: final
+	@python3 flow/scripts/eco_marks.py --def $(FLOW_BUILD)/final.def --named spare_ --size 12 --out $(FLOW_BUILD)/spare_marks.txt
+	@GDS=$(FLOW_BUILD)/final.gds IMAGE=$(FLOW_BUILD)/spares.png LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
+	    SHOWN_LAYERS="10 30 50" MARKS=$(FLOW_BUILD)/spare_marks.txt QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/gds_picture.py
+
 # pin table of the integration notes, and every pin in the views
 pin-table: final
 	@test -n "$(PIN_SOURCE)" || { echo "pin-table: set PIN_SOURCE to the run and commit of the layout"; exit 1; }
 	@mkdir -p $(BUILD_DIR)/views
 	python3 flow/scripts/pin_table.py --def $(FLOW_BUILD)/final.def --source "$(PIN_SOURCE)" \
 	    --out doc/pins.rst --csv $(BUILD_DIR)/views/pdet_pins.csv
+
+# spare cells of a layout against the floorplan manual
+SPARE_DEF = $(or $(LAYOUT_DEF),$(FLOW_BUILD)/final.def)
+check-spares:
+	python3 checks/spare_check.py --def $(SPARE_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --manual doc/floorplan.rst
+
+# pins of a layout against the integration notes' pin table and the frozen placement
+PIN_DEF = $(or $(LAYOUT_DEF),$(FLOW_BUILD)/final.def)
+check-pins:
+	@mkdir -p $(BUILD_DIR)/checks/pins
+	@python3 flow/scripts/pin_table.py --def $(PIN_DEF) --source "the layout under check" \
+	    --out $(BUILD_DIR)/checks/pins/pins.rst --csv $(BUILD_DIR)/checks/pins/pins.csv
+	python3 checks/pin_check.py --table doc/pins.rst --layout-table $(BUILD_DIR)/checks/pins/pins.rst \
+	    --csv $(BUILD_DIR)/checks/pins/pins.csv --placement flow/pin_placement.tcl
 
 hold-buffers: final
 	python3 checks/hold_buffers.py --def $(FLOW_BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEFS)
@@ -307,6 +326,7 @@ pin-placement:
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
 .PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff worst-paths gds-picture pin-table count-wrap
+.PHONY: check-spares check-pins spare-picture
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -326,6 +346,7 @@ layout-check: route-def
 # applied to its routed database and checked and proved in eco-ci.
 ifeq ($(ECO_PATCHES),)
 ci: bench count-wrap model-test reset-xcheck early check-floorplan check-cells layout-check check-cells-route
+	$(MAKE) check-spares check-pins LAYOUT_DEF=$(FLOW_BUILD)/route.def
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/route.v
 	$(MAKE) equiv NETLIST=$(FLOW_BUILD)/route.v
 else
@@ -346,7 +367,8 @@ signoff: final
 	@mkdir -p $(BUILD_DIR)/checks
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/pdet || status=1; \
-	$(MAKE) -k check-cells-final reset-xcheck count-wrap check-floorplan hold-buffers clock-insertion || status=1; \
+	$(MAKE) -k check-cells-final reset-xcheck count-wrap check-floorplan hold-buffers clock-insertion \
+	    check-spares check-pins || status=1; \
 	$(MAKE) reset-xcheck-netlist NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status

@@ -50,7 +50,7 @@ def read_report(path):
     return figures
 
 
-def compare(flat_path, model_path, label, absolute, relative, judged):
+def compare(flat_path, model_path, label, absolute, relative, judged, by_slack=False):
     flat = read_report(flat_path)
     model = read_report(model_path)
     failures = []
@@ -76,9 +76,14 @@ def compare(flat_path, model_path, label, absolute, relative, judged):
             worst[kind] = (port, difference, ours[1], theirs[1])
         if worst_slack[kind] is None or abs(slack) > abs(worst_slack[kind][1]):
             worst_slack[kind] = (port, slack)
-        if judged and abs(difference) > limit:
+        if judged and not by_slack and abs(difference) > limit:
             failures.append(f"{kind} {port}: {theirs[1]:.4f} ns in the model against {ours[1]:.4f} flat, "
                             f"{1000 * difference:+.1f} ps beyond {1000 * limit:.1f}")
+        # With a driving cell, the driver's delay into the port's load is part of the arc as
+        # the SoC reads it, and only the slack holds it.
+        if judged and by_slack and abs(slack) > limit:
+            failures.append(f"{kind} {port}: slack {theirs[2]:.4f} ns in the model against {ours[2]:.4f} flat, "
+                            f"{1000 * slack:+.1f} ps beyond {1000 * limit:.1f}")
     print(f"view_timing {label}: {compared} port arcs compared{'' if judged else ', measured only'}, "
           f"worst model minus flat:")
     for kind in KINDS:
@@ -115,12 +120,13 @@ def main():
     check.add_argument("--absolute-ps", type=float, default=10.0)
     check.add_argument("--relative-pct", type=float, default=2.0)
     check.add_argument("--measure-only", action="store_true", help="print the differences without judging them")
+    check.add_argument("--by-slack", action="store_true", help="judge the slack of each arc, not its figure")
     arguments = parser.parse_args()
 
     if arguments.command == "wrapper":
         wrapper(arguments.netlist, arguments.top, arguments.model_top, arguments.instance, arguments.out)
     elif not compare(arguments.flat, arguments.model, arguments.label, arguments.absolute_ps / 1000,
-                     arguments.relative_pct / 100, not arguments.measure_only):
+                     arguments.relative_pct / 100, not arguments.measure_only, arguments.by_slack):
         sys.exit(1)
 
 

@@ -517,6 +517,203 @@ structure and stay where the placer put them.
 mux that is kept untouched, and every port needs a buffer between it and the
 logic.
 
+Port buffers
+~~~~~~~~~~~~
+
+Every data input drives exactly one buffer, and every data output is driven
+by one, placed at the port's pin. The port buffering of the flow inserts them
+before global placement, and the placer then puts many of them hundreds of
+microns inside, near their loads. A timing view of the block lumps such a port
+net into the pin's capacitance, so that the SoC's driver reads the wrong delay
+(``scan_in[4]`` was 85 ps optimistic in hold at release 1.2, integration
+notes, Views). ``port_buffers.tcl`` runs after the second scan stitching,
+since the first mux step moves every buffer that follows a capture flop, a
+``scan_out`` buffer at the end of a chain included. It inserts a
+``sg13g2_buf_2`` where a port has no buffer of its own (the constant output
+``wifi_cfo[0]``, and ``scan_en``, which the timing-driven placement gave an
+inverter tree), puts each buffer on the free sites nearest its pin and holds
+it ``FIRM``, so that neither legalization nor the placement improvement draws
+it back towards its loads. Each port net is ``dont_touch``, so that later
+repair buffers behind the port buffer and never on the port net. The
+farthest buffer stands about 24 um from its pin, 10 um of which is the die
+margin.
+
+``rst_n`` and ``aresetn`` have their own ``dont_touch`` buffers in front of
+their synchronizers and bypass muxes (``reset_ports.tcl``), and these are
+placed at the pins in the same way. ``clk`` and ``aclk`` are left out: each
+is the root of its clock tree, whose latency the views carry as the clock
+pin's insertion delay.
+
+``make check-pins`` (``checks/pin_check.py``) holds the layout's pins to the
+pin table of the integration notes and to the frozen positions of
+``flow/pin_placement.tcl``, and fails unless every data and reset port's net
+joins its pin to exactly one buffer within 30 um of it.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a late logic fix change metal masks only. They stand in
+clusters, each with the same cells, on a grid over the standard-cell area.
+Each is a cell of the library's approved list that the function does not
+use, tied off and left in place for such a fix.
+
+The mix follows the logic most likely to change: the register port's decode,
+the arbiter, the Wi-Fi detector's qualification and event logic, and the
+lanes' control and hit logic. Synthesized alone, these modules hold 36,110
+cells, of which 13% are flops, 12% ``a22oi``, 9% each ``nand2``, ``o21ai`` and
+``inv_2``, 8% ``nor2``, 6% ``xnor2`` and 5% ``a21oi``. The change of release
+1.2 added 12 flops and about 170 gates to the Wi-Fi detector, about one flop
+to 14 gates. A cluster holds four flops and 35 logic gates, three of them
+``mux2`` so that a spare flop on the free-running clock can hold its value
+where the new register follows a clock gate. One ``buf_2`` and one ``buf_4``
+drive a long patch net, and the tie cells hold the inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each cluster
+     - area (um2)
+   * - ``sg13g2_sdfrbpq_1``
+     - 4
+     - 254.0
+   * - ``sg13g2_nand2_1``
+     - 4
+     - 29.0
+   * - ``sg13g2_nor2_1``
+     - 4
+     - 29.0
+   * - ``sg13g2_inv_2``
+     - 4
+     - 29.0
+   * - ``sg13g2_o21ai_1``
+     - 3
+     - 27.2
+   * - ``sg13g2_a21oi_1``
+     - 3
+     - 27.2
+   * - ``sg13g2_a22oi_1``
+     - 3
+     - 32.7
+   * - ``sg13g2_xnor2_1``
+     - 3
+     - 43.5
+   * - ``sg13g2_mux2_1``
+     - 3
+     - 54.4
+   * - ``sg13g2_and2_1``
+     - 2
+     - 18.1
+   * - ``sg13g2_xor2_1``
+     - 2
+     - 29.0
+   * - ``sg13g2_or2_1``
+     - 1
+     - 9.1
+   * - ``sg13g2_nand2b_1``
+     - 1
+     - 9.1
+   * - ``sg13g2_nor2b_1``
+     - 1
+     - 9.1
+   * - ``sg13g2_a21o_1``
+     - 1
+     - 12.7
+   * - ``sg13g2_nand3_1``
+     - 1
+     - 9.1
+   * - ``sg13g2_nor3_1``
+     - 1
+     - 9.1
+   * - ``sg13g2_buf_2``
+     - 1
+     - 9.1
+   * - ``sg13g2_buf_4``
+     - 1
+     - 14.5
+   * - ``sg13g2_tielo``
+     - 12
+     - 87.1
+   * - ``sg13g2_tiehi``
+     - 1
+     - 7.3
+
+A patch net runs from a spare cell to the logic it mends. At the slow corner,
+with a 0.3 ns input slew and the flow's wire estimate (2.07 ohm and 0.173 fF
+per um), the weakest spare, ``nand2_1``, takes 0.31 ns into 100 um, 0.58 ns
+into 300 um and 0.72 ns into 400 um, with an output slew of 0.53 ns at 300 um.
+A patch net may take a tenth of the period, 0.625 ns, so that a fix that takes
+a signal out to a cluster and back costs about 1.25 ns. That gives a reach of
+330 um from the point to be mended to a spare cell. The cells of a cluster
+stand up to about 30 um from its centre, and a grid point that falls on a
+blockage moves up to about 30 um more, so a grid cell of width w and height h
+may leave its farthest point, (w + h) / 2 from its centre, at most 270 um
+away. The core, 2,707.2 x 1,795.5 um, is cut into 10 x 7 cells of
+270.7 x 256.5 um, the fewest that do so, whose corners lie 263.6 um from the
+centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - patch net reach
+     - 330 um
+   * - grid
+     - 10 x 7 points, 270.7 x 256.5 um
+   * - clusters
+     - 56
+   * - cells in each cluster
+     - 56, 749.4 um2
+   * - spare area
+     - 41,963 um2
+
+``spares.tcl`` runs after the first global placement, ahead of the first scan
+stitching. The ring and the Wi-Fi lines each form a memory block, the box of
+macros that stand closer than 130 um, carried to the core's edge where it lies
+within 30 um of it. A block holds the SRAM channels and the east passage,
+where routing is tightest, and no cluster stands within 60 um of one, since
+the blocks' mouths carry the channels' wires past the grid's via stacks. A
+cluster that stood 35 um west of the ring sat among 22 tracks of global-route
+overflow there. The script takes each grid point and finds, by query, the
+nearest point within 200 um whose 40 um square lies on rows and clear of every
+macro keep-out, placement blockage and memory block with its 60 um. The 14
+points on or beside the memories find none and are left out. Each cluster's
+cells are placed on legal sites in that square and held ``FIRM``, so that the
+placer spreads the logic around them.
+
+Every gate input and each flop's D is tied low, eight pins to a tie cell, and
+each flop's ``RESET_B`` is tied high. Outputs are left open. The gates and
+ties are ``dont_touch``, and every later step that removes cells without a
+load (the scan stitching's clean-up of buffers and inverters) reaches only
+nets of the scan path, which no spare gate is on. The flops are left free,
+since a ``dont_touch`` flop stops the tree builder, and they are clocked and
+scanned like every other flop. Each is on the clock tree of ``clk``, except
+that half of a cluster's flops are on ``aclk`` where the register port's flops
+make up a tenth or more of the flops within reach. Their scan enable is on
+``scan_en`` and they are stitched into the chains by location, so that
+manufacturing test covers them. A metal-only fix that uses a spare flop
+changes only the net on its D pin and, where the new register needs one,
+moves ``RESET_B`` from the tie onto the reset net of its domain in the
+cluster's neighbourhood. Its clock and scan path stay as they are. A new
+register behind a clock gate takes a spare ``mux2`` in front of D to hold its
+value while the gate is shut.
+
+``make check-spares`` (``checks/spare_check.py``) reads the layout and this
+section. It fails unless every cluster holds exactly the table's cells, the
+number of clusters is the table's, and every point of the rows outside the
+memory blocks lies within the reach of a full cluster, measured from the
+point to the cluster's centre and on to its farthest cell. It prints the
+distance inside the memory blocks without judging it, and the fewest clusters
+wholly within reach of any point, with the flops and gates that they hold.
+
+The memory blocks are left out of that bound. Their rows hold the macros'
+capture flops, write-data fan-out, first read mux level and the Wi-Fi
+datapath beside the lines, and their deepest points lie over 700 um from a
+cluster, so a fix there needs patch nets of two reaches with a spare buffer
+between them, or a change of the base layers. A fix the size of release 1.2's
+change needs the clusters of about a reach and a half around it.
+
 Layers and power
 ----------------
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Boxes around the cells that an ECO added, for the layout picture."""
+"""Boxes around the cells that an ECO added, or around named cells, for the layout picture."""
 
 import argparse
 import re
@@ -24,18 +24,24 @@ def components(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True, help="DEF of the layout before the ECO")
+    parser.add_argument("--start", help="DEF of the layout before the ECO")
+    parser.add_argument("--named", help="mark the cells whose names start with this, such as the spare cells")
     parser.add_argument("--def", dest="final", required=True, help="DEF of the layout after the ECO")
     parser.add_argument("--size", type=float, default=24.0, help="side of a mark in um")
     parser.add_argument("--out", required=True)
     parser.add_argument("--zoom", help="file for a box around every mark, 60 um wider on each side")
     args = parser.parse_args()
-    before = components(args.start)
     after = components(args.final)
-    added = {name: item for name, item in after.items()
-             if name not in before and not re.match(r"sg13g2_(fill|decap)", item[0])}
+    if args.named:
+        added = {name: item for name, item in after.items() if name.lstrip("\\").startswith(args.named)}
+    elif args.start:
+        before = components(args.start)
+        added = {name: item for name, item in after.items()
+                 if name not in before and not re.match(r"sg13g2_(fill|decap)", item[0])}
+    else:
+        sys.exit("eco_marks: give --start or --named")
     if not added:
-        sys.exit("eco_marks: the ECO added no cell")
+        sys.exit("eco_marks: no cell to mark")
     half = args.size / 2
     lines = [f"{x - half:.3f} {y - half:.3f} {x + half:.3f} {y + half:.3f} {name}" for name, (_, x, y) in sorted(added.items())]
     Path(args.out).write_text("\n".join(lines) + "\n")
@@ -43,7 +49,7 @@ def main():
     ys = [y for _, _, y in added.values()]
     if args.zoom:
         Path(args.zoom).write_text(f"{min(xs) - 60:.1f} {min(ys) - 60:.1f} {max(xs) + 60:.1f} {max(ys) + 60:.1f}\n")
-    print(f"eco_marks: {len(added)} added cells between x {min(xs):.1f} and {max(xs):.1f} um, "
+    print(f"eco_marks: {len(added)} marked cells between x {min(xs):.1f} and {max(xs):.1f} um, "
           f"y {min(ys):.1f} and {max(ys):.1f} um")
     return 0
 

@@ -5,6 +5,7 @@ set ::macro_column_gap 120.0
 set ::macro_halo 10.0
 set ::macro_pin_halo 5.0
 set ::macro_east_clearance 10.0
+set ::macro_wifi_clearance 20.0
 set ::macro_gap_apron 30.0
 
 proc macro_find {pattern} {
@@ -127,14 +128,18 @@ set apron [list [expr {$gap_left - $::macro_gap_apron}] [expr {$ring_bottom - $:
 create_blockage -region $apron
 
 # wi-fi lines, south-east corner: each lag line over its window line
+# They stand 20 um back, since the 128 lag line's capture flops and the clock tree rise
+# along the east passage to the Wi-Fi logic north of the lines, and a passage of 20 um was
+# 2 to 3 upright tracks short beside that line at global routing.
+set wifi_edge [expr {[$core xMax] / double($dbu) - $::macro_wifi_clearance}]
 set lag128 [macro_find "*u_wifi_det*u_lag128*u_macro*"]
 set win128 [macro_find "*u_wifi_det*u_win128*u_macro*"]
 set lag512 [macro_find "*u_wifi_det*u_lag512*u_macro*"]
 set win512 [macro_find "*u_wifi_det*u_win512*u_macro*"]
 lassign [macro_size $win512] window_width window_height
 set lower_top [expr {$core_bottom + 2 * $window_height + $::macro_channel}]
-macro_pair $lag512 $win512 $east_edge $lower_top
-macro_pair $lag128 $win128 $east_edge [expr {$lower_top + $::macro_pair_gap + $pair_height}]
+macro_pair $lag512 $win512 $wifi_edge $lower_top
+macro_pair $lag128 $win128 $wifi_edge [expr {$lower_top + $::macro_pair_gap + $pair_height}]
 
 set placed 0
 foreach inst [$block getInsts] {

@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SOURCE = re.compile(r"Pins of the layout of .*?, (\d+) signal pins\.")
+PLACE = re.compile(r"^place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\}")
+TOLERANCE = 0.005
+LEFT_OUT = {"clk", "aclk"}
+BUFFERS = re.compile(r"^sg13g2_buf_\d+$")
+
+
+def table_lines(path):
+    if not Path(path).is_file():
+        sys.exit(f"pin check: {path} not found")
+    text = Path(path).read_text()
+    if not SOURCE.search(text):
+        sys.exit(f"pin check: {path} has no line naming its layout and pin count")
+    return SOURCE.sub(r"Pins of the layout, \1 signal pins.", text).splitlines()
+
+
+# each data port's net: exactly one buffer besides the pin, within reach of the pin
+def port_buffers(def_path, reach, failures):
+    text = Path(def_path).read_text(errors="replace")
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    pins = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S)
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not (units and components and pins and nets):
+        sys.exit(f"pin check: {def_path} has no units, components, pins or nets")
+    dbu = float(units[1])
+    places = {}
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\w+\s+)?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             components[1]):
+        places[match[1].replace("\\", "")] = (match[2], int(match[3]) / dbu, int(match[4]) / dbu)
+    ports = {}
+    for statement in pins[1].split(";"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", statement)
+        placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        if name and placed and "USE POWER" not in statement and "USE GROUND" not in statement:
+            ports[name[1].replace("\\", "")] = (int(placed[1]) / dbu, int(placed[2]) / dbu)
+    checked = 0
+    worst = (0.0, None)
+    for statement in nets[1].split(";\n"):
+        terminals = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        port = [pin.replace("\\", "") for owner, pin in terminals if owner == "PIN"]
+        if len(port) != 1 or port[0] in LEFT_OUT:
+            continue
+        others = [owner.replace("\\", "") for owner, pin in terminals if owner != "PIN"]
+        checked += 1
+        if len(others) != 1 or others[0] not in places or not BUFFERS.match(places[others[0]][0]):
+            failures.append(f"port {port[0]} reaches {len(others)} pins, not exactly one buffer: {' '.join(others[:3])}")
+            continue
+        _, x, y = places[others[0]]
+        px, py = ports[port[0]]
+        distance = abs(x - px) + abs(y - py)
+        if distance > worst[0]:
+            worst = (distance, port[0])
+        if distance > reach:
+            failures.append(f"the buffer of port {port[0]} stands {distance:.1f} um from its pin, beyond {reach:g}")
+    if checked + len(LEFT_OUT) != len(ports):
+        failures.append(f"{checked} data ports with a net, {len(ports) - len(LEFT_OUT)} expected")
+    print(f"pin check: {checked} data ports, each buffer within {worst[0]:.1f} um of its pin ({worst[1]})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a layout's pins to the pin table and the frozen placement.")
+    parser.add_argument("--table", required=True, help="pin table of the integration notes")
+    parser.add_argument("--layout-table", required=True, help="pin table made from the layout")
+    parser.add_argument("--csv", required=True, help="every pin of the layout with its centre")
+    parser.add_argument("--placement", required=True, help="frozen pin placement")
+    parser.add_argument("--def", dest="def_file", help="layout whose port buffers are checked")
+    parser.add_argument("--buffer-reach", type=float, default=30.0, help="largest distance of a port buffer from its pin")
+    args = parser.parse_args()
+    failures = []
+    if args.def_file:
+        port_buffers(args.def_file, args.buffer_reach, failures)
+
+    # tables, apart from the layout's name
+    expected, found = table_lines(args.table), table_lines(args.layout_table)
+    for number, (want, have) in enumerate(zip(expected, found), 1):
+        if want != have:
+            failures.append(f"pin table line {number}: '{have.strip()}' where the notes have '{want.strip()}'")
+    if len(expected) != len(found):
+        failures.append(f"pin table of {len(found)} lines, the notes have {len(expected)}")
+
+    # every pin at its frozen place
+    frozen = {}
+    for line in Path(args.placement).read_text().splitlines():
+        match = PLACE.match(line)
+        if match:
+            frozen[match[1].replace("\\", "")] = (match[2], float(match[3]), float(match[4]))
+        elif line.strip() and not line.startswith("#"):
+            sys.exit(f"pin check: cannot read '{line}' in {args.placement}")
+    if not frozen:
+        sys.exit(f"pin check: no pin in {args.placement}")
+    pins = {}
+    for line in Path(args.csv).read_text().splitlines()[1:]:
+        name, _, _, layer, x, y = line.split(",")
+        pins[name.replace("\\", "")] = (layer, float(x), float(y))
+    for name in sorted(set(frozen) | set(pins)):
+        if name not in pins or name not in frozen:
+            failures.append(f"pin {name} is {'missing from the layout' if name not in pins else 'not frozen'}")
+            continue
+        layer, x, y = pins[name]
+        want_layer, want_x, want_y = frozen[name]
+        if layer != want_layer or abs(x - want_x) > TOLERANCE or abs(y - want_y) > TOLERANCE:
+            failures.append(f"pin {name} on {layer} at ({x:.3f}, {y:.3f}), frozen on {want_layer} at "
+                            f"({want_x:.3f}, {want_y:.3f})")
+
+    print(f"pin check: {len(pins)} pins against {len(frozen)} frozen, table of {len(found)} lines")
+    for failure in failures[:20]:
+        print(f"FAIL {failure}")
+    if len(failures) > 20:
+        print(f"FAIL and {len(failures) - 20} more")
+    print("pin check: " + ("FAILED" if failures else "passed"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,385 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+from floorplan_check import lef_macros
+
+SPARE_NAME = re.compile(r"^spare_(x\d+y\d+)_(\d+)$")
+PLACED = {"PLACED", "FIXED", "FIRM"}
+TURNED = {"E", "W", "FE", "FW"}
+SAMPLE_STEP = 5.0
+BLOCK_GAP = 130.0
+EDGE_REACH = 30.0
+
+
+class ManualError(Exception):
+    pass
+
+
+def lef_sites(paths):
+    sites = {}
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        for match in re.finditer(r"^\s*SITE\s+(\S+)[ \t]*$(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match[2], re.M)
+            if size:
+                sites[match[1]] = (float(size[1]), float(size[2]))
+    return sites
+
+
+def read_layout(path):
+    # rows and components only, so that a routed DEF reads quickly
+    dbu, rows, components = None, [], {}
+    section, statement = None, ""
+    with open(path, errors="replace") as stream:
+        for line in stream:
+            stripped = line.strip()
+            if section is None:
+                if match := re.match(r"UNITS DISTANCE MICRONS (\d+)", stripped):
+                    dbu = float(match[1])
+                elif stripped.startswith("ROW "):
+                    rows.append(parse_row(stripped))
+                elif stripped.startswith("COMPONENTS "):
+                    section = "COMPONENTS"
+                continue
+            if stripped.startswith("END COMPONENTS"):
+                section = None
+                continue
+            statement += " " + stripped
+            if not stripped.endswith(";"):
+                continue
+            text, statement = statement.strip(), ""
+            head = re.match(r"- (\S+) (\S+)", text)
+            if not head:
+                raise SystemExit(f"unreadable component in {path}: {text[:80]}")
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
+            components[head[1]] = {"master": head[2], "status": place[1] if place else "UNPLACED",
+                                   "x": int(place[2]) if place else None, "y": int(place[3]) if place else None,
+                                   "orient": place[4] if place else None}
+    if dbu is None:
+        raise SystemExit(f"{path} has no UNITS DISTANCE MICRONS")
+    for item in components.values():
+        if item["x"] is not None:
+            item["x"] /= dbu
+            item["y"] /= dbu
+    rows = [dict(row, x=row["x"] / dbu, y=row["y"] / dbu, step_x=row["step_x"] / dbu, step_y=row["step_y"] / dbu)
+            for row in rows]
+    return rows, components
+
+
+def parse_row(text):
+    match = re.match(r"ROW (\S+) (\S+) (-?\d+) (-?\d+) (\w+)(?: DO (\d+) BY (\d+)(?: STEP (\d+) (\d+))?)?\s*;?", text)
+    if not match:
+        raise SystemExit(f"unreadable row: {text}")
+    return {"name": match[1], "site": match[2], "x": int(match[3]), "y": int(match[4]),
+            "count_x": int(match[6] or 1), "count_y": int(match[7] or 1),
+            "step_x": int(match[8] or 0), "step_y": int(match[9] or 0)}
+
+
+def footprint(item, size):
+    width, height = size
+    if item["orient"] in TURNED:
+        width, height = height, width
+    return (item["x"], item["y"], item["x"] + width, item["y"] + height)
+
+
+def unescape(name):
+    return re.sub(r"\\([\[\]])", r"\1", name[1:] if name.startswith("\\") else name)
+
+
+# manual
+
+def manual_section(path, title):
+    lines = Path(path).read_text().splitlines()
+    headings, levels = [], []
+    for index in range(len(lines) - 1):
+        text, under = lines[index].strip(), lines[index + 1].rstrip()
+        if text and re.fullmatch(r"([=\-~^\"'`#*+.:_])\1+", under) and len(under) >= len(text) \
+                and not re.fullmatch(r"([=\-~^\"'`#*+.:_])\1+", text):
+            if under[0] not in levels:
+                levels.append(under[0])
+            headings.append((index, text, levels.index(under[0])))
+    for number, (index, text, level) in enumerate(headings):
+        if text.lower() != title.lower():
+            continue
+        end = next((start for start, _, other in headings[number + 1:] if other <= level), len(lines))
+        return lines[index + 2:end]
+    raise ManualError(f"{path} has no section titled '{title}'")
+
+
+def list_tables(lines):
+    tables = []
+    for index, line in enumerate(lines):
+        match = re.match(r"^(\s*)\.\. list-table::", line)
+        if not match:
+            continue
+        indent = len(match[1])
+        rows, cell_indent = [], None
+        for body in lines[index + 1:]:
+            if body.strip() and len(body) - len(body.lstrip()) <= indent:
+                break
+            stripped = body.strip()
+            if not stripped or stripped.startswith(":"):
+                continue
+            if row := re.match(r"^\s*\* - (.*)$", body):
+                rows.append([row[1].strip()])
+                cell_indent = body.index("-")
+            elif rows and (cell := re.match(r"^(\s*)- (.*)$", body)) and len(cell[1]) == cell_indent:
+                rows[-1].append(cell[2].strip())
+            elif rows:
+                rows[-1][-1] = f"{rows[-1][-1]} {stripped}".strip()
+        if rows:
+            tables.append(rows)
+    return tables
+
+
+def find_table(tables, first, second):
+    found = [table for table in tables if len(table[0]) >= 2 and table[0][0].lower() == first
+             and table[0][1].lower() == second]
+    if len(found) != 1:
+        raise ManualError(f"the Spare cells section has {len(found)} tables headed '{first}' and '{second}', "
+                          f"not one")
+    return found[0][1:]
+
+
+def parse_count(text, what):
+    if not re.fullmatch(r"\d{1,3}(,\d{3})+|\d+", text):
+        raise ManualError(f"{what} '{text}' is not a whole number")
+    return int(text.replace(",", ""))
+
+
+def read_manual(path):
+    tables = list_tables(manual_section(path, "Spare cells"))
+
+    kinds = {}
+    for row in find_table(tables, "cell", "in each cluster"):
+        name = re.fullmatch(r"``(\S+)``", row[0])
+        if not name or len(row) < 2:
+            raise ManualError(f"unreadable row of the spare cell table: {' | '.join(row)}")
+        if name[1] in kinds:
+            raise ManualError(f"{name[1]} is listed twice in the spare cell table")
+        kinds[name[1]] = parse_count(row[1], f"count of {name[1]}")
+    if not kinds:
+        raise ManualError("the spare cell table lists no cells")
+
+    quantities = {row[0].lower(): row[1] if len(row) > 1 else "" for row in find_table(tables, "quantity", "value")}
+    for needed in ("clusters", "patch net reach"):
+        if needed not in quantities:
+            raise ManualError(f"the quantity table has no '{needed}' row")
+    clusters = parse_count(quantities["clusters"], "clusters")
+    reach = re.fullmatch(r"(\d+(?:\.\d+)?)\s*(?:um|µm)", quantities["patch net reach"].replace(",", ""))
+    if not reach:
+        raise ManualError(f"patch net reach '{quantities['patch net reach']}' is not a length in um")
+    return kinds, clusters, float(reach[1])
+
+
+# geometry
+
+def sample_points(rows, sites):
+    points = []
+    for row in rows:
+        width, height = sites[row["site"]]
+        for j in range(row["count_y"]):
+            left = row["x"]
+            right = left + (row["count_x"] - 1) * row["step_x"] + width
+            y = row["y"] + j * row["step_y"] + height / 2
+            steps = max(1, math.ceil((right - left) / SAMPLE_STEP - 1e-9))
+            points.extend((left + (right - left) * k / steps, y) for k in range(steps + 1))
+    return points
+
+
+# Macros closer than the block gap form one memory block, whose box reaches to the core's
+# edge where it stands within the edge reach of it. Its channels and passages are inside.
+def memory_blocks(boxes, core):
+    groups = [[box] for box in boxes]
+    merged = True
+    while merged:
+        merged = False
+        for i in range(len(groups)):
+            for j in range(i + 1, len(groups)):
+                if any(max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3]) <= BLOCK_GAP
+                       for a in groups[i] for b in groups[j]):
+                    groups[i] += groups.pop(j)
+                    merged = True
+                    break
+            if merged:
+                break
+    blocks = []
+    for group in groups:
+        x0, y0 = min(box[0] for box in group), min(box[1] for box in group)
+        x1, y1 = max(box[2] for box in group), max(box[3] for box in group)
+        blocks.append((core[0] if x0 - core[0] <= EDGE_REACH else x0, core[1] if y0 - core[1] <= EDGE_REACH else y0,
+                       core[2] if core[2] - x1 <= EDGE_REACH else x1, core[3] if core[3] - y1 <= EDGE_REACH else y1))
+    return blocks
+
+
+def in_block(x, y, blocks):
+    return any(block[0] <= x <= block[2] and block[1] <= y <= block[3] for block in blocks)
+
+
+# distance to the farthest cell of the nearest cluster, and the clusters wholly in reach
+def nearest(point, clusters, reach):
+    distances = [abs(point[0] - x) + abs(point[1] - y) + spread for x, y, spread in clusters]
+    return min(distances), sum(1 for distance in distances if reach is not None and distance <= reach)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds the spare cells of a layout to the floorplan manual.")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed design")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--manual", required=True, help="floorplan manual with the Spare cells section")
+    args = parser.parse_args()
+
+    failures = []
+    for path in [args.def_file, args.manual, *args.lef]:
+        if not Path(path).is_file():
+            failures.append(f"{path} not found")
+    if failures:
+        return report(failures)
+
+    try:
+        table, cluster_target, reach = read_manual(args.manual)
+    except ManualError as error:
+        failures.append(f"manual: {error}")
+        table, cluster_target, reach = None, None, None
+
+    masters = lef_macros(args.lef)
+    sites = lef_sites(args.lef)
+    rows, components = read_layout(args.def_file)
+    unknown = sorted({item["master"] for item in components.values()} - set(masters))
+    if unknown:
+        failures.append(f"masters without LEF: {' '.join(unknown[:10])}")
+        return report(failures)
+    missing_sites = sorted({row["site"] for row in rows} - set(sites))
+    if not rows or missing_sites:
+        failures.append(f"no rows, or rows on sites without LEF SIZE: {' '.join(missing_sites)}")
+        return report(failures)
+
+    # spares by cluster
+    clusters = defaultdict(list)
+    unplaced = []
+    for name, item in components.items():
+        plain = unescape(name)
+        if not plain.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(plain)
+        if not match:
+            failures.append(f"{plain} starts with spare_ but is not named spare_x<i>y<j>_<n>")
+            continue
+        clusters[match[1]].append((plain, item))
+        if item["status"] not in PLACED:
+            unplaced.append(plain)
+    spares = [entry for members in clusters.values() for entry in members]
+    if not spares:
+        failures.append("no spare cells in the layout")
+    if unplaced:
+        failures.append(f"{len(unplaced)} spare cells are not placed or fixed, such as {' '.join(sorted(unplaced)[:5])}")
+
+    area = sum(masters[item["master"]]["size"][0] * masters[item["master"]]["size"][1] for _, item in spares)
+    totals = Counter(item["master"] for _, item in spares)
+
+    # memory blocks
+    boxes = [footprint(item, masters[item["master"]]["size"]) for item in components.values()
+             if masters[item["master"]]["class"] == "BLOCK" and item["x"] is not None]
+    row_boxes = [(row["x"], row["y"], row["x"] + (row["count_x"] - 1) * row["step_x"] + sites[row["site"]][0],
+                  row["y"] + (row["count_y"] - 1) * row["step_y"] + sites[row["site"]][1]) for row in rows]
+    core = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes),
+            max(b[2] for b in row_boxes), max(b[3] for b in row_boxes))
+    blocks = memory_blocks(boxes, core)
+    centres_of = {}
+    for name, item in spares:
+        if item["x"] is None:
+            continue
+        box = footprint(item, masters[item["master"]]["size"])
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        centres_of[name] = centre
+        if in_block(*centre, blocks):
+            failures.append(f"spare cell {name} stands in a memory block at ({centre[0]:.2f}, {centre[1]:.2f})")
+
+    # full clusters
+    full = {}
+    for cluster in sorted(clusters) if table is not None else []:
+        members = clusters[cluster]
+        held = Counter(item["master"] for _, item in members)
+        wrong = [f"{kind} {held[kind]} of {count}" for kind, count in table.items() if held[kind] != count]
+        wrong += [f"{kind} {held[kind]} of 0" for kind in sorted(held) if kind not in table]
+        if wrong:
+            failures.append(f"cluster {cluster} is not full: {', '.join(wrong)}")
+            continue
+        if any(name not in centres_of for name, _ in members):
+            failures.append(f"cluster {cluster} is not full: it has unplaced cells")
+            continue
+        points = [centres_of[name] for name, _ in members]
+        centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        spread = max(abs(x - centre[0]) + abs(y - centre[1]) for x, y in points)
+        full[cluster] = (centre[0], centre[1], spread)
+
+    # totals
+    if table is not None:
+        if len(clusters) != cluster_target:
+            failures.append(f"{len(clusters)} spare clusters, the manual asks for {cluster_target}")
+        for kind in sorted(set(table) | set(totals)):
+            expected = cluster_target * table.get(kind, 0)
+            if totals[kind] != expected:
+                failures.append(f"{totals[kind]} {kind} spares in all, {expected} expected")
+
+    # coverage
+    worst, worst_block, fewest = None, None, None
+    if full:
+        centres = list(full.values())
+        for point in sample_points(rows, sites):
+            distance, count = nearest(point, centres, reach)
+            if in_block(*point, blocks):
+                if worst_block is None or distance > worst_block[0]:
+                    worst_block = (distance, point)
+                continue
+            if worst is None or distance > worst[0]:
+                worst = (distance, point)
+            if fewest is None or count < fewest[0]:
+                fewest = (count, point)
+    elif spares and table is not None:
+        failures.append("no full cluster, so no point of the core is covered")
+    if worst is not None and reach is not None and worst[0] > reach:
+        failures.append(f"the point ({worst[1][0]:.2f}, {worst[1][1]:.2f}) is {worst[0]:.2f} um from the nearest "
+                        f"cell of a full cluster, beyond the patch net reach of {reach:g} um")
+
+    # summary
+    print(f"{len(clusters)} clusters found, {show(len(full) if table is not None else None)} full, "
+          f"manual asks for {show(cluster_target)}")
+    print(f"{len(spares)} spare cells, {area:.2f} um2")
+    for kind in sorted(set(table or {}) | set(totals)):
+        expected = cluster_target * table.get(kind, 0) if table is not None else None
+        print(f"  {kind:20s} {totals[kind]:6d}  expected {show(expected)}")
+    if worst is not None:
+        print(f"worst distance to the farthest cell of the nearest full cluster {worst[0]:.2f} um at "
+              f"({worst[1][0]:.2f}, {worst[1][1]:.2f}), reach {show(reach)} um")
+    if fewest is not None and table is not None:
+        flops = sum(count for kind, count in table.items() if "df" in kind)
+        gates = sum(count for kind, count in table.items() if "df" not in kind and "tie" not in kind)
+        print(f"fewest full clusters wholly within reach {fewest[0]} at ({fewest[1][0]:.2f}, {fewest[1][1]:.2f}), "
+              f"{fewest[0] * flops} flops and {fewest[0] * gates} gates")
+    for block in blocks:
+        print(f"memory block ({block[0]:.2f}, {block[1]:.2f}) to ({block[2]:.2f}, {block[3]:.2f}), not judged")
+    if worst_block is not None:
+        print(f"worst distance in the memory blocks {worst_block[0]:.2f} um at "
+              f"({worst_block[1][0]:.2f}, {worst_block[1][1]:.2f}), not judged")
+    return report(failures)
+
+
+def show(value):
+    return "?" if value is None else f"{value:g}"
+
+
+def report(failures):
+    for message in failures:
+        print(f"FAIL {message}")
+    print("spare check " + ("FAILED" if failures else "passed"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

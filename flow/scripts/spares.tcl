@@ -1,0 +1,377 @@
+# spare cell clusters
+# One cluster stands near each point of a grid over the core whose cells leave no point more
+# than 270 um from the centre, so that with the cluster's own spread and the moves off blockages
+# every point of the cell area has a spare cell within the patch net reach.
+# A point on a macro, a keep-out, a blockage or near a memory block moves to the
+# nearest free place on the rows. The clusters are placed on legal sites and held FIRM, so
+# that the placer spreads the logic around them.
+set ::spare_block [ord::get_db_block]
+set ::spare_dbu [$::spare_block getDbUnitsPerMicron]
+set spare_reach 330.0
+set spare_grid 270.0
+set ::spare_width 40.0
+set spare_search 200.0
+set spare_tie_fanout 8
+
+# cells of one cluster, from the mix of the logic most likely to change
+set spare_kinds {
+    sg13g2_sdfrbpq_1 4
+    sg13g2_nand2_1 4
+    sg13g2_nor2_1 4
+    sg13g2_inv_2 4
+    sg13g2_o21ai_1 3
+    sg13g2_a21oi_1 3
+    sg13g2_a22oi_1 3
+    sg13g2_xnor2_1 3
+    sg13g2_mux2_1 3
+    sg13g2_and2_1 2
+    sg13g2_xor2_1 2
+    sg13g2_or2_1 1
+    sg13g2_nand2b_1 1
+    sg13g2_nor2b_1 1
+    sg13g2_a21o_1 1
+    sg13g2_nand3_1 1
+    sg13g2_nor3_1 1
+    sg13g2_buf_2 1
+    sg13g2_buf_4 1
+}
+
+proc spare_um {value} {
+    return [expr {double($value) / $::spare_dbu}]
+}
+
+# row intervals by row index
+set core [$::spare_block getCoreArea]
+set ::spare_core [list [spare_um [$core xMin]] [spare_um [$core yMin]] [spare_um [$core xMax]] [spare_um [$core yMax]]]
+set ::spare_rows {}
+set ::spare_row_height 0.0
+foreach row [$::spare_block getRows] {
+    set box [$row getBBox]
+    set ::spare_row_height [spare_um [$box dy]]
+    set index [expr {int(round(([spare_um [$box yMin]] - [lindex $::spare_core 1]) / $::spare_row_height))}]
+    dict lappend ::spare_rows $index [list [spare_um [$box xMin]] [spare_um [$box xMax]] $row]
+}
+
+# boxes where no cluster may stand: macros with their keep-out, hard blockages
+set ::spare_macros {}
+set ::spare_keepouts {}
+foreach inst [$::spare_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set macro [list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] [spare_um [$box yMax]]]
+    lappend ::spare_macros $macro
+    lassign $macro x0 y0 x1 y1
+    lappend ::spare_keepouts [list [expr {$x0 - 10.0}] [expr {$y0 - 10.0}] [expr {$x1 + 10.0}] [expr {$y1 + 10.0}]]
+}
+foreach blockage [$::spare_block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend ::spare_keepouts [list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] [spare_um [$box yMax]]]
+}
+
+proc spare_on_row {x y} {
+    set index [expr {int(floor(($y - [lindex $::spare_core 1]) / $::spare_row_height))}]
+    if {![dict exists $::spare_rows $index]} {
+        return 0
+    }
+    foreach interval [dict get $::spare_rows $index] {
+        lassign $interval x0 x1
+        if {$x >= $x0 && $x <= $x1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# memory blocks
+# Macros closer than 130 um form one block, whose box reaches to the core's edge where it
+# stands within 30 um of it. The SRAM channels and the east passage lie inside, and their
+# tracks are the tightest of the die, so no cluster stands in a block.
+set groups [lmap macro $::spare_macros {list $macro}]
+set merged 1
+while {$merged} {
+    set merged 0
+    for {set i 0} {$i < [llength $groups] && !$merged} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $groups] && !$merged} {incr j} {
+            foreach a [lindex $groups $i] {
+                foreach b [lindex $groups $j] {
+                    lassign $a ax0 ay0 ax1 ay1
+                    lassign $b bx0 by0 bx1 by1
+                    if {max($bx0 - $ax1, $ax0 - $bx1, $by0 - $ay1, $ay0 - $by1) <= 130.0} {
+                        set merged 1
+                    }
+                }
+            }
+            if {$merged} {
+                lset groups $i [concat [lindex $groups $i] [lindex $groups $j]]
+                set groups [lreplace $groups $j $j]
+            }
+        }
+    }
+}
+lassign $::spare_core core_x0 core_y0 core_x1 core_y1
+set ::spare_blocks {}
+foreach group $groups {
+    set x0 [tcl::mathfunc::min {*}[lmap box $group {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $group {lindex $box 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $group {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $group {lindex $box 3}]]
+    lappend ::spare_blocks [list [expr {$x0 - $core_x0 <= 30.0 ? $core_x0 : $x0}] [expr {$y0 - $core_y0 <= 30.0 ? $core_y0 : $y0}] \
+        [expr {$core_x1 - $x1 <= 30.0 ? $core_x1 : $x1}] [expr {$core_y1 - $y1 <= 30.0 ? $core_y1 : $y1}]]
+}
+# The blocks' mouths carry the channels' wires past the grid's via stacks, and a cluster
+# 35 um west of the ring sat among 22 tracks of overflow there, so clusters keep 60 um from
+# every block.
+foreach block $::spare_blocks {
+    lassign $block x0 y0 x1 y1
+    lappend ::spare_keepouts [list [expr {$x0 - 60.0}] [expr {$y0 - 60.0}] [expr {$x1 + 60.0}] [expr {$y1 + 60.0}]]
+}
+
+# a square of the cluster's width around the point, on rows and clear of every keep-out
+proc spare_free {x y} {
+    set half [expr {$::spare_width / 2.0}]
+    foreach box $::spare_keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x + $half > $x0 && $x - $half < $x1 && $y + $half > $y0 && $y - $half < $y1} {
+            return 0
+        }
+    }
+    foreach dx [list -$half 0.0 $half] {
+        foreach dy [list -$half 0.0 $half] {
+            set px [expr {$x + $dx}]
+            set py [expr {$y + $dy}]
+            if {![spare_on_row $px $py]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# the nearest free point within the search distance, by Manhattan distance, or nothing
+proc spare_nearest {x y search} {
+    set step 5.0
+    set count [expr {int($search / $step)}]
+    for {set d 0} {$d <= $count} {incr d} {
+        for {set i -$d} {$i <= $d} {incr i} {
+            set rest [expr {$d - abs($i)}]
+            foreach j [lsort -unique -integer [list [expr {-$rest}] $rest]] {
+                set px [expr {$x + $i * $step}]
+                set py [expr {$y + $j * $step}]
+                if {[spare_free $px $py]} {
+                    return [list $px $py]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+# register clock domains, traced through clock gates and buffers to the port
+proc spare_clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input NULL
+        foreach pin {CLK A} {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL"} break
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set spare_registers {}
+foreach inst [$::spare_block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [[$inst getMaster] findMTerm GCLK] ne "NULL"} continue
+    set port [spare_clock_port $clock]
+    if {$port eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend spare_registers [list [spare_um $x] [spare_um $y] $port]
+}
+
+# cluster points
+lassign $::spare_core core_x0 core_y0 core_x1 core_y1
+# the fewest grid points whose cells leave no point farther than the grid distance
+set width [expr {$core_x1 - $core_x0}]
+set height [expr {$core_y1 - $core_y0}]
+set best {}
+for {set columns 1} {$columns <= 40} {incr columns} {
+    for {set lines 1} {$lines <= 40} {incr lines} {
+        if {($width / $columns + $height / $lines) / 2.0 > $spare_grid} continue
+        if {![llength $best] || $columns * $lines < [lindex $best 0] * [lindex $best 1]} {
+            set best [list $columns $lines]
+        }
+    }
+}
+lassign $best columns lines
+set pitch_x [expr {($core_x1 - $core_x0) / $columns}]
+set pitch_y [expr {($core_y1 - $core_y0) / $lines}]
+set clusters {}
+for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $lines} {incr j} {
+        set x [expr {$core_x0 + ($i + 0.5) * $pitch_x}]
+        set y [expr {$core_y0 + ($j + 0.5) * $pitch_y}]
+        set point [spare_nearest $x $y $spare_search]
+        if {![llength $point]} {
+            utl::info FLW 181 "no spare cluster near grid point x${i}y${j} ([format %.1f $x], [format %.1f $y])"
+            continue
+        }
+        lappend clusters [list "x${i}y${j}" {*}$point]
+    }
+}
+
+# masters and nets shared by every cluster
+set db [ord::get_db]
+foreach {kind count} $spare_kinds {
+    if {[$db findMaster $kind] eq "NULL"} {
+        utl::error FLW 182 "spare cell $kind is not in the library"
+    }
+}
+set tie_low [$db findMaster sg13g2_tielo]
+set tie_high [$db findMaster sg13g2_tiehi]
+set scan_enable [[$::spare_block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    utl::error FLW 183 "port scan_en drives no net"
+}
+
+proc spare_tie {cluster master pin} {
+    set inst [odb::dbInst_create $::spare_block $master "spare_${cluster}_[incr ::spare_count]"]
+    set net [odb::dbNet_create $::spare_block "spare_${cluster}_tie_$::spare_count"]
+    [$inst findITerm $pin] connect $net
+    lappend ::spare_cells $inst
+    return $net
+}
+
+# cells packed on the rows of the cluster's square, west to east and south to north
+proc spare_place {cells x y} {
+    set half [expr {$::spare_width / 2.0}]
+    set site_width [spare_um [[[lindex [dict get $::spare_rows 0] 0 2] getSite] getWidth]]
+    set index [expr {int(floor(($y - $half - [lindex $::spare_core 1]) / $::spare_row_height))}]
+    set cursor {}
+    foreach inst $cells {
+        set width [spare_um [[$inst getMaster] getWidth]]
+        while 1 {
+            if {$cursor eq "" || $cursor + $width > $x + $half} {
+                incr index
+                set cursor [expr {[lindex $::spare_core 0] + ceil(($x - $half - [lindex $::spare_core 0]) / $site_width) * $site_width}]
+                continue
+            }
+            set interval {}
+            foreach candidate [dict get $::spare_rows $index] {
+                lassign $candidate x0 x1
+                if {$cursor >= $x0 && $cursor + $width <= $x1} {
+                    set interval $candidate
+                }
+            }
+            if {[llength $interval]} break
+            set cursor ""
+        }
+        set row [lindex $interval 2]
+        lassign [$row getOrigin] origin_x origin_y
+        $inst setOrient [$row getOrient]
+        $inst setLocation [expr {int(round($cursor * $::spare_dbu))}] $origin_y
+        $inst setPlacementStatus FIRM
+        set cursor [expr {$cursor + $width}]
+    }
+}
+
+set ::spare_count 0
+set total_area 0.0
+foreach cluster $clusters {
+    lassign $cluster name x y
+    set ::spare_count 0
+    set ::spare_cells {}
+
+    # Half the flops are clocked by aclk where the register port's registers make up a
+    # tenth or more of the registers within reach, the rest by clk.
+    set near 0
+    set near_aclk 0
+    foreach register $spare_registers {
+        lassign $register rx ry port
+        if {abs($rx - $x) + abs($ry - $y) <= $spare_reach} {
+            incr near
+            if {$port eq "aclk"} {
+                incr near_aclk
+            }
+        }
+    }
+    set aclk_flops [expr {$near && 10 * $near_aclk >= $near ? 2 : 0}]
+
+    set gates {}
+    set flops {}
+    foreach {kind count} $spare_kinds {
+        set master [$db findMaster $kind]
+        for {set k 0} {$k < $count} {incr k} {
+            set inst [odb::dbInst_create $::spare_block $master "spare_${name}_[incr ::spare_count]"]
+            if {[$master findMTerm SCD] ne "NULL"} {
+                lappend flops $inst
+            } else {
+                lappend gates $inst
+            }
+        }
+    }
+
+    # ties: every gate input and flop data pin low, each flop's reset high
+    set low_pins {}
+    foreach inst $gates {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
+                lappend low_pins $iterm
+            }
+        }
+    }
+    foreach inst $flops {
+        lappend low_pins [$inst findITerm D]
+    }
+    set net NULL
+    set loads 0
+    foreach iterm $low_pins {
+        if {$net eq "NULL" || $loads == $spare_tie_fanout} {
+            set net [spare_tie $name $tie_low L_LO]
+            set loads 0
+        }
+        $iterm connect $net
+        incr loads
+    }
+    set net [spare_tie $name $tie_high L_HI]
+    foreach inst $flops {
+        [$inst findITerm RESET_B] connect $net
+    }
+
+    # flops on the clock tree and in the scan chains, stitched with the others
+    foreach inst $flops {
+        set clock_port [expr {[lsearch $flops $inst] < $aclk_flops ? "aclk" : "clk"}]
+        [$inst findITerm CLK] connect [[$::spare_block findBTerm $clock_port] getNet]
+        set q [odb::dbNet_create $::spare_block "[$inst getName]_scan_q"]
+        [$inst findITerm Q] connect $q
+        [$inst findITerm SCD] connect $q
+        [$inst findITerm SCE] connect $scan_enable
+    }
+
+    spare_place [concat $flops $gates $::spare_cells] $x $y
+    foreach inst [concat $gates $::spare_cells] {
+        $inst setDoNotTouch 1
+    }
+    foreach inst [concat $flops $gates $::spare_cells] {
+        set master [$inst getMaster]
+        set total_area [expr {$total_area + [spare_um [$master getWidth]] * [spare_um [$master getHeight]]}]
+    }
+    utl::info FLW 184 "spare cluster $name at ([format %.1f $x], [format %.1f $y]), $aclk_flops flops on aclk"
+}
+utl::info FLW 185 "[llength $clusters] spare clusters of $columns x $lines grid points, pitch [format %.1f $pitch_x] x [format %.1f $pitch_y] um, [format %.0f $total_area] um2"
