@@ -53,12 +53,12 @@ floorplan: synth
 	    cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc && $(ORFS_MAKE) do-1_synth do-floorplan'
 
 place: floorplan
-	@$(STAGE) place --inputs $(FLOW_CONFIG) flow/scripts/port_regions.tcl flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl flow/scripts/post_global_place_skip_io.tcl flow/scripts/port_buffers.tcl flow/scripts/pins.tcl flow/pin_placement.tcl flow/scripts/macro_flops.tcl flow/scripts/first_mux.tcl flow/scripts/post_global_place.tcl flow/scripts/reset_ports.tcl \
+	@$(STAGE) place --inputs $(FLOW_CONFIG) flow/scripts/port_regions.tcl flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl flow/scripts/post_global_place_skip_io.tcl flow/scripts/port_buffers.tcl flow/scripts/pin_sites.tcl flow/scripts/pins.tcl flow/pin_placement.tcl flow/scripts/macro_flops.tcl flow/scripts/first_mux.tcl flow/scripts/post_global_place.tcl flow/scripts/reset_ports.tcl \
 	    $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_RESULTS)/2_floorplan.sdc \
 	    --outputs $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc -- $(ORFS_MAKE) do-place
 
 cts: place
-	@$(STAGE) cts --inputs $(FLOW_CONFIG) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/memory_clock.tcl $(FLOW_SDC) \
+	@$(STAGE) cts --inputs $(FLOW_CONFIG) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/memory_clock.tcl flow/scripts/pin_sites.tcl $(FLOW_SDC) \
 	    $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc \
 	    --outputs $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc -- $(ORFS_MAKE) do-cts
 
@@ -280,7 +280,7 @@ check-pins:
 	@python3 flow/scripts/pin_table.py --def $(PIN_DEF) --source "the layout under check" \
 	    --out $(BUILD_DIR)/checks/pins/pins.rst --csv $(BUILD_DIR)/checks/pins/pins.csv
 	python3 checks/pin_check.py --table doc/pins.rst --layout-table $(BUILD_DIR)/checks/pins/pins.rst \
-	    --csv $(BUILD_DIR)/checks/pins/pins.csv --placement flow/pin_placement.tcl
+	    --csv $(BUILD_DIR)/checks/pins/pins.csv --placement flow/pin_placement.tcl --def $(PIN_DEF)
 
 hold-buffers: final
 	python3 checks/hold_buffers.py --def $(FLOW_BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEFS)

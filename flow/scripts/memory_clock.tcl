@@ -46,7 +46,12 @@ foreach cut $::memory_clock_cut {
 }
 
 set port [lindex [get_property [get_clocks clk] sources] 0]
-set root [$::memory_clock_block findNet [get_full_name [get_nets -of_objects $port]]]
+# the net behind the clock root buffer at the pin
+set root [$::memory_clock_block findNet [get_full_name [get_nets -of_objects \
+    [get_pins -of_objects [get_cells clk_root*] -filter "direction == output"]]]]
+if {$root eq "NULL"} {
+    utl::error FLW 169 "no net behind the clk root buffer"
+}
 set port_box [[$::memory_clock_block findBTerm [get_full_name $port]] getBBox]
 set port_xy [memory_clock_microns [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
     [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]]

@@ -229,7 +229,7 @@ for {set i 0} {$i < $columns} {incr i} {
         set y [expr {$core_y0 + ($j + 0.5) * $pitch_y}]
         set point [spare_nearest $x $y $spare_search]
         if {![llength $point]} {
-            utl::info FLW 181 "no spare cluster near grid point x${i}y${j} ([format %.1f $x], [format %.1f $y])"
+            utl::info FLW 231 "no spare cluster near grid point x${i}y${j} ([format %.1f $x], [format %.1f $y])"
             continue
         }
         lappend clusters [list "x${i}y${j}" {*}$point]
@@ -240,14 +240,14 @@ for {set i 0} {$i < $columns} {incr i} {
 set db [ord::get_db]
 foreach {kind count} $spare_kinds {
     if {[$db findMaster $kind] eq "NULL"} {
-        utl::error FLW 182 "spare cell $kind is not in the library"
+        utl::error FLW 232 "spare cell $kind is not in the library"
     }
 }
 set tie_low [$db findMaster sg13g2_tielo]
 set tie_high [$db findMaster sg13g2_tiehi]
 set scan_enable [[$::spare_block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
-    utl::error FLW 183 "port scan_en drives no net"
+    utl::error FLW 233 "port scan_en drives no net"
 }
 
 proc spare_tie {cluster master pin} {
@@ -372,6 +372,6 @@ foreach cluster $clusters {
         set master [$inst getMaster]
         set total_area [expr {$total_area + [spare_um [$master getWidth]] * [spare_um [$master getHeight]]}]
     }
-    utl::info FLW 184 "spare cluster $name at ([format %.1f $x], [format %.1f $y]), $aclk_flops flops on aclk"
+    utl::info FLW 234 "spare cluster $name at ([format %.1f $x], [format %.1f $y]), $aclk_flops flops on aclk"
 }
-utl::info FLW 185 "[llength $clusters] spare clusters of $columns x $lines grid points, pitch [format %.1f $pitch_x] x [format %.1f $pitch_y] um, [format %.0f $total_area] um2"
+utl::info FLW 235 "[llength $clusters] spare clusters of $columns x $lines grid points, pitch [format %.1f $pitch_x] x [format %.1f $pitch_y] um, [format %.0f $total_area] um2"
