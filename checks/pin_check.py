@@ -7,7 +7,7 @@ from pathlib import Path
 SOURCE = re.compile(r"Pins of the layout of .*?, (\d+) signal pins\.")
 PLACE = re.compile(r"^place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\}")
 TOLERANCE = 0.005
-LEFT_OUT = {"clk", "aclk"}
+LEFT_OUT = set()
 BUFFERS = re.compile(r"^sg13g2_buf_\d+$")
 
 
@@ -61,7 +61,7 @@ def port_buffers(def_path, reach, failures):
             failures.append(f"the buffer of port {port[0]} stands {distance:.1f} um from its pin, beyond {reach:g}")
     if checked + len(LEFT_OUT) != len(ports):
         failures.append(f"{checked} data ports with a net, {len(ports) - len(LEFT_OUT)} expected")
-    print(f"pin check: {checked} data ports, each buffer within {worst[0]:.1f} um of its pin ({worst[1]})")
+    print(f"pin check: {checked} ports, each buffer within {worst[0]:.1f} um of its pin ({worst[1]})")
 
 
 def main():

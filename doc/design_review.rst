@@ -281,6 +281,87 @@ gaps in ``rf_valid``; isolated bursts (0 of 2,048) and isolated tone pairs at
 ``WIFI_VETO`` 66 to 511. The unit tests of the model build their plateaus
 by hand (``model/test_model.py``).
 
+Review of the spare cells and port buffers
+------------------------------------------
+
+The spare-cell and port-buffer plan was reviewed from the requirements, the
+floorplan manual and the interface alone, before the layout of release 1.3.
+The reviewed draft had 42 clusters of four flops and 29 gates on a 9 x 6
+grid, a reach of 320 um to a cluster's centre, and port buffers left
+``PLACED``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - #
+     - case
+     - severity
+     - status
+   * - P1
+     - A fix the size of release 1.2's change (12 flops, about 170 gates)
+       in the Wi-Fi detector: at (1900, 700) three clusters lay in reach,
+       12 flops and 81 gates. The draft held one flop to 6.75 gates against
+       one to 14 in that change, and one ``mux2`` a cluster, which a flop
+       behind a clock gate needs as its hold path.
+     - high
+     - Changed: 39 gates a cluster, three of them ``mux2``, and a denser
+       10 x 7 grid, 56 clusters and 41,963 um2 in all. One cluster, 4 flops
+       and 39 gates, is wholly in reach of every point (``make
+       check-spares`` prints the fewest). A fix of release 1.2's size takes
+       five clusters, the fifth 439 um away at the median and 818 um at
+       worst; the manual states it, and it stays open.
+   * - P2
+     - The scan stitching removes buffers and inverters left without a
+       load; spare ``inv_2``, ``buf_2`` and ``buf_4`` have open outputs.
+     - medium
+     - Held: that clean-up follows only nets that left a scan data pin,
+       which no spare gate is on. The final layout holds every spare cell
+       (``make check-spares``, release 1.3).
+   * - P3
+     - Port buffers at pins beside a replay port region could be drawn back
+       by legalization or the placement improvement; unfixed buffers move
+       at every later step.
+     - medium
+     - Changed: the buffers are placed on free sites next to their pins and
+       held ``FIRM``. The draft's first run showed the problem: legalization
+       and the improvement had moved ``ant_err``'s buffer 127 um and the
+       first mux step had moved a ``scan_out`` buffer into a ring channel.
+       ``make check-pins`` bounds every buffer at 30 um from its pin.
+   * - P4
+     - The clock and reset port nets keep a lumped load in the views.
+     - medium
+     - Reset ports changed: their buffers are placed at the pins too. The
+       clock ports are left out, since the tree's latency is the clock pin's
+       insertion delay in the views; the judged comparison with the driving
+       cell covers every data arc, which carries the clock path.
+   * - P5
+     - The memory blocks' deepest rows lie over 700 um from a cluster and
+       hold the Wi-Fi datapath.
+     - medium
+     - Stated in the manual: a fix there needs patch nets of two reaches
+       with a spare buffer, or a base-layer change. The check prints that
+       distance without judging it.
+   * - P6
+     - 0.6 ns falls at 315 um, not 320, and a cluster's cells spread about
+       its centre, so the draft's bound was optimistic.
+     - low
+     - Changed: a tenth of the period, 0.625 ns, gives 330 um, measured
+       from the point to the cluster's centre and on to its farthest cell.
+   * - P7
+     - The interface says every output is driven by a flop, but
+       ``wifi_cfo[0]`` is constant, and ``axi_bresp[0]`` and
+       ``axi_rresp[0]`` read 0.
+     - low
+     - ``wifi_cfo[0]`` has a buffer at its pin like every output
+       (``make check-pins``). The constant outputs are listed in the
+       integration notes.
+   * - P8
+     - The section's counts and shares did not add up (29 gates with the
+       buffers counted apart, 1.1% of the placement area).
+     - low
+     - Rewritten from the layout's own counts.
+
 Surviving mutants
 -----------------
 

@@ -146,8 +146,19 @@ Every port has a minimum outside delay of zero.
 Each ``*_rp_ready`` pin is the one input that does not land in a flop first.
 It drives the load enable of the 49 replay output flops of its port, the 48
 data bits and the valid bit, and the valid bit of the skid register behind
-them. Its path runs through a gate and a buffer tree of about 50 loads and
-takes about 1 ns of the Wi-Fi port's 2.00 ns. ``axi_bready`` and
+them. Its path runs through the port buffer at the pin, a gate and a buffer
+tree of about 50 loads. In the final layout of release 1.3 at the slow corner
+(sign-off extraction), the buffer takes 0.13 ns, the path to a replay output
+flop 1.19 ns from the pin, and that flop's setup 0.32 ns, so the path keeps
+0.30 ns of the Wi-Fi port's 2.00 ns.
+
+Every data input enters through its port buffer at the pin, which drives the
+wire into the block in place of the SoC's driver, and every output leaves
+through one. The buffer's own delay, 0.1 to 0.2 ns where the logic lies near
+the pin, comes out of the time inside; where the logic lies far, the buffer
+drives the long wire that the SoC's driver drove before (``rf_i[3]``: 0.59 ns
+into the wire to the sample port, with 1.84 ns of setup slack left). The
+budgets of the table are unchanged. ``axi_bready`` and
 ``axi_rready`` also act on their response flops in the same cycle, within the
 6.06 ns of ``aclk``.
 
@@ -203,7 +214,8 @@ added at the ``aclk`` root until the mean ``aclk`` register arrival is within
 path into a hold repair.
 
 The tree builder clusters eight sinks at a time, the kit's fan-out limit,
-and bounds skew at 0.6 ns. The twelve SRAM clock pins are taken off their
+and bounds skew at 0.6 ns. Once the tree stands, each clock port's root
+buffer is placed at its pin (Port buffers). The twelve SRAM clock pins are taken off their
 nets before the register tree is built (``flow/scripts/pre_cts.tcl``). After
 it, each group of SRAMs that shared a net gets its own branch from the clock
 port, a small tree of its own, and buffers at the branch head until the
@@ -306,7 +318,7 @@ Pairs stand 20 um apart, so their keep-outs close the gap and no row runs
 between them. The ring's two columns stand 120 um apart, and a placement
 blockage keeps the whole column gap free of cells. It goes on as an apron
 30 um deep south of the ring, 30 um wider than the gap on each side. The ring
-and the Wi-Fi lines stand 10 um back from the core's east edge.
+stands 10 um and the Wi-Fi lines 20 um back from the core's east edge.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +335,7 @@ and the Wi-Fi lines stand 10 um back from the core's east edge.
    * - Wi-Fi lines
      - two 256x48 lag lines and two 256x64 window lines, each window line
        784.48 x 118.78 um
-     - south-east corner, 10 um from the east core edge, two pairs, each lag
+     - south-east corner, 20 um from the east core edge, two pairs, each lag
        line over its window line
      - 784.48 x 675.12
 
@@ -371,11 +383,13 @@ are cut (``rows.tcl``). South of the ring the rows lose the same share, and the
 gap's wires need a front about 1.2 times as wide as the gap before they reach
 cells. The apron gives them 180 um.
 
-The east passage is about 20 um wide and gives about 53 upright tracks. The
-10 um die margin alone gave 27, which was 2 to 4 tracks short beside the lower
-eastern banks and beside the 128 lag line. Beside the 128 lag line the passage
-is still about 3 tracks short at global routing, on the lag line's write data
-and capture flop outputs.
+The east passage is about 20 um wide beside the ring and about 30 um beside
+the Wi-Fi lines. The 10 um die margin alone gave 27 upright tracks, which was
+2 to 4 tracks short beside the lower eastern banks and beside the 128 lag
+line. With the Wi-Fi lines 10 um back, the passage beside the 128 lag line was
+still 2 or 3 tracks short on 17 gcell edges at global routing, on the lag
+line's capture flop outputs and two clock nets that rise along it to the
+Wi-Fi logic north of the lines, so the lines stand 20 um back.
 
 Pins
 ~~~~
@@ -540,14 +554,18 @@ margin.
 
 ``rst_n`` and ``aresetn`` have their own ``dont_touch`` buffers in front of
 their synchronizers and bypass muxes (``reset_ports.tcl``), and these are
-placed at the pins in the same way. ``clk`` and ``aclk`` are left out: each
-is the root of its clock tree, whose latency the views carry as the clock
-pin's insertion delay.
+placed at the pins in the same way. ``clk`` and ``aclk`` get theirs once the
+tree is built (``post_cts.tcl``): each port drives one ``sg13g2_buf_16`` on
+the free sites at its pin, held ``FIRM``, and its tree, with the memory
+branches and the ``aclk`` delay buffers, hangs behind it. Without it the clock
+port's net ran to the tree's root buffer and the memory branch heads, the
+model lumped that net into the clock pin, and with the SoC's driving cell its
+clock arrival came 14 ps later than flat timing at the slow corner.
 
 ``make check-pins`` (``checks/pin_check.py``) holds the layout's pins to the
 pin table of the integration notes and to the frozen positions of
-``flow/pin_placement.tcl``, and fails unless every data and reset port's net
-joins its pin to exactly one buffer within 30 um of it.
+``flow/pin_placement.tcl``, and fails unless every port's net joins its pin
+to exactly one buffer within 30 um of it.
 
 Spare cells
 ~~~~~~~~~~~
@@ -666,7 +684,7 @@ centre.
    * - cells in each cluster
      - 56, 749.4 um2
    * - spare area
-     - 41,963 um2
+     - 41,963 um2, 1.8% of the cell area of run R19
 
 ``spares.tcl`` runs after the first global placement, ahead of the first scan
 stitching. The ring and the Wi-Fi lines each form a memory block, the box of
@@ -712,7 +730,10 @@ capture flops, write-data fan-out, first read mux level and the Wi-Fi
 datapath beside the lines, and their deepest points lie over 700 um from a
 cluster, so a fix there needs patch nets of two reaches with a spare buffer
 between them, or a change of the base layers. A fix the size of release 1.2's
-change needs the clusters of about a reach and a half around it.
+change, 12 flops and about 170 gates, takes five clusters, and from a point
+outside the blocks the fifth nearest stands 439 um away at the median and
+818 um at worst (to its farthest cell, in the layout of run R19), so such a
+fix needs patch nets beyond the reach, through spare buffers.
 
 Layers and power
 ----------------
@@ -788,7 +809,8 @@ passage for no other reason. The second stitching keeps the buffers of the
 scan ports, and buffers and inverters left without a load are removed.
 
 ``build/flow/results/scan_chains.txt`` of the current build lists 15 chains of
-1,222 or 1,223 ``clk`` flops and one chain of 607 ``aclk`` flops.
+1,237 or 1,238 ``clk`` flops and one chain of 621 ``aclk`` flops, the spare
+flops included.
 
 ``scan_en`` reaches the scan enables through a buffer tree in which no net
 drives more than eight pins. The clock gates are ``sg13g2_slgcp_1``, one in

@@ -47,7 +47,8 @@ has only its own corner's libraries and SPEF loaded.
      - none
    * - GDS
      - ``pdet.gds``
-     - copied from ``build/eco/flow/final.gds``, the final layout of the ECO
+     - copied from ``build/flow/final.gds``, the final layout (of the ECO's
+       layout, ``build/eco/flow/final.gds``, where ``eco/`` holds a patch)
      - none
    * - netlist, without and with supplies
      - ``pdet.v``, ``pdet_power.v``
@@ -85,11 +86,11 @@ The flow's intermediate results stay where the flow writes them.
      - ``build/flow/final.gds``, ``build/flow/final.def``,
        ``build/flow/final.v``
      - ``final``
-   * - routed database of the ECO of release 1.2, before and after its
-       timing repair
+   * - routed database of a functional ECO, where ``eco/`` holds a patch,
+       before and after its timing repair
      - ``build/eco/flow/results/5_route.odb``, ``5_eco.odb``
      - ``eco-patch``, ``eco-repair``
-   * - final GDS, DEF and netlist of the ECO
+   * - final GDS, DEF and netlist of such an ECO
      - ``build/eco/flow/final.gds``, ``build/eco/flow/final.def``,
        ``build/eco/flow/final.v``
      - ``eco-final``
@@ -103,61 +104,102 @@ without them, and with the instance left underated the slow model read
 clock-to-output 210 ps short of flat timing at ``scan_out[10]`` (layout of
 commit cdefd6b; not measured again on the final layout).
 
-A model gives each input as a single capacitance at its pin, which includes
-the net inside the block. A driver at the top therefore sees the whole net as
-a lumped load and comes out slower than in flat timing. With the constraints'
-``sg13g2_buf_4`` on every input, the worst case in the final layout (run R13)
-was ``scan_in[4]``: the model's setup slack was 96 ps short of flat timing and
-its hold slack 85 ps over it at the slow corner (72 and 55 ps at typical, 47
-and 37 ps at fast). Hold at the top on the ``rf_*`` inputs needs that margin, or flat
-timing of the block.
+A model gives each port as a single capacitance at its pin. Every port of
+release 1.3, the clocks included, meets one buffer placed within 30 um of
+its pin (*pdet floorplan and clocking*, Port buffers), so that capacitance is
+the buffer's input and a short wire, and a driver at the top sees the load
+that flat timing sees. With the constraints' ``sg13g2_buf_4`` on every input
+the models agree with flat timing within 4 ps on every arc (run R19, below).
+At release 1.2 the buffers stood where the placer put them, and the worst
+input, ``scan_in[4]``, had a setup slack 96 ps short of flat timing and a hold
+slack 85 ps over it at the slow corner; the margin that the ``rf_*`` hold
+needed for that is no longer needed.
 
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~
 
 ``make views`` holds each Liberty model to flat timing of the final layout at
-its corner, with the same constraints and the same SPEF, both without the
-driving cell so that each input sees the ideal edge the model was written
-with. For every input bit it compares the worst setup and hold requirement
-from the port to a register, and for every output bit the latest and earliest
-clock-to-output from a register, as times from the clock edge at the clock
-pin. It fails on a difference over 10 ps or 2% of the flat figure, whichever
-is larger, on an arc that one side has and the other lacks, and on a report
-that can't be read. The reset pins are left out, since their only constraint
-is a maximum delay that ignores clock latency, which a model can't carry. It
-also checks that the abstract has a pin shape for every port and supply and
-nothing on TopMetal2.
+its corner, with the same constraints and the same SPEF, twice. The first
+comparison leaves out the driving cell, so that each input sees the ideal
+edge the model was written with; for every input bit it compares the worst
+setup and hold requirement from the port to a register, and for every output
+bit the latest and earliest clock-to-output from a register, as times from
+the clock edge at the clock pin. The second applies the constraints'
+``sg13g2_buf_4`` to every input, the clocks included, and their 10 fF to
+every output, on both sides, as the SoC will read the model, and compares the
+slack of each of these arcs, which holds the driver's delay into the port's
+load. Each fails on a difference over 10 ps or 2% of the flat figure,
+whichever is larger, on an arc that one side has and the other lacks, and on a
+report that can't be read. The reset pins are left out, since their only
+constraint is a maximum delay that ignores clock latency, which a model can't
+carry. The check also holds the abstract to a pin shape for every port and
+supply and nothing on TopMetal2.
 
-On the final layout (run R13), 850 port arcs were compared at each corner.
-The worst differences, model less flat, were:
+On the final layout of release 1.3 (run R19), 850 port arcs were compared at
+each corner. The worst differences, model less flat, were:
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - corner and comparison
      - input setup (ps)
      - input hold (ps)
-     - clock-to-output, late (ps)
-     - clock-to-output, early (ps)
-   * - slow
+     - output, late (ps)
+     - output, early (ps)
+   * - slow, ideal edge
+     - -0.1
+     - -0.1
+     - +1.4 (``scan_out[4]``)
+     - -0.4 (``ble_gnt``)
+   * - slow, driving cell (slack)
+     - +2.3 (``ble_req``)
+     - -2.6 (``scan_in[8]``)
+     - -4.0 (``scan_out[4]``)
+     - +2.3 (``ble_hit_lane[0]``)
+   * - typical, ideal edge
+     - -0.1
      - +0.1
+     - +1.6 (``scan_out[4]``)
+     - -0.4 (``axi_rresp[0]``)
+   * - typical, driving cell (slack)
+     - +2.0 (``ble_rp_ptr[23]``)
+     - -2.2 (``ble_rp_ptr[15]``)
+     - -3.6 (``scan_out[4]``)
+     - +1.8 (``ble_hit_time[13]``)
+   * - fast, ideal edge
      - +0.1
-     - +2.9 (``wifi_ltf``)
-     - -3.1 (``irq``)
-   * - typical
-     - +0.1
-     - +0.1
-     - +2.1 (``wifi_cfo[13]``)
-     - -2.3 (``wifi_det_time[31]``)
-   * - fast
-     - +0.1
-     - +0.1
-     - +1.7 (``wifi_rp_valid``)
-     - -2.0 (``wifi_det_time[23]``)
+     - -0.1
+     - +1.0 (``scan_out[4]``)
+     - -0.4 (``axi_rdata[2]``)
+   * - fast, driving cell (slack)
+     - +1.5 (``ble_req``)
+     - -1.7 (``scan_in[5]``)
+     - -2.5 (``scan_out[4]``)
+     - +1.4 (``ble_hit_lane[2]``)
 
-The check was seen to fail on a slow model written from the typical SPEF
+The comparison with the driving cell fails on the views of release 1.2, where
+the port buffers stood inside the block: 96 ps of setup slack at
+``scan_in[4]`` at the slow corner (85 ps in hold; 72 and 55 ps at typical, 47
+and 37 ps at fast), with 59, 66 and 67 failing arcs at the slow, typical and
+fast corners. On the layout of release 1.3 before the clock root buffers it
+failed on inputs by up to 4 ps over the limit, every input showing the same
+14 ps at the slow corner and 11 ps at the typical one, which the clock port's
+lumped net gave. The ideal-edge
+comparison was seen to fail on a slow model written from the typical SPEF
 (769 arcs over the limit, up to 238 ps at ``scan_out[5]``), on a model report
 with one arc removed, and on an abstract with a TopMetal2 obstruction added.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 56 clusters of spare cells for later metal-only fixes
+(*pdet floorplan and clocking*, Spare cells), 3,136 cells and 41,963 um2. Their
+inputs are tied, their outputs open, and they are in every view. The 224
+spare flops are on the clock trees, so their clock pins count in the clock
+power, and they are in the scan chains, so the chains' lengths and the STIL
+description count them. Their data pins are tied low and their resets tied
+off, so they shift and capture 0. A metal-only fix changes the netlist, the SPEF
+and the timing views, but not the GDS's base layers, the abstract or the pins.
 
 Clocks
 ------
@@ -176,12 +218,12 @@ slow corner, and balances the ``aclk`` tree to the mean register arrival of
 count from the mean register arrival, not from the pins, so a neighbour's
 registers meet the block's budgets only once its tree is balanced this way.
 
-The table gives the clock arrival at the register and memory clock pins of
-the final layout (run R13), from the clock insertion check at each corner
-with the sign-off extraction, and the mean arrival that the port budgets
-count from, as the hand-off constraints hold it (late and early under the
-5% derates). The SoC balances its trees at the slow corner to the late mean
-of ``clk``, 2.35 ns.
+The table gives the clock arrival at the register clock pins of the final
+layout of release 1.3 (run R19), from the clock insertion check at each
+corner with the sign-off extraction, and the mean arrival that the port
+budgets count from, as the hand-off constraints hold it (late and early
+under the 5% derates). The SoC balances its trees at the slow corner to the
+late mean of ``clk``, 2.31 ns.
 
 .. list-table::
    :header-rows: 1
@@ -192,22 +234,22 @@ of ``clk``, 2.35 ns.
      - ``aclk`` pins (ns)
      - ``aclk`` mean, late and early (ns)
    * - slow
-     - 2.348 to 2.484
-     - 2.351, 2.127
-     - 2.497 to 2.507
-     - 2.543, 2.301
+     - 2.340 to 2.456
+     - 2.312, 2.092
+     - 2.453 to 2.488
+     - 2.492, 2.255
    * - typical
-     - 1.565 to 1.690
-     - 1.515, 1.370
-     - 1.585 to 1.595
-     - 1.596, 1.444
+     - 1.552 to 1.651
+     - 1.470, 1.330
+     - 1.559 to 1.584
+     - 1.559, 1.411
    * - fast
-     - 1.101 to 1.234
-     - 1.030, 0.932
-     - 1.091 to 1.104
-     - 1.089, 0.986
+     - 1.084 to 1.195
+     - 0.989, 0.894
+     - 1.072 to 1.098
+     - 1.061, 0.960
 
-The ``aclk`` tree ends about 0.14 ns after the mean of ``clk`` at the slow
+The ``aclk`` tree ends about 0.15 ns after the mean of ``clk`` at the slow
 corner, which the paths between the domains absorb inside the block.
 
 Both clocks must keep running through reset. In shift mode both run at 25 MHz
@@ -248,6 +290,12 @@ period less the outside delay and 0.19 ns of setup uncertainty, counted from
 the mean register clock arrival. Every minimum outside delay is zero. The
 constraints drive each input as ``sg13g2_buf_4`` does and load each output
 with 10 fF.
+
+Every port meets one buffer at its pin. ``wifi_cfo[0]`` is constant low,
+driven by a tie cell through its port buffer, since every step angle of the
+16-step CORDIC is added or taken away. ``axi_bresp[0]`` and ``axi_rresp[0]``
+come from flops that never leave 0, since the block answers only OKAY and
+SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +350,7 @@ delays from the early mean. ``flow/sdc/pdet.sdc`` finds the mean through the
 SDC procedures of the installed sign-off command, which name a register near
 the mean as reference pin. The hand-off constraints in ``build/views`` carry
 the mean of each corner as a number added to the budget instead, with the
-values below from the sign-off extraction of the final layout (run R13).
+values below from the sign-off extraction of the final layout (run R19).
 
 .. list-table::
    :header-rows: 1
@@ -313,42 +361,20 @@ values below from the sign-off extraction of the final layout (run R13).
      - ``aclk`` late (ns)
      - ``aclk`` early (ns)
    * - slow
-     - 2.3507
-     - 2.1268
-     - 2.5430
-     - 2.3008
+     - 2.3122
+     - 2.0920
+     - 2.4924
+     - 2.2550
    * - typical
-     - 1.5147
-     - 1.3704
-     - 1.5960
-     - 1.4440
+     - 1.4704
+     - 1.3304
+     - 1.5594
+     - 1.4108
    * - fast
-     - 1.0302
-     - 0.9321
-     - 1.0893
-     - 0.9856
-
-Both modes have the same arrivals. The two forms do not time alike. The
-reference pin shares the block's tree with the registers on port paths and so
-earns a reconvergence credit, which a neighbour's register on the SoC's tree
-does not, and it lies a little off the mean. On the layout of commit
-cdefd6b, flat timing with
-the hand-off constraints read up to 220 ps less slack on outputs than with
-``flow/sdc/pdet.sdc`` (``axi_rdata[7]``, slow corner), and input slack within
-34 ps of it either way. Every port path still met at every corner, the
-closest being input setup of ``wifi_rp_ptr[28]`` with 6 ps at the slow
-corner. That comparison was not repeated on the final layout.
-
-Each functional input lands in a flop and each functional output leaves one,
-with two exceptions. ``*_rp_ready`` drives the load enable of its port's
-replay output flops, and ``axi_bready`` and ``axi_rready`` act on their
-response flops. The reset pins enter their synchronizers, and ``scan_en`` and
-``test_mode`` steer the scan and test logic.
-
-Pins
-~~~~
-
-.. include:: pins.rst
+     - 0.9885
+     - 0.8944
+     - 1.0610
+     - 0.9599
 
 Power
 -----
@@ -363,7 +389,7 @@ run its straps along the SoC's TopMetal2 instead of across it.
 The block's own static drop must stay within 3% of the supply on each rail,
 measured from its TopMetal1 pins. The drop of the SoC grid up to those pins
 adds to it, so the chip's budget has to be split between the two levels. The
-figures below are from the whole sign-off of the final layout (run R13), at
+figures below are from the whole sign-off of the final layout (run R19), at
 the typical corner, on the activity of the bench's workload run.
 
 .. list-table::
@@ -372,16 +398,16 @@ the typical corner, on the activity of the bench's workload run.
    * - quantity
      - value
    * - power, workload, 160 MHz
-     - 185.6 mW at release 1.2 (run R15), 185.5 mW at 1.1 (216.6 mW at release 1.0.1, 217.7 mW at 1.0)
+     - 188.0 mW at release 1.3, with the spare flops and the port and clock root buffers (185.6 mW at 1.2, 185.5 mW at 1.1, 216.6 mW at 1.0.1, 217.7 mW at 1.0)
    * - static drop, ``VDD``
-     - 0.054%
+     - 0.091%
    * - static drop, ``VSS``
-     - 0.118%
+     - 0.064%
    * - left to the SoC grid up to the block's pins
-     - 2.88% on each rail
+     - 2.90% on each rail
 
 The drop was computed with every TopMetal1 pin shape held at the supply, so
-the SoC's share assumes that its grid feeds each of the 135 straps of each
+the SoC's share assumes that its grid feeds each of the 138 straps of each
 rail, as a TopMetal2 grid crossing them does.
 
 Layers and keep-outs
@@ -495,12 +521,11 @@ this in its capture procedure.
      - pulsed together
      - pulsed together
 
-No chain mixes the two clocks. In the final layout of release 1.1 (run
-R13) chains 0 to 14 hold 1,222 or 1,223 ``clk`` flops each and chain 15 holds
-607 ``aclk`` flops. The ECO of release 1.2 puts its 12 new flops into chain 12,
-which then holds 1,235 (run R15), so a load takes 1,235 shifts, about 49 us at
-25 MHz. The chains are stitched by
-location after placement, so their order changes with each layout.
+No chain mixes the two clocks. In the final layout of release 1.3 (run
+R19) chains 0 to 14 hold 1,237 or 1,238 ``clk`` flops each and chain 15 holds
+621 ``aclk`` flops, the spare flops included, so a load takes 1,238 shifts,
+about 50 us at 25 MHz. The chains are stitched by location after placement,
+so their order changes with each layout.
 
 ``build/views/pdet.stil`` describes the chains of the final layout for a
 pattern generator. It is a subset of STIL (IEEE 1450-1999) and holds the
@@ -604,20 +629,20 @@ Sources of the figures
      - run
      - commit
    * - layout, views, pins, clock arrivals, chains, power and drop
-     - R13, whole sign-off, SIGNOFF PASS
-     - 830a25d (layout inputs), release 1.1
+     - R19, whole sign-off, SIGNOFF PASS
+     - ee110fc (layout inputs), release 1.3
+   * - release 1.2, for comparison
+     - R15 and R17
+     - cc1f4fa
+   * - release 1.1, for comparison
+     - R13 and R14
+     - dee3700
    * - release 1.0.1, for comparison
      - R11 and R12
      - 1588c5c
    * - release 1.0, for comparison
      - R9 and R10
      - 101e162
-
-The ECO of release 1.2 (run R15) changed 187 cells in the Wi-Fi detector and
-kept every other cell, the pins and the clock tree of release 1.1. It gave the
-same setup and hold slack, clock insertion, hold buffers and worst static
-drop as R13, whose figures these notes give elsewhere; the views of ``make
-views`` are written from the ECO's layout.
 
 Run records are kept in the repository's run table.
 

@@ -11,7 +11,10 @@ Ports
 -----
 
 Every output is driven by a flop and every input lands in a flop, except
-``*_rp_ready``, which also drives the load enable of the replay output flops.
+``*_rp_ready``, which also drives the load enable of the replay output flops,
+and ``wifi_cfo[0]``, which is constant low, since every step angle of the
+16-step CORDIC is added or taken away and bit 0 is their fixed parity. In the
+layout a buffer at each pin stands between the port and its flop.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,108 @@
 pdet release notes
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 of the ``pdet`` block is a revision of every mask, made from
+release 1.2 (commit cc1f4fa). It prepares the block for metal-only fixes and
+mends the hand-off views. The outline, the pins and their order, and every
+target of release 1.2 are kept.
+
+Changes
+~~~~~~~
+
+- The long-field window of release 1.2 is in ``rtl/wifi_det.sv``, the bench's
+  ``test=false_ltf`` in ``tb/pdet_tb.sv`` and the case ``ble_false_ltf`` in
+  ``tests/cases``, as the patches of 1.2 made them; the bench runs it as
+  ``+test=false_ltf+multi``, and ``bench_false_ltf`` stays a goal at most 0.
+  ``eco/`` holds no patch, so ``make signoff``, ``make views`` and ``make ci``
+  take the block's own layout. The ECO stage and its scripts stay for the
+  next change.
+- 56 clusters of spare cells, each of four scan flops, 39 gates and their
+  ties, on a grid derived from a patch net's reach of 330 um at the slow
+  corner (*pdet floorplan and clocking*, Spare cells); ``make check-spares``
+  holds the layout to that section.
+- Every data port's buffer stands at its pin, held there, and each clock
+  port drives a root buffer at its pin once the tree is built (Port
+  buffers); ``make check-pins`` holds the pins to the pin table and the
+  frozen positions, and bounds each buffer at 30 um from its pin.
+- ``make views`` judges the comparison with the constraints' driving cell on
+  both sides, by each arc's slack, within 10 ps or 2%.
+- The Wi-Fi lines stand 20 um from the core's east edge, 10 um further.
+- The reset port buffers are now ``dont_touch`` in fact; the name lookup of
+  the earlier script missed them.
+- The equivalence proofs leave the spare cells out of their copy of the
+  netlist.
+
+Figures
+~~~~~~~
+
+Run R19 is the whole sign-off of the layout of the release; R15 is the
+sign-off of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (R15)
+     - release 1.3 (R19)
+   * - setup, slow corner
+     - +0.232 ns
+     - +0.243 ns
+   * - hold, fast corner
+     - +0.102 ns
+     - +0.084 ns
+   * - power on the workload (goal at most 195 mW)
+     - 185.6 mW
+     - 188.0 mW
+   * - static drop, worst rail
+     - 0.118%
+     - 0.091% (``VDD``)
+   * - clock insertion, slow corner
+     - 2.348 to 2.507 ns
+     - 2.340 to 2.488 ns
+   * - hold buffers
+     - 0.68% (1,679 cells)
+     - 0.32% (805 cells)
+   * - cell area (sign-off), placed cells
+     - 2,242,894 um2
+     - 2,274,071 um2, 128,327 cells
+   * - spare cells
+     - none
+     - 56 clusters, 3,136 cells, 41,963 um2
+   * - global route overflow
+     - 26 tracks on 20 edges (release 1.1's)
+     - 11 tracks on 11 edges
+   * - views with the driving cell, worst arc
+     - 96 ps (``scan_in[4]``, setup slack, slow)
+     - 4.0 ps (``scan_out[4]``, slow)
+   * - port buffers, farthest from its pin
+     - not bounded
+     - 28.6 um (``wifi_rp_ptr[9]``)
+   * - ``bench_false_ltf``
+     - 0
+     - 0
+   * - lines, branches, mutants
+     - 99.7%, 97.7%, 100%, 100%
+     - 99.7%, 97.7%, 100%, 100%
+   * - DRC, LVS, antennas, router violations
+     - clean, 0
+     - clean, 0
+
+Open
+~~~~
+
+- Global routing ends with 11 tracks of overflow on 11 gcell edges, at the
+  south-west corner and west edge of the ring and under the grid's via
+  stacks; detailed routing clears them (run R19 of the run records).
+- The memory blocks' rows lie up to 912 um from a spare cluster and are not
+  bound by the reach; a fix there needs two patch nets and a spare buffer, or
+  a base-layer change. A fix the size of release 1.2's change takes five
+  clusters, the fifth 439 um away at the median, beyond the reach.
+- The items of release 1.2 stay open, but for the proof of its ECO against
+  release 1.1's RTL, which no longer applies.
+
 Release 1.2
 -----------
 
