@@ -629,8 +629,9 @@ Sources of the figures
      - run
      - commit
    * - layout, views, pins, clock arrivals, chains, power and drop
-     - R19, whole sign-off, SIGNOFF PASS
-     - ee110fc (layout inputs), release 1.3
+     - R19, whole sign-off, SIGNOFF PASS; R20, ``make signoff`` from a clean
+       checkout, the same layout
+     - 397df58, release 1.3
    * - release 1.2, for comparison
      - R15 and R17
      - cc1f4fa

@@ -4,8 +4,8 @@ pdet release notes
 Release 1.3
 -----------
 
-Release 1.3 of the ``pdet`` block is a revision of every mask, made from
-release 1.2 (commit cc1f4fa). It prepares the block for metal-only fixes and
+Release 1.3 of the ``pdet`` block is commit 397df58, a revision of every
+mask, made from release 1.2 (commit cc1f4fa). It prepares the block for metal-only fixes and
 mends the hand-off views. The outline, the pins and their order, and every
 target of release 1.2 are kept.
 
@@ -39,7 +39,10 @@ Figures
 ~~~~~~~
 
 Run R19 is the whole sign-off of the layout of the release; R15 is the
-sign-off of release 1.2.
+sign-off of release 1.2. ``make signoff`` from a clean checkout of 397df58
+(run R20) rebuilt the same final DEF and gave SIGNOFF PASS with 30 checks
+passed, the lock and the record among them, and every own check passed.
+``.ci/run`` passed on a clean checkout in 1,530 s.
 
 .. list-table::
    :header-rows: 1
