@@ -233,7 +233,8 @@ to a read-only register completes with SLVERR.
      - ``WIFI_CTRL``
      - RW
      - 0
-     - bit 0 enables the Wi-Fi detector
+     - bit 0 enables the Wi-Fi detector, bit 1 reports the long training
+       field outside the window of ``wifi_det`` too
    * - 0x00C
      - ``ARB_CTRL``
      - RW
@@ -323,7 +324,10 @@ clears. Writing a lane's registers while the
 lane runs changes its correlation from the next decimated sample, and the
 window then mixes old and new settings, so a lane should be disabled while it
 is reprogrammed. Wi-Fi thresholds and lengths act at the pipeline stage that uses them, so up
-to nine samples already in the detector's pipeline may see a new value.
+to nine samples already in the detector's pipeline may see a new value. Bit 1
+of ``WIFI_CTRL`` acts in the same way at the 512-lag compare, leaves the
+detector running when written while it is enabled, and is kept while the
+detector is disabled.
 Disabling the detector clears it at once, and a ``wifi_cfo_valid`` still
 due is then lost. ``wifi_det_time`` holds its value between detections.
 

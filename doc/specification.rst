@@ -361,6 +361,30 @@ alone still passed at lag 512 without the window. It also happens whenever
 ``WIFI_PLATEAU.STF`` is zero or longer than the longest 128-lag plateau of a
 short field (about 1,050 samples).
 
+``WIFI_CTRL`` bit 1 (long field alone, reset 0) lifts the window for software
+that wants such frames. While it is set, ``wifi_ltf`` is raised whenever the
+512-lag counter reaches ``WIFI_PLATEAU.LTF``, inside the window or not, as in
+release 1.1. While it is clear, the window rule above holds, so software that
+never writes the bit sees no change. The window counter runs as before either
+way, and the bit changes neither plateau counter nor ``wifi_det``.
+
+The bit is read where the 512-lag counter is compared with
+``WIFI_PLATEAU.LTF``. A write takes effect at the first ``clk`` edge after the
+``aclk`` edge that writes it, so the compare at that edge and every later one
+uses the new value, including the compares of samples that were accepted
+before the write and are still in the pipeline. Written while the detector is
+enabled, the bit is no new enable and leaves the counters and the window as
+they are. A 512-lag plateau that has already passed ``WIFI_PLATEAU.LTF`` when
+the bit is set raises nothing more. The bit is kept while the detector is
+disabled and takes effect again at the next enable. A reset of ``aresetn``
+alone clears it along with every other register, and a reset of ``rst_n``
+alone leaves it. A write with ``axi_wstrb[0]`` low leaves bits 1 and 0.
+
+With the bit set, the detector gives up the window's protection against
+simultaneous BLE packets. In the trials below, without the window the model
+raised a false ``wifi_ltf`` in 9 of 2,048 three-packet and 10 of 2,048
+four-packet trials, and the same holds with the bit set.
+
 Simultaneous BLE packets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
