@@ -280,7 +280,7 @@ check-pins:
 	@python3 flow/scripts/pin_table.py --def $(PIN_DEF) --source "the layout under check" \
 	    --out $(BUILD_DIR)/checks/pins/pins.rst --csv $(BUILD_DIR)/checks/pins/pins.csv
 	python3 checks/pin_check.py --table doc/pins.rst --layout-table $(BUILD_DIR)/checks/pins/pins.rst \
-	    --csv $(BUILD_DIR)/checks/pins/pins.csv --placement flow/pin_placement.tcl --def $(PIN_DEF)
+	    --csv $(BUILD_DIR)/checks/pins/pins.csv --placement flow/pin_placement.tcl --def $(PIN_DEF) --lef $(CELL_LEF)
 
 hold-buffers: final
 	python3 checks/hold_buffers.py --def $(FLOW_BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEFS)

@@ -549,8 +549,11 @@ inverter tree), puts each buffer on the free sites nearest its pin and holds
 it ``FIRM``, so that neither legalization nor the placement improvement draws
 it back towards its loads. Each port net is ``dont_touch``, so that later
 repair buffers behind the port buffer and never on the port net. The
-farthest buffer stands about 24 um from its pin, 10 um of which is the die
-margin.
+farthest buffer pin stands 24.6 um from its port pin (``ble_rp_ptr[9]``,
+final layout of release 1.3), in the fourth row below the north edge: 11 um
+lie between the port pin and the core edge, and the rest is the rows taken by
+the buffers of the neighbouring pins. A bound of 30 um leaves 5.4 um for a
+buffer that legalization pushes one row further.
 
 ``rst_n`` and ``aresetn`` have their own ``dont_touch`` buffers in front of
 their synchronizers and bypass muxes (``reset_ports.tcl``), and these are
@@ -565,7 +568,10 @@ clock arrival came 14 ps later than flat timing at the slow corner.
 ``make check-pins`` (``checks/pin_check.py``) holds the layout's pins to the
 pin table of the integration notes and to the frozen positions of
 ``flow/pin_placement.tcl``, and fails unless every port's net joins its pin
-to exactly one buffer within 30 um of it.
+to exactly one buffer whose pin on that net lies within 30 um of the port
+pin. The distance runs from the port pin to the nearest point of the
+buffer's input pin for an input port and its output pin for an output port,
+with the pin's shape from the cell views.
 
 Spare cells
 ~~~~~~~~~~~
