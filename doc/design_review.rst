@@ -332,9 +332,12 @@ grid, a reach of 320 um to a cluster's centre, and port buffers left
      - The clock and reset port nets keep a lumped load in the views.
      - medium
      - Reset ports changed: their buffers are placed at the pins too. The
-       clock ports are left out, since the tree's latency is the clock pin's
-       insertion delay in the views; the judged comparison with the driving
-       cell covers every data arc, which carries the clock path.
+       clock ports first stayed out, but in run R18 the lumped clock port net
+       made every input read 14 ps optimistic in setup slack at the slow
+       corner with the SoC's driving cell. Since run R19, ``clk`` and
+       ``aclk`` each drive one ``sg13g2_buf_16`` root buffer at the pin
+       (``post_cts.tcl``), and the judged comparison with the driving cell
+       reads 4.0 ps at worst.
    * - P5
      - The memory blocks' deepest rows lie over 700 um from a cluster and
        hold the Wi-Fi datapath.
