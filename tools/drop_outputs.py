@@ -18,7 +18,29 @@ def main():
     parser.add_argument("--port", action="append", required=True)
     parser.add_argument("--drop-instances", metavar="PREFIX",
                         help="instances whose names start with PREFIX are left out, such as spare cells")
+    parser.add_argument("--keep-instance", action="append", default=[], metavar="NAME",
+                        help="an instance that stays although its name starts with PREFIX, such as a used spare")
+    parser.add_argument("--rename", action="append", default=[], metavar="OLD=NEW",
+                        help="an instance renamed in the copy, such as a used spare flop after its register")
+    parser.add_argument("--used", metavar="FILE",
+                        help="an ECO's record of used spares: 'spare NAME ...' lines are kept, and "
+                             "with --names, 'register SPARE REGISTER' lines name a spare flop after its register")
+    parser.add_argument("--names", metavar="NETLIST", help="the synthesized netlist that names the registers")
     args = parser.parse_args()
+    if args.used:
+        names = ""
+        if args.names:
+            with open(args.names) as source:
+                names = source.read()
+        for line in open(args.used):
+            fields = line.split()
+            if fields[:1] == ["spare"]:
+                args.keep_instance.append(fields[1])
+            elif fields[:1] == ["register"] and args.names:
+                found = sorted(set(re.findall(rf"^\s*\w+\s+\\?({re.escape(fields[2])}\$\w+)\s", names, re.MULTILINE)))
+                if len(found) != 1:
+                    fail(f"{args.names} names register {fields[2]} {len(found)} times, once expected")
+                args.rename.append(f"{fields[1]}={found[0]}")
 
     with open(args.netlist) as source:
         text = source.read()
@@ -53,19 +75,44 @@ def main():
 
     # spare cells, which have no partner in the RTL
     if args.drop_instances:
-        instance = re.compile(rf"^\s*\w+\s+\\?{re.escape(args.drop_instances)}\S*\s*\(.*?\);\s*$",
+        instance = re.compile(rf"^\s*\w+\s+\\?({re.escape(args.drop_instances)}\S*)\s*\(.*?\);\s*$",
                               re.MULTILINE | re.DOTALL)
-        outputs = set()
-        for match in instance.finditer(body):
-            outputs.update(re.findall(r"\.(?:Q|Q_N|Y|X|L_LO|L_HI)\s*\(\s*(\S+?)\s*\)", match[0]))
-        body, dropped = instance.subn("", body)
+        keep = set(args.keep_instance)
+        kept = set()
+        outputs = {}
+
+        def drop(match):
+            if match[1] in keep:
+                kept.add(match[1])
+                return match[0]
+            for pin, net in re.findall(r"\.(Q|Q_N|Y|X|L_LO|L_HI)\s*\(\s*(\S+?)\s*\)", match[0]):
+                outputs[net] = "1'b1" if pin == "L_HI" else "1'b0"
+            return ""
+
+        body, dropped = instance.subn(drop, body)
+        dropped -= len(kept)
         if not dropped:
-            fail(f"{args.netlist} has no instance named {args.drop_instances}*")
+            fail(f"{args.netlist} has no instance named {args.drop_instances}* to leave out")
+        if kept != keep:
+            fail(f"{args.netlist} has no instance {sorted(keep - kept)[0]} to keep")
         # A spare flop's output still reaches the scan data pin of the next flop in its
-        # chain; held low, as scan_en at 0 leaves it unread.
+        # chain, held low, as scan_en at 0 leaves it unread. A tie that still reaches a kept
+        # spare holds its value.
         held = sorted(net for net in outputs if re.search(rf"\(\s*{re.escape(net)}\s*\)", body))
-        body += "".join(f"  assign {net} = 1'b0;\n" for net in held)
-        print(f"drop_outputs: left out {dropped} instances named {args.drop_instances}*, held {len(held)} of their outputs low")
+        body += "".join(f"  assign {net} = {outputs[net]};\n" for net in held)
+        print(f"drop_outputs: left out {dropped} instances named {args.drop_instances}*, kept {len(kept)}, "
+              f"held {len(held)} of their outputs at their value")
+
+    # renamed instances
+    for pair in args.rename:
+        old, _, new = pair.partition("=")
+        if not old or not new:
+            fail(f"--rename {pair} is not OLD=NEW")
+        pattern = re.compile(rf"^(\s*\w+\s+)\\?{re.escape(old)}(\s+|\s*\()", re.MULTILINE)
+        body, count = pattern.subn(lambda match: f"{match[1]}\\{new} {match[2].lstrip()}", body)
+        if count != 1:
+            fail(f"{args.netlist} holds instance {old} {count} times, once expected")
+        print(f"drop_outputs: instance {old} is named {new} in the copy")
 
     with open(args.output, "w") as target:
         target.write(text[:start.end()])

@@ -16,6 +16,10 @@ EQUIV_NETLIST = $(or $(NETLIST),$(if $(wildcard $(FLOW_BUILD)/route.v),$(FLOW_BU
 # holds them leaves them out. A spare flop sits in a scan chain, and the scan data pin of
 # the flop after it is then undriven, which scan_en held at 0 leaves unread.
 EQUIV_SPARES = $(if $(shell grep -m1 -l '^ *sg13g2_[a-z0-9_]* spare_x' $(EQUIV_NETLIST) 2>/dev/null),spare_)
+# A metal-only ECO's record of the spares it used: those stay in the copy, and a used spare
+# flop takes its register's name from the synthesized netlist, so that registers pair by name.
+EQUIV_USED =
+EQUIV_NAMES = $(SYNTH_DIR)/pdet.v
 
 .PHONY: equiv equiv-names equiv-reference
 
@@ -32,6 +36,7 @@ equiv: equiv-names equiv-reference
 define equiv_run
 	@python3 tools/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/$(1)/in/net.v --top $(TOP) \
 	    $(addprefix --port ,$(EQUIV_SCAN_OUTPUTS)) $(if $(EQUIV_SPARES),--drop-instances $(EQUIV_SPARES)) \
+	    $(if $(EQUIV_USED),--used $(EQUIV_USED) $(if $(EQUIV_NAMES),--names $(EQUIV_NAMES))) \
 	    || { echo "equiv $(1): FAILED, the netlist copy was not written"; exit 1; }
 	@cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/$(1)/in/stages
 	@libraries=$$(printf "'%s', " $(SYNTH_LIBS)); clocks=$$(printf "'%s', " $(EQUIV_CLOCKS)); \
