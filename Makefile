@@ -271,7 +271,8 @@ pin-table: final
 # spare cells of a layout against the floorplan manual
 SPARE_DEF = $(or $(LAYOUT_DEF),$(FLOW_BUILD)/final.def)
 check-spares:
-	python3 checks/spare_check.py --def $(SPARE_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --manual doc/floorplan.rst
+	python3 checks/spare_check.py --def $(SPARE_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --manual doc/floorplan.rst \
+	    $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # pins of a layout against the integration notes' pin table and the frozen placement
 PIN_DEF = $(or $(LAYOUT_DEF),$(FLOW_BUILD)/final.def)

@@ -232,10 +232,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed design")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--manual", required=True, help="floorplan manual with the Spare cells section")
+    parser.add_argument("--used", help="an ECO's record of the spare cells that it used")
     args = parser.parse_args()
 
     failures = []
-    for path in [args.def_file, args.manual, *args.lef]:
+    for path in [args.def_file, args.manual, *args.lef, *([args.used] if args.used else [])]:
         if not Path(path).is_file():
             failures.append(f"{path} not found")
     if failures:
@@ -258,6 +259,21 @@ def main():
     if not rows or missing_sites:
         failures.append(f"no rows, or rows on sites without LEF SIZE: {' '.join(missing_sites)}")
         return report(failures)
+
+    # spares that an ECO used
+    used = set()
+    if args.used:
+        for number, line in enumerate(Path(args.used).read_text().splitlines(), 1):
+            fields = line.split()
+            if fields[:1] == ["spare"] and len(fields) >= 3:
+                used.add(fields[1])
+            elif fields[:1] not in (["net"], ["register"], ["repeater"]):
+                failures.append(f"{args.used} line {number} is not read: {line.strip()}")
+        if not used:
+            failures.append(f"{args.used} lists no used spare")
+        absent = sorted(name for name in used if not any(unescape(c) == name for c in components))
+        if absent:
+            failures.append(f"used spares not in the layout: {' '.join(absent[:5])}")
 
     # spares by cluster
     clusters = defaultdict(list)
@@ -302,6 +318,7 @@ def main():
 
     # full clusters
     full = {}
+    touched = []
     for cluster in sorted(clusters) if table is not None else []:
         members = clusters[cluster]
         held = Counter(item["master"] for _, item in members)
@@ -313,6 +330,8 @@ def main():
         if any(name not in centres_of for name, _ in members):
             failures.append(f"cluster {cluster} is not full: it has unplaced cells")
             continue
+        if any(name in used for name, _ in members):
+            touched.append(cluster)
         points = [centres_of[name] for name, _ in members]
         centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
         spread = max(abs(x - centre[0]) + abs(y - centre[1]) for x, y in points)
@@ -343,6 +362,26 @@ def main():
                 fewest = (count, point)
     elif spares and table is not None:
         failures.append("no full cluster, so no point of the core is covered")
+    # the stock left, kind by kind: distance to the nearest unused cell of each kind
+    kind_worst = {}
+    if used and full:
+        unused = defaultdict(list)
+        for name, item in spares:
+            if name not in used and name in centres_of:
+                unused[item["master"]].append(centres_of[name])
+        points = [point for point in sample_points(rows, sites) if not in_block(*point, blocks)]
+        for kind in sorted({spares_item["master"] for name, spares_item in spares if name in used}):
+            worst_kind = None
+            for point in points:
+                distance = min(abs(point[0] - x) + abs(point[1] - y) for x, y in unused[kind]) if unused[kind] else None
+                if distance is None or worst_kind is None or distance > worst_kind[0]:
+                    worst_kind = (distance if distance is not None else float("inf"), point)
+                if distance is None:
+                    break
+            kind_worst[kind] = worst_kind
+            if reach is not None and worst_kind[0] > reach:
+                failures.append(f"after the ECO, the point ({worst_kind[1][0]:.2f}, {worst_kind[1][1]:.2f}) is "
+                                f"{worst_kind[0]:.2f} um from the nearest unused {kind}, beyond the reach of {reach:g} um")
     if worst is not None and reach is not None and worst[0] > reach:
         failures.append(f"the point ({worst[1][0]:.2f}, {worst[1][1]:.2f}) is {worst[0]:.2f} um from the nearest "
                         f"cell of a full cluster, beyond the patch net reach of {reach:g} um")
@@ -362,6 +401,14 @@ def main():
         gates = sum(count for kind, count in table.items() if "df" not in kind and "tie" not in kind)
         print(f"fewest full clusters wholly within reach {fewest[0]} at ({fewest[1][0]:.2f}, {fewest[1][1]:.2f}), "
               f"{fewest[0] * flops} flops and {fewest[0] * gates} gates")
+    if args.used:
+        left = Counter(item["master"] for name, item in spares if name not in used)
+        print(f"used by the ECO: {len(used)} cells in clusters {' '.join(touched) or 'none'}")
+        for kind in sorted(set(table or {}) | set(totals)):
+            line = f"  stock left {kind:20s} {left[kind]:6d} of {totals[kind]}"
+            if kind in kind_worst:
+                line += f", worst distance to an unused one {kind_worst[kind][0]:.2f} um"
+            print(line)
     for block in blocks:
         print(f"memory block ({block[0]:.2f}, {block[1]:.2f}) to ({block[2]:.2f}, {block[3]:.2f}), not judged")
     if worst_block is not None:

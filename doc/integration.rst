@@ -86,11 +86,11 @@ The flow's intermediate results stay where the flow writes them.
      - ``build/flow/final.gds``, ``build/flow/final.def``,
        ``build/flow/final.v``
      - ``final``
-   * - routed database of a functional ECO, where ``eco/`` holds a patch,
-       before and after its timing repair
-     - ``build/eco/flow/results/5_route.odb``, ``5_eco.odb``
-     - ``eco-patch``, ``eco-repair``
-   * - final GDS, DEF and netlist of such an ECO
+   * - routed database of the metal-only ECO, where ``eco/`` holds a patch,
+       and its record of the spares used and the rerouted nets
+     - ``build/eco/flow/results/5_route.odb``, ``build/eco/spares_used.txt``
+     - ``eco-spares``
+   * - final GDS, DEF and netlist of the ECO
      - ``build/eco/flow/final.gds``, ``build/eco/flow/final.def``,
        ``build/eco/flow/final.v``
      - ``eco-final``

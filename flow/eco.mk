@@ -1,6 +1,7 @@
-# functional ECO on the routed layout of the release
+# metal-only ECO on the routed layout of the release
 # The RTL and test changes are patches in eco/, applied to a copy under build/eco/src. The
-# release's own database is built as before and stays as it is; the ECO works on a copy.
+# release's own database is built as before and stays as it is; the ECO rewires spare cells
+# in a copy.
 # With no patch in eco/ these targets are not used: make signoff, make views and make ci
 # then take the block's own layout.
 ECO_DIR := $(BUILD_DIR)/eco
@@ -25,10 +26,8 @@ ECO_RTL_FILES = $(addprefix $(ECO_SOURCE_REL)/,$(RTL_FILES))
 ECO_LIBERTY = $(SYNTH_LIBS)
 ECO_ORFS = $(call ORFS_MAKE_IN,$(ECO_RESULTS),$(ECO_FLOW))
 ECO_FINAL_ORFS = $(call ORFS_MAKE_IN,$(ECO_FINAL_RESULTS),$(ECO_FLOW)/final)
-ECO_PARASITICS := $(BUILD_DIR)/signoff/eco-patch/parasitics
-ECO_PATCH_SPEFS := $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef
 
-.PHONY: eco-source eco-synth eco-cones eco-patch eco-routed-def eco-patch-parasitics eco-repair eco-final eco-route-def
+.PHONY: eco-source eco-synth eco-cones eco-points eco-spares eco-final eco-route-def
 
 # patched copy of the RTL, bench and model, the cases that only the patch has, and design.json
 eco-source:
@@ -53,47 +52,40 @@ eco-cones: eco-synth
 	    python3 flow/scripts/eco_cones.py --liberty $(ECO_LIBERTY) --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) \
 	    --tcl $(ECO_DIR)/cones.tcl --report $(ECO_DIR)/cones.txt
 
-# the cones copied into the release's routed database, placed and routed
-eco-patch: final eco-cones
-	@$(ECO_STAGE) patch --inputs $(FLOW_CONFIG) flow/scripts/eco_patch.tcl flow/scripts/fastroute.tcl flow/scripts/dont_use.tcl \
-	    $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.sdc $(ECO_DIR)/cones.tcl \
-	    --outputs $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc -- \
+# points of the release's routed netlist that the change mends, found by what they compute
+eco-points: final
+	@$(ECO_STAGE) points --inputs $(FLOW_BUILD)/final.v $(ECO_LIBERTY) flow/scripts/eco_points.py flow/scripts/eco_cones.py \
+	    --outputs $(ECO_DIR)/points.tcl $(ECO_DIR)/points.txt -- \
+	    sh -c 'mkdir -p $(ECO_DIR) && python3 flow/scripts/eco_points.py --liberty $(ECO_LIBERTY) --netlist $(FLOW_BUILD)/final.v \
+	    --tcl $(ECO_DIR)/points.tcl --report $(ECO_DIR)/points.txt'
+
+# Metal-only: spare cells of the release's final database rewired, and only their nets
+# routed again. No repair runs, since none may add or size a cell.
+ECO_REACH := 330
+ECO_RECORD := $(ECO_DIR)/spares_used.txt
+eco-spares: final eco-points
+	@$(ECO_STAGE) spares --inputs $(FLOW_CONFIG) flow/scripts/eco_spares.tcl flow/scripts/fastroute.tcl \
+	    $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.sdc $(ECO_DIR)/points.tcl \
+	    --outputs $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_RECORD) -- \
 	    sh -c 'mkdir -p $(ECO_RESULTS) && cp $(FINAL_RESULTS)/6_final.odb $(ECO_RESULTS)/6_start.odb && \
 	    cp $(FINAL_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_start.sdc && \
-	    ECO_CONES=$(ECO_DIR)/cones.tcl $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_patch.tcl) RUN_LOG_NAME_STEM=5_patch'
-
-eco-routed-def: eco-patch
-	@$(ECO_STAGE) routed-def --inputs $(ECO_RESULTS)/5_route.odb flow/scripts/write_def.tcl \
-	    --outputs $(ECO_FLOW)/routed.def $(ECO_FLOW)/routed.v -- \
-	    sh -c 'ODB=$(ECO_RESULTS)/5_route.odb OUTPUT=$(ECO_FLOW)/routed $(PNR_EXPORT) > $(ECO_FLOW)/routed_def.log 2>&1'
-
-# timing repair of the patched layout from its sign-off extraction, as in the release's flow
-eco-patch-parasitics: eco-routed-def
-	@$(ECO_STAGE) patch-parasitics --inputs $(ECO_FLOW)/routed.def $(ECO_FLOW)/routed.v $(ECO_CONFIG) \
-	    signoff/pdet.limits.toml --outputs $(ECO_PATCH_SPEFS) -- \
-	    signoff run $(ECO_CONFIG) -D layout=$(ECO_FLOW)/routed --only parasitics --out $(BUILD_DIR)/signoff/eco-patch
-
-eco-repair: eco-patch-parasitics
-	@$(ECO_STAGE) repair --inputs $(FLOW_CONFIG) flow/scripts/eco.tcl flow/scripts/fastroute.tcl flow/scripts/dont_use.tcl \
-	    $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_PATCH_SPEFS) \
-	    --outputs $(ECO_RESULTS)/5_eco.odb -- \
-	    env ECO_SLOW_SPEF=$(word 1,$(ECO_PATCH_SPEFS)) ECO_FAST_SPEF=$(word 2,$(ECO_PATCH_SPEFS)) \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_eco
+	    ECO_POINTS=$(ECO_DIR)/points.tcl ECO_REACH=$(ECO_REACH) ECO_RECORD=$(ECO_RECORD) \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_spares.tcl) RUN_LOG_NAME_STEM=5_spares'
 
 # fill, final report and GDS of the ECO
-eco-final: eco-repair
-	@$(ECO_STAGE) final --inputs $(FLOW_CONFIG) $(ECO_RESULTS)/5_eco.odb $(ECO_RESULTS)/5_route.sdc \
+eco-final: eco-spares
+	@$(ECO_STAGE) final --inputs $(FLOW_CONFIG) $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc \
 	    --outputs $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.gds -- \
-	    sh -c 'mkdir -p $(ECO_FINAL_RESULTS) && cp $(ECO_RESULTS)/5_eco.odb $(ECO_FINAL_RESULTS)/5_route.odb && \
+	    sh -c 'mkdir -p $(ECO_FINAL_RESULTS) && cp $(ECO_RESULTS)/5_route.odb $(ECO_FINAL_RESULTS)/5_route.odb && \
 	    cp $(ECO_RESULTS)/5_route.sdc $(ECO_FINAL_RESULTS)/5_route.sdc && $(ECO_FINAL_ORFS) do-finish do-gds && \
 	    cp $(ECO_FINAL_RESULTS)/6_final.def $(ECO_FLOW)/final.def && \
 	    cp $(ECO_FINAL_RESULTS)/6_final.v $(ECO_FLOW)/final.v && cp $(ECO_FINAL_RESULTS)/6_final.gds $(ECO_FLOW)/final.gds'
 
 # routed netlist of the ECO, before fill, for the proofs in CI
-eco-route-def: eco-repair
-	@$(ECO_STAGE) route-def --inputs $(ECO_RESULTS)/5_eco.odb flow/scripts/write_def.tcl \
+eco-route-def: eco-spares
+	@$(ECO_STAGE) route-def --inputs $(ECO_RESULTS)/5_route.odb flow/scripts/write_def.tcl \
 	    --outputs $(ECO_FLOW)/route.def $(ECO_FLOW)/route.v -- \
-	    sh -c 'ODB=$(ECO_RESULTS)/5_eco.odb OUTPUT=$(ECO_FLOW)/route $(PNR_EXPORT) > $(ECO_FLOW)/route_def.log 2>&1'
+	    sh -c 'ODB=$(ECO_RESULTS)/5_route.odb OUTPUT=$(ECO_FLOW)/route $(PNR_EXPORT) > $(ECO_FLOW)/route_def.log 2>&1'
 
 # The ECO's netlist is proved equal to the patched RTL, and must differ from the release's RTL.
 ECO_EQUIV_NETLIST = $(or $(NETLIST),$(ECO_FLOW)/route.v)
@@ -102,8 +94,9 @@ ECO_EQUIV_NETLIST = $(or $(NETLIST),$(ECO_FLOW)/route.v)
 
 eco-equiv:
 	@$(MAKE) --no-print-directory equiv NETLIST=$(ECO_EQUIV_NETLIST) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	    RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(ECO_DIR)/equiv
-	@$(MAKE) --no-print-directory equiv-differs NETLIST=$(ECO_EQUIV_NETLIST) EQUIV_DIR=$(ECO_DIR)/equiv-release
+	    RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_USED=$(ECO_RECORD)
+	@$(MAKE) --no-print-directory equiv-differs NETLIST=$(ECO_EQUIV_NETLIST) EQUIV_DIR=$(ECO_DIR)/equiv-release \
+	    EQUIV_USED=$(ECO_RECORD) EQUIV_NAMES=
 
 # the patched RTL with the locked bench and the false long-field run
 eco-bench: eco-source
@@ -126,6 +119,8 @@ eco-checks: eco-final
 	$(MAKE) --no-print-directory -k reset-xcheck count-wrap RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck-netlist NETLIST=$(ECO_FLOW)/final.v || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_FLOW)/final.v SCAN_REPORT= || status=1; \
+	$(MAKE) --no-print-directory check-spares LAYOUT_DEF=$(ECO_FLOW)/final.def SPARE_USED=$(ECO_RECORD) || status=1; \
+	$(MAKE) --no-print-directory check-pins LAYOUT_DEF=$(ECO_FLOW)/final.def || status=1; \
 	exit $$status
 
 # pictures of the ECO's layout with the added cells marked: the die, and the patch's region
@@ -151,5 +146,7 @@ eco-ci: eco-route-def
 	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
 	    --netlist $(ECO_FLOW)/route.v || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_FLOW)/route.v SCAN_REPORT= || status=1; \
+	$(MAKE) --no-print-directory check-spares LAYOUT_DEF=$(ECO_FLOW)/route.def SPARE_USED=$(ECO_RECORD) || status=1; \
+	$(MAKE) --no-print-directory check-pins LAYOUT_DEF=$(ECO_FLOW)/route.def || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	exit $$status
