@@ -717,9 +717,9 @@ that half of a cluster's flops are on ``aclk`` where the register port's flops
 make up a tenth or more of the flops within reach. Their scan enable is on
 ``scan_en`` and they are stitched into the chains by location, so that
 manufacturing test covers them. A metal-only fix that uses a spare flop
-changes only the net on its D pin and, where the new register needs one,
-moves ``RESET_B`` from the tie onto the reset net of its domain in the
-cluster's neighbourhood. Its clock and scan path stay as they are. A new
+changes only the net on its D pin. Every register of the block resets
+synchronously, so a new one takes its domain's reset through logic on D and
+keeps ``RESET_B`` on the tie. Its clock and scan path stay as they are. A new
 register behind a clock gate takes a spare ``mux2`` in front of D to hold its
 value while the gate is shut.
 
@@ -740,6 +740,57 @@ change, 12 flops and about 170 gates, takes five clusters, and from a point
 outside the blocks the fifth nearest stands 439 um away at the median and
 818 um at worst (to its farthest cell, in the layout of run R19), so such a
 fix needs patch nets beyond the reach, through spare buffers.
+
+Release 1.4 takes ``WIFI_CTRL`` bit 1 from the spares of release 1.3's
+layout and changes Metal1 to Metal5 and their vias only. ``eco_points.py``
+finds the points to mend in the routed netlist by what they compute, on
+random register values with the address registers held mostly at listed
+addresses: the write select of ``WIFI_CTRL`` with ``axi_wstrb[0]``, every
+copy of write data bit 1 and of the ``aclk`` domain's synchronized reset,
+the read decode of address bits 11 to 4 at zero and bits 3 to 0 at 8, the
+read data of bit 1 at the input of the ``axi_rdata[1]`` register's gate, and
+the long-field window's "not empty" at the input of the ``wifi_ltf``
+register's gate. ``eco_spares.tcl`` then takes the nearest unused spares
+(by query, with Manhattan distances as the reach is measured):
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - taken from the cluster nearest to
+   * - ``sdfrbpq_1`` on ``aclk``
+     - the bit, with its scan path unchanged
+     - midway between ``wifi_enable`` and the read data gate
+   * - ``mux2_1``
+     - holds the bit unless the write select is high
+     - the flop
+   * - ``nor2b_1``
+     - clears it while the domain's reset is high
+     - the flop
+   * - ``and2_1``
+     - read decode of 0x008 from the two partial decodes
+     - the read data gate
+   * - ``a21o_1``
+     - read data bit 1 or (decode and bit)
+     - the read data gate
+   * - ``or2_1``
+     - window not empty or bit
+     - the ``wifi_ltf`` gate
+   * - ``buf_4`` or ``buf_2``
+     - repeater where the bit's net to the ``or2_1`` exceeds the reach
+     - the point that keeps both parts within reach
+
+Every register of the block resets synchronously and keeps ``RESET_B`` on a
+tie (*pdet specification*, Clocks and resets), so the new bit does too: its
+reset enters through the ``nor2b_1`` on D, and the spare flop's ``RESET_B``
+stays tied high. The script lifts ``dont_touch`` from a spare only for its
+own connections, destroys the wires of every net whose pins changed, and
+routes those nets again with global and detailed routing in incremental
+mode. It adds, removes, moves and resizes no cell and leaves the fill in
+place, and no repair runs. It writes the spares used and the length of each
+rerouted net to ``build/eco/spares_used.txt``, which the spare check and
+the equivalence copy read.
 
 Layers and power
 ----------------

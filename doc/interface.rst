@@ -211,6 +211,11 @@ unlisted address, or to the lane registers of a lane at or above ``LANES``,
 completes with SLVERR and has no effect, and a read of it returns 0. A write
 to a read-only register completes with SLVERR.
 
+``WIFI_CTRL`` bit 1 was an unlisted bit up to release 1.3. Software that
+writes ones to unlisted bits of ``WIFI_CTRL`` (0xFFFF_FFFF, say) sets it from
+release 1.4 on. ``ID`` is unchanged, so software that needs the bit can write
+it and read it back: a 1.3 block returns 0.
+
 .. list-table::
    :header-rows: 1
 
@@ -406,9 +411,11 @@ Wi-Fi detection
 ``wifi_det`` at its pin the delay is at most 14 cycles. ``wifi_ltf`` is high
 for one cycle for each long training field and carries no time. It comes from
 the same pipeline stage as ``wifi_det``, with the same delay from the sample
-that completes its count. It is raised only within 2,560 accepted samples
-after a ``wifi_det``, so it never comes without one since the detector was
-enabled (*pdet specification*, section Qualification and plateaus).
+that completes its count. While ``WIFI_CTRL`` bit 1 is clear it is raised
+only within 2,560 accepted samples after a ``wifi_det``, so it never comes
+without one since the detector was enabled. While the bit is set it is raised
+for every long training field that the 512-lag counter finds, with or without
+a ``wifi_det`` (*pdet specification*, section Qualification and plateaus).
 ``wifi_cfo_valid`` is high exactly 20 cycles after each ``wifi_det``, with
 ``wifi_cfo`` as defined in *pdet specification*.
 

@@ -346,15 +346,16 @@ samples into the long field, can give a second one about 800 samples early, as
 it did without the window. Each pulse in the window is reported.
 
 The window is empty after reset and while the detector is disabled, so after
-an enable no ``wifi_ltf`` can be raised until a ``wifi_det`` has been. A write
+an enable, with ``WIFI_CTRL`` bit 1 clear, no ``wifi_ltf`` can be raised until
+a ``wifi_det`` has been. A write
 of 1 to ``WIFI_CTRL`` while the detector is enabled is no new enable and leaves
 the window as it is. A detector that is enabled in the middle of a frame
-reports neither event for that frame unless at least ``WIFI_PLATEAU.STF`` of
+reports neither event for that frame, with bit 1 clear, unless at least ``WIFI_PLATEAU.STF`` of
 its short-field samples qualify after the 128-lag window has filled, 255
 samples after the enable. The window does not depend on the ``EVENT`` bit of
 ``wifi_det``, which software may clear at any time.
 
-Because ``wifi_ltf`` needs ``wifi_det``, a frame whose short field does not
+Because ``wifi_ltf`` needs ``wifi_det`` with bit 1 clear, a frame whose short field does not
 raise ``wifi_det`` raises no ``wifi_ltf`` either. That happens below 18 rms (for
 21 of 208 frames at 16 rms and for all but one at 12 rms), where the long field
 alone still passed at lag 512 without the window. It also happens whenever
@@ -363,10 +364,18 @@ short field (about 1,050 samples).
 
 ``WIFI_CTRL`` bit 1 (long field alone, reset 0) lifts the window for software
 that wants such frames. While it is set, ``wifi_ltf`` is raised whenever the
-512-lag counter reaches ``WIFI_PLATEAU.LTF``, inside the window or not, as in
-release 1.1. While it is clear, the window rule above holds, so software that
-never writes the bit sees no change. The window counter runs as before either
-way, and the bit changes neither plateau counter nor ``wifi_det``.
+512-lag counter reaches ``WIFI_PLATEAU.LTF``, inside the window or not. The
+bit removes only the window term of that rule, so the rest of the detector
+(products, window sums, veto, qualification and both plateau counters) is the
+same either way, and the rule is that of release 1.1. While the bit is clear,
+the window rule above holds, so software that never writes the bit sees no
+change. The window counter runs as before either way, and the bit changes
+neither plateau counter nor ``wifi_det``. The counter reaches the length at
+the one sample whose count becomes ``WIFI_PLATEAU.LTF``, so a plateau gives one
+pulse even where the counter saturates at 2047. With the bit set, a detector
+enabled in the middle of a frame can report the frame's long field without
+its short one once the 512-lag window has filled, and a length more than 630
+above ``WIFI_PLATEAU.STF``, which the window cuts off, is reported.
 
 The bit is read where the 512-lag counter is compared with
 ``WIFI_PLATEAU.LTF``. A write takes effect at the first ``clk`` edge after the
@@ -378,12 +387,16 @@ they are. A 512-lag plateau that has already passed ``WIFI_PLATEAU.LTF`` when
 the bit is set raises nothing more. The bit is kept while the detector is
 disabled and takes effect again at the next enable. A reset of ``aresetn``
 alone clears it along with every other register, and a reset of ``rst_n``
-alone leaves it. A write with ``axi_wstrb[0]`` low leaves bits 1 and 0.
+alone leaves it, so that the detector reports long fields alone again from the
+first sample accepted after the reset. A write with ``axi_wstrb[0]`` low leaves bits 1 and 0.
 
-With the bit set, the detector gives up the window's protection against
-simultaneous BLE packets. In the trials below, without the window the model
-raised a false ``wifi_ltf`` in 9 of 2,048 three-packet and 10 of 2,048
-four-packet trials, and the same holds with the bit set.
+With the bit set, the detector gives up the window's protection. Without the
+window the model raised a false ``wifi_ltf`` in 9 of 2,048 three-packet and 10
+of 2,048 four-packet trials of simultaneous BLE packets (below), tone pairs
+raised one above a ``WIFI_VETO`` of 102 (Tone veto), and bursts and tone pairs
+that start just after a real frame raised a second one 2,900 to 4,060 samples
+after its detection. Those figures were taken without the window, which the
+bit restores, and were not run again with the bit.
 
 Simultaneous BLE packets
 ~~~~~~~~~~~~~~~~~~~~~~~~
