@@ -20,8 +20,8 @@ ECO_STAGE = python3 flow/scripts/stage.py --stamps $(ECO_DIR)/stamps
 # ahead of the release's test that prints the same figure, for example
 #   ECO_CASES := CASE
 #   ECO_BENCH := --test TEST --ahead-of RELEASE_TEST --plusargs "+cases=$(ECO_SOURCE_REL)/tests/cases/"
-ECO_CASES :=
-ECO_BENCH :=
+ECO_CASES := ltf_alone_probe ltf_alone_writes ltf_alone_weak ltf_alone_false
+ECO_BENCH := --test ltf_alone --ahead-of false_ltf+multi --plusargs "+cases=$(ECO_SOURCE_REL)/tests/cases/"
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE_REL)/,$(RTL_FILES))
 ECO_LIBERTY = $(SYNTH_LIBS)
 ECO_ORFS = $(call ORFS_MAKE_IN,$(ECO_RESULTS),$(ECO_FLOW))
@@ -90,7 +90,7 @@ eco-route-def: eco-spares
 # The ECO's netlist is proved equal to the patched RTL, and must differ from the release's RTL.
 ECO_EQUIV_NETLIST = $(or $(NETLIST),$(ECO_FLOW)/route.v)
 
-.PHONY: eco-equiv eco-bench eco-checks eco-layout-check eco-picture
+.PHONY: eco-equiv eco-bench eco-locked-bench eco-checks eco-layout-check eco-picture
 
 eco-equiv:
 	@$(MAKE) --no-print-directory equiv NETLIST=$(ECO_EQUIV_NETLIST) SYNTH_DIR=$(ECO_SYNTH_DIR) \
@@ -101,6 +101,13 @@ eco-equiv:
 # the patched RTL with the locked bench and the false long-field run
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco-function
+
+# The release's own bench, unchanged, on the patched RTL and on the ECO's final netlist.
+# Its register model holds WIFI_CTRL to bit 0, so its register test reads bit 1 as a fault.
+ECO_LOCKED_DESIGN := $(ECO_DIR)/design_locked.json
+eco-locked-bench: eco-source eco-final
+	python3 flow/scripts/eco_design.py $(DESIGN_JSON) --source $(ECO_SOURCE_REL) --locked-bench --out $(ECO_LOCKED_DESIGN)
+	signoff run $(ECO_CONFIG) -D design=$(ECO_LOCKED_DESIGN) --only design,bench,gatesim --out $(SIGNOFF_OUT)/eco-locked
 
 eco-layout-check: eco-route-def
 	signoff run $(ECO_CONFIG) -D layout=$(ECO_FLOW)/route --only frozen,placement,macros,grid,routing,slack,sdc,constrained,exceptions \
@@ -123,12 +130,13 @@ eco-checks: eco-final
 	$(MAKE) --no-print-directory check-pins LAYOUT_DEF=$(ECO_FLOW)/final.def || status=1; \
 	exit $$status
 
-# pictures of the ECO's layout with the added cells marked: the die, and the patch's region
+# pictures of the ECO's layout with the used spares and the wires of the rerouted nets marked:
+# the die, and the patch's region
 eco-picture: eco-final
-	@python3 flow/scripts/eco_marks.py --start $(FLOW_BUILD)/final.def --def $(ECO_FLOW)/final.def \
-	    --out $(ECO_DIR)/marks.txt --zoom $(ECO_DIR)/zoom.txt
-	@python3 flow/scripts/eco_marks.py --start $(FLOW_BUILD)/final.def --def $(ECO_FLOW)/final.def \
-	    --size 5 --out $(ECO_DIR)/marks_small.txt
+	@python3 flow/scripts/eco_marks.py --def $(ECO_FLOW)/final.def --used $(ECO_RECORD) --size 24 --wire 6 \
+	    --out $(ECO_DIR)/marks.txt
+	@python3 flow/scripts/eco_marks.py --def $(ECO_FLOW)/final.def --used $(ECO_RECORD) --size 6 --wire 1.5 \
+	    --out $(ECO_DIR)/marks_small.txt --zoom $(ECO_DIR)/zoom.txt
 	@GDS=$(ECO_FLOW)/final.gds IMAGE=$(ECO_DIR)/eco_die.png LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
 	    SHOWN_LAYERS="10 30 50" MARKS=$(ECO_DIR)/marks.txt QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/gds_picture.py
 	@GDS=$(ECO_FLOW)/final.gds IMAGE=$(ECO_DIR)/eco_region.png LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \

@@ -1,7 +1,8 @@
 include = "signoff/pdet.common.toml"
-design = "build/eco/design.json"
+design = "$design"
 
 [vars]
+design = "build/eco/design.json"
 layout = "build/eco/flow/final"
 
 [files]
@@ -9,11 +10,34 @@ synth = "build/eco/synth/pdet.v"
 def = "$layout.def"
 gds = "build/eco/flow/final.gds"
 
-# The release's layout, which an ECO changes only where its patch lies. Each ECO lists the
-# cells that it adds, removes or moves under except, with the reason, and a goal on the
-# cells it adds (cells_added).
+# The release's final layout, which the ECO changes in metal only: spare cells are rewired
+# and their nets routed again on Metal1 to Metal5 and the vias between them, with every
+# cell, fill and clock tree kept. The layers listed here are those held unchanged, the
+# ones above Metal5.
 [frozen]
 start = "build/flow/final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["clkbuf_eco_*"]
-reason = "the new leaf buffers that the ECO stage gives new registers on the clock tree"
+keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# WIFI_CTRL bit 1: weak frames at 14 and 16 rms whose long field the patched model reports
+# with the bit set, and no false long field from simultaneous packets with it clear
+[[goal]]
+figure = "bench_weak_ltf_alone"
+min = 52
+max = 52
+
+[[goal]]
+figure = "bench_false_ltf_window"
+max = 0

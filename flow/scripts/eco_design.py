@@ -19,13 +19,16 @@ def main():
     parser.add_argument("--test", help="the patch's test")
     parser.add_argument("--ahead-of", help="the release's test whose run it joins")
     parser.add_argument("--plusargs", default="", help="plusargs added to that run")
+    parser.add_argument("--locked-bench", action="store_true",
+                        help="the release's own bench and cases on the patched RTL")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     design = json.loads(args.design.read_text())
 
     design["files"] = [f"{args.source}/{name}" for name in design["files"]]
     bench = design["bench"]
-    bench["files"] = [f"{args.source}/{name}" for name in bench["files"]]
+    if not args.locked_bench:
+        bench["files"] = [f"{args.source}/{name}" for name in bench["files"]]
     missing = [name for name in design["files"] + bench["files"] if not Path(name).is_file()]
     if missing:
         sys.exit(f"eco_design: {len(missing)} patched files missing, first {missing[0]}")
@@ -39,7 +42,7 @@ def main():
     if len(runs) > 12:
         sys.exit(f"eco_design: {len(runs)} runs, the bench allows twelve")
     cases = f"{args.source}/tests/cases"
-    if Path(cases).is_dir():
+    if Path(cases).is_dir() and not args.locked_bench:
         bench["data"] = bench.get("data", []) + [cases]
     args.out.write_text(json.dumps(design, indent=2) + "\n")
     return 0
