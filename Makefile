@@ -374,7 +374,7 @@ signoff: final
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	exit $$status
 else
-signoff: eco-final eco-source
+signoff: eco-final eco-synth
 	@status=0; \
 	signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/pdet_eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \

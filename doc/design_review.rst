@@ -241,10 +241,12 @@ they caused, are part of release 1.2.
        at 16 rms (``model/sweep.py frames``). ``WIFI_PLATEAU.STF`` of zero or above the longest short-field
        run (about 1,050) silences ``wifi_ltf`` too.
      - medium
-     - Accepted and stated in the specification: a ``wifi_ltf`` without
-       ``wifi_det`` is what the fault looked like. The cases' levels (20 rms
-       and above) and the sweep's 1,248 preambles at 20 to 500 rms are
-       unchanged.
+     - Accepted at release 1.2 and stated in the specification. Release 1.4
+       adds ``WIFI_CTRL`` bit 1, which lifts the window, so software that
+       needs such frames sets it. With the bit set the model gives release
+       1.1's events for all 1,248 sweep frames, and the bench's 52 frames at
+       14 and 16 rms raise 52 ``wifi_ltf`` (30 with the bit clear), each at
+       the model's sample (``+test=ltf_alone``).
    * - L3
      - With ``WIFI_PLATEAU.LTF`` of 150 or 1, a clean frame raises
        ``wifi_ltf`` twice, the first about 800 samples early from the short
@@ -364,6 +366,162 @@ grid, a reach of 320 um to a cluster's centre, and port buffers left
        buffers counted apart, 1.1% of the placement area).
      - low
      - Rewritten from the layout's own counts.
+
+Review of WIFI_CTRL bit 1 and its metal-only fix
+------------------------------------------------
+
+The rule of ``WIFI_CTRL`` bit 1 and the plan of its metal-only fix were
+reviewed from the requirements, the specification, the interface and the
+floorplan manual alone, before the bench was written. Rows Q1 to Q31 hold
+its cases, some joined where one answer serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - #
+     - case
+     - severity
+     - status
+   * - Q1
+     - The interface said that ``wifi_ltf`` never comes without a
+       ``wifi_det``, which the bit contradicts.
+     - high
+     - The interface's Wi-Fi detection now states both settings.
+       ``+test=ltf_alone`` plays weak frames whose short field raises no
+       ``wifi_det`` and checks every ``wifi_ltf`` against the model.
+   * - Q2, Q11
+     - Specification sentences that need ``wifi_det`` first held only with
+       the bit clear; a mid-frame enable and a long-field length more than
+       630 above the short one were not covered.
+     - medium
+     - Qualified in the specification. The bench enables the detector in a
+       frame's short field with the bit clear and set (case
+       ``ltf_alone_writes``). The long length is stated, not tested.
+   * - Q3
+     - "As in release 1.1" did not say what the bit undoes.
+     - medium
+     - The specification states that only the window term goes; the model
+       with the bit set gives release 1.1's events for every sweep frame
+       and all 3 x 2,048 multi-packet trials.
+   * - Q4
+     - Software that writes ones to unlisted bits sets the bit from 1.4 on,
+       and ``ID`` is unchanged.
+     - medium
+     - Stated in the interface's Registers, with the read-back that tells
+       the releases apart. The locked bench does this: its register test
+       writes random data to ``WIFI_CTRL`` and expects bit 1 to read 0, so
+       it fails on 1.4 (``make eco-locked-bench``, listed as a miss).
+   * - Q5
+     - The edge at which a write first acts, against samples in the
+       pipeline, is stated but not tested to the cycle.
+     - medium
+     - Open. The bench writes with the stream paused and at least 32
+       samples from any event, so it checks the effect per sample, not per
+       edge.
+   * - Q6, Q7
+     - A length of 2047 or 2046 might pulse on every saturated sample; a
+       length of 0 or 1 gives pulses two cycles apart.
+     - medium
+     - The specification states one pulse per plateau (the compare is the
+       count becoming the length). Not tested with the bit set.
+   * - Q8, Q9, Q10
+     - The protections that the bit gives up were listed for BLE packets
+       only, and their figures were inferred.
+     - medium
+     - The specification lists all three. The model and the bench replay
+       the 35 trials of ``ble_false_ltf`` with the bit set: 19 false
+       ``wifi_ltf`` (9 three-packet and 10 four-packet), 0 with it clear.
+       The tone-pair sweep was not run again with the bit.
+   * - Q12
+     - Each reset alone, and a write during ``rst_n``.
+     - low
+     - ``+test=ltf_alone``: ``rst_n`` alone keeps the bit, ``aresetn`` alone
+       clears it, and a write held through ``aresetn`` is the first accepted
+       after the reset and acts.
+   * - Q13
+     - ``axi_wstrb`` and unaligned addresses.
+     - low
+     - ``+test=ltf_alone`` writes with ``axi_wstrb[0]`` low in both
+       directions. Unaligned addresses are the release's rule (SLVERR),
+       held by the locked bench's register test.
+   * - Q14
+     - A lone ``wifi_ltf`` carries no time.
+     - low
+     - As before: its delay from the sample that completes the count is
+       fixed (interface, Wi-Fi detection).
+   * - Q15
+     - The floorplan manual said a spare flop's ``RESET_B`` moves to the
+       reset net, cited a wrong section, and said "placed beside".
+     - low
+     - Mended: every register resets synchronously, so the reset enters on
+       D and ``RESET_B`` stays tied.
+   * - Q16
+     - One repeater might not bring the bit within reach of the Wi-Fi side.
+     - high
+     - The script adds spare buffers until every part is within 330 um.
+       In the layout one ``buf_4`` (cluster x4y2) splits the bit's net, and
+       the longest patch net is 254 um of wire.
+   * - Q17, Q18, Q29
+     - No repair runs after the ECO; the crossing from ``aclk`` to ``clk``
+       and hold at the coincident edge.
+     - high
+     - Sign-off timing of the ECO's layout, both modes and every corner,
+       met with no new exception (runs R21 and R22).
+   * - Q19
+     - "Metal-only" must be checked, against the rebuilt release.
+     - high
+     - ``[frozen]`` keeps base layers, fill, clock tree, ports, pins, pin
+       order and outline and holds the layers above Metal5, against the
+       final DEF that ``make`` rebuilds exactly as in runs R19 and R20.
+   * - Q20, Q28
+     - Antennas with no diode, and routing across the passages.
+     - medium
+     - The routed patch has no antenna violation and no router violation;
+       DRC and LVS are clean at sign-off.
+   * - Q21, Q22
+     - Points found by simulation could differ in corner cases; the reset's
+       polarity.
+     - medium
+     - The ECO's routed netlist is proved equal to the patched RTL, by name
+       and against the reference, in CI and at sign-off.
+   * - Q23
+     - Equivalence of a spare flop with another name.
+     - medium
+     - The copy for the proof names the used spare after its register; the
+       sign-off's own check pairs it by behaviour. Against release 1.3's
+       RTL the proof stops on that unpartnered flop.
+   * - Q24
+     - The used flop must be on the ``aclk`` tree.
+     - medium
+     - The script traces each spare flop's clock pin to its port and takes
+       only those on ``aclk``.
+   * - Q25
+     - Scan: the used flop must stay in its chain; the test patterns change.
+     - medium
+     - The scan shift simulation runs through every chain of the ECO's
+       netlist. No pattern generator was run (as for every release).
+   * - Q26
+     - The spare check must read the ECO's record.
+     - medium
+     - It does (``--used``): counts stay judged, and each used kind's stock
+       left is judged against the reach (284 um worst, ``or2_1``).
+   * - Q27
+     - The ECO must take the release's final database, and nothing may add
+       cells after it.
+     - medium
+     - ``eco-spares`` reads the final database; ``eco-final`` only reports
+       and writes the GDS. ``cells_added``, removed and resized are 0.
+   * - Q30
+     - The new crossing must be a synchronous one.
+     - low
+     - The sign-off's crossing check passes with no new entry; ``aclk`` and
+       ``clk`` are timed together as before.
+   * - Q31
+     - The plan named no patch, test or configuration.
+     - high
+     - ``eco/`` holds the RTL and test patches, ``signoff/pdet_eco.toml``
+       the configuration.
 
 Surviving mutants
 -----------------

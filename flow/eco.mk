@@ -92,7 +92,7 @@ ECO_EQUIV_NETLIST = $(or $(NETLIST),$(ECO_FLOW)/route.v)
 
 .PHONY: eco-equiv eco-bench eco-locked-bench eco-checks eco-layout-check eco-picture
 
-eco-equiv:
+eco-equiv: eco-synth
 	@$(MAKE) --no-print-directory equiv NETLIST=$(ECO_EQUIV_NETLIST) SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	    RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_USED=$(ECO_RECORD)
 	@$(MAKE) --no-print-directory equiv-differs NETLIST=$(ECO_EQUIV_NETLIST) EQUIV_DIR=$(ECO_DIR)/equiv-release \
@@ -109,12 +109,12 @@ eco-locked-bench: eco-source eco-final
 	python3 flow/scripts/eco_design.py $(DESIGN_JSON) --source $(ECO_SOURCE_REL) --locked-bench --out $(ECO_LOCKED_DESIGN)
 	signoff run $(ECO_CONFIG) -D design=$(ECO_LOCKED_DESIGN) --only design,bench,gatesim --out $(SIGNOFF_OUT)/eco-locked
 
-eco-layout-check: eco-route-def
+eco-layout-check: eco-route-def eco-source
 	signoff run $(ECO_CONFIG) -D layout=$(ECO_FLOW)/route --only frozen,placement,macros,grid,routing,slack,sdc,constrained,exceptions \
 	    --out $(SIGNOFF_OUT)/eco-layout
 
 # the own checks on the ECO's layout and patched RTL; each runs, and the target fails if any does
-eco-checks: eco-final
+eco-checks: eco-final eco-source
 	@mkdir -p $(BUILD_DIR)/checks
 	@status=0; \
 	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
@@ -146,9 +146,10 @@ eco-picture: eco-final
 # CI of an ECO: the patched RTL's bench, coverage and mutants, the ECO's routed layout,
 # its cells and scan chains, and both proofs
 .PHONY: eco-ci
-eco-ci: eco-route-def
+eco-ci: eco-route-def eco-synth
 	@status=0; \
 	$(MAKE) --no-print-directory eco-bench || status=1; \
+	(cd $(ECO_SOURCE) && python3 model/test_model.py) || status=1; \
 	$(MAKE) --no-print-directory -k reset-xcheck count-wrap RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
 	$(MAKE) --no-print-directory eco-layout-check || status=1; \
 	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
