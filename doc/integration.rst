@@ -192,6 +192,14 @@ with one arc removed, and on an abstract with a TopMetal2 obstruction added.
 Spare cells
 ~~~~~~~~~~~
 
+Release 1.4 is a metal-only fix of release 1.3: it changes the masks of
+Metal1 to Metal5 and Via1 to Via4 and keeps every other layer, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 included. Its abstract, pins, GDS base
+layers and supply straps are release 1.3's, and its netlist, SPEF and
+timing views are new. It uses seven spare cells, one of them a flop that is
+now a register of the register port on ``aclk``, so scan chain 15 keeps its
+length and the STIL description is unchanged.
+
 The block holds 56 clusters of spare cells for later metal-only fixes
 (*pdet floorplan and clocking*, Spare cells), 3,136 cells and 41,963 um2. Their
 inputs are tied, their outputs open, and they are in every view. The 224
@@ -572,7 +580,13 @@ Wi-Fi events
 ``wifi_ltf`` comes only within 2,560 accepted samples after a ``wifi_det``, so
 software and the radio can take it as the second half of the same preamble.
 Without a ``wifi_det`` since the detector was enabled there is no
-``wifi_ltf``. At release 1.1 three or four simultaneous BLE packets could
+``wifi_ltf``, unless ``WIFI_CTRL`` bit 1 is set. From release 1.4 that bit
+(RW, reset 0, cleared by ``aresetn`` alone and kept through ``rst_n`` alone and
+through a disable) lets ``wifi_ltf`` rise from a long field alone, as at
+release 1.1, so a frame too weak for ``wifi_det`` is reported again, at the
+cost of the window's protection against simultaneous BLE packets. Software
+that writes ones to unlisted bits of ``WIFI_CTRL`` sets it, and can tell
+release 1.4 from 1.3 by reading the bit back. At release 1.1 three or four simultaneous BLE packets could
 raise ``wifi_ltf`` alone (in 19 of 4,096 model trials), and a weak frame could
 raise it from its long field alone, below about 18 rms. A radio that woke on
 ``wifi_ltf`` alone must now wake on ``wifi_det``. With ``WIFI_PLATEAU.LTF``

@@ -1,6 +1,165 @@
 pdet release notes
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 of the ``pdet`` block is commit f03aa93, a metal-only change of
+release 1.3 (commit 397df58). It adds ``WIFI_CTRL`` bit 1, which lets
+``wifi_ltf`` rise from a long training field alone, outside the window of
+``wifi_det`` (*pdet specification*, section Qualification and plateaus). Clear,
+the bit keeps release 1.3's rule. The fix is made from 1.3's spare cells:
+the base masks of 1.3 are reused, and only Metal1 to Metal5 and the vias
+between them change.
+
+Changes
+~~~~~~~
+
+- ``eco/ltf_alone_rtl.patch`` adds the bit to the register port and to the
+  long-field qualification. ``eco/ltf_alone_test.patch`` makes the model
+  honour the bit, generates four cases (weak frames at 14 and 16 rms, the
+  35 false-``wifi_ltf`` trials, write and reset probes) and adds the bench's
+  ``+test=ltf_alone``, which joins the ``false_ltf+multi`` run. It also sets
+  the bench's register mask of ``WIFI_CTRL`` to 0x3. The RTL, bench and
+  cases of 1.3 stay as they are, and ``make`` applies the patches to a copy.
+- ``make eco-final`` rebuilds 1.3's final database exactly, finds the points
+  to mend by what they compute (``flow/scripts/eco_points.py``), rewires
+  seven spare cells by query (``flow/scripts/eco_spares.tcl``), routes the
+  21 nets whose pins changed, and writes the final layout and GDS in
+  ``build/eco/flow`` with no repair step.
+- ``signoff/pdet_eco.toml``: the locked limits, the power goal, ``[frozen]``
+  against 1.3's final DEF (ports, base layers with the fill, clock tree,
+  pins, pin order and outline kept, layers above Metal5 held), goals of 0
+  on ``cells_added``, ``cells_removed`` and ``cells_resized``, and the new
+  test's figures.
+- ``make check-spares`` reads the ECO's record of used spares and judges
+  the stock left of each used kind against the reach. ``make check-pins``
+  measures a port buffer from its pin on the port net (24.6 um worst,
+  bound 30 um).
+- The equivalence copy keeps the used spares and names the used spare
+  flop after its register.
+
+Masks
+~~~~~
+
+The change touches the masks of Metal1, Via1, Metal2, Via2, Metal3, Via3,
+Metal4, Via4 and Metal5, on 21 nets: 10 nets on Metal1 and Via1, 21 on
+Metal2, Via2 and Metal3, 12 on Via3 and Metal4, and 8 on Via4 and Metal5.
+Every other layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 included, is
+release 1.3's (``[frozen]``, run R22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - cluster
+     - function
+   * - ``spare_x4y1_2``
+     - ``sg13g2_sdfrbpq_1`` on ``aclk``
+     - x4y1
+     - the bit, in scan chain 15
+   * - ``spare_x4y1_31``
+     - ``sg13g2_mux2_1``
+     - x4y1
+     - hold unless written
+   * - ``spare_x4y1_38``
+     - ``sg13g2_nor2b_1``
+     - x4y1
+     - synchronous reset
+   * - ``spare_x4y1_33``
+     - ``sg13g2_and2_1``
+     - x4y1
+     - read decode of 0x008
+   * - ``spare_x4y1_39``
+     - ``sg13g2_a21o_1``
+     - x4y1
+     - read data bit 1
+   * - ``spare_x4y2_43``
+     - ``sg13g2_buf_4``
+     - x4y2
+     - repeater of the bit toward the Wi-Fi detector
+   * - ``spare_x5y2_36``
+     - ``sg13g2_or2_1``
+     - x5y2
+     - window open or bit
+
+The longest patch net is the bit's own, 327.7 um of wire from the flop to
+its scan successor, the mux, the read gate and the repeater 272 um away. The
+repeater's output runs 253.9 um of wire to the ``or2_1``, so neither part
+exceeds the reach of 330 um. The rerouted nets of the release that grew most are the
+write select (2.7 to 229.4 um) and the read data of bit 1 (39.0 to 246.0 um).
+
+Figures
+~~~~~~~
+
+Run R22 is the whole sign-off of the ECO's layout, with the figures
+recorded; R19 is that of release 1.3. @R23@
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (R19)
+     - release 1.4 (R22)
+   * - setup, slow corner
+     - +0.243 ns
+     - +0.242 ns
+   * - hold, fast corner
+     - +0.084 ns
+     - +0.084 ns
+   * - slack into the patch's endpoints, slow setup and fast hold
+     -
+     - the bit 2.175 and 0.446 ns, ``wifi_ltf`` 2.423 and 0.324 ns,
+       ``axi_rdata[1]`` 6.700 and 0.352 ns
+   * - power on the workload (goal at most 195 mW)
+     - 188.0 mW
+     - 188.0 mW
+   * - static drop, worst rail
+     - 0.091%
+     - 0.091%
+   * - clock insertion, slow corner; hold buffers
+     - 2.340 to 2.488 ns; 0.32%
+     - the same
+   * - weak frames with ``wifi_ltf``, 52 at 14 and 16 rms
+     - 30
+     - 52 with bit 1 set, 30 with it clear (the model's counts)
+   * - false ``wifi_ltf``, 35 trials of simultaneous packets
+     - 0
+     - 0 with bit 1 clear (``bench_false_ltf_window``), 19 with it set
+   * - cells added, removed, resized, moved; nets rerouted
+     -
+     - 0, 0, 0, 0; 21
+   * - spare stock left, worst distance to an unused cell of a used kind
+     - 3,136 cells, 298 um to a full cluster
+     - 3,129 cells, 284 um (``or2_1``)
+   * - lines, branches, mutants
+     - 99.7%, 97.7%, 100%, 100%
+     - 99.7%, 97.9%, 100%, 100% on the patched RTL
+   * - proofs of the routed netlist
+     - 87 s and 83 s
+     - 94 s and 89 s against the patched RTL; against 1.3's RTL the proof
+       stops on the used spare flop
+   * - views with the driving cell, worst arc
+     - 4.0 ps
+     - 4.0 ps
+   * - DRC, LVS, antennas, router violations
+     - clean, 0
+     - clean, 0
+
+Open
+~~~~
+
+- The release's bench, unchanged, fails its register test on 1.4 (run B4,
+  2 errors, ``make eco-locked-bench``, listed in ``signoff/pending``): its
+  model of ``WIFI_CTRL`` holds bit 1 at 0. A block with the new bit cannot
+  pass it. The patched bench, with a register mask of 0x3, passes.
+- Stated but not tested: the edge at which a write of the bit first acts
+  (the bench checks per sample), one pulse for a saturated plateau, a long
+  field length more than 630 above the short one, and the tone pairs with
+  the bit set (design review, Q5 to Q10).
+- The items of release 1.3 stay open.
+
 Release 1.3
 -----------
 
