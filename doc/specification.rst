@@ -388,15 +388,18 @@ the bit is set raises nothing more. The bit is kept while the detector is
 disabled and takes effect again at the next enable. A reset of ``aresetn``
 alone clears it along with every other register, and a reset of ``rst_n``
 alone leaves it, so that the detector reports long fields alone again from the
-first sample accepted after the reset. A write with ``axi_wstrb[0]`` low leaves bits 1 and 0.
+first sample accepted after the reset. A write with ``axi_wstrb[0]`` low
+leaves bits 1 and 0.
 
 With the bit set, the detector gives up the window's protection. Without the
 window the model raised a false ``wifi_ltf`` in 9 of 2,048 three-packet and 10
 of 2,048 four-packet trials of simultaneous BLE packets (below), tone pairs
 raised one above a ``WIFI_VETO`` of 102 (Tone veto), and bursts and tone pairs
 that start just after a real frame raised a second one 2,900 to 4,060 samples
-after its detection. Those figures were taken without the window, which the
-bit restores, and were not run again with the bit.
+after its detection. The model with the bit set gives the events of the model
+without the window for every sweep frame and for all 3 x 2,048 trials of
+simultaneous packets, so those figures hold for the bit. The tone pairs and
+the bursts after a frame were not run again with the bit.
 
 Simultaneous BLE packets
 ~~~~~~~~~~~~~~~~~~~~~~~~
