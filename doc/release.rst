@@ -94,7 +94,13 @@ Figures
 ~~~~~~~
 
 Run R22 is the whole sign-off of the ECO's layout, with the figures
-recorded; R19 is that of release 1.3. @R23@
+recorded; R19 is that of release 1.3. ``make signoff`` from a clean checkout
+of f03aa93 (run R23) rebuilt the same final DEFs of release 1.3 and of the
+ECO and gave SIGNOFF PASS with 31 checks passed, the lock and the record
+among them, and every own check passed, in 2,985 s. ``make views`` on its
+build passed at every corner. ``.ci/run`` passed on a clean checkout in
+2,343 s, with both proofs of the ECO's routed netlist decided (96 s and
+90 s).
 
 .. list-table::
    :header-rows: 1
