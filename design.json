@@ -76,7 +76,7 @@
       "+test=levels",
       "+test=testmode",
       "+test=center",
-      "+test=false_ltf+multi"
+      "+test=ltf_alone+false_ltf+multi"
     ]
   },
   "spec": "doc/specification.rst",

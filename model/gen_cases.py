@@ -1,4 +1,5 @@
 import argparse
+import dataclasses
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -82,6 +83,11 @@ class Case:
     segments: dict = field(default_factory=dict)
     plays: list = None
     wifi_thresh512: int = WIFI_T512
+    ltf_alone: bool = False
+    # WIFI_CTRL writes made with the stream paused, as (sample index, value)
+    wifi_writes: list = field(default_factory=list)
+    # a case's own check of the model's events, in place of check_case
+    checks: object = None
 
     def __post_init__(self):
         self.band = signals.Band(self.length, self.seed)
@@ -151,7 +157,7 @@ class Case:
         writes.append((0x02C, WIFI_PLATEAU_STF | WIFI_PLATEAU_LTF << 16))
         writes.append((0x030, WIFI_VETO))
         writes.append((0x004, sum(1 << lane for lane in self.lanes if self.lane_segments(lane)[0][0] == 0)))
-        writes.append((0x008, int(self.wifi)))
+        writes.append((0x008, int(self.wifi) | int(self.ltf_alone) << 1))
         return writes
 
     # writes made with the stream paused, disables first and enables last
@@ -173,7 +179,8 @@ class Case:
             if starting:
                 enabled |= {lane for lane, _ in starting}
                 writes.append((index, 0x004, sum(1 << k for k in enabled)))
-        return writes
+        writes += [(index, 0x008, data) for index, data in self.wifi_writes]
+        return sorted(writes, key=lambda write: write[0])
 
 
 # cases
@@ -426,12 +433,16 @@ class SplicedBand(signals.Band):
 # played sample for sample as the sweep made it (channels, starts, access addresses, payload bits, phases and
 # noise), one every FALSE_LTF_SPACING samples. The lanes are off. Every trial must behave as it does alone; without
 # the window each of the listed ones must still raise a false wifi_ltf, and with it no trial raises a Wi-Fi event.
+def false_ltf_trials():
+    trials = [(count, seed, True) for count, seeds in FALSE_LTF_SEEDS.items() for seed in seeds]
+    return trials + [(count, FALSE_LTF_RANDOM_SEED + 1000 * count + k, False)
+                      for count, number in FALSE_LTF_RANDOM.items() for k in range(number)]
+
+
 def ble_false_ltf():
     import sweep
 
-    trials = [(count, seed, True) for count, seeds in FALSE_LTF_SEEDS.items() for seed in seeds]
-    trials += [(count, FALSE_LTF_RANDOM_SEED + 1000 * count + k, False)
-               for count, number in FALSE_LTF_RANDOM.items() for k in range(number)]
+    trials = false_ltf_trials()
     case = Case("ble_false_ltf", FALSE_LTF_SPACING * len(trials), 45)
     case.wifi = True
     case.band = SplicedBand(case.length, case.seed)
@@ -495,6 +506,213 @@ def ble_false_ltf():
             f"false wifi_det in {counts[window, count][1]}" for count in sorted(FALSE_LTF_SEEDS))
             + f"; {sum(counts[window, count][0] for count in FALSE_LTF_SEEDS)} in all")
     return case
+
+
+# WIFI_CTRL bit 1
+
+ALONE_LEVELS = (14, 16)
+ALONE_THRESH512 = 160
+# A frame band of sweep.py has 5,200 samples. Each slot starts at a multiple of 160 samples, so the stored power
+# keeps the phase that it has in the frame alone.
+FRAME_SPACING = 5280
+# no WIFI_CTRL write this near an event, so that no sample in the pipeline meets the write
+WRITE_MARGIN = 32
+
+
+def pin_ltf(case):
+    _, (events, _, _) = run_model(case, *case.stream())
+    case.gaps = [0] * case.stream_length()
+    for e in events:
+        if e.kind == model.KIND_WIFI_LTF:
+            case.gaps[e.index] = LTF_GAP
+            case.gaps[e.index + 1] = LTF_GAP
+
+
+def wifi_events(events, start, stop):
+    return ([e.index for e in events if e.kind == model.KIND_WIFI_DET and start <= e.index < stop],
+            [e.index for e in events if e.kind == model.KIND_WIFI_LTF and start <= e.index < stop])
+
+
+def writes_apart(case, events):
+    return [f"WIFI_CTRL write at {index} is {abs(e.index - index)} samples from an event"
+            for index, _ in case.wifi_writes for e in events if abs(e.index - index) < WRITE_MARGIN]
+
+
+# Bands played twice, first with bit 1 set and then, after a write of 1 to WIFI_CTRL with the detector running,
+# with it clear. In each pass every band must raise the events that it raises alone, and with bit 1 set those
+# are the events of release 1.1.
+def two_passes(name, seed, bands, spacing, thresh512):
+    pass_length = spacing * len(bands)
+    case = Case(name, pass_length, seed)
+    case.wifi = True
+    case.ltf_alone = True
+    case.wifi_thresh512 = thresh512
+    case.band = SplicedBand(pass_length, seed)
+    case.plays = [(0, pass_length), (0, pass_length)]
+    case.wifi_writes = [(pass_length, 1)]
+    config = model.decode_registers(case.registers()).wifi
+    alone = []
+    for number, (i, q) in enumerate(bands):
+        offset = number * spacing
+        case.band.paste(offset, i, q)
+        found = {}
+        for window, bit in ((None, False), (model.LTF_WINDOW, True), (model.LTF_WINDOW, False)):
+            trace = model.run_wifi(i, q, dataclasses.replace(config, ltf_window=window, ltf_alone=bit))
+            found[window, bit] = ([offset + n for n, _ in trace.detections], [offset + n for n in trace.ltf])
+        alone.append(found)
+
+    def checks(case, events, lane_traces, runs):
+        problems = writes_apart(case, events)
+        for number, found in enumerate(alone):
+            if found[model.LTF_WINDOW, True] != found[None, False]:
+                problems.append(f"band {number} alone: {found[model.LTF_WINDOW, True]} with bit 1 set, "
+                                f"{found[None, False]} without the window")
+            for part, bit in ((0, True), (1, False)):
+                start = number * spacing + part * pass_length
+                seen = tuple([n - part * pass_length for n in indices]
+                             for indices in wifi_events(events, start, start + spacing))
+                if seen != found[model.LTF_WINDOW, bit]:
+                    problems.append(f"band {number} from {start}, bit 1 {int(bit)}: wifi_det and wifi_ltf at {seen} in "
+                                    f"the stream, {found[model.LTF_WINDOW, bit]} alone")
+        counts = [len(wifi_events(events, part * pass_length, (part + 1) * pass_length)[1]) for part in range(2)]
+        if counts[0] <= counts[1]:
+            problems.append(f"{counts[0]} wifi_ltf with bit 1 set, {counts[1]} with it clear")
+        summary = [f"wifi_ltf in the first pass (bit 1 set) {counts[0]}, in the second (bit 1 clear) {counts[1]}"]
+        return problems, summary
+
+    case.checks = checks
+    case.notes.append(f"{len(bands)} bands, one every {spacing} samples, played twice: first with WIFI_CTRL 3, then "
+                      f"from sample {pass_length} with WIFI_CTRL 1, written with the stream paused")
+    return case, alone
+
+
+def ltf_alone_weak():
+    import sweep
+
+    keys = [(channel, sweep.WIFI_OFFSETS[(channel + 2 * k) % len(sweep.WIFI_OFFSETS)], rms,
+             sweep.frame_seed(channel, rms, k)) for rms in ALONE_LEVELS for channel in range(1, 14) for k in range(2)]
+    case, alone = two_passes("ltf_alone_weak", 46, [sweep.frame_band(*key) for key in keys], FRAME_SPACING,
+                             ALONE_THRESH512)
+    case.notes.append("frames of sweep.py frames (channel, offset, rms, seed): "
+                      + ", ".join(f"{c} {o / 1e3:+.0f} kHz {r} {s}" for c, o, r, s in keys))
+    for rms in ALONE_LEVELS:
+        some = [found for key, found in zip(keys, alone) if key[2] == rms]
+        case.notes.append(f"{rms} rms, lag 512 threshold {ALONE_THRESH512}: {len(some)} frames, wifi_det in "
+                          f"{sum(bool(f[model.LTF_WINDOW, False][0]) for f in some)}, wifi_ltf in "
+                          f"{sum(bool(f[model.LTF_WINDOW, True][1]) for f in some)} with bit 1 set and in "
+                          f"{sum(bool(f[model.LTF_WINDOW, False][1]) for f in some)} with it clear")
+    pin_ltf(case)
+    case.notes.append(f"{LTF_GAP} idle cycles before each wifi_ltf sample and the sample after it")
+    return case
+
+
+def ltf_alone_false():
+    import sweep
+
+    trials = false_ltf_trials()
+    case, alone = two_passes("ltf_alone_false", 45, [sweep.free_band(count, seed)[:2] for count, seed, _ in trials],
+                             FALSE_LTF_SPACING, WIFI_T512)
+    listed = [found for (_, _, failing), found in zip(trials, alone) if failing]
+    missing = sum(not found[model.LTF_WINDOW, True][1] for found in listed)
+    if missing:
+        raise SystemExit(f"ltf_alone_false: FAILED\n  {missing} listed trials raise no wifi_ltf with bit 1 set")
+    case.notes.append(f"the {len(trials)} trials of ble_false_ltf, sample for sample")
+    for count in sorted(FALSE_LTF_SEEDS):
+        some = [found for trial, found in zip(trials, alone) if trial[0] == count]
+        case.notes.append(f"{count} packets: false wifi_ltf in {sum(bool(f[model.LTF_WINDOW, True][1]) for f in some)} "
+                          f"of {len(some)} trials with bit 1 set and in "
+                          f"{sum(bool(f[model.LTF_WINDOW, False][1]) for f in some)} with it clear, false wifi_det in "
+                          f"{sum(bool(f[model.LTF_WINDOW, False][0]) for f in some)}")
+    pin_ltf(case)
+    case.notes.append(f"{LTF_GAP} idle cycles before each wifi_ltf sample and the sample after it")
+    return case
+
+
+# A frame of sweep.py at 14 rms whose short field raises no wifi_det, and whose long field's 512-lag plateau runs
+# from 339 samples before its wifi_ltf to 337 after it, and a frame at 300 rms.
+ALONE_WEAK_FRAME = (10, 0.0, 14, 7144)
+ALONE_STRONG_FRAME = (6, 0.0, 300, 7378)
+
+# Slots of FRAME_SPACING samples: the frame, the WIFI_CTRL writes, and the events wanted, D for wifi_det and
+# L for wifi_ltf. A write is made at a sample of the slot, or at the sample at which the weak frame's 512-lag
+# plateau reaches a count.
+ALONE_SLOTS = [
+    ("weak", [], ""),
+    ("weak", [("sample", 0, 3)], "L"),
+    ("weak", [("sample", 0, 1), ("plateau", 150, 3)], "L"),
+    ("weak", [("plateau", 150, 1)], ""),
+    ("weak", [("plateau", WIFI_PLATEAU_LTF + 110, 3)], ""),
+    ("strong", [("sample", 0, 2)], ""),
+    ("weak", [], ""),
+    ("weak", [("sample", 0, 3)], "L"),
+    ("strong", [], "DL"),
+    ("strong", [("sample", 0, 1)], "DL"),
+    ("strong", [("sample", 0, 0), ("sample", 1400, 1)], ""),
+    ("strong", [("sample", 0, 2), ("sample", 1400, 3)], "L"),
+]
+
+
+def alone_slots(name, slots, first_control):
+    import sweep
+
+    case = Case(name, FRAME_SPACING * len(slots), 47)
+    case.wifi = bool(first_control & 1)
+    case.ltf_alone = bool(first_control & 2)
+    case.wifi_thresh512 = ALONE_THRESH512
+    case.band = SplicedBand(case.length, case.seed)
+    frames = {"weak": sweep.frame_band(*ALONE_WEAK_FRAME), "strong": sweep.frame_band(*ALONE_STRONG_FRAME)}
+    config = dataclasses.replace(model.decode_registers(case.registers()).wifi, enable=True, ltf_alone=True)
+    weak = model.run_wifi(*frames["weak"], config)
+    if weak.detections or len(weak.ltf) != 1:
+        raise SystemExit(f"{name}: FAILED\n  the weak frame raises wifi_det {weak.detections} and wifi_ltf {weak.ltf}")
+    crossing = weak.ltf[0]
+    for number, (frame, writes, _) in enumerate(slots):
+        offset = number * FRAME_SPACING
+        case.band.paste(offset, *frames[frame])
+        for where, number, data in writes:
+            position = number if where == "sample" else crossing + number - WIFI_PLATEAU_LTF
+            if where == "plateau" and weak.count512[position] != number:
+                raise SystemExit(f"{name}: FAILED\n  the weak frame's plateau is {weak.count512[position]} at {position}, "
+                                 f"not {number}")
+            case.wifi_writes.append((offset + position, data))
+
+    def checks(case, events, lane_traces, runs):
+        problems = writes_apart(case, events)
+        summary = []
+        for number, (frame, writes, wanted) in enumerate(slots):
+            offset = number * FRAME_SPACING
+            dets, ltfs = wifi_events(events, offset, offset + FRAME_SPACING)
+            seen = "D" * len(dets) + "L" * len(ltfs)
+            if seen != wanted:
+                problems.append(f"slot {number}: events {seen or 'none'}, {wanted or 'none'} wanted")
+            if frame == "weak" and ltfs and ltfs != [offset + crossing]:
+                problems.append(f"slot {number}: wifi_ltf at {ltfs}, at {offset + crossing} with bit 1 set throughout")
+            summary.append(f"slot {number} from {offset}: {frame} frame, WIFI_CTRL writes "
+                           + (", ".join(f"{data} at {index}" for index, data in case.wifi_writes
+                                        if offset <= index < offset + FRAME_SPACING) or "none")
+                           + f", wifi_det at {dets}, wifi_ltf at {ltfs}")
+        return problems, summary
+
+    case.checks = checks
+    case.notes.append(f"frames of sweep.py frames (channel, offset, rms, seed): weak {ALONE_WEAK_FRAME}, "
+                      f"strong {ALONE_STRONG_FRAME}; the weak frame alone with bit 1 set raises wifi_ltf at {crossing} "
+                      f"and its 512-lag plateau is {weak.count512[crossing - WIFI_PLATEAU_LTF + 1]} to "
+                      f"{weak.count512.max()}")
+    case.notes.append(f"slots of {FRAME_SPACING} samples: {len(slots)}, WIFI_CTRL {first_control} from the configuration")
+    if case.wifi_writes:
+        case.notes.append("WIFI_CTRL written with the stream paused at "
+                          + ", ".join(f"{index} ({data})" for index, data in case.wifi_writes))
+    pin_ltf(case)
+    return case
+
+
+def ltf_alone_writes():
+    return alone_slots("ltf_alone_writes", ALONE_SLOTS, 1)
+
+
+# one weak frame with bit 1 set from the configuration, for the bench's tests of resets and of the first write
+def ltf_alone_probe():
+    return alone_slots("ltf_alone_probe", [("weak", [], "L")], 3)
 
 
 # checks
@@ -650,9 +868,40 @@ def stimulus_lines(case, i, q):
     return lines
 
 
+# WIFI_CTRL at each sample of the stream
+def wifi_control(case, length):
+    control = np.full(length, int(case.wifi) | int(case.ltf_alone) << 1)
+    for index, data in case.wifi_writes:
+        control[index:] = data & 3
+    return control
+
+
+# Each stretch with bit 0 set is one run of the detector from its own enable, since a write that leaves
+# bit 0 set is no new enable. Bit 1 is read at every sample's compare. Returns the events and the runs'
+# traces with their first samples.
+def run_wifi_writes(case, i, q, config):
+    control = wifi_control(case, len(i))
+    edges = np.diff(np.concatenate(([0], control & 1, [0])))
+    wifi = dataclasses.replace(config, enable=True)
+    events = []
+    runs = []
+    for start, stop in zip(np.flatnonzero(edges == 1), np.flatnonzero(edges == -1)):
+        trace = model.run_wifi(i[:stop], q[:stop], wifi, int(start), alone=(control[start:stop] & 2) > 0)
+        events += [model.Event(model.KIND_WIFI_DET, n, 0, cfo) for n, cfo in trace.detections]
+        events += [model.Event(model.KIND_WIFI_LTF, n) for n in trace.ltf]
+        runs.append((int(start), trace))
+    return events, runs
+
+
 def run_model(case, i, q):
     writes = case.registers()
     config = model.decode_registers(writes)
+    if case.wifi_writes:
+        assert not case.segments, "lane segments and WIFI_CTRL writes in one case"
+        config.wifi.enable = False
+        events, lane_traces, _ = model.run_block(i, q, config)
+        wifi_events, runs = run_wifi_writes(case, i, q, config.wifi)
+        return writes, (sorted(events + wifi_events, key=model.Event.key), lane_traces, runs)
     if not case.segments:
         return writes, model.run_block(i, q, config)
     config.lane_enable = 0
@@ -672,7 +921,7 @@ def run_model(case, i, q):
 def write_case(case, directory):
     i, q = case.stream()
     writes, (events, lane_traces, wifi_trace) = run_model(case, i, q)
-    problems, summary = check_case(case, events, lane_traces, wifi_trace)
+    problems, summary = (case.checks or check_case)(case, events, lane_traces, wifi_trace)
 
     folder = directory / case.name
     folder.mkdir(parents=True, exist_ok=True)
@@ -701,7 +950,7 @@ def write_case(case, directory):
 CASES = [workload, ble_adjacent, ble_tone, wifi_channels, wifi_legacy, wifi_tail, two_tones, ble_basic,
          lane_enable, wifi_levels, wifi_center, ble_multi]
 # made only when named, as in gen_cases.py --out DIR ble_false_ltf; not part of tests/cases
-NAMED_CASES = [ble_false_ltf]
+NAMED_CASES = [ble_false_ltf, ltf_alone_weak, ltf_alone_false, ltf_alone_writes, ltf_alone_probe]
 
 
 def main():

@@ -107,6 +107,8 @@ class WifiConfig:
     # samples after a detection in which a long field may be reported; None gives
     # release 1.1, which reported a long field with no detection before it
     ltf_window: int | None = LTF_WINDOW
+    # WIFI_CTRL bit 1, which reports a long field outside the window too
+    ltf_alone: bool = False
 
 
 @dataclass
@@ -126,6 +128,7 @@ def decode_registers(writes, lanes=LANES):
             config.lane_enable = data & ((1 << lanes) - 1)
         elif address == 0x008:
             wifi.enable = bool(data & 1)
+            wifi.ltf_alone = bool(data & 2)
         elif address == 0x00C:
             config.priority_wifi = bool(data & 1)
         elif address == 0x020:
@@ -310,10 +313,14 @@ def stored_power(power, first_index):
     return old
 
 
-def run_wifi(i, q, config, k0=0, base=0):
+# alone gives WIFI_CTRL bit 1 at each sample from k0 on, for a bit written while the detector runs;
+# by default it is the configuration's
+def run_wifi(i, q, config, k0=0, base=0, alone=None):
     i = np.asarray(i, dtype=np.int64)[k0:]
     q = np.asarray(q, dtype=np.int64)[k0:]
     since = np.arange(len(i))
+    if alone is None:
+        alone = np.full(len(i), config.ltf_alone)
     veto32 = tone_correlation(i, q, 32)
     veto64 = tone_correlation(i, q, 64)
     # |V| reaches 4 WIFI_VETO exactly when floor(|V| / 4) reaches WIFI_VETO; the block keeps
@@ -352,7 +359,7 @@ def run_wifi(i, q, config, k0=0, base=0):
             p_r, p_i = lags[128].scaled[:, n]
             detections.append((base + k0 + n, angle(int(p_r), int(p_i), 16)))
         if run512 == config.plateau_ltf and run512 not in (0, last512):
-            if config.ltf_window is None or window > 0:
+            if config.ltf_window is None or alone[n] or window > 0:
                 ltf.append(base + k0 + n)
         if detected:
             window = config.ltf_window or 0

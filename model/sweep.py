@@ -21,13 +21,13 @@ VETO_LIMIT = 511
 WINDOW = {"value": model.LTF_WINDOW}
 
 
-def wifi_config(veto, ltf_window="default", thresh512=cases.WIFI_T512):
+def wifi_config(veto, ltf_window="default", thresh512=cases.WIFI_T512, ltf_alone=False):
     if ltf_window == "default":
         ltf_window = WINDOW["value"]
     return model.WifiConfig(enable=True, thresh128=cases.WIFI_T128, thresh512=thresh512,
                             rmin128=cases.WIFI_RMIN128, rmin512=cases.WIFI_RMIN512,
                             plateau_stf=cases.WIFI_PLATEAU_STF, plateau_ltf=cases.WIFI_PLATEAU_LTF, veto=veto,
-                            ltf_window=ltf_window)
+                            ltf_window=ltf_window, ltf_alone=ltf_alone)
 
 
 def old_and_new(i, q, veto=cases.WIFI_VETO, thresh512=cases.WIFI_T512):
@@ -170,8 +170,9 @@ def free_trial(key):
     count, seed = key
     i, q, packets = free_band(count, seed)
     old, new = old_and_new(i, q)
+    alone = model.run_wifi(i, q, wifi_config(cases.WIFI_VETO, model.LTF_WINDOW, ltf_alone=True))
     return (key, packets, old.ltf, new.ltf, len(old.detections), len(new.detections),
-            int(old.count512.max()), int(old.count128.max()))
+            int(old.count512.max()), int(old.count128.max()), alone.ltf)
 
 
 def trials_like_case(count, number, seed):
@@ -197,28 +198,35 @@ def sweep_multi(pool, trials, case_trials):
     print("trials on any of the 40 BLE channels with random access addresses, seeds 20000 + 1000 * count + seed")
     failing = {}
     left = 0
+    differ = 0
     for count in (2, 3, 4):
         results = pool.map(free_trial, [(count, free_seed(count, seed)) for seed in range(trials)])
         old = [r for r in results if r[2]]
         new = [r for r in results if r[3]]
+        alone = [r for r in results if r[8]]
+        unlike = [r for r in results if r[8] != r[2]]
         left += len(new)
+        differ += len(unlike)
         failing[count] = [r[0][1] for r in old]
         print(f"  {count} packets: false wifi_ltf in {len(old)} of {trials} without the window (release 1.1), "
-              f"{len(new)} with it; wifi_det {sum(r[4] for r in results)} and {sum(r[5] for r in results)}, "
+              f"{len(new)} with it, {len(alone)} with WIFI_CTRL bit 1 set; "
+              f"wifi_det {sum(r[4] for r in results)} and {sum(r[5] for r in results)}, "
               f"longest 512-lag plateau {max(r[6] for r in results)}, longest 128-lag plateau {max(r[7] for r in results)}")
-        for key, packets, ltf, _, _, _, longest, _ in old:
+        for key, packets, ltf, _, _, _, longest, _, _ in old:
             first = min(start for _, start in packets)
             print(f"    seed {key[1]}: packets {', '.join(f'{mhz} MHz from {start}' for mhz, start in packets)}, "
                   f"wifi_ltf at {ltf} ({(ltf[0] - first) / signals.BLE_SYMBOL:.1f} bits after the first start), "
                   f"plateau {longest}")
-        for key, _, _, ltf, _, _, _, _ in new:
+        for key, _, _, ltf, _, _, _, _, _ in new:
             print(f"    seed {key[1]}: wifi_ltf at {ltf} with the window")
+        for key, _, old_ltf, _, _, _, _, _, ltf in unlike:
+            print(f"    seed {key[1]}: wifi_ltf at {ltf} with bit 1 set, {old_ltf} without the window")
     print("failing seeds without the window: " + "; ".join(f"{count} packets: {', '.join(map(str, seeds)) or 'none'}"
                                                            for count, seeds in failing.items()))
     print(f"{sum(len(seeds) for seeds in failing.values())} trials raise a false wifi_ltf without the window, "
-          f"{left} with it")
+          f"{left} with it; with WIFI_CTRL bit 1 set {differ} differ from release 1.1")
     print(f"multi sweep took {time.time() - began:.0f} s")
-    return 1 if left else 0
+    return 1 if left or differ else 0
 
 
 # real frames
@@ -227,14 +235,26 @@ FRAME_LEVELS = ((300, cases.WIFI_T512), (500, cases.WIFI_T512), (20, 160), (23, 
 FRAME_LENGTH = 5200
 
 
-def frame_job(key):
-    channel, offset_hz, rms, thresh512, seed = key
+# The band of one frame of the sweep. gen_cases.py's wifi_weak_alone and ltf_alone cases replay these bands,
+# so keep them as they are.
+def frame_band(channel, offset_hz, rms, seed):
     band = signals.Band(FRAME_LENGTH, seed)
     wave = signals.wifi_preamble(2, np.random.default_rng(seed))
     rf_hz = (signals.wifi_channel_mhz(channel) - signals.BAND_CENTRE_MHZ) * 1e6 + offset_hz
     band.add(wave, PREAMBLE_START, rf_hz, rms * np.sqrt(2))
-    old, new = old_and_new(*band.samples(cases.NOISE_RMS), thresh512=thresh512)
-    return key, old.detections, old.ltf, new.detections, new.ltf
+    return band.samples(cases.NOISE_RMS)
+
+
+def frame_seed(channel, rms, seed):
+    return 7000 + 131 * seed + 13 * channel + rms
+
+
+def frame_job(key):
+    channel, offset_hz, rms, thresh512, seed = key
+    i, q = frame_band(channel, offset_hz, rms, seed)
+    old, new = old_and_new(i, q, thresh512=thresh512)
+    alone = model.run_wifi(i, q, wifi_config(cases.WIFI_VETO, model.LTF_WINDOW, thresh512, ltf_alone=True))
+    return key, old.detections, old.ltf, new.detections, new.ltf, alone.detections, alone.ltf
 
 
 # Below the levels of the cases the short field no longer raises wifi_det while the long field
@@ -244,16 +264,21 @@ WEAK_LEVELS = ((8, 160), (10, 160), (12, 160), (14, 160), (16, 160), (18, 160))
 
 def sweep_frames(pool, seeds):
     began = time.time()
-    weak = pool.map(frame_job, [(channel, offset, rms, thresh512, 7000 + 131 * seed + 13 * channel + rms)
+    weak = pool.map(frame_job, [(channel, offset, rms, thresh512, frame_seed(channel, rms, seed))
                                 for channel in range(1, 14) for offset in WIFI_OFFSETS
                                 for rms, thresh512 in WEAK_LEVELS for seed in range(seeds)])
-    print("below the cases' levels, frames with wifi_det, and with wifi_ltf without the window (release 1.1) "
-          "and with it")
+    print("below the cases' levels, frames with wifi_det, and with wifi_ltf without the window (release 1.1), "
+          "with it, and with WIFI_CTRL bit 1 set")
     for rms, thresh512 in WEAK_LEVELS:
         some = [r for r in weak if r[0][2] == rms]
-        print(f"  {rms} rms: wifi_det {sum(bool(r[3]) for r in some)}, wifi_ltf {sum(bool(r[2]) for r in some)} "
-              f"and {sum(bool(r[4]) for r in some)} of {len(some)}")
-    keys = [(channel, offset, rms, thresh512, 7000 + 131 * seed + 13 * channel + rms)
+        print(f"  {rms} rms: wifi_det {sum(bool(r[3]) for r in some)}, wifi_ltf {sum(bool(r[2]) for r in some)}, "
+              f"{sum(bool(r[4]) for r in some)} and {sum(bool(r[6]) for r in some)} of {len(some)}")
+    # bit 1 set gives release 1.1's events
+    unlike = [r for r in weak if r[1] != r[5] or r[2] != r[6]]
+    for r in unlike:
+        print(f"  BIT 1 DIFFERS channel {r[0][0]} offset {r[0][1] / 1e3:+.0f} kHz {r[0][2]} rms seed {r[0][4]}: "
+              f"without the window {r[1]} {r[2]}, with bit 1 set {r[5]} {r[6]}")
+    keys = [(channel, offset, rms, thresh512, frame_seed(channel, rms, seed))
             for channel in range(1, 14) for offset in WIFI_OFFSETS for rms, thresh512 in FRAME_LEVELS
             for seed in range(seeds)]
     results = pool.map(frame_job, keys)
@@ -270,12 +295,12 @@ def sweep_frames(pool, seeds):
         print(f"  {rms} rms: wifi_det in the short field {dets} of {len(some)}, wifi_ltf in the long field "
               f"{ltfs} of {len(some)}, other events {sum(len(r[3]) + len(r[4]) for r in some) - dets - ltfs}, "
               f"wifi_ltf {min(gaps, default=0)} to {max(gaps, default=0)} samples after wifi_det")
-    for key, old_det, old_ltf, new_det, new_ltf in differ:
+    for key, old_det, old_ltf, new_det, new_ltf, _, _ in differ:
         print(f"  DIFFERS channel {key[0]} offset {key[1] / 1e3:+.0f} kHz {key[2]} rms seed {key[4]}: "
               f"without the window wifi_det {old_det} wifi_ltf {old_ltf}, with it {new_det} {new_ltf}")
     print(f"{len(differ)} of {len(results)} frames differ with the window")
     print(f"frame sweep took {time.time() - began:.0f} s")
-    return 1 if differ else 0
+    return 1 if differ or unlike else 0
 
 
 # BLE bursts and tone pairs just after a real frame, which the window alone does not stop

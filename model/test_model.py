@@ -142,9 +142,10 @@ class DirectWifi:
             scaled = results[128][3]
             self.events.append((model.KIND_WIFI_DET, n, model.angle(scaled[0], scaled[1], 16)))
             self.last_detection = n
-        # wifi_ltf only at most ltf_window samples after a sample that raised wifi_det (None: release 1.1, no window)
-        in_window = config.ltf_window is None or (self.last_detection is not None
-                                                   and n - self.last_detection <= config.ltf_window)
+        # wifi_ltf only at most ltf_window samples after a sample that raised wifi_det (None: release 1.1, no
+        # window), or anywhere with WIFI_CTRL bit 1 set
+        in_window = config.ltf_window is None or config.ltf_alone or (
+            self.last_detection is not None and n - self.last_detection <= config.ltf_window)
         if self.counts[1] == config.plateau_ltf and self.counts[1] not in (0, last[1]) and in_window:
             self.events.append((model.KIND_WIFI_LTF, n, 0))
         self.record.append((results[128][:3], results[512][:3], sizes[32], sizes[64], q128, q512,
@@ -444,7 +445,11 @@ def test_long_field_without_detection():
     assert len(old.ltf) == 1 and 500 <= old.ltf[0] < 500 + 1280, old.ltf
     assert new.ltf == [], new.ltf
     assert np.array_equal(old.count512, new.count512)
-    for config, trace in ((old_config, old), (wifi_test_config(), new)):
+    alone_config = wifi_test_config()
+    alone_config.ltf_alone = True
+    alone = model.run_wifi(i, q, alone_config)
+    assert alone.ltf == old.ltf and np.array_equal(alone.count512, old.count512)
+    for config, trace in ((old_config, old), (wifi_test_config(), new), (alone_config, alone)):
         direct = DirectWifi(config)
         for n in range(len(i)):
             direct.accept(n, int(i[n]), int(q[n]))
@@ -453,7 +458,7 @@ def test_long_field_without_detection():
 
 # Zero samples with R_MIN of zero and WIFI_VETO at its top pass every rule but the metric, which the test
 # replaces with hand-made masks, so the plateau counters see a chosen qualifying sequence.
-def run_masks(masks, length, window=model.LTF_WINDOW):
+def run_masks(masks, length, window=model.LTF_WINDOW, alone=None):
     config = model.WifiConfig(enable=True, thresh128=1, thresh512=2, rmin128=0, rmin512=0,
                               plateau_stf=300, plateau_ltf=340, veto=511, ltf_window=window)
     original = model.metric
@@ -465,7 +470,7 @@ def run_masks(masks, length, window=model.LTF_WINDOW):
     model.metric = chosen
     try:
         zeros = np.zeros(length, np.int64)
-        return model.run_wifi(zeros, zeros, config)
+        return model.run_wifi(zeros, zeros, config, alone=alone)
     finally:
         model.metric = original
 
@@ -510,6 +515,27 @@ def test_long_field_window_restarts():
     assert run_masks(plateau_masks(length, [6000], [3000, 12000]), length, None).ltf == [3000, 12000]
 
 
+# WIFI_CTRL bit 1: every long field, inside the window or not, read at each compare
+def test_long_field_alone():
+    length = 16000
+    detection = 1299
+    ends = [detection + 2000, detection + 4000, 9000, 12000]
+    masks = plateau_masks(length, [1000], ends)
+    assert run_masks(masks, length).ltf == [ends[0]]
+    assert run_masks(masks, length, alone=np.ones(length, bool)).ltf == ends
+    # set while a plateau runs, before and after it reaches its length, and cleared before it does
+    bit = np.zeros(length, bool)
+    bit[ends[1] - 100:ends[2] - 100] = True
+    bit[ends[3] + 1:] = True
+    assert run_masks(masks, length, alone=bit).ltf == [ends[0], ends[1]]
+    # the window counts on while the bit is set
+    bit = np.zeros(length, bool)
+    bit[:detection + 100] = True
+    trace = run_masks(plateau_masks(length, [1000], [detection + 2000, detection + 2600]), length, alone=bit)
+    assert trace.ltf == [detection + 2000]
+    assert np.array_equal(run_masks(masks, length, alone=bit).count512, run_masks(masks, length).count512)
+
+
 def test_register_decoding():
     writes = [(0x108, 0xFFFFF800), (0x104, 0x8E89BED6), (0x118, 0x1E0), (0x020, 0x9AE0),
               (0x02C, 0x0154_0280), (0x030, 0xFFFF), (0x004, 0xFF), (0x008, 3), (0x160, 1)]
@@ -518,7 +544,11 @@ def test_register_decoding():
     assert config.lanes[0].aa == 0x8E89BED6
     assert (config.wifi.thresh128, config.wifi.thresh512) == (0xE0, 0x9A)
     assert (config.wifi.plateau_stf, config.wifi.plateau_ltf) == (640, 340)
-    assert config.wifi.veto == 0x1FF and config.wifi.enable
+    assert config.wifi.veto == 0x1FF and config.wifi.enable and config.wifi.ltf_alone
+    wifi = model.decode_registers([(0x008, 3), (0x008, 0xFFFFFFFE)]).wifi
+    assert wifi.ltf_alone and not wifi.enable
+    wifi = model.decode_registers([(0x008, 2), (0x008, 0xFFFFFFFD)]).wifi
+    assert wifi.enable and not wifi.ltf_alone
     assert config.lane_enable == 0x3F
 
 

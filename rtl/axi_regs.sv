@@ -33,6 +33,7 @@ module axi_regs #(
   output logic [LANES*32-1:0] cfg_lane_aa,
   output logic [LANES*12-1:0] cfg_lane_thresh,
   output logic                cfg_wifi_en,
+  output logic                cfg_ltf_alone,
   output logic [7:0]          cfg_t128,
   output logic [7:0]          cfg_t512,
   output logic [24:0]         cfg_rmin128,
@@ -178,6 +179,7 @@ module axi_regs #(
   // registers
   logic [LANES-1:0] lane_enable;
   logic             wifi_enable;
+  logic             ltf_alone;
   logic             priority_wifi;
   logic [5:0]       event_flags;
   logic [5:0]       irq_enable;
@@ -196,6 +198,7 @@ module axi_regs #(
     if (arst) begin
       lane_enable <= '0;
       wifi_enable <= 1'b0;
+      ltf_alone <= 1'b0;
       priority_wifi <= 1'b0;
       irq_enable <= 6'd0;
       inject_bit <= 2'd0;
@@ -209,7 +212,10 @@ module axi_regs #(
     end else if (write_effect) begin
       case (write_address)
         ADDRESS_LANE_EN: lane_enable <= LANES'(merge(32'(lane_enable), write_data, write_strobe));
-        ADDRESS_WIFI_CTRL: wifi_enable <= write_strobe[0] ? write_data[0] : wifi_enable;
+        ADDRESS_WIFI_CTRL: begin
+          wifi_enable <= write_strobe[0] ? write_data[0] : wifi_enable;
+          ltf_alone <= write_strobe[0] ? write_data[1] : ltf_alone;
+        end
         ADDRESS_ARB_CTRL: priority_wifi <= write_strobe[0] ? write_data[0] : priority_wifi;
         ADDRESS_IRQ_EN: irq_enable <= write_strobe[0] ? write_data[5:0] : irq_enable;
         ADDRESS_INJECT: begin
@@ -281,7 +287,7 @@ module axi_regs #(
     case (read_address)
       ADDRESS_ID: read_value = {16'h5044, 12'd0, 4'(LANES)};
       ADDRESS_LANE_EN: read_value[LANES-1:0] = lane_enable;
-      ADDRESS_WIFI_CTRL: read_value[0] = wifi_enable;
+      ADDRESS_WIFI_CTRL: read_value[1:0] = {ltf_alone, wifi_enable};
       ADDRESS_ARB_CTRL: read_value[0] = priority_wifi;
       ADDRESS_EVENT: read_value[5:0] = event_flags;
       ADDRESS_IRQ_EN: read_value[5:0] = irq_enable;
@@ -312,6 +318,7 @@ module axi_regs #(
   // configuration
   assign cfg_lane_en = lane_enable;
   assign cfg_wifi_en = wifi_enable;
+  assign cfg_ltf_alone = ltf_alone;
   assign cfg_prio = priority_wifi;
   assign cfg_t128 = wifi_thresh[7:0];
   assign cfg_t512 = wifi_thresh[15:8];

@@ -90,6 +90,7 @@ module pdet #(
   logic [24:0]         cfg_rmin512;
   logic [10:0]         cfg_stf_len;
   logic [10:0]         cfg_ltf_len;
+  logic                cfg_ltf_alone;
   logic [8:0]          cfg_veto;
   logic                cfg_prio;
   logic                inj_arm;
@@ -221,6 +222,7 @@ module pdet #(
     .cfg_rmin512(cfg_rmin512),
     .cfg_stf_len(cfg_stf_len),
     .cfg_ltf_len(cfg_ltf_len),
+    .cfg_ltf_alone(cfg_ltf_alone),
     .cfg_veto(cfg_veto),
     .wifi_det(wifi_det),
     .wifi_det_time(wifi_det_time),
@@ -314,6 +316,7 @@ module pdet #(
     .cfg_rmin512(cfg_rmin512),
     .cfg_stf_len(cfg_stf_len),
     .cfg_ltf_len(cfg_ltf_len),
+    .cfg_ltf_alone(cfg_ltf_alone),
     .cfg_veto(cfg_veto),
     .cfg_prio(cfg_prio),
     .inj_arm(inj_arm),

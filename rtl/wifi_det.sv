@@ -14,6 +14,7 @@ module wifi_det (
   input  logic [24:0] cfg_rmin512,
   input  logic [10:0] cfg_stf_len,
   input  logic [10:0] cfg_ltf_len,
+  input  logic        cfg_ltf_alone,
   input  logic [8:0]  cfg_veto,
   output logic        wifi_det,
   output logic [31:0] wifi_det_time,
@@ -410,7 +411,8 @@ module wifi_det (
   assign run128 = valid[9] & qualified128;
   assign run512 = valid[9] & qualified512 & ~qualified128;
   assign detect = run128 && (12'(count128) + 12'd1 == 12'(cfg_stf_len));
-  assign long_field = run512 && (12'(count512) + 12'd1 == 12'(cfg_ltf_len)) && ltf_window != '0;
+  // WIFI_CTRL bit 1 reports the long field outside the window too, as without the window.
+  assign long_field = run512 && (12'(count512) + 12'd1 == 12'(cfg_ltf_len)) && (ltf_window != '0 || cfg_ltf_alone);
 
   always_ff @(posedge gated_clk) begin
     if (clear) begin

@@ -12,6 +12,17 @@ max = 195
 figure = "bench_false_ltf"
 max = 0
 
+# WIFI_CTRL bit 1 (long field alone): the weak frames at 14 and 16 rms whose long field the
+# model reports with the bit set, and no false long field from simultaneous packets with it clear
+[[goal]]
+figure = "bench_weak_ltf_alone"
+min = 52
+max = 52
+
+[[goal]]
+figure = "bench_false_ltf_window"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/func.sdc"]

@@ -30,14 +30,3 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
-
-# WIFI_CTRL bit 1: weak frames at 14 and 16 rms whose long field the patched model reports
-# with the bit set, and no false long field from simultaneous packets with it clear
-[[goal]]
-figure = "bench_weak_ltf_alone"
-min = 52
-max = 52
-
-[[goal]]
-figure = "bench_false_ltf_window"
-max = 0

@@ -426,7 +426,7 @@ module pdet_tb;
     case (addr)
       12'h000: return 32'hFFFF_000F;
       12'h004: return (32'd1 << lanes) - 1;
-      12'h008: return 32'h1;
+      12'h008: return 32'h3;
       12'h00C: return 32'h1;
       12'h010: return 32'h3F;
       12'h014: return 32'h3F;
@@ -3023,6 +3023,200 @@ module pdet_tb;
     max_errors = MAX_ERRORS;
   endtask
 
+  // WIFI_CTRL bit 1, the long field alone
+  // The cases ltf_alone_* are made only when named. Every event is checked against expect.hex, and the error
+  // limit is raised for the test so that every missing or extra pulse is counted.
+  function automatic logic [31:0] case_config(logic [11:0] addr);
+    for (int n = 0; n < CONFIG_MAX && config_mem[n][43:32] != 12'hFFF; n++) begin
+      if (config_mem[n][43:32] == addr)
+        return config_mem[n][31:0];
+    end
+    fail($sformatf("the case writes no %h", addr));
+    return 0;
+  endfunction
+
+  task automatic alone_registers();
+    logic [1:0] resp;
+    reset_both();
+    read_id();
+    expect_read(12'h008, 32'h0);
+
+    // each bit on its own
+    expect_write(12'h008, 32'h2, 2'b00);
+    expect_read(12'h008, 32'h2);
+    expect_write(12'h008, 32'h3, 2'b00);
+    expect_read(12'h008, 32'h3);
+    expect_write(12'h008, 32'h1, 2'b00);
+    expect_read(12'h008, 32'h1);
+    expect_write(12'h008, 32'hFFFF_FFFE, 2'b00);
+    expect_read(12'h008, 32'h2);
+    expect_write(12'h008, 32'hFFFF_FFFF, 2'b00);
+    expect_read(12'h008, 32'h3);
+
+    // byte strobes
+    axi_write(12'h008, 32'h0, 4'b1110, resp);
+    expect_read(12'h008, 32'h3);
+    axi_write(12'h008, 32'h0, 4'b0000, resp);
+    expect_read(12'h008, 32'h3);
+    axi_write(12'h008, 32'h1, 4'b0001, resp);
+    expect_read(12'h008, 32'h1);
+    axi_write(12'h008, 32'hFFFF_FFFE, 4'b1110, resp);
+    expect_read(12'h008, 32'h1);
+    axi_write(12'h008, 32'h0, 4'b0001, resp);
+    expect_read(12'h008, 32'h0);
+    axi_write(12'h008, 32'hFFFF_FFFF, 4'b1110, resp);
+    expect_read(12'h008, 32'h0);
+    axi_write(12'h008, 32'h2, 4'b0001, resp);
+    expect_read(12'h008, 32'h2);
+
+    // one reset at a time
+    expect_write(12'h008, 32'h3, 2'b00);
+    pulse_rst(8);
+    wait_running();
+    expect_read(12'h008, 32'h3);
+    pulse_areset(8);
+    wait_running();
+    expect_read(12'h008, 32'h0);
+    expect_write(12'h008, 32'h2, 2'b00);
+    pulse_areset(8);
+    wait_running();
+    expect_read(12'h008, 32'h0);
+    read_all_regs();
+  endtask
+
+  // The probe's WIFI_CTRL write is held at the pins through aresetn, so it is the first write that the block
+  // accepts. The other registers follow while rst_n holds the clk domain, and the stream starts at E3.
+  task automatic alone_first_write();
+    logic [31:0] control;
+    int edge_seen;
+    load_case("ltf_alone_probe");
+    control = case_config(12'h008);
+    if (control !== 32'h3)
+      fail($sformatf("case ltf_alone_probe writes %h to WIFI_CTRL, 3 is wanted", control));
+    @(posedge clk);
+    event_mode = EVENTS_ANY;
+    stim_mode = 0;
+    rst_cmd = 0;
+    areset_cmd = 0;
+    wait_cycles(16);
+    write_addr = 12'h008;
+    write_data = control;
+    write_strb = 4'hF;
+    write_issued++;
+    wait_cycles(2);
+    areset_cmd = 1;
+    while (write_done != write_issued)
+      @(posedge clk);
+    edge_seen = write_accept_high_edges + 1;
+    if (edge_seen < 5 || edge_seen > 6)
+      fail($sformatf("the WIFI_CTRL write held through aresetn was accepted at A%0d, expected A5 or A6", edge_seen));
+    if (write_resp !== 2'b00)
+      fail($sformatf("the first WIFI_CTRL write was answered %0d", write_resp));
+    read_id();
+    expect_read(12'h008, control);
+    for (int n = 0; n < CONFIG_MAX && config_mem[n][43:32] != 12'hFFF; n++) begin
+      if (config_mem[n][43:32] != 12'h008)
+        expect_write(config_mem[n][43:32], config_mem[n][31:0], 2'b00);
+    end
+    @(posedge clk);
+    gap_percent = 0;
+    case_line = 0;
+    case_done = 0;
+    stim_mode = 2;
+    event_mode = EVENTS_CASE;
+    rst_cmd = 1;
+    end_case("ltf_alone_probe");
+  endtask
+
+  // the probe again after rst_n alone, with the configuration of the last run
+  task automatic alone_after_rst();
+    load_case("ltf_alone_probe");
+    @(posedge clk);
+    rst_cmd = 0;
+    wait_cycles(6);
+    expect_read(12'h008, 32'h3);
+    @(posedge clk);
+    gap_percent = 0;
+    case_line = 0;
+    case_done = 0;
+    stim_mode = 2;
+    event_mode = EVENTS_CASE;
+    rst_cmd = 1;
+    end_case("ltf_alone_probe");
+    expect_read(12'h008, 32'h3);
+  endtask
+
+  // WIFI_CTRL is read back after each write made with the stream paused
+  task automatic alone_writes();
+    begin_case("ltf_alone_writes");
+    if (pause_count == 0)
+      fail("case ltf_alone_writes has no paused writes");
+    while (!case_done) begin
+      @(posedge clk);
+      if (stream_held) begin
+        serve_pause();
+        expect_read(12'h008, shadow[2]);
+      end
+    end
+    end_case("ltf_alone_writes");
+  endtask
+
+  // A case of two passes, bit 1 set and then cleared by its one paused write. Gives the wifi_ltf pulses of
+  // each pass and the number that expect.hex holds for it.
+  task automatic alone_passes(string name, output int seen [2], output int wanted [2]);
+    int unsigned boundary;
+    int ltfs_before;
+    begin_case(name);
+    boundary = 0;
+    if (pause_count != 1 || pause_mem[0][43:32] != 12'h008 || pause_mem[0][31:0] != 32'h1 || case_config(12'h008) != 32'h3)
+      fail($sformatf("case %s does not clear WIFI_CTRL bit 1 between two passes", name));
+    else
+      boundary = pause_mem[0][75:44];
+    for (int k = 0; k < 2; k++) begin
+      seen[k] = 0;
+      wanted[k] = 0;
+    end
+    for (int k = 0; k < ltf_count; k++)
+      wanted[expect_mem[ltf_expect[k]][47:16] < boundary ? 0 : 1]++;
+    ltfs_before = ltfs_seen;
+    end_case(name);
+    for (int n = ltfs_before; n < ltfs_seen; n++)
+      seen[ltf_times[n % EXPECT_MAX] <= boundary ? 0 : 1]++;
+    $display("case %s: wifi_ltf %0d with bit 1 set and %0d with it clear, %0d and %0d expected", name, seen[0], seen[1], wanted[0], wanted[1]);
+    if (seen[0] != wanted[0] || seen[1] != wanted[1])
+      fail($sformatf("case %s: wifi_ltf %0d and %0d, expected %0d and %0d", name, seen[0], seen[1], wanted[0], wanted[1]));
+  endtask
+
+  task automatic run_ltf_alone();
+    int weak_seen [2];
+    int weak_wanted [2];
+    int false_seen [2];
+    int false_wanted [2];
+    set_watchdog(2000000);
+    max_errors = errors + 400;
+    alone_registers();
+    alone_first_write();
+    alone_after_rst();
+    alone_writes();
+
+    // weak frames, then the simultaneous BLE packets of ble_false_ltf
+    alone_passes("ltf_alone_weak", weak_seen, weak_wanted);
+    if (weak_wanted[0] <= weak_wanted[1])
+      fail($sformatf("case ltf_alone_weak expects %0d wifi_ltf with bit 1 set, not more than the %0d with it clear", weak_wanted[0], weak_wanted[1]));
+    alone_passes("ltf_alone_false", false_seen, false_wanted);
+    if (false_wanted[0] == 0 || false_wanted[1] != 0)
+      fail($sformatf("case ltf_alone_false expects %0d false wifi_ltf with bit 1 set and %0d with it clear", false_wanted[0], false_wanted[1]));
+    $display("FIGURE weak_ltf_alone %0d", weak_seen[0]);
+    $display("FIGURE false_ltf_window %0d", false_seen[1]);
+    $display("weak frames: %0d wifi_ltf with bit 1 set (the model %0d), %0d with it clear (the model %0d)", weak_seen[0], weak_wanted[0], weak_seen[1], weak_wanted[1]);
+    $display("simultaneous BLE packets: %0d false wifi_ltf with bit 1 set (the model %0d), %0d with it clear", false_seen[0], false_wanted[0], false_seen[1]);
+    if (false_seen[1] > 0)
+      fail($sformatf("%0d false wifi_ltf with bit 1 clear", false_seen[1]));
+    max_errors = MAX_ERRORS;
+    if (errors >= max_errors)
+      finish_run();
+  endtask
+
   // count wrap
   // The interface has no preset, so the surrounding wrap bench deposits the count and the registers that
   // follow it. The stream is stopped, lanes and detector are off and no grant is held, as the deposit requires.
@@ -3197,6 +3391,7 @@ module pdet_tb;
       "center": run_center();
       "multi": run_multi();
       "false_ltf": run_false_ltf();
+      "ltf_alone": run_ltf_alone();
       "wrap": run_wrap();
       default: fail($sformatf("unknown test %s", name));
     endcase
