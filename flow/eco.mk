@@ -20,14 +20,16 @@ ECO_STAGE = python3 flow/scripts/stage.py --stamps $(ECO_DIR)/stamps
 # ahead of the release's test that prints the same figure, for example
 #   ECO_CASES := CASE
 #   ECO_BENCH := --test TEST --ahead-of RELEASE_TEST --plusargs "+cases=$(ECO_SOURCE_REL)/tests/cases/"
-ECO_CASES := ltf_alone_probe ltf_alone_writes ltf_alone_weak ltf_alone_false
-ECO_BENCH := --test ltf_alone --ahead-of false_ltf+multi --plusargs "+cases=$(ECO_SOURCE_REL)/tests/cases/"
+ECO_CASES :=
+ECO_BENCH :=
+# the fix: Tcl scripts in eco/ that wire spares with the procedures of eco_spares.tcl
+ECO_FIX := $(sort $(wildcard eco/*.tcl))
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE_REL)/,$(RTL_FILES))
 ECO_LIBERTY = $(SYNTH_LIBS)
 ECO_ORFS = $(call ORFS_MAKE_IN,$(ECO_RESULTS),$(ECO_FLOW))
 ECO_FINAL_ORFS = $(call ORFS_MAKE_IN,$(ECO_FINAL_RESULTS),$(ECO_FLOW)/final)
 
-.PHONY: eco-source eco-synth eco-cones eco-points eco-spares eco-final eco-route-def
+.PHONY: eco-source eco-synth eco-cones eco-spares eco-final eco-route-def
 
 # patched copy of the RTL, bench and model, the cases that only the patch has, and design.json
 eco-source:
@@ -52,24 +54,18 @@ eco-cones: eco-synth
 	    python3 flow/scripts/eco_cones.py --liberty $(ECO_LIBERTY) --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) \
 	    --tcl $(ECO_DIR)/cones.tcl --report $(ECO_DIR)/cones.txt
 
-# points of the release's routed netlist that the change mends, found by what they compute
-eco-points: final
-	@$(ECO_STAGE) points --inputs $(FLOW_BUILD)/final.v $(ECO_LIBERTY) flow/scripts/eco_points.py flow/scripts/eco_cones.py \
-	    --outputs $(ECO_DIR)/points.tcl $(ECO_DIR)/points.txt -- \
-	    sh -c 'mkdir -p $(ECO_DIR) && python3 flow/scripts/eco_points.py --liberty $(ECO_LIBERTY) --netlist $(FLOW_BUILD)/final.v \
-	    --tcl $(ECO_DIR)/points.tcl --report $(ECO_DIR)/points.txt'
-
 # Metal-only: spare cells of the release's final database rewired, and only their nets
 # routed again. No repair runs, since none may add or size a cell.
 ECO_REACH := 330
 ECO_RECORD := $(ECO_DIR)/spares_used.txt
-eco-spares: final eco-points
+eco-spares: final
+	@test -n "$(ECO_FIX)" || { echo "eco-spares: no fix script in eco/"; exit 1; }
 	@$(ECO_STAGE) spares --inputs $(FLOW_CONFIG) flow/scripts/eco_spares.tcl flow/scripts/fastroute.tcl \
-	    $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.sdc $(ECO_DIR)/points.tcl \
+	    $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.sdc $(ECO_FIX) $(FLOW_BUILD)/final.v \
 	    --outputs $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_RECORD) -- \
 	    sh -c 'mkdir -p $(ECO_RESULTS) && cp $(FINAL_RESULTS)/6_final.odb $(ECO_RESULTS)/6_start.odb && \
 	    cp $(FINAL_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_start.sdc && \
-	    ECO_POINTS=$(ECO_DIR)/points.tcl ECO_REACH=$(ECO_REACH) ECO_RECORD=$(ECO_RECORD) \
+	    ECO_FIX="$(abspath $(ECO_FIX))" ECO_NETLIST_FINAL=$(FLOW_BUILD)/final.v ECO_REACH=$(ECO_REACH) ECO_RECORD=$(ECO_RECORD) \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_spares.tcl) RUN_LOG_NAME_STEM=5_spares'
 
 # fill, final report and GDS of the ECO
@@ -90,7 +86,7 @@ eco-route-def: eco-spares
 # The ECO's netlist is proved equal to the patched RTL, and must differ from the release's RTL.
 ECO_EQUIV_NETLIST = $(or $(NETLIST),$(ECO_FLOW)/route.v)
 
-.PHONY: eco-equiv eco-bench eco-locked-bench eco-checks eco-layout-check eco-picture
+.PHONY: eco-equiv eco-bench eco-checks eco-layout-check eco-picture
 
 eco-equiv: eco-synth
 	@$(MAKE) --no-print-directory equiv NETLIST=$(ECO_EQUIV_NETLIST) SYNTH_DIR=$(ECO_SYNTH_DIR) \
@@ -101,13 +97,6 @@ eco-equiv: eco-synth
 # the patched RTL with the locked bench and the false long-field run
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco-function
-
-# The release's own bench, unchanged, on the patched RTL and on the ECO's final netlist.
-# Its register model holds WIFI_CTRL to bit 0, so its register test reads bit 1 as a fault.
-ECO_LOCKED_DESIGN := $(ECO_DIR)/design_locked.json
-eco-locked-bench: eco-source eco-final
-	python3 flow/scripts/eco_design.py $(DESIGN_JSON) --source $(ECO_SOURCE_REL) --locked-bench --out $(ECO_LOCKED_DESIGN)
-	signoff run $(ECO_CONFIG) -D design=$(ECO_LOCKED_DESIGN) --only design,bench,gatesim --out $(SIGNOFF_OUT)/eco-locked
 
 eco-layout-check: eco-route-def eco-source
 	signoff run $(ECO_CONFIG) -D layout=$(ECO_FLOW)/route --only frozen,placement,macros,grid,routing,slack,sdc,constrained,exceptions \

@@ -1,38 +1,32 @@
-# Metal-only ECO: WIFI_CTRL bit 1 from spare cells
-# Only connections change. Spare cells of the release are chosen by query, nearest to the
-# points that eco_points.py found, their inputs move from the ties onto the patch nets,
-# and only the nets whose pins changed are routed again. No cell is added, removed, moved
-# or resized, and the fill cells stay, so every base layer stays as it was.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_start.odb 6_start.sdc
 set_propagated_clock [all_clocks]
-source $::env(ECO_POINTS)
 
 set ::eco_block [ord::get_db_block]
 set ::eco_dbu [$::eco_block getDbUnitsPerMicron]
 set ::eco_reach [expr {$::env(ECO_REACH) * $::eco_dbu}]
 set ::eco_changed [dict create]
 set ::eco_used {}
+set ::eco_registers {}
+set ::eco_repeaters {}
 
 # layout names keep the escaped brackets of the netlist's names
-proc eco_find_net {name} {
+proc eco_find {kind name} {
     foreach candidate [list [string map {[ \\[ ] \\]} $name] $name] {
-        set net [$::eco_block findNet $candidate]
-        if {$net ne "NULL"} {
-            return $net
+        set object [$::eco_block find$kind $candidate]
+        if {$object ne "NULL"} {
+            return $object
         }
     }
-    utl::error FLW 241 "ECO: net $name is not in the layout"
+    utl::error FLW 241 "ECO: [string tolower $kind] $name is not in the layout"
+}
+
+proc eco_find_net {name} {
+    return [eco_find Net $name]
 }
 
 proc eco_find_inst {name} {
-    foreach candidate [list [string map {[ \\[ ] \\]} $name] $name] {
-        set inst [$::eco_block findInst $candidate]
-        if {$inst ne "NULL"} {
-            return $inst
-        }
-    }
-    utl::error FLW 242 "ECO: instance $name is not in the layout"
+    return [eco_find Inst $name]
 }
 
 proc eco_centre {inst} {
@@ -129,10 +123,10 @@ proc eco_nearest_spare {masters point {clock ""}} {
     return $best
 }
 
-# of the nets that compute a point, the one whose driver stands nearest
-proc eco_nearest_net {point location} {
+# of the nets that compute the same function, the one whose driver stands nearest
+proc eco_nearest_net {names location} {
     set best ""
-    foreach name [dict get $::eco_points $point nets] {
+    foreach name $names {
         set net [eco_find_net $name]
         set driver [eco_driver $net]
         if {$driver eq "NULL"} continue
@@ -143,7 +137,7 @@ proc eco_nearest_net {point location} {
         }
     }
     if {$best eq ""} {
-        utl::error FLW 244 "ECO: no driven net computes $point"
+        utl::error FLW 244 "ECO: no driven net among $names"
     }
     return $best
 }
@@ -196,101 +190,55 @@ proc eco_output {inst} {
     }
 }
 
-# the points
-set register_port [eco_centre [eco_find_inst [lindex [dict get $::eco_points register_port anchor] 0]]]
-lassign [dict get $::eco_points read_value mend] read_name read_pin
-lassign [dict get $::eco_points window_open mend] window_name window_pin
-set read_inst [eco_find_inst $read_name]
-set window_inst [eco_find_inst $window_name]
-set read_point [eco_centre $read_inst]
-set window_point [eco_centre $window_inst]
-set read_value [[$read_inst findITerm $read_pin] getNet]
-set window_open [[$window_inst findITerm $window_pin] getNet]
-foreach {point net} [list read_value $read_value window_open $window_open] {
-    if {[$net getName] ne [string map {[ \\[ ] \\]} [lindex [dict get $::eco_points $point nets] end]]} {
-        utl::error FLW 247 "ECO: the pin to mend for $point is on [$net getName], not on the net found"
+# Carries a net from a driver to a far load through spare buffers, each part within the
+# reach; returns the net that arrives.
+proc eco_repeat {source source_net target name} {
+    set count 0
+    while {[eco_distance [eco_centre $source] [eco_centre $target]] > $::eco_reach} {
+        set best ""
+        foreach master {sg13g2_buf_4 sg13g2_buf_2} {
+            foreach inst [$::eco_block getInsts] {
+                if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
+                if {![eco_unused $inst]} continue
+                set near [eco_distance [eco_centre $source] [eco_centre $inst]]
+                set far [eco_distance [eco_centre $inst] [eco_centre $target]]
+                if {$near > $::eco_reach} continue
+                if {$best eq "" || $far < $best_far} {
+                    set best $inst
+                    set best_far $far
+                }
+            }
+            if {$best ne "" && $best_far <= $::eco_reach} break
+        }
+        if {$best eq "" || $count >= 4} {
+            utl::error FLW 248 "ECO: no spare buffer within reach carries [$source_net getName] toward [$target getName]"
+        }
+        lappend ::eco_used $best
+        lappend ::eco_repeaters $best
+        set repeated [eco_new_net ${name}_repeat$count]
+        eco_connect $best A $source_net
+        eco_connect $best X $repeated
+        incr count
+        set source $best
+        set source_net $repeated
     }
+    return $source_net
 }
 
-# spares, nearest first
-set flop_point [list [expr {([lindex $register_port 0] + [lindex $read_point 0]) / 2}] \
-    [expr {([lindex $register_port 1] + [lindex $read_point 1]) / 2}]]
-set flop [eco_nearest_spare sg13g2_sdfrbpq_1 $flop_point aclk]
-set flop_point [eco_centre $flop]
-set hold [eco_nearest_spare sg13g2_mux2_1 $flop_point]
-set clear [eco_nearest_spare sg13g2_nor2b_1 $flop_point]
-set decode [eco_nearest_spare sg13g2_and2_1 $read_point]
-set merge [eco_nearest_spare sg13g2_a21o_1 $read_point]
-set open [eco_nearest_spare sg13g2_or2_1 $window_point]
-
+# The fix: each script in eco/ takes spares with eco_nearest_spare, joins them with
+# eco_connect and eco_new_net, and names every used flop with its RTL register in
+# ::eco_registers (pairs of instance and register), for the equivalence copy. The
+# release's routed netlist, in which a fix finds its points, is ECO_NETLIST_FINAL.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-
-# register: clear ? 0 : (write_select ? write_data : bit)
-set bit [[$flop findITerm Q] getNet]
-if {$bit eq "NULL"} {
-    set bit [eco_new_net eco_ltf_alone]
-    eco_connect $flop Q $bit
-}
-set held [eco_new_net eco_ltf_alone_held]
-set next [eco_new_net eco_ltf_alone_next]
-eco_connect $hold A0 $bit
-eco_connect $hold A1 [eco_nearest_net write_data [eco_centre $hold]]
-eco_connect $hold S [eco_nearest_net write_select [eco_centre $hold]]
-eco_connect $hold X $held
-eco_connect $clear A [eco_nearest_net reset [eco_centre $clear]]
-eco_connect $clear B_N $held
-eco_connect $clear Y $next
-eco_connect $flop D $next
-
-# read data bit 1: read_value or (address 0x008 and bit)
-set selected [eco_new_net eco_ltf_alone_read_select]
-set merged [eco_new_net eco_ltf_alone_read_value]
-eco_connect $decode A [eco_nearest_net read_upper [eco_centre $decode]]
-eco_connect $decode B [eco_nearest_net read_lower [eco_centre $decode]]
-eco_connect $decode X $selected
-eco_connect $merge A1 $selected
-eco_connect $merge A2 $bit
-eco_connect $merge B1 $read_value
-eco_connect $merge X $merged
-eco_connect $read_inst $read_pin $merged
-
-# long field: window open or bit, through repeaters where the bit's net runs beyond reach
-set source $flop
-set source_net $bit
-set repeaters {}
-while {[eco_distance [eco_centre $source] [eco_centre $open]] > $::eco_reach} {
-    set best ""
-    foreach master {sg13g2_buf_4 sg13g2_buf_2} {
-        foreach inst [$::eco_block getInsts] {
-            if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
-            if {![eco_unused $inst]} continue
-            set near [eco_distance [eco_centre $source] [eco_centre $inst]]
-            set far [eco_distance [eco_centre $inst] [eco_centre $open]]
-            if {$near > $::eco_reach} continue
-            if {$best eq "" || $far < $best_far} {
-                set best $inst
-                set best_far $far
-            }
-        }
-        if {$best ne "" && $best_far <= $::eco_reach} break
+foreach script [split $::env(ECO_FIX) " "] {
+    if {$script ne ""} {
+        source $script
     }
-    if {$best eq "" || [llength $repeaters] >= 4} {
-        utl::error FLW 248 "ECO: no spare buffer within reach carries the bit toward [$open getName]"
-    }
-    lappend ::eco_used $best
-    set repeated [eco_new_net eco_ltf_alone_repeat[llength $repeaters]]
-    eco_connect $best A $source_net
-    eco_connect $best X $repeated
-    lappend repeaters $best
-    set source $best
-    set source_net $repeated
 }
-set opened [eco_new_net eco_ltf_alone_window]
-eco_connect $open A $window_open
-eco_connect $open B $source_net
-eco_connect $open X $opened
-eco_connect $window_inst $window_pin $opened
+if {[llength $::eco_used] == 0} {
+    utl::error FLW 251 "ECO: the fix in [list $::env(ECO_FIX)] used no spare"
+}
 
 # the changed nets are routed again
 set lengths_before [dict create]
@@ -328,8 +276,10 @@ foreach name [lsort [dict keys $::eco_changed]] {
     set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
     puts $record "net $name [eco_um [dict get $lengths_before $name]] [eco_um $length]"
 }
-puts $record "register [$flop getName] u_axi_regs.ltf_alone"
-foreach inst $repeaters {
+foreach {inst register} $::eco_registers {
+    puts $record "register [$inst getName] $register"
+}
+foreach inst $::eco_repeaters {
     puts $record "repeater [$inst getName]"
 }
 close $record
