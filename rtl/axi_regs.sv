@@ -138,32 +138,40 @@ module axi_regs #(
   logic read_error;
   logic [31:0] read_value;
 
+  logic bresp_error;
+  logic rresp_error;
+
   assign accept_write = axi_awready;
   assign accept_read = axi_arready;
+
+  // The block answers OKAY or SLVERR only, which differ in bit 1 alone, so a register
+  // holds the error and bit 0 of both responses is a constant 0.
+  assign axi_bresp = bresp_error ? SLVERR : OKAY;
+  assign axi_rresp = rresp_error ? SLVERR : OKAY;
 
   always_ff @(posedge aclk) begin
     if (arst) begin
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
       axi_bvalid <= 1'b0;
-      axi_bresp <= OKAY;
+      bresp_error <= 1'b0;
       axi_arready <= 1'b0;
       axi_rvalid <= 1'b0;
-      axi_rresp <= OKAY;
+      rresp_error <= 1'b0;
       axi_rdata <= 32'd0;
     end else begin
       axi_awready <= write_address_valid && write_data_valid && !axi_awready && !axi_bvalid;
       axi_wready <= write_address_valid && write_data_valid && !axi_awready && !axi_bvalid;
       if (accept_write) begin
         axi_bvalid <= 1'b1;
-        axi_bresp <= write_error ? SLVERR : OKAY;
+        bresp_error <= write_error;
       end else if (axi_bready) begin
         axi_bvalid <= 1'b0;
       end
       axi_arready <= read_address_valid && !axi_arready && !axi_rvalid;
       if (accept_read) begin
         axi_rvalid <= 1'b1;
-        axi_rresp <= read_error ? SLVERR : OKAY;
+        rresp_error <= read_error;
         axi_rdata <= read_error ? 32'd0 : read_value;
       end else if (axi_rready) begin
         axi_rvalid <= 1'b0;

@@ -76,3 +76,8 @@ output_ns = [0.0, 10.0]
 what = "constant_output"
 names = ["wifi_cfo[0]"]
 reason = "every step angle of the 16-step CORDIC is added or taken away, so bit 0 of the angle is the fixed parity of the odd step angles"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register port answers OKAY (00) or SLVERR (10) only, so bit 0 of both responses is always 0"
