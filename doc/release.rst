@@ -7,10 +7,12 @@ Release 1.4
 Release 1.4 of the ``pdet`` block is commit f03aa93, a metal-only change of
 release 1.3 (commit 397df58). It adds ``WIFI_CTRL`` bit 1, which lets
 ``wifi_ltf`` rise from a long training field alone, outside the window of
-``wifi_det`` (*pdet specification*, section Qualification and plateaus). Clear,
-the bit keeps release 1.3's rule. The fix is made from 1.3's spare cells:
-the base masks of 1.3 are reused, and only Metal1 to Metal5 and the vias
-between them change.
+``wifi_det`` (*pdet specification*, section Qualification and plateaus). With
+the bit set, frames whose short field is too weak for ``wifi_det`` are
+reported again (*pdet design review*, row L2), at the cost of the window's
+protection against simultaneous BLE packets. Clear, the bit keeps release
+1.3's rule. The fix is made from 1.3's spare cells: the base masks of 1.3
+are reused, and only Metal1 to Metal5 and the vias between them change.
 
 Changes
 ~~~~~~~
@@ -26,7 +28,8 @@ Changes
   to mend by what they compute (``flow/scripts/eco_points.py``), rewires
   seven spare cells by query (``flow/scripts/eco_spares.tcl``), routes the
   21 nets whose pins changed, and writes the final layout and GDS in
-  ``build/eco/flow`` with no repair step.
+  ``build/eco/flow`` with no repair step. No cell is added, removed, moved or
+  resized.
 - ``signoff/pdet_eco.toml``: the locked limits, the power goal, ``[frozen]``
   against 1.3's final DEF (ports, base layers with the fill, clock tree,
   pins, pin order and outline kept, layers above Metal5 held), goals of 0
@@ -87,79 +90,72 @@ release 1.3's (``[frozen]``, run R22).
 The longest patch net is the bit's own, 327.7 um of wire from the flop to
 its scan successor, the mux, the read gate and the repeater 272 um away. The
 repeater's output runs 253.9 um of wire to the ``or2_1``, so neither part
-exceeds the reach of 330 um. The rerouted nets of the release that grew most are the
-write select (2.7 to 229.4 um) and the read data of bit 1 (39.0 to 246.0 um).
+exceeds the reach of 330 um. The nearest spare flops on ``aclk`` stand
+138 um from the register port, so the rerouted nets that grew most are the
+write select (2.7 to 229.4 um) and the read data of bit 1 (39.0 to
+246.0 um). Both keep over 2 ns of setup slack.
 
-Figures
-~~~~~~~
+.. image:: ../runs/eco_die_r22.png
+   :width: 480
+   :alt: routed pdet of release 1.4 from its GDS, Metal2 to Metal4, the twelve SRAMs outlined and the seven used spare cells and the wires of the 21 rerouted nets marked in dark blue
 
-Run R22 is the whole sign-off of the ECO's layout, with the figures
-recorded; R19 is that of release 1.3. ``make signoff`` from a clean checkout
-of f03aa93 (run R23) rebuilt the same final DEFs of release 1.3 and of the
-ECO and gave SIGNOFF PASS with 31 checks passed, the lock and the record
-among them, and every own check passed, in 2,985 s. ``make views`` on its
-build passed at every corner. ``.ci/run`` passed on a clean checkout in
-2,343 s, with both proofs of the ECO's routed netlist decided (96 s and
-90 s).
+Sign-off
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - release 1.3 (R19)
-     - release 1.4 (R22)
-   * - setup, slow corner
-     - +0.243 ns
-     - +0.242 ns
-   * - hold, fast corner
-     - +0.084 ns
-     - +0.084 ns
-   * - slack into the patch's endpoints, slow setup and fast hold
-     -
-     - the bit 2.175 and 0.446 ns, ``wifi_ltf`` 2.423 and 0.324 ns,
-       ``axi_rdata[1]`` 6.700 and 0.352 ns
-   * - power on the workload (goal at most 195 mW)
-     - 188.0 mW
-     - 188.0 mW
-   * - static drop, worst rail
-     - 0.091%
-     - 0.091%
-   * - clock insertion, slow corner; hold buffers
-     - 2.340 to 2.488 ns; 0.32%
-     - the same
-   * - weak frames with ``wifi_ltf``, 52 at 14 and 16 rms
-     - 30
-     - 52 with bit 1 set, 30 with it clear (the model's counts)
-   * - false ``wifi_ltf``, 35 trials of simultaneous packets
-     - 0
-     - 0 with bit 1 clear (``bench_false_ltf_window``), 19 with it set
-   * - cells added, removed, resized, moved; nets rerouted
-     -
-     - 0, 0, 0, 0; 21
-   * - spare stock left, worst distance to an unused cell of a used kind
-     - 3,136 cells, 298 um to a full cluster
-     - 3,129 cells, 284 um (``or2_1``)
-   * - lines, branches, mutants
-     - 99.7%, 97.7%, 100%, 100%
-     - 99.7%, 97.9%, 100%, 100% on the patched RTL
-   * - proofs of the routed netlist
-     - 87 s and 83 s
-     - 94 s and 89 s against the patched RTL; against 1.3's RTL the proof
-       stops on the used spare flop
-   * - views with the driving cell, worst arc
-     - 4.0 ps
-     - 4.0 ps
-   * - DRC, LVS, antennas, router violations
-     - clean, 0
-     - clean, 0
+   * - run
+     - what was run
+     - verdict
+   * - R22
+     - whole sign-off of ``signoff/pdet_eco.toml`` with the figures recorded,
+       on the ECO's layout, with every own check and ``make views``
+     - SIGNOFF PASS, 30 checks passed, ``[frozen]`` and the goals among them;
+       every own check passed; the views passed
+   * - R23
+     - ``make signoff`` from a clean checkout of f03aa93, then ``make views``
+     - SIGNOFF PASS, 31 checks passed, the lock and the record among them;
+       every own check passed (2,985 s, most of it in the gate simulation of
+       the bit's test on the final netlist); the final DEFs of release 1.3
+       and of the ECO rebuilt byte for byte; the views passed at every corner
+   * - CI
+     - ``.ci/run`` on a clean checkout of f03aa93
+     - passed in 2,343 s, with both proofs of the ECO's routed netlist
+       decided (96 s and 90 s)
+
+Figures
+~~~~~~~
+
+`Figures by release`_ gives every target of R22 beside the earlier
+releases. The patch's own endpoints have this slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - setup, slow corner
+     - hold, fast corner
+   * - the bit
+     - 2.175 ns
+     - 0.446 ns
+   * - ``wifi_ltf``
+     - 2.423 ns
+     - 0.324 ns
+   * - ``axi_rdata[1]``
+     - 6.700 ns
+     - 0.352 ns
 
 Open
 ~~~~
 
 - The release's bench, unchanged, fails its register test on 1.4 (run B4,
-  2 errors, ``make eco-locked-bench``, listed in ``signoff/pending``): its
-  model of ``WIFI_CTRL`` holds bit 1 at 0. A block with the new bit cannot
-  pass it. The patched bench, with a register mask of 0x3, passes.
+  2 errors, ``make eco-locked-bench``, listed in ``signoff/pending``). Its
+  model of ``WIFI_CTRL`` holds bit 1 at 0, so a write that sets the new bit
+  reads back wrong, and a block with the new bit cannot pass it. Its other
+  15 runs pass, on the patched RTL and in gate simulation of the ECO's
+  netlists. The patched bench, with a register mask of 0x3, passes
+  everywhere.
 - Stated but not tested: the edge at which a write of the bit first acts
   (the bench checks per sample), one pulse for a saturated plateau, a long
   field length more than 630 above the short one, and the tone pairs with
@@ -170,9 +166,9 @@ Release 1.3
 -----------
 
 Release 1.3 of the ``pdet`` block is commit 397df58, a revision of every
-mask, made from release 1.2 (commit cc1f4fa). It prepares the block for metal-only fixes and
-mends the hand-off views. The outline, the pins and their order, and every
-target of release 1.2 are kept.
+mask, made from release 1.2 (commit cc1f4fa). It prepares the block for
+metal-only fixes and mends the hand-off views. The outline, the pins and
+their order, and every target of release 1.2 are kept.
 
 Changes
 ~~~~~~~
@@ -185,29 +181,54 @@ Changes
   take the block's own layout. The ECO stage and its scripts stay for the
   next change.
 - 56 clusters of spare cells, each of four scan flops, 39 gates and their
-  ties, on a grid derived from a patch net's reach of 330 um at the slow
-  corner (*pdet floorplan and clocking*, Spare cells); ``make check-spares``
-  holds the layout to that section.
+  ties, take 41,963 um2, 1.8% of the cell area, so that a later logic fix
+  can change the metal masks only. They stand on a grid derived from a patch
+  net's reach of 330 um at the slow corner (*pdet floorplan and clocking*,
+  Spare cells), and ``make check-spares`` holds the layout to that section.
 - Every data port's buffer stands at its pin, held there, and each clock
   port drives a root buffer at its pin once the tree is built (Port
-  buffers); ``make check-pins`` holds the pins to the pin table and the
-  frozen positions, and bounds each buffer at 30 um from its pin.
+  buffers), so that the Liberty views agree with flat timing when the SoC's
+  driving cell is on both sides. ``make check-pins`` holds the pins to the
+  pin table and the frozen positions, and bounds each buffer at 30 um from
+  its pin.
 - ``make views`` judges the comparison with the constraints' driving cell on
   both sides, by each arc's slack, within 10 ps or 2%.
-- The Wi-Fi lines stand 20 um from the core's east edge, 10 um further.
+- The Wi-Fi lines stand 20 um from the core's east edge, 10 um further, and
+  the spare clusters keep clear of the memories' mouths. Together these took
+  global-route overflow from 49 tracks on the folded RTL to 11.
 - The reset port buffers are now ``dont_touch`` in fact; the name lookup of
   the earlier script missed them.
 - The equivalence proofs leave the spare cells out of their copy of the
   netlist.
 
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - verdict
+   * - R19
+     - whole sign-off of the release's layout with the figures recorded,
+       with every own check and ``make views``
+     - SIGNOFF PASS, 29 checks passed; every own check passed; the views
+       passed, with the comparison against the driving cell judged
+   * - R20
+     - ``make signoff`` from a clean checkout of 397df58, then ``make views``
+     - SIGNOFF PASS, 30 checks passed, the lock and the record among them;
+       the same final DEF as R19 rebuilt; every own check passed; the views
+       passed
+   * - CI
+     - ``.ci/run`` on a clean checkout of 397df58
+     - passed in 1,530 s
+
 Figures
 ~~~~~~~
 
-Run R19 is the whole sign-off of the layout of the release; R15 is the
-sign-off of release 1.2. ``make signoff`` from a clean checkout of 397df58
-(run R20) rebuilt the same final DEF and gave SIGNOFF PASS with 30 checks
-passed, the lock and the record among them, and every own check passed.
-``.ci/run`` passed on a clean checkout in 1,530 s.
+`Figures by release`_ gives every target of R19 beside the earlier
+releases. These figures are the release's own, beside R15 of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -215,48 +236,12 @@ passed, the lock and the record among them, and every own check passed.
    * - figure
      - release 1.2 (R15)
      - release 1.3 (R19)
-   * - setup, slow corner
-     - +0.232 ns
-     - +0.243 ns
-   * - hold, fast corner
-     - +0.102 ns
-     - +0.084 ns
-   * - power on the workload (goal at most 195 mW)
-     - 185.6 mW
-     - 188.0 mW
-   * - static drop, worst rail
-     - 0.118%
-     - 0.091% (``VDD``)
-   * - clock insertion, slow corner
-     - 2.348 to 2.507 ns
-     - 2.340 to 2.488 ns
-   * - hold buffers
-     - 0.68% (1,679 cells)
-     - 0.32% (805 cells)
    * - cell area (sign-off), placed cells
      - 2,242,894 um2
      - 2,274,071 um2, 128,327 cells
-   * - spare cells
-     - none
-     - 56 clusters, 3,136 cells, 41,963 um2
-   * - global route overflow
-     - 26 tracks on 20 edges (release 1.1's)
-     - 11 tracks on 11 edges
-   * - views with the driving cell, worst arc
-     - 96 ps (``scan_in[4]``, setup slack, slow)
-     - 4.0 ps (``scan_out[4]``, slow)
    * - port buffers, farthest from its pin
      - not bounded
      - 28.6 um (``wifi_rp_ptr[9]``)
-   * - ``bench_false_ltf``
-     - 0
-     - 0
-   * - lines, branches, mutants
-     - 99.7%, 97.7%, 100%, 100%
-     - 99.7%, 97.7%, 100%, 100%
-   * - DRC, LVS, antennas, router violations
-     - clean, 0
-     - clean, 0
 
 Open
 ~~~~
@@ -264,10 +249,11 @@ Open
 - Global routing ends with 11 tracks of overflow on 11 gcell edges, at the
   south-west corner and west edge of the ring and under the grid's via
   stacks; detailed routing clears them (run R19 of the run records).
-- The memory blocks' rows lie up to 912 um from a spare cluster and are not
-  bound by the reach; a fix there needs two patch nets and a spare buffer, or
-  a base-layer change. A fix the size of release 1.2's change takes five
-  clusters, the fifth 439 um away at the median, beyond the reach.
+- The memory blocks' rows (SRAM channels and passages) lie up to 912 um from
+  a spare cluster and are not bound by the reach; a fix there needs two
+  patch nets and a spare buffer, or a base-layer change. A fix the size of
+  release 1.2's change takes five clusters, the fifth 439 um away at the
+  median and 818 um at worst, beyond the reach.
 - The items of release 1.2 stay open, but for the proof of its ECO against
   release 1.1's RTL, which no longer applies.
 
@@ -362,11 +348,7 @@ Sign-off
      - passed in 2,667 s and 2,353 s, with both proofs of the ECO's netlist
        and the proof against 1.1's RTL that must not pass
 
-Figures of R15 (the README's table gives every target beside those of the
-earlier releases): 185.6 mW on the workload, setup +0.232 ns at the slow
-corner, hold +0.102 ns at the fast corner, static drop 0.118%, hold buffers
-0.68% (1,679 cells), clock insertion 2.348 to 2.507 ns at the slow corner,
-99.7%, 97.7%, mutants 100% and control 100% on the patched RTL.
+`Figures by release`_ gives every target of R15 beside the other releases.
 
 Open at release 1.2
 ~~~~~~~~~~~~~~~~~~~
@@ -402,6 +384,10 @@ Changes
   capture they follow their enables.
 - ``signoff/pdet.toml`` holds the power goal (fd3098f).
 
+Each of the three RTL changes keeps every output as it was, cycle for cycle,
+and lowers the power. Synthesis now gives 109,503 cells, and the outline
+stays at the frozen 2,727.36 x 1,818.18 um.
+
 Gates inferred by synthesis were tried (run Q1) and not kept: they saved 12
 mW, and with them synthesis writes no word-level reading of the RTL, so the
 proof by name of 1.0.1 could not run.
@@ -432,12 +418,8 @@ Sign-off
      - passed in 2,108 s, both proofs of the routed netlist decided (77 s
        and 81 s), while R14 ran on the same machine
 
-Figures of R13 (R14's are equal) (the README's table gives every target beside 1.0's and
-1.0.1's): 185.5 mW on the workload, setup +0.233 ns at the slow
-corner, hold +0.102 ns at the fast corner, static drop 0.118%, hold
-buffers 0.68% (1,679 cells) of cell area, clock insertion 2.348 to 2.507 ns at the
-slow corner, global-route overflow 26 tracks after its repairs,
-and 99.7%, 97.7%, mutants 100% and control 100%.
+R14 rebuilt exactly the layout of R13, so their figures are equal.
+`Figures by release`_ gives every target of R13 beside the other releases.
 
 Open at release 1.1
 ~~~~~~~~~~~~~~~~~~~
@@ -453,7 +435,7 @@ gate that 1.0 left open:
 CI proves the routed netlist equal to the RTL, register by register, and the
 proof is decided. Its layout is that of run R11, on the G5 floorplan with the
 settings, outline and pins of 1.0, and a clean checkout of the commit
-rebuilds it exactly.
+rebuilds it exactly (run R12).
 
 Changes
 ~~~~~~~
@@ -469,15 +451,17 @@ Changes
 - Synthesis also writes its word-level reading of the RTL with the
   netlist's register names, and ``make equiv`` proves the netlist against it
   and against the reference written from the RTL (d85bdfc). CI runs it on
-  the routed netlist, and ``signoff/pending`` is empty (8fe0a2b).
+  the routed netlist, and a netlist with one gate changed fails it with a
+  counterexample (runs E1 to E5). ``signoff/pending`` is empty (8fe0a2b).
 - Every pin is placed at its position in the layout of 1.0
   (``flow/pin_placement.tcl``, 16ba275). Before, the io placer chose
   positions within each edge window anew for each netlist, and the first
   layout of the new RTL (run X3) had moved pins by up to 380 um.
 
-The three RTL changes change no function: each removed a register or gate
-that had no partner in the proof. The bench, the cases and the workload are
-those of 1.0, which the lock now holds.
+The three RTL changes change no function. The registers that synthesis
+removed, and the gate that the layout copied, had no partner in the
+register-by-register proof. The bench, the cases and the workload are those
+of 1.0, which the lock now holds.
 
 Sign-off
 ~~~~~~~~
@@ -499,21 +483,17 @@ Sign-off
    * - R12
      - ``make signoff`` from a clean checkout of 1588c5c beside the lock,
        then ``make views``
-     - SIGNOFF PASS, 30 checks passed, the lock and the record among them;
-       every own check passed (2,310 s); the views and their checks passed
-       (about 290 s)
+     - SIGNOFF PASS, all 30 applicable checks passed, the lock (the locked
+       limits with the frozen die area and the locked testbench) and the
+       record among them; every own check passed with ``signoff/pending``
+       empty (2,310 s); the views and their checks passed (about 290 s)
    * - CI
      - ``.ci/run`` on a clean checkout of 1588c5c with an empty home
        folder and the lock beside it
      - passed in 2,130 s, with both proofs of the routed netlist decided
        (80 s each), while R12 ran on the same machine
 
-Figures of R11 (the README's table gives every target beside 1.0's): setup
-+0.249 ns at the slow corner, hold +0.107 ns at the fast corner, 216.6 mW on
-the workload, static drop 0.090%, hold buffers 0.70% of cell area, clock
-insertion at most 2.48 ns, global-route overflow 43 tracks after its
-repairs, lines 99.7% and branches 97.7% covered, and 30 of 30 and 20 of 20
-mutants caught.
+`Figures by release`_ gives every target of R11 beside the other releases.
 
 Open at release 1.0.1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -544,6 +524,23 @@ Contents
   typical and fast corners, the abstract LEF, GDS, the netlist with and
   without supplies, and the scan chains in STIL (*pdet integration notes*)
 
+Changes after the RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 8e461d4. Two changes followed it before the
+release:
+
+- The Wi-Fi tone veto sums over 512 samples (a685b4c), so that one
+  threshold passes preambles on every channel, the band centre included,
+  and rejects pairs of BLE tones (*pdet design review*, row S5).
+- The BLE lanes count on through the wrap of the sample index (105e2a9). A
+  bench run with the count preset below the wrap found them reporting hits
+  16 samples late.
+
+Eight changes to the frozen RTL were made up to release 1.1: these two,
+three for release 1.0.1 and three for release 1.1. Each is listed with its
+reason under its release.
+
 Sign-off
 ~~~~~~~~
 
@@ -566,11 +563,8 @@ Sign-off
      - ``signoff run signoff/pdet.toml --release`` on that build
      - SIGNOFF PASS, 30 checks passed, with the release bars
 
-The figures of R9 and R10 are equal: setup +0.108 ns at the slow corner,
-hold +0.093 ns at the fast corner, 217.7 mW on the workload, static drop
-0.066%, hold buffers 0.70% of cell area, clock insertion at most 2.39 ns,
-lines 99.7% and branches 97.7% covered, and 30 of 30 and 20 of 20 mutants
-caught. The README's table gives every target.
+The figures of R9 and R10 are equal. `Figures by release`_ gives them for
+every target beside the later releases.
 
 Open at release
 ~~~~~~~~~~~~~~~
@@ -618,3 +612,208 @@ with its figure:
      - 16 chains in STIL
      - No STIL reader was run on it; the chains it lists were traced from
        the netlist, and the scan shift simulation flushes every chain.
+
+Figures by release
+------------------
+
+The table gives every target at each release, with the two runs that signed
+it off and the commit. The first run is the whole sign-off with the figures
+recorded, and the second is ``make signoff`` from a clean checkout of the
+commit. Global-route overflow is counted after the router's repairs. The run
+records hold every run.
+
+Each release rebuilds from its own commit. The ECO of release 1.2 needs the
+patches in ``eco/`` and the layout of release 1.1, which its commit builds
+first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.0, runs R9 and R10 (101e162)
+     - release 1.0.1, runs R11 and R12 (1588c5c)
+     - release 1.1, runs R13 and R14 (dee3700)
+     - release 1.2, runs R15 and R17 (cc1f4fa)
+     - release 1.3, runs R19 and R20 (397df58)
+     - release 1.4, runs R22 and R23 (f03aa93)
+   * - setup, slow corner, 5% OCV, 0.19 ns uncertainty
+     - 0 ns at 6.25 ns
+     - +0.108 ns (``wifi_rp_ready`` into the Wi-Fi replay output)
+     - +0.249 ns (lane frequency register into the mixer phase)
+     - +0.233 ns (``wifi_rp_ready`` into the Wi-Fi replay output)
+     - +0.232 ns (``wifi_rp_ready`` into the Wi-Fi replay output)
+     - +0.243 ns (lane frequency register into the mixer phase)
+     - +0.242 ns (the same path)
+   * - hold, fast corner
+     - 0 ns
+     - +0.093 ns (``axi_wdata`` into the register port)
+     - +0.107 ns (``axi_wdata`` into the register port)
+     - +0.102 ns (``axi_wdata`` into the register port)
+     - +0.102 ns (``axi_wdata`` into the register port)
+     - +0.084 ns (a filter accumulator into a scan data pin)
+     - +0.084 ns (the same path)
+   * - request to grant
+     - at most 4 cycles
+     - 3
+     - 3 (bench workload)
+     - 3 (bench workload)
+     - 3 (bench workload)
+     - 3 (bench workload)
+     - 3 (bench workload)
+   * - last qualifying sample to ``wifi_det``
+     - at most 14 cycles
+     - 12
+     - 12 (bench workload)
+     - 12 (bench workload)
+     - 12 (bench workload)
+     - 12 (bench workload)
+     - 12 (bench workload)
+   * - replay rate with ready high
+     - at least 2,000 samples per 1,000 cycles
+     - 2,000
+     - 2,000 (bench workload)
+     - 2,000 (bench workload)
+     - 2,000 (bench workload)
+     - 2,000 (bench workload)
+     - 2,000 (bench workload)
+   * - coverage and mutants
+     - 90% of lines and branches; 85% of all mutants, 70% of control mutants
+     - lines 99.7%, branches 97.7%; 30 of 30 and 20 of 20 mutants caught
+     - lines 99.7%, branches 97.7%; 30 of 30 and 20 of 20
+     - lines 99.7%, branches 97.7%; mutants 100% and control mutants 100% caught
+     - lines 99.7%, branches 97.7%; mutants 100% and control mutants 100% caught, on the patched RTL
+     - lines 99.7%, branches 97.7%; mutants 100% and control mutants 100% caught
+     - lines 99.7%, branches 97.9%; mutants 100% and control mutants 100% caught, on the patched RTL
+   * - outline
+     - 3:2 at 63% starting utilization, die at most 4,958,832 um2
+     - 2,727.36 x 1,818.18 um (4,958,832 um2), 62.3% at placement
+     - the same outline, 62.3% at placement
+     - the same outline and pins, 63.0% at placement
+     - release 1.1's outline, pins and placement (``[frozen]``)
+     - the same outline, pins and pin order (``make check-pins``), 63.9% at placement
+     - release 1.3's outline, pins, pin order, placement, fill and clock tree (``[frozen]``)
+   * - clock insertion delay
+     - at most 3.0 ns
+     - 2.39 ns worst (slow corner)
+     - 2.48 ns worst (clk 2.317 to 2.462, aclk 2.472 to 2.484, slow corner)
+     - 2.51 ns worst (clk 2.348 to 2.484, aclk 2.497 to 2.507, slow corner)
+     - 2.51 ns worst (clk 2.348 to 2.484, aclk 2.497 to 2.507, slow corner)
+     - 2.49 ns worst (clk 2.340 to 2.456, aclk 2.453 to 2.488, slow corner)
+     - 2.49 ns worst (the same tree)
+   * - hold buffers
+     - under 2% of cell area
+     - 0.70% (1,701 cells)
+     - 0.70% (1,677 cells)
+     - 0.68% (1,679 cells)
+     - 0.68% (1,679 cells)
+     - 0.32% (805 cells)
+     - 0.32% (805 cells)
+   * - static IR drop
+     - 3% per rail
+     - 0.066% (VSS), 0.049% (VDD)
+     - 0.090% (VSS), 0.065% (VDD)
+     - 0.118% (VSS), 0.054% (VDD)
+     - 0.118% (worst rail)
+     - 0.091% (VDD), 0.064% (VSS)
+     - 0.091% (VDD)
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean (DRC without the kit's extra rules), 0 router violations
+     - clean (DRC without the kit's extra rules), 0 router violations
+     - clean (DRC without the kit's extra rules), 0 router violations
+     - clean (DRC without the kit's extra rules), 0 router violations
+     - clean (DRC without the kit's extra rules), 0 router violations
+     - clean (DRC without the kit's extra rules), 0 router violations, no antenna violation on the patch
+   * - approved cells
+     - no other cell in the netlist or GDS
+     - none found
+     - none found
+     - none found
+     - none found
+     - none found
+     - none found
+   * - power on the workload
+     -
+     - 217.7 mW
+     - 216.6 mW
+     - **185.5 mW** (goal at most 195 mW)
+     - **185.6 mW** (goal at most 195 mW)
+     - **188.0 mW** (goal at most 195 mW)
+     - **188.0 mW** (goal at most 195 mW)
+   * - slew, capacitance, clock slew
+     - Liberty's limits, 150 ps at the clock pins
+     - none over; clock pins 64 ps worst at the typical corner
+     - none over; clock pins 65 ps worst at the typical corner
+     - none over; clock pins 69 ps worst at the typical corner
+     - none over; clock pins 69 ps worst at the typical corner
+     - none over; clock pins 63 ps worst
+     - none over; clock pins 63 ps worst
+   * - global route overflow
+     - none
+     - 71 tracks on 36 gcell edges (open)
+     - 43 tracks on 25 gcell edges (open)
+     - 26 tracks on 20 gcell edges (open)
+     - release 1.1's global route; the ECO routes incrementally
+     - 11 tracks on 11 gcell edges (open; 49 on the folded RTL before the Wi-Fi lines moved)
+     - release 1.3's global route; the ECO routes 21 nets incrementally
+   * - routed netlist equal to the RTL in CI
+     - decided, register by register
+     - undecided (listed)
+     - proved, 89 s and 87 s; a changed gate fails with a counterexample (E5)
+     - proved, 74 s and 79 s on R13's routed netlist
+     - proved against the patched RTL, 78 s and 81 s; against 1.1's RTL it stops on the 12 new flops
+     - proved, 87 s and 83 s, with the spare cells left out of the copy
+     - proved against the patched RTL, 94 s and 89 s; against 1.3's RTL it stops on the used spare flop
+   * - false ``wifi_ltf`` with simultaneous BLE packets
+     - the specification's figure
+     - 0 of 32 two-packet and 0 of 32 three-packet bench trials; the model gives 9 of 2,048 three-packet trials (open, *pdet design review*, row W1)
+     - the same (bench ``test=multi``)
+     - the same (bench ``test=multi``)
+     - **0** of 35 bench trials (``test=false_ltf``; 19 at release 1.1), model 0 of 2,048 three- and four-packet trials
+     - **0** of 35 bench trials (``test=false_ltf``, now the block's own)
+     - **0** of 35 bench trials with ``WIFI_CTRL`` bit 1 clear
+       (``bench_false_ltf_window``; 19 with it set, as the model)
+   * - ``wifi_ltf`` on 52 weak frames at 14 and 16 rms, ``WIFI_CTRL`` bit 1 set
+     - the model's count (52)
+     -
+     -
+     -
+     -
+     - 30 (no bit)
+     - **52** (30 with the bit clear, both the model's counts)
+   * - ``cells_added`` of the ECO
+     - at most twice the 173 cells of the changed cones
+     -
+     -
+     -
+     - 187 (18 removed, 2 resized)
+     -
+     - **0** (goal at most 0; removed, resized and moved 0)
+   * - layout kept by the ECO
+     - pins, pin order, outline, placement, clock tree but for new flops
+     -
+     -
+     -
+     - kept; 19 cells listed for placement and 14 for the clock tree, each with its reason
+     -
+     - base layers with fill, clock tree, ports, pins, pin order and outline kept; layers above Metal5 held
+   * - spare cells
+     - about 1% to 2% of the cell area, every point outside the memories within a patch net's reach
+     -
+     -
+     -
+     -
+     - 56 clusters, 3,136 cells, 41,963 um2 (1.8%), farthest point 298 um
+       of 330 (``make check-spares``)
+     - 7 used (clusters x4y1, x4y2, x5y2), 3,129 left; each used kind's stock
+       left within 284 um of every point (``or2_1`` the farthest)
+   * - views against flat timing, with the driving cell
+     - 10 ps or 2% on every arc, at each corner
+     - not judged
+     - not judged
+     - not judged (``scan_in[4]`` 96 ps in setup, 85 ps in hold at slow)
+     - not judged; fails when judged (59, 66 and 67 arcs; ``scan_in[4]``
+       96 ps in setup at slow)
+     - within 4.0 ps at every corner (``scan_out[4]`` the worst, slow)
+     - within 4.0 ps at every corner
