@@ -307,9 +307,9 @@ count-wrap: $(CHECKS_DIR)/cells/sg13g2_stdcell.v
 	@status=0; timeout $(WRAP_TIMEOUT) $(WRAP_DIR)/obj/bench +test=wrap > $(WRAP_DIR)/run.log 2>&1 || status=$$?; \
 	grep -E '^(ERROR|BENCH|case|count)' $(WRAP_DIR)/run.log | head -60; \
 	if [ $$status -eq 124 ]; then echo "count-wrap: FAILED, the run timed out after $(WRAP_TIMEOUT) s"; exit 1; fi; \
-	if [ $$status -ne 0 ]; then echo "count-wrap: FAILED, exit status $$status, log in $(WRAP_DIR)/run.log"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "count-wrap: FAILED, exit status $$status, log in $(patsubst $(CURDIR)/%,%,$(WRAP_DIR))/run.log"; exit 1; fi; \
 	test "$$(grep -E '^BENCH (PASS|FAIL)' $(WRAP_DIR)/run.log | tail -1)" = "BENCH PASS" || { echo "count-wrap: FAILED, the bench gave no verdict"; exit 1; }; \
-	echo "count-wrap: passed, log in $(WRAP_DIR)/run.log"
+	echo "count-wrap: passed, log in $(patsubst $(CURDIR)/%,%,$(WRAP_DIR))/run.log"
 
 # frozen pin positions
 # PIN_PLACEMENT_SOURCE is the pin placement that the flow wrote for the layout whose pins
