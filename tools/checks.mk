@@ -30,7 +30,7 @@ define sim_check
 	timeout $(SIM_TIMEOUT) $(SIM_RUN) -f $(CHECKS_DIR)/$(1)/files.f --top $(2) $(4) \
 	    > $(CHECKS_DIR)/$(1)/sim.log 2>&1 || status=$$?; \
 	grep -E '^($(2:_tb=)|ERROR|FATAL)|error:' $(CHECKS_DIR)/$(1)/sim.log | head -80; \
-	echo "$(1): simulation took $$(( $$(date +%s) - start )) s, log in $(CHECKS_DIR)/$(1)/sim.log"; \
+	echo "$(1): simulation took $$(( $$(date +%s) - start )) s, log in $(patsubst $(CURDIR)/%,%,$(CHECKS_DIR))/$(1)/sim.log"; \
 	if [ $$status -eq 124 ]; then echo "$(1): FAILED, the simulation timed out after $(SIM_TIMEOUT) s"; exit 1; fi; \
 	if [ $$status -ne 0 ]; then echo "$(1): FAILED, exit status $$status"; exit 1; fi; \
 	grep -q '^$(2:_tb=): passed' $(CHECKS_DIR)/$(1)/sim.log || { echo "$(1): FAILED, the bench gave no verdict"; exit 1; }

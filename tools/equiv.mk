@@ -46,7 +46,7 @@ define equiv_run
 	@run=$$(realpath $(EQUIV_DIR)/$(1)); start=$$(date +%s); status=0; \
 	( cd $$run && timeout $(EQUIV_TIMEOUT) $(EQUIV_TOOL) --config job.yaml > out/eqcheck.out 2>&1 ) || status=$$?; \
 	grep -F 'Verdict:' $$run/out/eqcheck.out | sed 's/^.*Verdict: /equiv $(1): /'; \
-	echo "equiv $(1): $(EQUIV_NETLIST) against the RTL took $$(( $$(date +%s) - start )) s, log in $$run/out/eqcheck.out"; \
+	echo "equiv $(1): $(patsubst $(CURDIR)/%,%,$(EQUIV_NETLIST)) against the RTL took $$(( $$(date +%s) - start )) s, log in $(patsubst $(CURDIR)/%,%,$(EQUIV_DIR))/$(1)/out/eqcheck.out"; \
 	case $$status in \
 	    0) grep -q 'Verdict: EQUIVALENT (exit 0)' $$run/out/eqcheck.out || { echo "equiv $(1): FAILED, no verdict in the log"; exit 1; } ;; \
 	    1) tail -20 $$run/out/eqcheck.out; echo "equiv $(1): FAILED, the netlist differs from the RTL"; exit 1 ;; \
