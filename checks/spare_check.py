@@ -6,9 +6,11 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
+import numpy
+
 from floorplan_check import lef_macros
 
-SPARE_NAME = re.compile(r"^spare_(x\d+y\d+)_(\d+)$")
+SPARE_NAME = re.compile(r"^spare_(x\d+y\d+|c\d+)_(\d+)$")
 PLACED = {"PLACED", "FIXED", "FIRM"}
 TURNED = {"E", "W", "FE", "FW"}
 SAMPLE_STEP = 5.0
@@ -156,30 +158,44 @@ def read_manual(path):
     tables = list_tables(manual_section(path, "Spare cells"))
 
     kinds = {}
-    for row in find_table(tables, "cell", "in each cluster"):
+    for row in find_table(tables, "cell", "in each grid cluster"):
         name = re.fullmatch(r"``(\S+)``", row[0])
-        if not name or len(row) < 2:
+        if not name or len(row) < 3:
             raise ManualError(f"unreadable row of the spare cell table: {' | '.join(row)}")
         if name[1] in kinds:
             raise ManualError(f"{name[1]} is listed twice in the spare cell table")
-        kinds[name[1]] = parse_count(row[1], f"count of {name[1]}")
+        kinds[name[1]] = (parse_count(row[1], f"grid count of {name[1]}"),
+                          parse_count(row[2], f"channel count of {name[1]}"))
     if not kinds:
         raise ManualError("the spare cell table lists no cells")
 
     quantities = {row[0].lower(): row[1] if len(row) > 1 else "" for row in find_table(tables, "quantity", "value")}
-    for needed in ("clusters", "patch net reach"):
+    for needed in ("grid clusters", "channel clusters", "patch net reach"):
         if needed not in quantities:
             raise ManualError(f"the quantity table has no '{needed}' row")
-    clusters = parse_count(quantities["clusters"], "clusters")
+    counts = {"grid": parse_count(quantities["grid clusters"], "grid clusters"),
+              "channel": parse_count(quantities["channel clusters"], "channel clusters")}
     reach = re.fullmatch(r"(\d+(?:\.\d+)?)\s*(?:um|µm)", quantities["patch net reach"].replace(",", ""))
     if not reach:
         raise ManualError(f"patch net reach '{quantities['patch net reach']}' is not a length in um")
-    return kinds, clusters, float(reach[1])
+
+    # rows that no spare reaches, each with its reason
+    exempt = {}
+    listed = [table for table in tables if len(table[0]) >= 2 and table[0][0].lower() == "row"
+              and table[0][1].lower() == "reason"]
+    if len(listed) > 1:
+        raise ManualError("the Spare cells section has more than one table headed 'row' and 'reason'")
+    for row in listed[0][1:] if listed else []:
+        name = re.fullmatch(r"``(\S+)``", row[0])
+        if not name or len(row) < 2 or not row[1].strip():
+            raise ManualError(f"unreadable row of the table of rows without a spare: {' | '.join(row)}")
+        exempt[name[1]] = row[1]
+    return kinds, counts, float(reach[1]), exempt
 
 
 # geometry
 
-def sample_points(rows, sites):
+def sample_points(rows, sites, names=None):
     points = []
     for row in rows:
         width, height = sites[row["site"]]
@@ -189,6 +205,8 @@ def sample_points(rows, sites):
             y = row["y"] + j * row["step_y"] + height / 2
             steps = max(1, math.ceil((right - left) / SAMPLE_STEP - 1e-9))
             points.extend((left + (right - left) * k / steps, y) for k in range(steps + 1))
+            if names is not None:
+                names.extend([row["name"]] * (steps + 1))
     return points
 
 
@@ -243,10 +261,10 @@ def main():
         return report(failures)
 
     try:
-        table, cluster_target, reach = read_manual(args.manual)
+        table, cluster_target, reach, exempt = read_manual(args.manual)
     except ManualError as error:
         failures.append(f"manual: {error}")
-        table, cluster_target, reach = None, None, None
+        table, cluster_target, reach, exempt = None, None, None, {}
 
     masters = lef_macros(args.lef)
     sites = lef_sites(args.lef)
@@ -259,6 +277,9 @@ def main():
     if not rows or missing_sites:
         failures.append(f"no rows, or rows on sites without LEF SIZE: {' '.join(missing_sites)}")
         return report(failures)
+    row_names = {row["name"] for row in rows}
+    for name in sorted(set(exempt) - row_names):
+        failures.append(f"the manual lists row {name} without a spare, but the layout has no such row")
 
     # spares that an ECO used
     used = set()
@@ -284,7 +305,7 @@ def main():
             continue
         match = SPARE_NAME.match(plain)
         if not match:
-            failures.append(f"{plain} starts with spare_ but is not named spare_x<i>y<j>_<n>")
+            failures.append(f"{plain} starts with spare_ but is not named spare_x<i>y<j>_<n> or spare_c<k>_<n>")
             continue
         clusters[match[1]].append((plain, item))
         if item["status"] not in PLACED:
@@ -311,18 +332,19 @@ def main():
         if item["x"] is None:
             continue
         box = footprint(item, masters[item["master"]]["size"])
-        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-        centres_of[name] = centre
-        if in_block(*centre, blocks):
-            failures.append(f"spare cell {name} stands in a memory block at ({centre[0]:.2f}, {centre[1]:.2f})")
+        centres_of[name] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
-    # full clusters
+    # Grid clusters stand outside the memory blocks, channel clusters inside; each holds
+    # exactly its column of the table.
     full = {}
     touched = []
+    kind_of = {cluster: "channel" if cluster.startswith("c") else "grid" for cluster in clusters}
     for cluster in sorted(clusters) if table is not None else []:
         members = clusters[cluster]
+        column = 0 if kind_of[cluster] == "grid" else 1
         held = Counter(item["master"] for _, item in members)
-        wrong = [f"{kind} {held[kind]} of {count}" for kind, count in table.items() if held[kind] != count]
+        wrong = [f"{kind} {held[kind]} of {counts[column]}" for kind, counts in table.items()
+                 if held[kind] != counts[column]]
         wrong += [f"{kind} {held[kind]} of 0" for kind in sorted(held) if kind not in table]
         if wrong:
             failures.append(f"cluster {cluster} is not full: {', '.join(wrong)}")
@@ -334,23 +356,34 @@ def main():
             touched.append(cluster)
         points = [centres_of[name] for name, _ in members]
         centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        spread = max(abs(x - centre[0]) + abs(y - centre[1]) for x, y in points)
-        full[cluster] = (centre[0], centre[1], spread)
+        inside = in_block(*centre, blocks)
+        if inside != (kind_of[cluster] == "channel"):
+            failures.append(f"{kind_of[cluster]} cluster {cluster} stands {'inside' if inside else 'outside'} "
+                            f"the memory blocks at ({centre[0]:.2f}, {centre[1]:.2f})")
+        if kind_of[cluster] == "grid":
+            spread = max(abs(x - centre[0]) + abs(y - centre[1]) for x, y in points)
+            full[cluster] = (centre[0], centre[1], spread)
 
     # totals
     if table is not None:
-        if len(clusters) != cluster_target:
-            failures.append(f"{len(clusters)} spare clusters, the manual asks for {cluster_target}")
+        found = Counter(kind_of.values())
+        for kind in ("grid", "channel"):
+            if found[kind] != cluster_target[kind]:
+                failures.append(f"{found[kind]} {kind} clusters, the manual asks for {cluster_target[kind]}")
         for kind in sorted(set(table) | set(totals)):
-            expected = cluster_target * table.get(kind, 0)
+            counts = table.get(kind, (0, 0))
+            expected = cluster_target["grid"] * counts[0] + cluster_target["channel"] * counts[1]
             if totals[kind] != expected:
                 failures.append(f"{totals[kind]} {kind} spares in all, {expected} expected")
 
-    # coverage
+    # every row point: within reach of a full grid cluster outside the memory blocks, and of
+    # an unused spare of each kind everywhere
+    names = []
+    points = sample_points(rows, sites, names)
     worst, worst_block, fewest = None, None, None
     if full:
         centres = list(full.values())
-        for point in sample_points(rows, sites):
+        for point in points:
             distance, count = nearest(point, centres, reach)
             if in_block(*point, blocks):
                 if worst_block is None or distance > worst_block[0]:
@@ -361,46 +394,66 @@ def main():
             if fewest is None or count < fewest[0]:
                 fewest = (count, point)
     elif spares and table is not None:
-        failures.append("no full cluster, so no point of the core is covered")
-    # the stock left, kind by kind: distance to the nearest unused cell of each kind
+        failures.append("no full grid cluster, so no point of the core is covered")
+    if worst is not None and reach is not None and worst[0] > reach:
+        failures.append(f"the point ({worst[1][0]:.2f}, {worst[1][1]:.2f}) is {worst[0]:.2f} um from the nearest "
+                        f"cell of a full grid cluster, beyond the patch net reach of {reach:g} um")
+
     kind_worst = {}
-    if used and full:
+    skipped = Counter()
+    if table is not None and spares:
         unused = defaultdict(list)
         for name, item in spares:
             if name not in used and name in centres_of:
                 unused[item["master"]].append(centres_of[name])
-        points = [point for point in sample_points(rows, sites) if not in_block(*point, blocks)]
-        for kind in sorted({spares_item["master"] for name, spares_item in spares if name in used}):
-            worst_kind = None
-            for point in points:
-                distance = min(abs(point[0] - x) + abs(point[1] - y) for x, y in unused[kind]) if unused[kind] else None
-                if distance is None or worst_kind is None or distance > worst_kind[0]:
-                    worst_kind = (distance if distance is not None else float("inf"), point)
-                if distance is None:
-                    break
-            kind_worst[kind] = worst_kind
+        judged = [(point, name) for point, name in zip(points, names) if name not in exempt]
+        skipped = Counter(name for name in names if name in exempt)
+        where = numpy.array([point for point, _ in judged])
+        for kind in sorted(kind for kind in table if "tie" not in kind):
+            cells = numpy.array(unused[kind]).reshape(-1, 2)
+            if not len(cells):
+                kind_worst[kind] = (float("inf"), judged[0][0], judged[0][1])
+            else:
+                distance = numpy.full(len(where), numpy.inf)
+                for x, y in cells:
+                    numpy.minimum(distance, numpy.abs(where[:, 0] - x) + numpy.abs(where[:, 1] - y), out=distance)
+                index = int(numpy.argmax(distance))
+                kind_worst[kind] = (float(distance[index]), judged[index][0], judged[index][1])
+            worst_kind = kind_worst[kind]
             if reach is not None and worst_kind[0] > reach:
-                failures.append(f"after the ECO, the point ({worst_kind[1][0]:.2f}, {worst_kind[1][1]:.2f}) is "
-                                f"{worst_kind[0]:.2f} um from the nearest unused {kind}, beyond the reach of {reach:g} um")
-    if worst is not None and reach is not None and worst[0] > reach:
-        failures.append(f"the point ({worst[1][0]:.2f}, {worst[1][1]:.2f}) is {worst[0]:.2f} um from the nearest "
-                        f"cell of a full cluster, beyond the patch net reach of {reach:g} um")
+                failures.append(f"row {worst_kind[2]}: the point ({worst_kind[1][0]:.2f}, {worst_kind[1][1]:.2f}) "
+                                f"is {worst_kind[0]:.2f} um from the nearest unused {kind}, beyond the reach of "
+                                f"{reach:g} um")
 
     # summary
-    print(f"{len(clusters)} clusters found, {show(len(full) if table is not None else None)} full, "
-          f"manual asks for {show(cluster_target)}")
+    print(f"{len(clusters)} clusters found: {sum(1 for k in kind_of.values() if k == 'grid')} grid and "
+          f"{sum(1 for k in kind_of.values() if k == 'channel')} channel, {len(full)} full grid clusters; "
+          f"the manual asks for {show(cluster_target and cluster_target['grid'])} and "
+          f"{show(cluster_target and cluster_target['channel'])}")
     print(f"{len(spares)} spare cells, {area:.2f} um2")
     for kind in sorted(set(table or {}) | set(totals)):
-        expected = cluster_target * table.get(kind, 0) if table is not None else None
+        counts = (table or {}).get(kind, (0, 0))
+        expected = cluster_target["grid"] * counts[0] + cluster_target["channel"] * counts[1] if table else None
         print(f"  {kind:20s} {totals[kind]:6d}  expected {show(expected)}")
     if worst is not None:
-        print(f"worst distance to the farthest cell of the nearest full cluster {worst[0]:.2f} um at "
-              f"({worst[1][0]:.2f}, {worst[1][1]:.2f}), reach {show(reach)} um")
+        print(f"outside the memory blocks, worst distance to the farthest cell of the nearest full grid cluster "
+              f"{worst[0]:.2f} um at ({worst[1][0]:.2f}, {worst[1][1]:.2f}), reach {show(reach)} um")
     if fewest is not None and table is not None:
-        flops = sum(count for kind, count in table.items() if "df" in kind)
-        gates = sum(count for kind, count in table.items() if "df" not in kind and "tie" not in kind)
-        print(f"fewest full clusters wholly within reach {fewest[0]} at ({fewest[1][0]:.2f}, {fewest[1][1]:.2f}), "
-              f"{fewest[0] * flops} flops and {fewest[0] * gates} gates")
+        flops = sum(counts[0] for kind, counts in table.items() if "df" in kind)
+        gates = sum(counts[0] for kind, counts in table.items() if "df" not in kind and "tie" not in kind)
+        print(f"fewest full grid clusters wholly within reach {fewest[0]} at ({fewest[1][0]:.2f}, "
+              f"{fewest[1][1]:.2f}), {fewest[0] * flops} flops and {fewest[0] * gates} gates")
+    if worst_block is not None:
+        print(f"in the memory blocks, worst distance to a full grid cluster {worst_block[0]:.2f} um at "
+              f"({worst_block[1][0]:.2f}, {worst_block[1][1]:.2f}), not judged: the channel clusters serve there")
+    for block in blocks:
+        print(f"memory block ({block[0]:.2f}, {block[1]:.2f}) to ({block[2]:.2f}, {block[3]:.2f})")
+    if kind_worst:
+        far = max(kind_worst.items(), key=lambda entry: entry[1][0])
+        print(f"every row, {len(points) - sum(skipped.values())} points: worst distance to an unused spare of one "
+              f"kind {far[1][0]:.2f} um ({far[0]}, row {far[1][2]} at ({far[1][1][0]:.2f}, {far[1][1][1]:.2f}))")
+    for name, reason in sorted(exempt.items()):
+        print(f"row {name} not judged, {skipped[name]} points: {reason}")
     if args.used:
         left = Counter(item["master"] for name, item in spares if name not in used)
         print(f"used by the ECO: {len(used)} cells in clusters {' '.join(touched) or 'none'}")
@@ -409,11 +462,6 @@ def main():
             if kind in kind_worst:
                 line += f", worst distance to an unused one {kind_worst[kind][0]:.2f} um"
             print(line)
-    for block in blocks:
-        print(f"memory block ({block[0]:.2f}, {block[1]:.2f}) to ({block[2]:.2f}, {block[3]:.2f}), not judged")
-    if worst_block is not None:
-        print(f"worst distance in the memory blocks {worst_block[0]:.2f} um at "
-              f"({worst_block[1][0]:.2f}, {worst_block[1][1]:.2f}), not judged")
     return report(failures)
 
 

@@ -318,7 +318,8 @@ Pairs stand 20 um apart, so their keep-outs close the gap and no row runs
 between them. The ring's two columns stand 120 um apart, and a placement
 blockage keeps the whole column gap free of cells. It goes on as an apron
 30 um deep south of the ring, 30 um wider than the gap on each side. The ring
-stands 10 um and the Wi-Fi lines 20 um back from the core's east edge.
+stands 10 um back from the core's east edge, the Wi-Fi window lines and the
+512 lag line 20 um, and the 128 lag line 28 um.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +336,8 @@ stands 10 um and the Wi-Fi lines 20 um back from the core's east edge.
    * - Wi-Fi lines
      - two 256x48 lag lines and two 256x64 window lines, each window line
        784.48 x 118.78 um
-     - south-east corner, 20 um from the east core edge, two pairs, each lag
+     - south-east corner, 20 um from the east core edge (the 128 lag line
+       28 um), two pairs, each lag
        line over its window line
      - 784.48 x 675.12
 
@@ -390,6 +392,28 @@ line. With the Wi-Fi lines 10 um back, the passage beside the 128 lag line was
 still 2 or 3 tracks short on 17 gcell edges at global routing, on the lag
 line's capture flop outputs and two clock nets that rise along it to the
 Wi-Fi logic north of the lines, so the lines stand 20 um back.
+
+Beside the Wi-Fi lines the passage held rows 9.6 and 10.1 um wide, which took
+no cell, but every row's rails drew a via stack up to the TopMetal1 strap at
+x = 2,712 to 2,718 um, which runs through the passage. A placement blockage
+now covers the passage from the 128 lag line's keep-out to the core's edge and
+from the core's south edge to that line's top, so its rows are cut and the
+strap has no via stack there. With that, the passage beside the 128 lag line
+was still one track short on seven gcell edges, on the same capture flop
+outputs of the 128 path, so that line stands 8 um further back than the
+others. The window lines can't move west, since the frozen scan pins on the
+south edge (``scan_out[10]`` at x = 1,910.88 um) must stay west of them.
+
+West of the ring, every wire between the BLE replay port at the north edge and
+the ring's central buffer south of the ring, and every wire that enters the
+lower channel at its west mouth, rises beside the lower western banks. Global
+routing was one or two tracks short there, in gcells that the bank's edge
+cuts to 11 of 19 upright tracks and among rows 60 to 77% full, against 56%
+over the core. A partial placement blockage holds the cells to 45% in a
+strip 60 um wide outside the keep-out, from 60 um below the ring to the
+lower channel's mouth, and another in a square of 60 um at the 128 lag
+line's north-west corner, where the Wi-Fi datapath's wires rise north. With
+them global routing ends with no overflow, after the repairs as well.
 
 Pins
 ~~~~
@@ -596,69 +620,91 @@ drive a long patch net, and the tie cells hold the inputs.
    :header-rows: 1
 
    * - cell
-     - in each cluster
-     - area (um2)
+     - in each grid cluster
+     - in each channel cluster
+     - area in a grid cluster (um2)
    * - ``sg13g2_sdfrbpq_1``
      - 4
+     - 1
      - 254.0
    * - ``sg13g2_nand2_1``
      - 4
+     - 1
      - 29.0
    * - ``sg13g2_nor2_1``
      - 4
+     - 1
      - 29.0
    * - ``sg13g2_inv_2``
      - 4
+     - 1
      - 29.0
    * - ``sg13g2_o21ai_1``
      - 3
+     - 1
      - 27.2
    * - ``sg13g2_a21oi_1``
      - 3
+     - 1
      - 27.2
    * - ``sg13g2_a22oi_1``
      - 3
+     - 1
      - 32.7
    * - ``sg13g2_xnor2_1``
      - 3
+     - 1
      - 43.5
    * - ``sg13g2_mux2_1``
      - 3
+     - 1
      - 54.4
    * - ``sg13g2_and2_1``
      - 2
+     - 1
      - 18.1
    * - ``sg13g2_xor2_1``
      - 2
+     - 1
      - 29.0
    * - ``sg13g2_or2_1``
+     - 1
      - 1
      - 9.1
    * - ``sg13g2_nand2b_1``
      - 1
+     - 1
      - 9.1
    * - ``sg13g2_nor2b_1``
+     - 1
      - 1
      - 9.1
    * - ``sg13g2_a21o_1``
      - 1
+     - 1
      - 12.7
    * - ``sg13g2_nand3_1``
+     - 1
      - 1
      - 9.1
    * - ``sg13g2_nor3_1``
      - 1
+     - 1
      - 9.1
    * - ``sg13g2_buf_2``
+     - 1
      - 1
      - 9.1
    * - ``sg13g2_buf_4``
      - 1
+     - 1
      - 14.5
    * - ``sg13g2_tielo``
      - 12
+     - 6
      - 87.1
    * - ``sg13g2_tiehi``
+     - 1
      - 1
      - 7.3
 
@@ -685,112 +731,174 @@ centre.
      - 330 um
    * - grid
      - 10 x 7 points, 270.7 x 256.5 um
-   * - clusters
+   * - grid clusters
      - 56
-   * - cells in each cluster
+   * - channel clusters
+     - 10
+   * - cells in each grid cluster
      - 56, 749.4 um2
+   * - cells in each channel cluster
+     - 26, 303.0 um2
    * - spare area
      - 41,963 um2, 1.8% of the cell area of run R19
 
 ``spares.tcl`` runs after the first global placement, ahead of the first scan
 stitching. The ring and the Wi-Fi lines each form a memory block, the box of
 macros that stand closer than 130 um, carried to the core's edge where it lies
-within 30 um of it. A block holds the SRAM channels and the east passage,
-where routing is tightest, and no cluster stands within 60 um of one, since
-the blocks' mouths carry the channels' wires past the grid's via stacks. A
-cluster that stood 35 um west of the ring sat among 22 tracks of global-route
-overflow there. The script takes each grid point and finds, by query, the
-nearest point within 200 um whose 40 um square lies on rows and clear of every
-macro keep-out, placement blockage and memory block with its 60 um. The 14
-points on or beside the memories find none and are left out. Each cluster's
-cells are placed on legal sites in that square and held ``FIRM``, so that the
-placer spreads the logic around them.
+within 30 um of it. A block holds the SRAM channels, the rows beside the
+shorter lines and the east passage. No grid cluster stands within 60 um of a
+block, since the blocks' mouths carry the channels' wires past the grid's via
+stacks. A cluster that stood 35 um west of the ring sat among 22 tracks of
+global-route overflow there. The script takes each grid point and finds, by
+query, the nearest point within 200 um whose 40 um square lies on rows and
+clear of every macro keep-out, placement blockage and memory block with its
+60 um. The 14 points on or beside the memories find none and are left out.
+Each cluster's cells are placed on legal sites in that square and held
+``FIRM``, so that the placer spreads the logic around them.
 
-Every gate input and each flop's D is tied low, eight pins to a tie cell, and
-each flop's ``RESET_B`` is tied high. Outputs are left open. The gates and
-ties are ``dont_touch``, and every later step that removes cells without a
-load (the scan stitching's clean-up of buffers and inverters) reaches only
-nets of the scan path, which no spare gate is on. The flops are left free,
-since a ``dont_touch`` flop stops the tree builder, and they are clocked and
-scanned like every other flop. Each is on the clock tree of ``clk``, except
-that half of a cluster's flops are on ``aclk`` where the register port's flops
-make up a tenth or more of the flops within reach. Their scan enable is on
-``scan_en`` and they are stitched into the chains by location, so that
-manufacturing test covers them. A metal-only fix that uses a spare flop
-changes only the net on its D pin. Every register of the block resets
-synchronously, so a new one takes its domain's reset through logic on D and
-keeps ``RESET_B`` on the tie. Its clock and scan path stay as they are. A new
-register behind a clock gate takes a spare ``mux2`` in front of D to hold its
-value while the gate is shut.
+Channel clusters
+^^^^^^^^^^^^^^^^
 
-``make check-spares`` (``checks/spare_check.py``) reads the layout and this
-section. It fails unless every cluster holds exactly the table's cells, the
-number of clusters is the table's, and every point of the rows outside the
-memory blocks lies within the reach of a full cluster, measured from the
-point to the cluster's centre and on to its farthest cell. It prints the
-distance inside the memory blocks without judging it, and the fewest clusters
-wholly within reach of any point, with the flops and gates that they hold.
+The rows inside the memory blocks hold the macros' capture flops, the
+write-data fan-out, the first read mux level and the Wi-Fi datapath beside
+the shorter lines. The grid clusters leave their deepest points about 800 um
+from a cluster, so the blocks take channel clusters of their own. A channel
+cluster holds one cell of each kind of the table, 26 cells in a 24 um square,
+so that every row lies within the reach of a spare of each kind while the
+channels, which carry the SRAM buses, lose as few sites and tracks as
+possible. A fix inside a block takes the channel cluster's cells first and
+the grid clusters' beyond it through spare buffers, as any fix larger than a
+cluster does.
 
-The memory blocks are left out of that bound. Their rows hold the macros'
-capture flops, write-data fan-out, first read mux level and the Wi-Fi
-datapath beside the lines, and their deepest points lie over 700 um from a
-cluster, so a fix there needs patch nets of two reaches with a spare buffer
-between them, or a change of the base layers. A fix the size of release 1.2's
-change, 12 flops and about 170 gates, takes five clusters, and from a point
-outside the blocks the fifth nearest stands 439 um away at the median and
-818 um at worst (to its farthest cell, in the layout of run R19), so such a
-fix needs patch nets beyond the reach, through spare buffers.
-
-Release 1.4 takes ``WIFI_CTRL`` bit 1 from the spares of release 1.3's
-layout and changes Metal1 to Metal5 and their vias only. ``eco_points.py``
-finds the points to mend in the routed netlist by what they compute, on
-random register values with the address registers held mostly at listed
-addresses: the write select of ``WIFI_CTRL`` with ``axi_wstrb[0]``, every
-copy of write data bit 1 and of the ``aclk`` domain's synchronized reset,
-the read decode of address bits 11 to 4 at zero and bits 3 to 0 at 8, the
-read data of bit 1 at the input of the ``axi_rdata[1]`` register's gate, and
-the long-field window's "not empty" at the input of the ``wifi_ltf``
-register's gate. ``eco_spares.tcl`` then takes the nearest unused spares
-(by query, with Manhattan distances as the reach is measured):
+The channels are the tightest routing of the die. Their wires run along them
+on Metal3 and Metal5 and turn up or down to the macros' pins on Metal2 and
+Metal4. The table gives the routed wire across each channel in the layout of
+release 1.3 (run R19), in tracks of Metal3 and Metal5 together, of about 370
+(89 um at 2.08 tracks per um on each layer), for 40 um steps of each part of
+the channel.
 
 .. list-table::
    :header-rows: 1
 
-   * - spare
-     - function
-     - taken from the cluster nearest to
-   * - ``sdfrbpq_1`` on ``aclk``
-     - the bit, with its scan path unchanged
-     - midway between ``wifi_enable`` and the read data gate
-   * - ``mux2_1``
-     - holds the bit unless the write select is high
-     - the flop
-   * - ``nor2b_1``
-     - clears it while the domain's reset is high
-     - the flop
-   * - ``and2_1``
-     - read decode of 0x008 from the two partial decodes
-     - the read data gate
-   * - ``a21o_1``
-     - read data bit 1 or (decode and bit)
-     - the read data gate
-   * - ``or2_1``
-     - window not empty or bit
-     - the ``wifi_ltf`` gate
-   * - ``buf_4`` or ``buf_2``
-     - repeater where the bit's net to the ``or2_1`` exceeds the reach
-     - the point that keeps both parts within reach
+   * - channel
+     - first 120 um from the mouth
+     - middle of the west column
+     - beside the column gap
+     - middle of the east column
+     - last 120 um
+   * - ring, lower
+     - 144 to 167
+     - 117 to 142
+     - 100 to 210
+     - 40 to 96
+     - 44 to 49
+   * - ring, upper
+     - 114 to 124
+     - 91 to 113
+     - 79 to 127
+     - 36 to 88
+     - 28 to 31
+   * - Wi-Fi, 512 pair
+     - 137 to 150
+     - 76 to 179 (the whole middle)
+     - none
+     - 76 to 179 (the whole middle)
+     - 34 to 47
+   * - Wi-Fi, 128 pair
+     - 30 to 45
+     - 44 to 129 (the whole middle)
+     - none
+     - 44 to 129 (the whole middle)
+     - 57 to 69
 
-Every register of the block resets synchronously and keeps ``RESET_B`` on a
-tie (*pdet specification*, Clocks and resets), so the new bit does too: its
-reset enters through the ``nor2b_1`` on D, and the spare flop's ``RESET_B``
-stays tied high. The script lifts ``dont_touch`` from a spare only for its
-own connections, destroys the wires of every net whose pins changed, and
+Upright wires are few: Metal2 and Metal4 together carry the equivalent of 6 to
+34 wires across the channel in each 40 um of its length, of about 160 tracks,
+and up to 55 beside the ring's column gap. A spare cluster wires its ties within its own
+square on Metal1 and Metal2 and takes no wire along the channel, so it costs
+the channel sites and a little Metal2, not the tracks that the buses need.
+The channel clusters therefore hold one cell of each kind only and stand on
+each channel's middle line, as far from both macros' pins as the channel
+allows, where the capture flops' pin escapes and the buses' turns to the
+pins are fewest.
+
+The script samples the rows in the blocks and, from the west, takes the
+westmost points still beyond the reach of every cluster. Of the places on a
+channel's middle line whose 24 um square is free and that bring all of those
+points within reach, it takes the eastmost, as in covering a line with
+intervals from one end, and repeats until no point is left. A point counts
+as within reach when its distance to the cluster's centre plus the square's
+width is at most 330 um. In each ring channel this gives one cluster in the
+middle of the west column and two in the east column, one at its middle and
+one at the east end. Each Wi-Fi channel takes one cluster in its west third,
+which also serves the rows beside the shorter line, and one at the east end.
+No cluster stands at a mouth or beside the column gap.
+
+Every gate input and each flop's D is tied low, eight pins to a tie cell (the
+library's fan-out limit), and each flop's ``RESET_B`` is tied high. Outputs
+are left open. The gates and ties are ``dont_touch``, and every later step
+that removes cells without a load (the scan stitching's clean-up of buffers
+and inverters) reaches only nets of the scan path, which no spare gate is on.
+The flops are left free, since a ``dont_touch`` flop stops the tree builder,
+and they are clocked and scanned like every other flop. Each is on the clock
+tree of ``clk``, except that half of a grid cluster's flops are on ``aclk``
+where the register port's flops make up a tenth or more of the flops within
+reach, and a channel cluster's flop is on ``aclk`` where they make up most of
+them. Their scan enable is on ``scan_en`` and they are stitched into the
+chains by location, so that manufacturing test covers them. A metal-only fix
+that uses a spare flop changes only the net on its D pin. Every register of
+the block resets synchronously, so a new one takes its domain's reset through
+logic on D and keeps ``RESET_B`` on the tie. Its clock and scan path stay as
+they are. A new register behind a clock gate takes a spare ``mux2`` in front
+of D to hold its value while the gate is shut.
+
+Spare check
+^^^^^^^^^^^
+
+``make check-spares`` (``checks/spare_check.py``) reads the layout and this
+section. It fails unless every grid cluster and every channel cluster holds
+exactly its column of the table, the number of each is the table's, grid
+clusters stand outside the memory blocks and channel clusters inside, every
+point of the rows outside the blocks lies within the reach of a full grid
+cluster (measured from the point to the cluster's centre and on to its
+farthest cell), and every point of every row, inside the blocks as well,
+lies within the reach of an unused spare of each kind (measured to the
+cell's centre). Points are sampled every 5 um along each row. A row that
+cannot take a spare within reach without overflow would be listed here, in a
+table headed row and reason, and the check would print it, unjudged, by name.
+No row is so listed.
+
+A fix the size of release 1.2's change, 12 flops and about 170 gates, takes
+five grid clusters, and from a point outside the blocks the fifth nearest
+stood 439 um away at the median and 818 um at worst (to its farthest cell,
+in the layout of run R19), so such a fix needs patch nets beyond the reach,
+through spare buffers.
+
+Metal-only fixes
+^^^^^^^^^^^^^^^^
+
+A metal-only fix of a release is made on its final database, which ``make``
+rebuilds exactly from the release's commit. The RTL and test changes go into
+``eco/`` as patches, which ``make`` applies to a copy, and the fix itself as a
+Tcl script in ``eco/``. ``eco_spares.tcl`` loads the final database, sources
+the script and gives it procedures to find the nearest unused spare of a
+kind (by query, with Manhattan distances as the reach is measured, and for a
+flop on a given clock), to move a spare's inputs off its ties onto the patch
+nets, to make new nets, and to carry a net beyond the reach through spare
+buffers. ``dont_touch`` is lifted from a spare only for its own connections.
+The script names each used flop with its RTL register, for the equivalence
+copy. The stage then destroys the wires of every net whose pins changed and
 routes those nets again with global and detailed routing in incremental
-mode. It adds, removes, moves and resizes no cell and leaves the fill in
-place, and no repair runs. It writes the spares used and the length of each
-rerouted net to ``build/eco/spares_used.txt``, which the spare check and
-the equivalence copy read.
+mode. It adds, removes, moves and resizes no cell, leaves the fill in place,
+and runs no repair. It writes the spares used, the length of each rerouted
+net before and after, the registers and the repeaters to
+``build/eco/spares_used.txt``, which the spare check and the equivalence copy
+read. ``signoff/pdet_eco.toml`` holds the ``[frozen]`` table against the
+release's final layout (ports, base layers, clock tree, pins, pin order and
+outline, with the layers above Metal5 unchanged) and the goals of no cell
+added, removed or resized. The points to mend are found in the release's
+routed netlist, for example by simulating it on random register values and
+comparing each net with the function that the RTL gives the point, as
+release 1.4 did (*pdet release notes*, Release 1.4).
 
 Layers and power
 ----------------
@@ -831,7 +939,13 @@ macro channels, and 15% of Metal4's and Metal5's.
 The TopMetal1 straps are 6.0 um wide on a 60 um pitch, offset 15 um, and run
 the full height of the die. The Metal1 rails join them through via stacks
 without Metal5 straps over the rows, since such straps left the VSS rails near
-them without vias. Over each macro, Metal5 straps 2.0 um wide on a 30.24 um
+them without vias. Each via of a stack holds at most two columns of cuts. A
+stack as wide as the strap, 6 um, took up to 17 of the 19 upright tracks of
+each gcell under a strap on Metal2 and Metal4, which left single gcell edges
+with 2 or 3 tracks over the die and cut the ring's south-west corner to 10 or
+11. Two columns of cuts are about 2 um wide, and the drop stays far inside
+its limit. The stacks' Metal2 to Metal4 patches for minimum area
+(``DRCFILL``) are part of the vias. Over each macro, Metal5 straps 2.0 um wide on a 30.24 um
 pitch (eight rows), offset 3.78 um, cross the macro's upright Metal4 supply
 pins and join TopMetal1 above them. At that pitch both ``VDD!``, which covers
 a third of the macro at its pin edge, and ``VDDARRAY!`` meet a VDD strap, and

@@ -192,22 +192,20 @@ with one arc removed, and on an abstract with a TopMetal2 obstruction added.
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.4 is a metal-only fix of release 1.3: it changes the masks of
-Metal1 to Metal5 and Via1 to Via4 and keeps every other layer, TopVia1,
-TopMetal1, TopVia2 and TopMetal2 included. Its abstract, pins, GDS base
-layers and supply straps are release 1.3's, and its netlist, SPEF and
-timing views are new. It uses seven spare cells, one of them a flop that is
-now a register of the register port on ``aclk``, so scan chain 15 keeps its
-length and the STIL description is unchanged.
+Release 1.5 changes every mask. Its outline, pins and supply straps are
+those of releases 1.3 and 1.4, and ``WIFI_CTRL`` bit 1 of release 1.4 is part
+of its RTL, so its netlist, GDS, abstract, SPEF and timing views are all new.
 
-The block holds 56 clusters of spare cells for later metal-only fixes
-(*pdet floorplan and clocking*, Spare cells), 3,136 cells and 41,963 um2. Their
-inputs are tied, their outputs open, and they are in every view. The 224
-spare flops are on the clock trees, so their clock pins count in the clock
-power, and they are in the scan chains, so the chains' lengths and the STIL
-description count them. Their data pins are tied low and their resets tied
-off, so they shift and capture 0. A metal-only fix changes the netlist, the SPEF
-and the timing views, but not the GDS's base layers, the abstract or the pins.
+The block holds 66 clusters of spare cells for later metal-only fixes
+(*pdet floorplan and clocking*, Spare cells): 56 grid clusters outside the
+memories and 10 small channel clusters in the SRAM channels, 3,396 cells and
+44,993 um2. Their inputs are tied, their outputs open, and they are in every
+view. The 234 spare flops are on the clock trees, so their clock pins count in
+the clock power, and they are in the scan chains, so the chains' lengths and
+the STIL description count them. Their data pins are tied low and their
+resets tied off, so they shift and capture 0. A metal-only fix changes the
+netlist, the SPEF and the timing views, but not the GDS's base layers, the
+abstract or the pins.
 
 Clocks
 ------
@@ -302,7 +300,7 @@ with 10 fF.
 Every port meets one buffer at its pin. ``wifi_cfo[0]`` is constant low,
 driven by a tie cell through its port buffer, since every step angle of the
 16-step CORDIC is added or taken away. ``axi_bresp[0]`` and ``axi_rresp[0]``
-come from flops that never leave 0, since the block answers only OKAY and
+are constant low in the same way, since the block answers only OKAY and
 SLVERR.
 
 .. list-table::

@@ -1,17 +1,11 @@
-# spare cell clusters
-# One cluster stands near each point of a grid over the core whose cells leave no point more
-# than 270 um from the centre, so that with the cluster's own spread and the moves off blockages
-# every point of the cell area has a spare cell within the patch net reach.
-# A point on a macro, a keep-out, a blockage or near a memory block moves to the
-# nearest free place on the rows. The clusters are placed on legal sites and held FIRM, so
-# that the placer spreads the logic around them.
 set ::spare_block [ord::get_db_block]
 set ::spare_dbu [$::spare_block getDbUnitsPerMicron]
-set spare_reach 330.0
+set ::spare_reach 330.0
 set spare_grid 270.0
-set ::spare_width 40.0
 set spare_search 200.0
-set spare_tie_fanout 8
+set ::spare_grid_width 40.0
+set spare_channel_width 24.0
+set ::spare_tie_fanout 8
 
 # cells of one cluster, from the mix of the logic most likely to change
 set spare_kinds {
@@ -120,17 +114,18 @@ foreach group $groups {
         [expr {$core_x1 - $x1 <= 30.0 ? $core_x1 : $x1}] [expr {$core_y1 - $y1 <= 30.0 ? $core_y1 : $y1}]]
 }
 # The blocks' mouths carry the channels' wires past the grid's via stacks, and a cluster
-# 35 um west of the ring sat among 22 tracks of overflow there, so clusters keep 60 um from
-# every block.
+# 35 um west of the ring sat among 22 tracks of overflow there, so grid clusters keep 60 um
+# from every block.
+set ::spare_channel_keepouts $::spare_keepouts
 foreach block $::spare_blocks {
     lassign $block x0 y0 x1 y1
     lappend ::spare_keepouts [list [expr {$x0 - 60.0}] [expr {$y0 - 60.0}] [expr {$x1 + 60.0}] [expr {$y1 + 60.0}]]
 }
 
-# a square of the cluster's width around the point, on rows and clear of every keep-out
-proc spare_free {x y} {
-    set half [expr {$::spare_width / 2.0}]
-    foreach box $::spare_keepouts {
+# a square of the given width around the point, on rows and clear of every keep-out
+proc spare_free {x y width keepouts} {
+    set half [expr {$width / 2.0}]
+    foreach box $keepouts {
         lassign $box x0 y0 x1 y1
         if {$x + $half > $x0 && $x - $half < $x1 && $y + $half > $y0 && $y - $half < $y1} {
             return 0
@@ -158,7 +153,7 @@ proc spare_nearest {x y search} {
             foreach j [lsort -unique -integer [list [expr {-$rest}] $rest]] {
                 set px [expr {$x + $i * $step}]
                 set py [expr {$y + $j * $step}]
-                if {[spare_free $px $py]} {
+                if {[spare_free $px $py $::spare_grid_width $::spare_keepouts]} {
                     return [list $px $py]
                 }
             }
@@ -205,7 +200,7 @@ foreach inst [$::spare_block getInsts] {
     lappend spare_registers [list [spare_um $x] [spare_um $y] $port]
 }
 
-# cluster points
+# grid clusters
 lassign $::spare_core core_x0 core_y0 core_x1 core_y1
 # the fewest grid points whose cells leave no point farther than the grid distance
 set width [expr {$core_x1 - $core_x0}]
@@ -229,11 +224,133 @@ for {set i 0} {$i < $columns} {incr i} {
         set y [expr {$core_y0 + ($j + 0.5) * $pitch_y}]
         set point [spare_nearest $x $y $spare_search]
         if {![llength $point]} {
-            utl::info FLW 231 "no spare cluster near grid point x${i}y${j} ([format %.1f $x], [format %.1f $y])"
+            utl::info FLW 231 "no grid cluster near grid point x${i}y${j} ([format %.1f $x], [format %.1f $y])"
             continue
         }
-        lappend clusters [list "x${i}y${j}" {*}$point]
+        lappend clusters [list "x${i}y${j}" {*}$point $::spare_grid_width full]
     }
+}
+
+# channel clusters
+# The rows inside the memory blocks (the SRAM channels, the rows beside the shorter lines
+# and the strip in the east passage) are sampled, and a small cluster with one cell of each
+# kind goes where it brings the most uncovered points within reach, until none is left.
+# A point counts as covered when its distance to a cluster's centre plus the cluster's width
+# (its centre to a corner) is within the reach. Candidates stand on the middle line of each
+# free stretch of rows, as far from the macros' pins as the channel allows.
+proc spare_in_block {x y} {
+    foreach block $::spare_blocks {
+        lassign $block x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set block_points {}
+dict for {index intervals} $::spare_rows {
+    if {$index % 2} continue
+    set y [expr {[lindex $::spare_core 1] + ($index + 0.5) * $::spare_row_height}]
+    foreach interval $intervals {
+        lassign $interval x0 x1
+        for {set x $x0} {$x <= $x1 + 1e-6} {set x [expr {$x + 20.0}]} {
+            if {[spare_in_block $x $y]} {
+                lappend block_points [list $x $y]
+            }
+        }
+        if {[spare_in_block $x1 $y]} {
+            lappend block_points [list $x1 $y]
+        }
+    }
+}
+
+proc spare_uncovered {points clusters} {
+    set left {}
+    foreach point $points {
+        lassign $point px py
+        set covered 0
+        foreach cluster $clusters {
+            lassign $cluster name cx cy width
+            if {abs($px - $cx) + abs($py - $cy) + $width <= $::spare_reach} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend left $point
+        }
+    }
+    return $left
+}
+
+set candidates {}
+foreach block $::spare_blocks {
+    lassign $block x0 y0 x1 y1
+    for {set x [expr {ceil($x0 / 10.0) * 10.0}]} {$x <= $x1} {set x [expr {$x + 10.0}]} {
+        set start ""
+        for {set y $y0} {$y <= $y1 + 2.0} {set y [expr {$y + 2.0}]} {
+            set free [expr {$y <= $y1 && [spare_free $x $y $spare_channel_width $::spare_channel_keepouts]}]
+            if {$free && $start eq ""} {
+                set start $y
+            } elseif {!$free && $start ne ""} {
+                set middle [expr {($start + $y - 2.0) / 2.0}]
+                if {[spare_free $x $middle $spare_channel_width $::spare_channel_keepouts]} {
+                    lappend candidates [list $x $middle]
+                }
+                set start ""
+            }
+        }
+    }
+}
+
+set uncovered [lsort -real -index 0 [lsort -real -index 1 [spare_uncovered $block_points $clusters]]]
+utl::info FLW 236 "[llength $block_points] points of the rows in the memory blocks, [llength $uncovered] beyond the reach of the grid clusters, [llength $candidates] places for channel clusters"
+set channel 0
+while {[llength $uncovered] && $channel < 40} {
+    # The westmost points left, within a channel's height of the westmost one, must all be
+    # covered, and of the places that do so the eastmost is taken, as in covering a line
+    # with intervals from one end.
+    lassign [lindex $uncovered 0] first_x first_y
+    set front {}
+    foreach point $uncovered {
+        lassign $point px py
+        if {$px <= $first_x + 10.0 && abs($py - $first_y) <= 120.0} {
+            lappend front $point
+        }
+    }
+    set best {}
+    set best_count 0
+    foreach candidate $candidates {
+        lassign $candidate cx cy
+        if {[llength $best] && $cx < [lindex $best 0]} continue
+        set reaches 1
+        foreach point $front {
+            lassign $point px py
+            if {abs($px - $cx) + abs($py - $cy) + $spare_channel_width > $::spare_reach} {
+                set reaches 0
+                break
+            }
+        }
+        if {!$reaches} continue
+        if {![spare_free $cx $cy [expr {$spare_channel_width + 20.0}] $::spare_channel_keepouts]} continue
+        set best $candidate
+        set best_count [llength $front]
+    }
+    if {$best_count == 0} {
+        utl::warn FLW 238 "no place for a channel cluster reaches ([format %.1f $first_x], [format %.1f $first_y])"
+        break
+    }
+    set cluster [list "c$channel" {*}$best $spare_channel_width single]
+    lappend clusters $cluster
+    lassign $best cx cy
+    set half [expr {$spare_channel_width / 2.0}]
+    lappend ::spare_channel_keepouts [list [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]]
+    set uncovered [spare_uncovered $uncovered [list $cluster]]
+    incr channel
+}
+foreach point $uncovered {
+    utl::warn FLW 237 "row point ([format %.1f [lindex $point 0]], [format %.1f [lindex $point 1]]) in a memory block has no spare cluster within reach"
 }
 
 # masters and nets shared by every cluster
@@ -243,10 +360,10 @@ foreach {kind count} $spare_kinds {
         utl::error FLW 232 "spare cell $kind is not in the library"
     }
 }
-set tie_low [$db findMaster sg13g2_tielo]
-set tie_high [$db findMaster sg13g2_tiehi]
-set scan_enable [[$::spare_block findBTerm scan_en] getNet]
-if {$scan_enable eq "NULL"} {
+set ::spare_tie_low [$db findMaster sg13g2_tielo]
+set ::spare_tie_high [$db findMaster sg13g2_tiehi]
+set ::spare_scan_enable [[$::spare_block findBTerm scan_en] getNet]
+if {$::spare_scan_enable eq "NULL"} {
     utl::error FLW 233 "port scan_en drives no net"
 }
 
@@ -259,8 +376,8 @@ proc spare_tie {cluster master pin} {
 }
 
 # cells packed on the rows of the cluster's square, west to east and south to north
-proc spare_place {cells x y} {
-    set half [expr {$::spare_width / 2.0}]
+proc spare_place {cells x y width} {
+    set half [expr {$width / 2.0}]
     set site_width [spare_um [[[lindex [dict get $::spare_rows 0] 0 2] getSite] getWidth]]
     set index [expr {int(floor(($y - $half - [lindex $::spare_core 1]) / $::spare_row_height))}]
     set cursor {}
@@ -291,32 +408,39 @@ proc spare_place {cells x y} {
     }
 }
 
-set ::spare_count 0
 set total_area 0.0
 foreach cluster $clusters {
-    lassign $cluster name x y
+    lassign $cluster name x y width mix
     set ::spare_count 0
     set ::spare_cells {}
 
-    # Half the flops are clocked by aclk where the register port's registers make up a
-    # tenth or more of the registers within reach, the rest by clk.
+    # Half a grid cluster's flops are clocked by aclk where the register port's registers
+    # make up a tenth or more of the registers within reach, the rest by clk. A channel
+    # cluster's one flop takes the clock of most registers within reach.
     set near 0
     set near_aclk 0
     foreach register $spare_registers {
         lassign $register rx ry port
-        if {abs($rx - $x) + abs($ry - $y) <= $spare_reach} {
+        if {abs($rx - $x) + abs($ry - $y) <= $::spare_reach} {
             incr near
             if {$port eq "aclk"} {
                 incr near_aclk
             }
         }
     }
-    set aclk_flops [expr {$near && 10 * $near_aclk >= $near ? 2 : 0}]
+    if {$mix eq "full"} {
+        set aclk_flops [expr {$near && 10 * $near_aclk >= $near ? 2 : 0}]
+    } else {
+        set aclk_flops [expr {$near && 2 * $near_aclk > $near ? 1 : 0}]
+    }
 
     set gates {}
     set flops {}
     foreach {kind count} $spare_kinds {
         set master [$db findMaster $kind]
+        if {$mix ne "full"} {
+            set count 1
+        }
         for {set k 0} {$k < $count} {incr k} {
             set inst [odb::dbInst_create $::spare_block $master "spare_${name}_[incr ::spare_count]"]
             if {[$master findMTerm SCD] ne "NULL"} {
@@ -342,14 +466,14 @@ foreach cluster $clusters {
     set net NULL
     set loads 0
     foreach iterm $low_pins {
-        if {$net eq "NULL" || $loads == $spare_tie_fanout} {
-            set net [spare_tie $name $tie_low L_LO]
+        if {$net eq "NULL" || $loads == $::spare_tie_fanout} {
+            set net [spare_tie $name $::spare_tie_low L_LO]
             set loads 0
         }
         $iterm connect $net
         incr loads
     }
-    set net [spare_tie $name $tie_high L_HI]
+    set net [spare_tie $name $::spare_tie_high L_HI]
     foreach inst $flops {
         [$inst findITerm RESET_B] connect $net
     }
@@ -361,10 +485,10 @@ foreach cluster $clusters {
         set q [odb::dbNet_create $::spare_block "[$inst getName]_scan_q"]
         [$inst findITerm Q] connect $q
         [$inst findITerm SCD] connect $q
-        [$inst findITerm SCE] connect $scan_enable
+        [$inst findITerm SCE] connect $::spare_scan_enable
     }
 
-    spare_place [concat $flops $gates $::spare_cells] $x $y
+    spare_place [concat $flops $gates $::spare_cells] $x $y $width
     foreach inst [concat $gates $::spare_cells] {
         $inst setDoNotTouch 1
     }
@@ -374,4 +498,4 @@ foreach cluster $clusters {
     }
     utl::info FLW 234 "spare cluster $name at ([format %.1f $x], [format %.1f $y]), $aclk_flops flops on aclk"
 }
-utl::info FLW 235 "[llength $clusters] spare clusters of $columns x $lines grid points, pitch [format %.1f $pitch_x] x [format %.1f $pitch_y] um, [format %.0f $total_area] um2"
+utl::info FLW 235 "[llength $clusters] spare clusters, $channel of them in the memory blocks, grid of $columns x $lines points, pitch [format %.1f $pitch_x] x [format %.1f $pitch_y] um, [format %.0f $total_area] um2"
