@@ -23,7 +23,7 @@ include tools/mutant.mk
 include flow/eco.mk
 
 .PHONY: kit synth floorplan place cts grt route routed-def eco-parasitics eco
-.PHONY: place-def place-timing picture check-cells check-cells-route check-floorplan flow-checks
+.PHONY: place-def place-timing picture check-cells check-cells-route check-floorplan check-overflow flow-checks
 .PHONY: grt-def congestion-picture
 
 # approved cells
@@ -64,7 +64,8 @@ cts: place
 
 grt: cts
 	@$(STAGE) grt --inputs $(FLOW_CONFIG) flow/scripts/fastroute.tcl $(ORFS_RESULTS)/4_cts.odb $(ORFS_RESULTS)/4_cts.sdc \
-	    --outputs $(ORFS_RESULTS)/5_1_grt.odb -- $(ORFS_MAKE) do-5_1_grt
+	    --outputs $(ORFS_RESULTS)/5_1_grt.odb -- \
+	    sh -c 'rm -f $(ORFS_WORK)/reports/congestion*.rpt && $(ORFS_MAKE) do-5_1_grt'
 
 route: grt
 	@$(STAGE) route --inputs $(FLOW_CONFIG) $(ORFS_RESULTS)/5_1_grt.odb \
@@ -96,10 +97,13 @@ grt-def: grt
 	    --outputs $(FLOW_BUILD)/grt.def $(FLOW_BUILD)/grt.v -- \
 	    sh -c 'ODB=$(ORFS_RESULTS)/5_1_grt.odb OUTPUT=$(FLOW_BUILD)/grt $(PNR_EXPORT) > $(FLOW_BUILD)/grt_def.log 2>&1'
 
+# Global routing writes no congestion report where it ends with no overflow, and the picture
+# then marks nothing.
+CONGESTION_REPORT = $(ORFS_WORK)/reports/congestion_post_recover_power.rpt
 congestion-picture: grt-def
-	@$(STAGE) congestion-picture --inputs $(FLOW_BUILD)/grt.def $(ORFS_WORK)/reports/congestion_post_recover_power.rpt \
+	@$(STAGE) congestion-picture --inputs $(FLOW_BUILD)/grt.def $(wildcard $(CONGESTION_REPORT)) \
 	    flow/scripts/congestion_picture.tcl --outputs $(FLOW_BUILD)/congestion.png -- \
-	    sh -c 'DEF=$(FLOW_BUILD)/grt.def REPORT=$(ORFS_WORK)/reports/congestion_post_recover_power.rpt \
+	    sh -c 'DEF=$(FLOW_BUILD)/grt.def REPORT=$(wildcard $(CONGESTION_REPORT)) \
 	    IMAGE=$(FLOW_BUILD)/congestion.png LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/scripts/congestion_picture.tcl > $(FLOW_BUILD)/congestion_picture.log 2>&1'
 
@@ -111,6 +115,10 @@ check-cells: synth place-def
 check-cells-route: route-def
 	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
 	    --netlist $(FLOW_BUILD)/route.v
+
+# the last global route, after the repairs, ends with no overflow
+check-overflow: grt
+	python3 checks/grt_overflow.py $(ORFS_WORK)/logs/5_1_grt.log
 
 check-floorplan: place-def
 	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/place.def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
@@ -346,7 +354,7 @@ layout-check: route-def
 # With a patch in eco/, the block is built and checked through placement, and the ECO is
 # applied to its routed database and checked and proved in eco-ci.
 ifeq ($(ECO_PATCHES),)
-ci: bench count-wrap model-test reset-xcheck early check-floorplan check-cells layout-check check-cells-route
+ci: bench count-wrap model-test reset-xcheck early check-floorplan check-cells check-overflow layout-check check-cells-route
 	$(MAKE) check-spares check-pins LAYOUT_DEF=$(FLOW_BUILD)/route.def
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/route.v
 	$(MAKE) equiv NETLIST=$(FLOW_BUILD)/route.v
@@ -368,7 +376,7 @@ signoff: final
 	@mkdir -p $(BUILD_DIR)/checks
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/pdet || status=1; \
-	$(MAKE) -k check-cells-final reset-xcheck count-wrap check-floorplan hold-buffers clock-insertion \
+	$(MAKE) -k check-cells-final reset-xcheck count-wrap check-floorplan check-overflow hold-buffers clock-insertion \
 	    check-spares check-pins || status=1; \
 	$(MAKE) reset-xcheck-netlist NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) scan-shift NETLIST=$(FLOW_BUILD)/final.v || status=1; \

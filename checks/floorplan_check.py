@@ -107,8 +107,9 @@ def read_def(path):
                     design["wire_layers"].add(layer)
             elif section == "SPECIALNETS":
                 name = re.match(r"- (\S+)", text)[1]
+                # DRCFILL shapes are the via stacks' patches for minimum area, not grid wires
                 for segment in re.split(r"\s(?:\+ ROUTED|NEW)\s", text)[1:]:
-                    if len(re.findall(r"\(", segment)) >= 2:
+                    if len(re.findall(r"\(", segment)) >= 2 and "SHAPE DRCFILL" not in segment:
                         design["special"][name].add(segment.split()[0])
     return design
 

@@ -8,9 +8,13 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(REPORT)]
-gui::select_marker_category $markers
-utl::report "[$markers getMarkerCount] gcell edges over capacity"
+if {$::env(REPORT) ne ""} {
+    set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(REPORT)]
+    gui::select_marker_category $markers
+    utl::report "[$markers getMarkerCount] gcell edges over capacity"
+} else {
+    utl::report "no congestion report: no gcell edge over capacity"
+}
 
 # the macros and 100 um around them, within the die
 set block [ord::get_db_block]

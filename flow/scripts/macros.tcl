@@ -6,7 +6,10 @@ set ::macro_halo 10.0
 set ::macro_pin_halo 5.0
 set ::macro_east_clearance 10.0
 set ::macro_wifi_clearance 20.0
+set ::macro_lag128_back 8.0
 set ::macro_gap_apron 30.0
+set ::macro_corner_size 60.0
+set ::macro_corner_density 45
 
 proc macro_find {pattern} {
     set found {}
@@ -70,10 +73,10 @@ proc macro_put {inst x y orient} {
 # The LEF has all signal pins on the bottom edge, so the upper macro stands R0 and the
 # lower one MX, and both face the channel. No macro is turned by 90 degrees: its Metal4
 # supply pins must stay upright under the horizontal Metal5 straps.
-proc macro_pair {upper lower right top} {
+proc macro_pair {upper lower right top {upper_back 0.0}} {
     lassign [macro_size $upper] upper_width height
     lassign [macro_size $lower] lower_width
-    lassign [macro_snap [expr {$right - $upper_width}] [expr {$top - $height}]] upper_x upper_y
+    lassign [macro_snap [expr {$right - $upper_back - $upper_width}] [expr {$top - $height}]] upper_x upper_y
     macro_put $upper $upper_x $upper_y R0
 
     # The lower macro is rounded up to its row, so that the channel never grows past its
@@ -128,9 +131,11 @@ set apron [list [expr {$gap_left - $::macro_gap_apron}] [expr {$ring_bottom - $:
 create_blockage -region $apron
 
 # wi-fi lines, south-east corner: each lag line over its window line
-# They stand 20 um back, since the 128 lag line's capture flops and the clock tree rise
-# along the east passage to the Wi-Fi logic north of the lines, and a passage of 20 um was
-# 2 to 3 upright tracks short beside that line at global routing.
+# The 128 lag line's capture flops and the clock tree rise along the east passage to the
+# Wi-Fi logic north of the lines. With the lines 20 um back the passage was still one
+# upright track short beside that line at global routing, so the 128 lag line stands 8 um
+# further back. The window lines can't move west, since the frozen scan pins on the south
+# edge must stay west of them.
 set wifi_edge [expr {[$core xMax] / double($dbu) - $::macro_wifi_clearance}]
 set lag128 [macro_find "*u_wifi_det*u_lag128*u_macro*"]
 set win128 [macro_find "*u_wifi_det*u_win128*u_macro*"]
@@ -139,7 +144,28 @@ set win512 [macro_find "*u_wifi_det*u_win512*u_macro*"]
 lassign [macro_size $win512] window_width window_height
 set lower_top [expr {$core_bottom + 2 * $window_height + $::macro_channel}]
 macro_pair $lag512 $win512 $wifi_edge $lower_top
-macro_pair $lag128 $win128 $wifi_edge [expr {$lower_top + $::macro_pair_gap + $pair_height}]
+macro_pair $lag128 $win128 $wifi_edge [expr {$lower_top + $::macro_pair_gap + $pair_height}] $::macro_lag128_back
+
+# east passage beside the lines, kept free of cells
+# Its rows held no cell, but their rails drew via stacks up to the TopMetal1 strap over the
+# passage, which took upright tracks that the passage needs.
+set passage_top [expr {[[$lag128 getBBox] yMax] / double($dbu)}]
+set passage_left [expr {[[$lag128 getBBox] xMax] / double($dbu) + $::macro_halo}]
+create_blockage -region [list $passage_left $core_bottom [expr {[$core xMax] / double($dbu)}] $passage_top]
+
+# thinner logic at the corners where wires turn past the macros
+# Global routing was one or two upright tracks short beside the ring's south-west bank,
+# where wires rise to the lower channel's west mouth, and at the 128 lag line's north-west
+# corner, where the Wi-Fi datapath's wires rise north. The rows there were 60 to 77% full
+# against 56% on average.
+set ring_left [expr {[[[lindex $banks 5] getBBox] xMin] / double($dbu)}]
+set mouth_bottom [expr {[[[lindex $banks 5] getBBox] yMax] / double($dbu)}]
+set corner [expr {$::macro_halo + $::macro_corner_size}]
+create_blockage -region [list [expr {$ring_left - $corner}] [expr {$ring_bottom - $corner}] \
+    [expr {$ring_left - $::macro_halo}] $mouth_bottom] -max_density $::macro_corner_density
+set lag128_left [expr {[[$lag128 getBBox] xMin] / double($dbu)}]
+create_blockage -region [list [expr {$lag128_left - $corner}] [expr {$passage_top - $::macro_corner_size}] \
+    [expr {$lag128_left - $::macro_halo}] [expr {$passage_top + $corner}]] -max_density $::macro_corner_density
 
 set placed 0
 foreach inst [$block getInsts] {
