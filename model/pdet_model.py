@@ -314,18 +314,25 @@ def stored_power(power, first_index):
 
 
 # alone gives WIFI_CTRL bit 1 at each sample from k0 on, for a bit written while the detector runs;
-# by default it is the configuration's
-def run_wifi(i, q, config, k0=0, base=0, alone=None):
+# by default it is the configuration's. settings does the same for plateau_stf, plateau_ltf and veto,
+# each an array from k0 on, for WIFI_PLATEAU and WIFI_VETO written while the detector runs.
+def run_wifi(i, q, config, k0=0, base=0, alone=None, settings=None):
     i = np.asarray(i, dtype=np.int64)[k0:]
     q = np.asarray(q, dtype=np.int64)[k0:]
     since = np.arange(len(i))
     if alone is None:
         alone = np.full(len(i), config.ltf_alone)
+    setting = {name: np.full(len(i), getattr(config, name), dtype=np.int64)
+               for name in ("plateau_stf", "plateau_ltf", "veto")}
+    for name, values in (settings or {}).items():
+        setting[name] = np.asarray(values, dtype=np.int64)[:len(i)]
+    stf_length = setting["plateau_stf"].tolist()
+    ltf_length = setting["plateau_ltf"].tolist()
     veto32 = tone_correlation(i, q, 32)
     veto64 = tone_correlation(i, q, 64)
     # |V| reaches 4 WIFI_VETO exactly when floor(|V| / 4) reaches WIFI_VETO; the block keeps
     # only that 9-bit quotient of each size.
-    vetoed = ((veto32 >> 2) >= config.veto) | ((veto64 >> 2) >= config.veto)
+    vetoed = ((veto32 >> 2) >= setting["veto"]) | ((veto64 >> 2) >= setting["veto"])
 
     lags = {}
     for lag, thresh, rmin in ((128, config.thresh128, config.rmin128),
@@ -354,11 +361,11 @@ def run_wifi(i, q, config, k0=0, base=0, alone=None):
         run512 = min(run512 + 1, COUNTER_MAX) if q512[n] and not q128[n] else 0
         count128[n] = run128
         count512[n] = run512
-        detected = run128 == config.plateau_stf and run128 not in (0, last128)
+        detected = run128 == stf_length[n] and run128 not in (0, last128)
         if detected:
             p_r, p_i = lags[128].scaled[:, n]
             detections.append((base + k0 + n, angle(int(p_r), int(p_i), 16)))
-        if run512 == config.plateau_ltf and run512 not in (0, last512):
+        if run512 == ltf_length[n] and run512 not in (0, last512):
             if config.ltf_window is None or alone[n] or window > 0:
                 ltf.append(base + k0 + n)
         if detected:

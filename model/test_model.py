@@ -458,9 +458,9 @@ def test_long_field_without_detection():
 
 # Zero samples with R_MIN of zero and WIFI_VETO at its top pass every rule but the metric, which the test
 # replaces with hand-made masks, so the plateau counters see a chosen qualifying sequence.
-def run_masks(masks, length, window=model.LTF_WINDOW, alone=None):
+def run_masks(masks, length, window=model.LTF_WINDOW, alone=None, plateau_ltf=340):
     config = model.WifiConfig(enable=True, thresh128=1, thresh512=2, rmin128=0, rmin512=0,
-                              plateau_stf=300, plateau_ltf=340, veto=511, ltf_window=window)
+                              plateau_stf=300, plateau_ltf=plateau_ltf, veto=511, ltf_window=window)
     original = model.metric
 
     def chosen(p_r, p_i, r, thresh):
@@ -534,6 +534,50 @@ def test_long_field_alone():
     trace = run_masks(plateau_masks(length, [1000], [detection + 2000, detection + 2600]), length, alone=bit)
     assert trace.ltf == [detection + 2000]
     assert np.array_equal(run_masks(masks, length, alone=bit).count512, run_masks(masks, length).count512)
+
+
+# one pulse for each plateau at the ends of the length's range, also where the counter saturates
+def test_long_field_lengths_at_the_ends():
+    length = 9000
+    masks = {128: np.zeros(length, bool), 512: np.zeros(length, bool)}
+    masks[512][1500:5000] = True
+    masks[512][6000] = True
+    masks[512][6002] = True
+    alone = np.ones(length, bool)
+    wanted = {0: [], 1: [1500, 6000, 6002], 2: [1501], 2046: [1500 + 2045], 2047: [1500 + 2046]}
+    for plateau, ltf in wanted.items():
+        trace = run_masks(masks, length, alone=alone, plateau_ltf=plateau)
+        assert trace.ltf == ltf, (plateau, trace.ltf)
+        assert trace.count512.max() == model.COUNTER_MAX and (trace.count512 == model.COUNTER_MAX).sum() == 3500 - 2046
+
+
+# WIFI_PLATEAU and WIFI_VETO written while the detector runs act from the first sample that reads them
+def test_settings_written_while_running():
+    config = wifi_test_config()
+    config.ltf_alone = True
+    i, q = preamble_stream(12)
+    trace = model.run_wifi(i, q, config)
+    detection = trace.detections[0][0]
+    crossing = trace.ltf[0]
+    writes = [("plateau_ltf", 2047, crossing, []), ("plateau_ltf", 2047, crossing + 1, [crossing]),
+              ("veto", 5, crossing - 200, []), ("plateau_stf", 2047, detection, []),
+              ("plateau_stf", 2047, detection + 1, [detection])]
+    for name, after, first, wanted in writes:
+        values = np.full(len(i), getattr(config, name))
+        values[first:] = after
+        trace = model.run_wifi(i, q, config, settings={name: values})
+        if name == "plateau_stf":
+            assert [n for n, _ in trace.detections] == wanted, (name, first)
+        else:
+            assert trace.ltf == wanted, (name, first)
+        direct = DirectWifi(model.WifiConfig(**vars(config)))
+        for n in range(len(i)):
+            if n == first:
+                setattr(direct.config, name, after)
+            direct.accept(n, int(i[n]), int(q[n]))
+        events = [(model.KIND_WIFI_DET, n, cfo) for n, cfo in trace.detections] + \
+                 [(model.KIND_WIFI_LTF, n, 0) for n in trace.ltf]
+        assert sorted(direct.events) == sorted(events), (name, first)
 
 
 def test_register_decoding():
