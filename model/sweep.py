@@ -309,7 +309,9 @@ AFTER_STARTS = (3000, 3400, 3800, 4200)
 AFTER_WINDOWS = (None, 4095, model.LTF_WINDOW)
 
 
-def after_job(key):
+# The band of one case of the after-frame sweep. gen_cases.py's ltf_alone_after case replays these bands,
+# so keep them as they are.
+def after_band(key):
     kind, count, seed, start = key
     length = start + cases.multi_trial_length() + 2000
     band = signals.Band(length, seed)
@@ -330,11 +332,15 @@ def after_job(key):
     wave = signals.wifi_preamble(0, np.random.default_rng(seed))
     band.add(wave, AFTER_FRAME_START, (signals.wifi_channel_mhz(6) - signals.BAND_CENTRE_MHZ) * 1e6,
              cases.WIFI_RMS * np.sqrt(2))
-    i, q = band.samples(cases.NOISE_RMS)
+    return band.samples(cases.NOISE_RMS)
+
+
+def after_job(key):
+    i, q = after_band(key)
     frame_end = AFTER_FRAME_START + STF_LENGTH + STF_LENGTH
     found = []
-    for window in AFTER_WINDOWS:
-        trace = model.run_wifi(i, q, wifi_config(cases.WIFI_VETO, window))
+    for window, bit in [(window, False) for window in AFTER_WINDOWS] + [(model.LTF_WINDOW, True)]:
+        trace = model.run_wifi(i, q, wifi_config(cases.WIFI_VETO, window, ltf_alone=bit))
         own = [n for n in trace.ltf if n < frame_end + 200]
         found.append((len(own), len(trace.ltf) - len(own)))
     return key, found
@@ -350,15 +356,16 @@ def sweep_after(pool, failing):
           f"{sum(len(s) for s in failing.values())} failing trials or a tone pair at 2420 and 2424 MHz, "
           f"starting at {', '.join(map(str, AFTER_STARTS))}")
     worst = 0
-    for index, window in enumerate(AFTER_WINDOWS):
-        name = "no window (release 1.1)" if window is None else f"window {window}"
+    variants = [(f"window {window}" if window else "no window (release 1.1)", window == model.LTF_WINDOW)
+                for window in AFTER_WINDOWS]
+    for index, (name, judged) in enumerate(variants + [("WIFI_CTRL bit 1 set", False)]):
         for kind in ("burst", "tones"):
             some = [r for r in results if r[0][0] == kind]
             lost = sum(r[1][index][0] == 0 for r in some)
             extra = sum(r[1][index][1] > 0 for r in some)
             print(f"  {name}, {kind}: the frame's own wifi_ltf missing in {lost} of {len(some)}, "
                   f"a further wifi_ltf in {extra}")
-            if window == model.LTF_WINDOW:
+            if judged:
                 worst += extra
     print(f"after-frame sweep took {time.time() - began:.0f} s")
     return 1 if worst else 0
