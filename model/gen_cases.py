@@ -83,9 +83,14 @@ class Case:
     segments: dict = field(default_factory=dict)
     plays: list = None
     wifi_thresh512: int = WIFI_T512
+    plateau_stf: int = WIFI_PLATEAU_STF
+    plateau_ltf: int = WIFI_PLATEAU_LTF
+    veto: int = WIFI_VETO
     ltf_alone: bool = False
     # WIFI_CTRL writes made with the stream paused, as (sample index, value)
     wifi_writes: list = field(default_factory=list)
+    # WIFI_PLATEAU and WIFI_VETO writes made with the stream paused, as (sample index, address, value)
+    setting_writes: list = field(default_factory=list)
     # a case's own check of the model's events, in place of check_case
     checks: object = None
 
@@ -154,8 +159,8 @@ class Case:
         writes.append((0x020, WIFI_T128 | self.wifi_thresh512 << 8))
         writes.append((0x024, WIFI_RMIN128))
         writes.append((0x028, WIFI_RMIN512))
-        writes.append((0x02C, WIFI_PLATEAU_STF | WIFI_PLATEAU_LTF << 16))
-        writes.append((0x030, WIFI_VETO))
+        writes.append((0x02C, self.plateau_stf | self.plateau_ltf << 16))
+        writes.append((0x030, self.veto))
         writes.append((0x004, sum(1 << lane for lane in self.lanes if self.lane_segments(lane)[0][0] == 0)))
         writes.append((0x008, int(self.wifi) | int(self.ltf_alone) << 1))
         return writes
@@ -179,6 +184,7 @@ class Case:
             if starting:
                 enabled |= {lane for lane, _ in starting}
                 writes.append((index, 0x004, sum(1 << k for k in enabled)))
+        writes += self.setting_writes
         writes += [(index, 0x008, data) for index, data in self.wifi_writes]
         return sorted(writes, key=lambda write: write[0])
 
@@ -652,7 +658,7 @@ ALONE_SLOTS = [
 ]
 
 
-def alone_slots(name, slots, first_control):
+def alone_slots(name, slots, first_control, pin=True):
     import sweep
 
     case = Case(name, FRAME_SPACING * len(slots), 47)
@@ -702,7 +708,8 @@ def alone_slots(name, slots, first_control):
     if case.wifi_writes:
         case.notes.append("WIFI_CTRL written with the stream paused at "
                           + ", ".join(f"{index} ({data})" for index, data in case.wifi_writes))
-    pin_ltf(case)
+    if pin:
+        pin_ltf(case)
     return case
 
 
@@ -713,6 +720,191 @@ def ltf_alone_writes():
 # one weak frame with bit 1 set from the configuration, for the bench's tests of resets and of the first write
 def ltf_alone_probe():
     return alone_slots("ltf_alone_probe", [("weak", [], "L")], 3)
+
+
+# The strong frame, then the weak frame once for each WIFI_CTRL or WIFI_PLATEAU write that the bench times in
+# cycles against the weak frame's crossing. The stream has no idle cycle, so the samples in the pipeline at a
+# write are those of the running stream.
+EDGE_TRIALS = 48
+EDGE_REACH = 16
+
+
+def ltf_alone_edge():
+    import sweep
+
+    case = alone_slots("ltf_alone_edge", [("strong", [], "DL")] + [("weak", [], "L")] * EDGE_TRIALS, 3, pin=False)
+    i, q = sweep.frame_band(*ALONE_WEAK_FRAME)
+    config = dataclasses.replace(model.decode_registers(case.registers()).wifi, enable=True)
+    trace = model.run_wifi(i, q, config)
+    crossing = trace.ltf[0]
+    if trace.count512[crossing + EDGE_REACH] != WIFI_PLATEAU_LTF + EDGE_REACH:
+        raise SystemExit(f"ltf_alone_edge: FAILED\n  the weak frame's plateau ends within {EDGE_REACH} samples "
+                         f"of its crossing")
+
+    # a write read from sample first on changes the compare of the crossing exactly when first <= crossing
+    problems = []
+    for first in range(crossing - EDGE_REACH, crossing + EDGE_REACH + 1):
+        after = np.arange(len(i)) >= first
+        lengths = np.where(after, model.COUNTER_MAX, WIFI_PLATEAU_LTF)
+        changed = [] if first <= crossing else [crossing]
+        outcomes = {"bit 1 set": (model.run_wifi(i, q, config, alone=after).ltf, [crossing] if first <= crossing else []),
+                    "bit 1 cleared": (model.run_wifi(i, q, config, alone=~after).ltf, changed),
+                    "length 2047": (model.run_wifi(i, q, config, settings={"plateau_ltf": lengths}).ltf, changed)}
+        problems += [f"{name} from sample {first}: wifi_ltf at {seen}, {wanted} wanted"
+                     for name, (seen, wanted) in outcomes.items() if seen != wanted]
+    if problems:
+        raise SystemExit("ltf_alone_edge: FAILED\n  " + "\n  ".join(problems))
+    case.notes.append(f"the weak frame reaches the long-field length at sample {crossing} of its slot; bit 1 set, "
+                      f"bit 1 cleared or WIFI_PLATEAU.LTF written from 340 to 2047 changes that compare when read "
+                      f"from the crossing or an earlier sample, and leaves it when read from up to {EDGE_REACH} "
+                      f"samples later, while the plateau runs on")
+    return case
+
+
+# Bands played one after another, each with its own WIFI_PLATEAU, WIFI_VETO and WIFI_CTRL, which are written
+# with the stream paused at the band's first sample where they change. Every band must raise the events in
+# the stream that it raises alone with its registers. A slot is (i, q, registers), and registers holds
+# plateau_stf, plateau_ltf, veto and control.
+def register_slots(name, seed, slots, thresh512=WIFI_T512):
+    offsets = [0]
+    for i, _, _ in slots:
+        assert len(i) % 160 == 0, "a band of a length that moves the stored power's phase"
+        offsets.append(offsets[-1] + len(i))
+    case = Case(name, offsets[-1], seed)
+    case.wifi_thresh512 = thresh512
+    case.band = SplicedBand(case.length, seed)
+    first = slots[0][2]
+    case.plateau_stf, case.plateau_ltf, case.veto = first["plateau_stf"], first["plateau_ltf"], first["veto"]
+    case.wifi = bool(first["control"] & 1)
+    case.ltf_alone = bool(first["control"] & 2)
+    base = model.decode_registers(case.registers()).wifi
+    alone = []
+    previous = first
+    for (i, q, registers), offset in zip(slots, offsets):
+        assert registers["control"] & 1, "a slot with the detector disabled"
+        case.band.paste(offset, i, q)
+        lengths = (registers["plateau_stf"], registers["plateau_ltf"])
+        if lengths != (previous["plateau_stf"], previous["plateau_ltf"]):
+            case.setting_writes.append((offset, 0x02C, lengths[0] | lengths[1] << 16))
+        if registers["veto"] != previous["veto"]:
+            case.setting_writes.append((offset, 0x030, registers["veto"]))
+        if registers["control"] != previous["control"]:
+            case.wifi_writes.append((offset, registers["control"]))
+        config = dataclasses.replace(base, enable=True, plateau_stf=lengths[0], plateau_ltf=lengths[1],
+                                     veto=registers["veto"], ltf_alone=bool(registers["control"] & 2))
+        trace = model.run_wifi(i, q, config)
+        alone.append(([offset + n for n, _ in trace.detections], [offset + n for n in trace.ltf], trace))
+        previous = registers
+
+    def checks(case, events, lane_traces, runs):
+        problems = writes_apart(case, events)
+        for number, ((i, _, _), offset, (dets, ltfs, _)) in enumerate(zip(slots, offsets, alone)):
+            seen = wifi_events(events, offset, offset + len(i))
+            if seen != (dets, ltfs):
+                problems.append(f"band {number} from {offset}: wifi_det and wifi_ltf at {seen} in the stream, "
+                                f"{(dets, ltfs)} alone")
+        return problems, []
+
+    case.checks = checks
+    return case, alone, offsets
+
+
+def registers(control=3, plateau_stf=WIFI_PLATEAU_STF, plateau_ltf=WIFI_PLATEAU_LTF, veto=WIFI_VETO):
+    return {"control": control, "plateau_stf": plateau_stf, "plateau_ltf": plateau_ltf, "veto": veto}
+
+
+# lengths of the runs of qualifying samples, which the counter shows only up to 2047
+def run_lengths(counts):
+    edges = np.diff(np.concatenate(([0], (counts > 0).astype(np.int64), [0])))
+    return [int(stop - start) for start, stop in zip(np.flatnonzero(edges == 1), np.flatnonzero(edges == -1))]
+
+
+# A long training field of LONG_FIELD samples, the long symbol repeated, twice in a band. Its 512-lag plateau
+# outlasts the counter, which saturates at 2047.
+LONG_FIELD = 3600
+LONG_FIELD_STARTS = (500, 5000)
+LONG_FIELD_BAND = 9760
+PLATEAU_ENDS = (0, 1, 2046, 2047)
+
+
+def long_field_band(seed):
+    band = signals.Band(LONG_FIELD_BAND, seed)
+    for start in LONG_FIELD_STARTS:
+        wave = signals.ofdm(signals.LTF_VALUES, LONG_FIELD, 1.6) / np.sqrt(52)
+        band.add(wave, start, (signals.wifi_channel_mhz(6) - signals.BAND_CENTRE_MHZ) * 1e6, WIFI_RMS * np.sqrt(2))
+    return band.samples(NOISE_RMS)
+
+
+def padded(i, q, length):
+    extra = signals.Band(length - len(i), 0).samples(NOISE_RMS)
+    return np.concatenate((i, extra[0])), np.concatenate((q, extra[1]))
+
+
+def ltf_alone_lengths():
+    import sweep
+
+    slots = [(*long_field_band(48 + k), registers(plateau_ltf=length)) for k, length in enumerate(PLATEAU_ENDS)]
+    slots.append((*padded(*sweep.frame_band(*ALONE_STRONG_FRAME), LONG_FIELD_BAND), registers(plateau_ltf=1)))
+    case, alone, offsets = register_slots("ltf_alone_lengths", 48, slots)
+    problems = []
+    for (_, _, chosen), offset, (dets, ltfs, trace) in zip(slots, offsets, alone):
+        length = chosen["plateau_ltf"]
+        plateaus = run_lengths(trace.count512)
+        reaching = [n for n in plateaus if n >= length] if length else []
+        saturated = int((trace.count512 == model.COUNTER_MAX).sum())
+        if len(ltfs) != len(reaching) or any(trace.count512[n - offset] != length for n in ltfs):
+            problems.append(f"band from {offset}, length {length}: wifi_ltf at {ltfs}, plateaus {plateaus}")
+        case.notes.append(f"band from {offset}, WIFI_PLATEAU.LTF {length}: 512-lag plateaus of "
+                          f"{', '.join(map(str, plateaus))} samples ({saturated} samples at 2047), wifi_ltf at "
+                          f"{', '.join(map(str, ltfs)) or 'none'}, wifi_det at {', '.join(map(str, dets)) or 'none'}")
+    long_plateaus = [n for trace in alone[:len(PLATEAU_ENDS)] for n in run_lengths(trace[2].count512) if n > 1000]
+    if len(long_plateaus) != 2 * len(PLATEAU_ENDS) or min(long_plateaus) < model.COUNTER_MAX + 100:
+        problems.append(f"long-field plateaus {long_plateaus}, each must pass 2047 by 100 samples")
+    if problems:
+        raise SystemExit("ltf_alone_lengths: FAILED\n  " + "\n  ".join(problems))
+    case.notes.insert(0, f"{len(PLATEAU_ENDS)} bands with two long fields of {LONG_FIELD} samples (the long symbol "
+                         f"repeated) on channel 6 at {WIFI_RMS} rms from {' and '.join(map(str, LONG_FIELD_STARTS))}, "
+                         f"then the strong frame, one band every {LONG_FIELD_BAND} samples, WIFI_CTRL 3 and "
+                         f"WIFI_PLATEAU.LTF written with the stream paused at each band")
+    pin_ltf(case)
+    case.notes.append(f"{LTF_GAP} idle cycles before each wifi_ltf sample and the sample after it")
+    return case
+
+
+# A frame of sweep.py at 500 rms whose long field's 512-lag plateau runs for 704 samples, 1,880 samples after
+# the start of its short field's 128-lag plateau. With WIFI_PLATEAU.STF of 1, wifi_det comes at that start,
+# and a long-field length of 680 meets the window's last sample, 2,560 samples later.
+LATE_FRAME = (8, 0.0, 500, 7866)
+LATE_STF = 1
+LATE_SLOTS = [(680, 1), (681, 1), (681, 3), (700, 1), (700, 3)]
+
+
+def ltf_alone_late():
+    import sweep
+
+    band = sweep.frame_band(*LATE_FRAME)
+    slots = [(*padded(*band, FRAME_SPACING), registers(control, LATE_STF, length)) for length, control in LATE_SLOTS]
+    case, alone, offsets = register_slots("ltf_alone_late", 49, slots)
+    problems = []
+    for (length, control), offset, (dets, ltfs, trace) in zip(LATE_SLOTS, offsets, alone):
+        reach = int(np.flatnonzero(trace.count512 == length)[0]) + offset
+        if len(dets) != 1:
+            problems.append(f"band from {offset}: wifi_det at {dets}")
+            continue
+        after = reach - dets[0]
+        wanted = [reach] if control & 2 or after <= model.LTF_WINDOW else []
+        if ltfs != wanted or length - LATE_STF <= 630:
+            problems.append(f"band from {offset}: wifi_ltf at {ltfs}, {wanted} wanted")
+        case.notes.append(f"band from {offset}: WIFI_PLATEAU.STF {LATE_STF} and LTF {length}, WIFI_CTRL {control}, "
+                          f"wifi_det at {dets[0]}, the long field reaches its length {after} samples later, "
+                          f"wifi_ltf {'at ' + str(ltfs[0]) if ltfs else 'none'}")
+    if problems:
+        raise SystemExit("ltf_alone_late: FAILED\n  " + "\n  ".join(problems))
+    case.notes.insert(0, f"the frame of sweep.py frames (channel, offset, rms, seed) {LATE_FRAME}, one every "
+                         f"{FRAME_SPACING} samples, WIFI_PLATEAU and WIFI_CTRL written with the stream paused")
+    pin_ltf(case)
+    case.notes.append(f"{LTF_GAP} idle cycles before each wifi_ltf sample and the sample after it")
+    return case
 
 
 # checks
@@ -876,17 +1068,30 @@ def wifi_control(case, length):
     return control
 
 
+# WIFI_PLATEAU's lengths and WIFI_VETO at each sample of the stream
+def wifi_settings(case, config, length):
+    values = {name: np.full(length, getattr(config, name)) for name in ("plateau_stf", "plateau_ltf", "veto")}
+    for index, address, data in sorted(case.setting_writes, key=lambda write: write[0]):
+        assert address in (0x02C, 0x030), f"write of {address:03x} with the stream paused"
+        written = model.decode_registers([(address, data)]).wifi
+        for name in ("plateau_stf", "plateau_ltf") if address == 0x02C else ("veto",):
+            values[name][index:] = getattr(written, name)
+    return values
+
+
 # Each stretch with bit 0 set is one run of the detector from its own enable, since a write that leaves
-# bit 0 set is no new enable. Bit 1 is read at every sample's compare. Returns the events and the runs'
-# traces with their first samples.
+# bit 0 set is no new enable. Bit 1, the lengths and the veto threshold are read at every sample. Returns
+# the events and the runs' traces with their first samples.
 def run_wifi_writes(case, i, q, config):
     control = wifi_control(case, len(i))
+    settings = wifi_settings(case, config, len(i))
     edges = np.diff(np.concatenate(([0], control & 1, [0])))
     wifi = dataclasses.replace(config, enable=True)
     events = []
     runs = []
     for start, stop in zip(np.flatnonzero(edges == 1), np.flatnonzero(edges == -1)):
-        trace = model.run_wifi(i[:stop], q[:stop], wifi, int(start), alone=(control[start:stop] & 2) > 0)
+        trace = model.run_wifi(i[:stop], q[:stop], wifi, int(start), alone=(control[start:stop] & 2) > 0,
+                               settings={name: values[start:stop] for name, values in settings.items()})
         events += [model.Event(model.KIND_WIFI_DET, n, 0, cfo) for n, cfo in trace.detections]
         events += [model.Event(model.KIND_WIFI_LTF, n) for n in trace.ltf]
         runs.append((int(start), trace))
@@ -896,8 +1101,8 @@ def run_wifi_writes(case, i, q, config):
 def run_model(case, i, q):
     writes = case.registers()
     config = model.decode_registers(writes)
-    if case.wifi_writes:
-        assert not case.segments, "lane segments and WIFI_CTRL writes in one case"
+    if case.wifi_writes or case.setting_writes:
+        assert not case.segments, "lane segments and Wi-Fi writes in one case"
         config.wifi.enable = False
         events, lane_traces, _ = model.run_block(i, q, config)
         wifi_events, runs = run_wifi_writes(case, i, q, config.wifi)
@@ -950,7 +1155,8 @@ def write_case(case, directory):
 CASES = [workload, ble_adjacent, ble_tone, wifi_channels, wifi_legacy, wifi_tail, two_tones, ble_basic,
          lane_enable, wifi_levels, wifi_center, ble_multi]
 # made only when named, as in gen_cases.py --out DIR ble_false_ltf; not part of tests/cases
-NAMED_CASES = [ble_false_ltf, ltf_alone_weak, ltf_alone_false, ltf_alone_writes, ltf_alone_probe]
+NAMED_CASES = [ble_false_ltf, ltf_alone_weak, ltf_alone_false, ltf_alone_writes, ltf_alone_probe, ltf_alone_edge,
+               ltf_alone_lengths, ltf_alone_late]
 
 
 def main():
