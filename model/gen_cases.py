@@ -907,6 +907,106 @@ def ltf_alone_late():
     return case
 
 
+# The tone pairs of sweep.py veto with bit 1 set: one seed of every pair and deviation at WIFI_VETO 102, the
+# bound up to which the sweep rejects every pair, then at 150, and last the one pair of the sweep that raises
+# wifi_ltf at 103.
+TONE_VETOES = (102, 150)
+TONE_BOUND = 102
+
+
+def ltf_alone_tones():
+    import sweep
+
+    keys = [(first, second, deviation, 5000 + 131 * seed + first) for first, second in sweep.tone_pairs()
+            for deviation in (signals.BLE_DEVIATION, -signals.BLE_DEVIATION) for seed in range(4)]
+    bands = {key: sweep.tone_pair(*key) for key in keys}
+    config = dataclasses.replace(sweep.wifi_config(TONE_BOUND), ltf_alone=True)
+    swept = {veto: [key for key in keys if model.run_wifi(*bands[key], dataclasses.replace(config, veto=veto)).ltf]
+             for veto in (TONE_BOUND, TONE_BOUND + 1)}
+    if swept[TONE_BOUND] or len(swept[TONE_BOUND + 1]) != 1:
+        raise SystemExit(f"ltf_alone_tones: FAILED\n  {len(swept[TONE_BOUND])} of {len(keys)} pairs raise wifi_ltf at "
+                         f"WIFI_VETO {TONE_BOUND} and {len(swept[TONE_BOUND + 1])} at {TONE_BOUND + 1}, 0 and 1 wanted")
+    boundary = swept[TONE_BOUND + 1][0]
+    played = [key for key in keys if key[3] == 5000 + key[0]] + [boundary]
+    slots = [(*bands[key], registers(veto=veto)) for veto in TONE_VETOES for key in played]
+    slots.append((*bands[boundary], registers(veto=TONE_BOUND + 1)))
+    case, alone, offsets = register_slots("ltf_alone_tones", 50, slots)
+    if any(dets for dets, _, _ in alone):
+        raise SystemExit("ltf_alone_tones: FAILED\n  a tone pair raises wifi_det")
+    case.notes.append(f"tone pairs of sweep.py veto (first MHz, second MHz, deviation Hz, seed), {len(played) - 1} of "
+                      f"seed 0 and {boundary}, {len(played)} bands of {len(bands[boundary][0])} samples played at "
+                      + " and then at ".join(f"WIFI_VETO {veto}" for veto in TONE_VETOES)
+                      + f", and {boundary} again at {TONE_BOUND + 1}, with WIFI_CTRL 3; WIFI_VETO written with the "
+                        f"stream paused at " + ", ".join(str(index) for index, _, _ in case.setting_writes))
+    case.notes.append(f"all {len(keys)} pairs of the sweep (4 seeds) with bit 1 set: wifi_ltf from "
+                      f"{len(swept[TONE_BOUND])} at WIFI_VETO {TONE_BOUND} and from {len(swept[TONE_BOUND + 1])} at "
+                      f"{TONE_BOUND + 1}")
+    for number, veto in enumerate(TONE_VETOES):
+        some = alone[number * len(played):(number + 1) * len(played)]
+        case.notes.append(f"WIFI_VETO {veto}: wifi_ltf from {sum(bool(ltfs) for _, ltfs, _ in some)} of {len(some)} "
+                          f"pairs, {sum(len(ltfs) for _, ltfs, _ in some)} in all")
+    case.notes.append(f"WIFI_VETO {TONE_BOUND + 1}: wifi_ltf at {alone[-1][1]}")
+    pin_ltf(case)
+    case.notes.append(f"{LTF_GAP} idle cycles before each wifi_ltf sample and the sample after it")
+    return case
+
+
+# The bands of sweep.py after with bit 1 set: a frame, then the bursts of the failing trials or a tone pair,
+# each cut 1,500 samples after the last event that the band raises in any variant below. The bursts and the
+# tone pairs are played at WIFI_VETO 66, then the tone pairs again at 150.
+AFTER_TAIL = 1500
+AFTER_VETOES = (WIFI_VETO, 150)
+
+
+def ltf_alone_after():
+    import sweep
+
+    keys = [("burst", count, seed, start) for count, seeds in sweep.FAILING_SEEDS.items() for seed in seeds
+            for start in sweep.AFTER_STARTS]
+    keys += [("tones", 0, 9100 + k, start) for k in range(4) for start in sweep.AFTER_STARTS]
+    config = dataclasses.replace(sweep.wifi_config(WIFI_VETO), ltf_alone=True)
+    bands = {}
+    problems = []
+    for key in keys:
+        i, q = sweep.after_band(key)
+        variants = [dataclasses.replace(config, veto=veto, ltf_alone=bit) for veto in AFTER_VETOES for bit in (False, True)]
+        full = [model.run_wifi(i, q, variant) for variant in variants]
+        last = max(n for trace in full for n in [d for d, _ in trace.detections] + trace.ltf)
+        length = -(-(last + AFTER_TAIL) // 160) * 160
+        for variant, trace in zip(variants, full):
+            cut = model.run_wifi(i[:length], q[:length], variant)
+            if (cut.detections, cut.ltf) != (trace.detections, trace.ltf):
+                problems.append(f"{key}: the band cut at {length} raises other events")
+        bands[key] = (i[:length], q[:length])
+    if problems:
+        raise SystemExit("ltf_alone_after: FAILED\n  " + "\n  ".join(problems))
+    tones = [key for key in keys if key[0] == "tones"]
+    slots = [(*bands[key], registers(veto=AFTER_VETOES[0])) for key in keys]
+    slots += [(*bands[key], registers(veto=AFTER_VETOES[1])) for key in tones]
+    case, alone, offsets = register_slots("ltf_alone_after", 51, slots)
+    frame_end = sweep.AFTER_FRAME_START + 2 * sweep.STF_LENGTH + 200
+    played = [(key, AFTER_VETOES[0]) for key in keys] + [(key, AFTER_VETOES[1]) for key in tones]
+    counts = {}
+    for (key, veto), offset, (dets, ltfs, _) in zip(played, offsets, alone):
+        count = counts.setdefault((key[0], veto), [0, 0, 0, 0])
+        count[0] += 1
+        count[1] += not [n for n in ltfs if n < offset + frame_end]
+        count[2] += bool([n for n in ltfs if n >= offset + frame_end])
+        count[3] += sum(not any(0 <= n - d <= model.LTF_WINDOW for d in dets) for n in ltfs)
+    case.notes.append(f"bands of sweep.py after (kind, packets, seed, start), cut {AFTER_TAIL} samples after their "
+                      f"last event: " + ", ".join(f"{key} {len(bands[key][0])}" for key in keys))
+    case.notes.append(f"played with WIFI_CTRL 3 at WIFI_VETO {AFTER_VETOES[0]}, then the tone pairs again at "
+                      f"{AFTER_VETOES[1]}, WIFI_VETO written with the stream paused at "
+                      + ", ".join(str(index) for index, _, _ in case.setting_writes))
+    for (kind, veto), (number, lost, further, outside) in counts.items():
+        case.notes.append(f"{kind} at WIFI_VETO {veto}: {number} bands, the frame's own wifi_ltf missing in {lost}, "
+                          f"a further wifi_ltf in {further}, {outside} wifi_ltf more than {model.LTF_WINDOW} samples "
+                          f"after a wifi_det")
+    pin_ltf(case)
+    case.notes.append(f"{LTF_GAP} idle cycles before each wifi_ltf sample and the sample after it")
+    return case
+
+
 # checks
 
 def check_case(case, events, lane_traces, wifi_trace):
@@ -1156,7 +1256,7 @@ CASES = [workload, ble_adjacent, ble_tone, wifi_channels, wifi_legacy, wifi_tail
          lane_enable, wifi_levels, wifi_center, ble_multi]
 # made only when named, as in gen_cases.py --out DIR ble_false_ltf; not part of tests/cases
 NAMED_CASES = [ble_false_ltf, ltf_alone_weak, ltf_alone_false, ltf_alone_writes, ltf_alone_probe, ltf_alone_edge,
-               ltf_alone_lengths, ltf_alone_late]
+               ltf_alone_lengths, ltf_alone_late, ltf_alone_tones, ltf_alone_after]
 
 
 def main():
