@@ -73,7 +73,7 @@
       "+test=resets",
       "+test=lanes",
       "+test=enable",
-      "+test=levels",
+      "+test=ltf_edge+levels",
       "+test=testmode",
       "+test=center",
       "+test=ltf_alone+false_ltf+multi"

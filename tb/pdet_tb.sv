@@ -208,6 +208,7 @@ module pdet_tb;
   int pause_next;
   int unsigned case_sample;
   bit stream_held;
+  int stream_skip;
   logic [23:0] steady_sample;
   bit test_mode_cmd;
 
@@ -295,6 +296,9 @@ module pdet_tb;
   int lane_hits [8];
   int unsigned det_times [EXPECT_MAX];
   int unsigned ltf_times [EXPECT_MAX];
+  int det_cycles [EXPECT_MAX];
+  int ltf_cycles [EXPECT_MAX];
+  int unsigned ltf_samples [EXPECT_MAX];
 
   // register shadow
   logic [31:0] shadow [1024];
@@ -779,6 +783,7 @@ module pdet_tb;
     end
     if (det_now) begin
       det_times[dets_seen % EXPECT_MAX] = wifi_det_time;
+      det_cycles[dets_seen % EXPECT_MAX] = cycle;
       dets_seen++;
       last_det_time = wifi_det_time;
       event_pulse(2);
@@ -821,6 +826,8 @@ module pdet_tb;
     detect_history = {detect_history[30:0], det_now};
     if (wifi_ltf === 1'b1) begin
       ltf_times[ltfs_seen % EXPECT_MAX] = now_index;
+      ltf_cycles[ltfs_seen % EXPECT_MAX] = cycle;
+      ltf_samples[ltfs_seen % EXPECT_MAX] = '1;
       ltfs_seen++;
       event_pulse(3);
       if (event_mode == EVENTS_NONE)
@@ -836,6 +843,8 @@ module pdet_tb;
             fail($sformatf("wifi_ltf before its sample %0d was accepted (now %0d)", e[47:16], now_index));
           else if (!ltf_fits(e[47:16]))
             fail($sformatf("wifi_ltf %0d cycles after the cycle of its sample %0d", cycle - cycle_of_index[e[47:16] % HISTORY], e[47:16]));
+          else
+            ltf_samples[(ltfs_seen - 1) % EXPECT_MAX] = e[47:16];
           ltf_next++;
         end
       end
@@ -1040,6 +1049,8 @@ module pdet_tb;
     end else if (stim_mode == 2 && accept) begin
       if (pause_next < pause_count && case_sample == pause_mem[pause_next][75:44]) begin
         stream_held = 1;
+      end else if (stream_skip > 0) begin
+        stream_skip--;
       end else if (case_line < case_lines) begin
         if (gap_percent == 0 || rand_below(100) >= gap_percent) begin
           word = stim_mem[case_line];
@@ -1548,6 +1559,7 @@ module pdet_tb;
     pause_next = 0;
     case_sample = 0;
     stream_held = 0;
+    stream_skip = 0;
     case_lane_mask = lane_mask;
     n = 0;
     hit_count = 0;
@@ -3217,6 +3229,192 @@ module pdet_tb;
       finish_run();
   endtask
 
+  // WIFI_CTRL bit 1 at the cycle
+  // The case ltf_alone_edge plays the strong frame, then the weak frame once for each trial, with no idle
+  // cycle. A trial sets bit 1, clears it, or writes WIFI_PLATEAU.LTF from 340 to 2047 with bit 1 set, so that
+  // the write acts at a chosen clk edge near the compare of the crossing, the weak frame's sample at which the
+  // 512-lag counter reaches the length. Bit 1 and the length are read at that one compare, which must take
+  // the new value for some samples accepted before the write and cannot come after the sample's pulse.
+  localparam int EDGE_SET = 0;
+  localparam int EDGE_CLEAR = 1;
+  localparam int EDGE_LENGTH = 2;
+  localparam int EDGE_KINDS = 3;
+  localparam int EDGE_OFFSETS = 16;
+
+  int axi_delay;
+  int aclk_parity;
+
+  function automatic string edge_kind(int kind);
+    case (kind)
+      EDGE_SET: return "bit 1 set";
+      EDGE_CLEAR: return "bit 1 cleared";
+      default: return "WIFI_PLATEAU.LTF 2047";
+    endcase
+  endfunction
+
+  // The master's delay from a write issued at a rising aclk edge to the cycle in which the bench sees its
+  // handshake, and the parity of the cycles that follow a rising aclk edge.
+  task automatic measure_axi_delay(logic [11:0] addr, logic [31:0] data);
+    int issued;
+    @(posedge clk);
+    while (aclk !== 1'b1)
+      @(posedge clk);
+    issued = cycle + 1;
+    write_addr = addr;
+    write_data = data;
+    write_strb = 4'hF;
+    write_issued++;
+    while (write_done != write_issued)
+      @(posedge clk);
+    axi_delay = write_handshake_cycle - issued;
+    aclk_parity = issued % 2;
+    $display("AXI write handshake %0d cycles after the issue", axi_delay);
+  endtask
+
+  task automatic timed_write(logic [11:0] addr, logic [31:0] data, int handshake);
+    int issue;
+    issue = handshake - axi_delay;
+    @(posedge clk);
+    if (cycle + 1 > issue || issue % 2 != aclk_parity) begin
+      fail($sformatf("write of %h to %h cannot be handshaken at cycle %0d (now %0d)", data, addr, handshake, cycle));
+      return;
+    end
+    while (cycle + 1 < issue)
+      @(posedge clk);
+    write_addr = addr;
+    write_data = data;
+    write_strb = 4'hF;
+    write_issued++;
+    while (write_done != write_issued)
+      @(posedge clk);
+    if (write_handshake_cycle != handshake || write_resp !== 2'b00)
+      fail($sformatf("write of %h to %h handshaken at cycle %0d with response %0d, planned for %0d", data, addr,
+                     write_handshake_cycle, write_resp, handshake));
+  endtask
+
+  task automatic wait_index(int unsigned index);
+    while (distance(now_index, index) < 0 && !case_done)
+      @(posedge clk);
+  endtask
+
+  // The cycle in which the bench drives a sample that is still to come, with the stream running.
+  function automatic int cycle_ahead(int unsigned index);
+    return cycle_of_index[(now_index - 1) % HISTORY] + distance(index, now_index - 1);
+  endfunction
+
+  task automatic run_ltf_edge();
+    int trials;
+    int kind;
+    int offset;
+    int unsigned crossing;
+    int crossing_cycle;
+    int handshake;
+    int delay;
+    int ltfs_before;
+    int pulses;
+    int changed;
+    bit seen [EDGE_KINDS][EDGE_OFFSETS];
+    int boundary [EDGE_KINDS];
+    logic [31:0] plateau;
+    logic [11:0] addr;
+    logic [31:0] data;
+    set_watchdog(600000);
+    max_errors = errors + 100;
+    begin_case("ltf_alone_edge");
+    trials = ltf_count - 1;
+    if (det_count != 1 || trials != EDGE_KINDS * EDGE_OFFSETS || pause_count != 0 || case_config(12'h008) != 32'h3)
+      fail($sformatf("case ltf_alone_edge has %0d detections, %0d crossings and %0d paused writes", det_count, trials, pause_count));
+    for (int n = 0; n < case_lines; n++) begin
+      if (!stim_mem[n][24]) begin
+        fail($sformatf("case ltf_alone_edge has an idle cycle at line %0d", n));
+        break;
+      end
+    end
+    for (int k = 1; k < ltf_count; k++)
+      ltf_optional[k] = 1;
+    plateau = case_config(12'h02C);
+    measure_axi_delay(12'h008, 32'h3);
+
+    // the strong frame gives the delay of wifi_det, which wifi_ltf shares
+    ltfs_before = ltfs_seen;
+    while (ltfs_seen == ltfs_before && !case_done)
+      @(posedge clk);
+    delay = det_cycles[(dets_seen - 1) % EXPECT_MAX] - cycle_of_index[det_times[(dets_seen - 1) % EXPECT_MAX] % HISTORY];
+    if (ltf_cycles[ltfs_before % EXPECT_MAX] - cycle_of_index[ltf_samples[ltfs_before % EXPECT_MAX] % HISTORY] != delay)
+      fail($sformatf("wifi_ltf %0d cycles after its sample, wifi_det %0d", ltf_cycles[ltfs_before % EXPECT_MAX]
+                     - cycle_of_index[ltf_samples[ltfs_before % EXPECT_MAX] % HISTORY], delay));
+    $display("wifi_det and wifi_ltf %0d cycles after their samples", delay);
+
+    for (int t = 0; t < trials; t++) begin
+      kind = t % EDGE_KINDS;
+      offset = t / EDGE_KINDS;
+      crossing = expect_mem[ltf_expect[t + 1]][47:16];
+      wait_index(crossing - 2000);
+      write_reg(12'h008, kind == EDGE_SET ? 32'h1 : 32'h3);
+
+      // The handshake is seen in cycle h, the register changes at the aclk edge that ends it and acts at the
+      // clk edge after that, which captures the sample driven in cycle h + 2.
+      wait_index(crossing - 200);
+      @(posedge clk);
+      crossing_cycle = cycle_ahead(crossing);
+      if ((crossing_cycle + offset) % 2 != aclk_parity) begin
+        stream_skip = 1;
+        wait_cycles(4);
+        crossing_cycle = cycle_ahead(crossing);
+      end
+      handshake = crossing_cycle + offset - 2;
+      addr = kind == EDGE_LENGTH ? 12'h02C : 12'h008;
+      case (kind)
+        EDGE_SET: data = 32'h3;
+        EDGE_CLEAR: data = 32'h1;
+        default: data = plateau | 32'h07FF_0000;
+      endcase
+      ltfs_before = ltfs_seen;
+      timed_write(addr, data, handshake);
+      wait_index(crossing + 400);
+      if (kind == EDGE_LENGTH)
+        write_reg(12'h02C, plateau);
+      for (int d = -16; d <= 16; d++) begin
+        if (cycle_of_index[(crossing + d) % HISTORY] != crossing_cycle + d) begin
+          fail($sformatf("trial %0d: the stream was not running at sample %0d", t, crossing + d));
+          break;
+        end
+      end
+      pulses = 0;
+      for (int n = ltfs_before; n < ltfs_seen; n++) begin
+        pulses++;
+        if (ltf_cycles[n % EXPECT_MAX] != crossing_cycle + delay)
+          fail($sformatf("trial %0d: wifi_ltf in cycle %0d, the crossing's sample in cycle %0d", t, ltf_cycles[n % EXPECT_MAX], crossing_cycle));
+      end
+      if (pulses > 1)
+        fail($sformatf("trial %0d: %0d wifi_ltf", t, pulses));
+      seen[kind][offset] = pulses > 0;
+    end
+    end_case("ltf_alone_edge");
+
+    // each kind changes the crossing for the first offsets and then never
+    for (int k = 0; k < EDGE_KINDS; k++) begin
+      boundary[k] = -1;
+      for (int j = 0; j < EDGE_OFFSETS; j++) begin
+        changed = seen[k][j] == (k == EDGE_SET);
+        if (changed && boundary[k] == j - 1)
+          boundary[k] = j;
+        else if (changed)
+          fail($sformatf("%s acting from the sample %0d after the crossing changes it, but not every earlier write", edge_kind(k), j));
+      end
+      $display("%s: a write whose first clk edge takes the sample %0d after the crossing changes it, one %0d after does not",
+               edge_kind(k), boundary[k], boundary[k] + 1);
+      if (boundary[k] < 1 || boundary[k] >= delay)
+        fail($sformatf("%s reaches %0d samples already in the pipeline, 1 to %0d are possible", edge_kind(k), boundary[k], delay - 1));
+    end
+    if (boundary[EDGE_CLEAR] != boundary[EDGE_SET] || boundary[EDGE_LENGTH] != boundary[EDGE_SET])
+      fail($sformatf("bit 1 set, cleared and WIFI_PLATEAU.LTF reach %0d, %0d and %0d samples in the pipeline",
+                     boundary[EDGE_SET], boundary[EDGE_CLEAR], boundary[EDGE_LENGTH]));
+    max_errors = MAX_ERRORS;
+    if (errors >= max_errors)
+      finish_run();
+  endtask
+
   // count wrap
   // The interface has no preset, so the surrounding wrap bench deposits the count and the registers that
   // follow it. The stream is stopped, lanes and detector are off and no grant is held, as the deposit requires.
@@ -3392,6 +3590,7 @@ module pdet_tb;
       "multi": run_multi();
       "false_ltf": run_false_ltf();
       "ltf_alone": run_ltf_alone();
+      "ltf_edge": run_ltf_edge();
       "wrap": run_wrap();
       default: fail($sformatf("unknown test %s", name));
     endcase
