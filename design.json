@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ble",
-      "+test=wifi",
+      "+test=ltf_sweep+wifi",
       "+test=replay",
       "+test=arbiter+axi",
       "+test=resets",
@@ -75,7 +75,7 @@
       "+test=enable",
       "+test=ltf_edge+levels",
       "+test=testmode",
-      "+test=center",
+      "+test=ltf_lengths+center",
       "+test=ltf_alone+false_ltf+multi"
     ]
   },

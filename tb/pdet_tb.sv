@@ -3,7 +3,7 @@
 module pdet_tb;
 
   localparam int HISTORY = 65536;
-  localparam int STIM_MAX = 1048576;
+  localparam int STIM_MAX = 2097152;
   localparam int CONFIG_MAX = 1024;
   localparam int EXPECT_MAX = 4096;
   localparam int PAUSE_MAX = 64;
@@ -3415,6 +3415,262 @@ module pdet_tb;
       finish_run();
   endtask
 
+  // cases of several segments
+  // The paused writes of a case split it into segments. For each segment the bench keeps the registers that
+  // the case gives it, the wifi_ltf pulses seen and those that expect.hex holds, and of each the pulses more
+  // than 2,560 samples after the latest wifi_det of the case, which only WIFI_CTRL bit 1 reports.
+  localparam int SEGMENTS_MAX = 8;
+  localparam int LTF_WINDOW = 2560;
+
+  int segments;
+  int unsigned segment_start [SEGMENTS_MAX];
+  logic [31:0] segment_control [SEGMENTS_MAX];
+  logic [31:0] segment_plateau [SEGMENTS_MAX];
+  logic [31:0] segment_veto [SEGMENTS_MAX];
+  int segment_seen [SEGMENTS_MAX];
+  int segment_wanted [SEGMENTS_MAX];
+  int outside_seen [SEGMENTS_MAX];
+  int outside_wanted [SEGMENTS_MAX];
+  int case_ltfs_first;
+  int case_dets_first;
+
+  function automatic int segment_of(int unsigned index);
+    int s;
+    s = 0;
+    while (s + 1 < segments && index >= segment_start[s + 1])
+      s++;
+    return s;
+  endfunction
+
+  task automatic segment_case(string name);
+    int unsigned index;
+    int unsigned last_det;
+    bit any_det;
+    logic [63:0] e;
+    begin_case(name);
+    segments = 1;
+    segment_start[0] = 0;
+    segment_control[0] = case_config(12'h008);
+    segment_plateau[0] = case_config(12'h02C);
+    segment_veto[0] = case_config(12'h030);
+    for (int p = 0; p < pause_count; p++) begin
+      index = pause_mem[p][75:44];
+      if (index != segment_start[segments - 1]) begin
+        if (segments == SEGMENTS_MAX) begin
+          fail($sformatf("case %s has more than %0d segments", name, SEGMENTS_MAX));
+          break;
+        end
+        segment_start[segments] = index;
+        segment_control[segments] = segment_control[segments - 1];
+        segment_plateau[segments] = segment_plateau[segments - 1];
+        segment_veto[segments] = segment_veto[segments - 1];
+        segments++;
+      end
+      case (pause_mem[p][43:32])
+        12'h008: segment_control[segments - 1] = pause_mem[p][31:0];
+        12'h02C: segment_plateau[segments - 1] = pause_mem[p][31:0];
+        12'h030: segment_veto[segments - 1] = pause_mem[p][31:0];
+        default: fail($sformatf("case %s writes %h with the stream paused", name, pause_mem[p][43:32]));
+      endcase
+    end
+    for (int s = 0; s < segments; s++) begin
+      segment_seen[s] = 0;
+      segment_wanted[s] = 0;
+      outside_seen[s] = 0;
+      outside_wanted[s] = 0;
+    end
+    any_det = 0;
+    for (int n = 0; n < EXPECT_MAX && expect_mem[n][63:60] != 4'hF; n++) begin
+      e = expect_mem[n];
+      if (e[63:60] == 4'h2) begin
+        any_det = 1;
+        last_det = e[47:16];
+      end else if (e[63:60] == 4'h3) begin
+        segment_wanted[segment_of(e[47:16])]++;
+        if (!any_det || e[47:16] - last_det > LTF_WINDOW)
+          outside_wanted[segment_of(e[47:16])]++;
+      end
+    end
+
+    // the registers of each segment are read back after its writes
+    case_dets_first = dets_seen;
+    case_ltfs_first = ltfs_seen;
+    while (!case_done) begin
+      @(posedge clk);
+      if (stream_held) begin
+        serve_pause();
+        expect_read(12'h008, shadow[2]);
+        expect_read(12'h02C, shadow[11]);
+        expect_read(12'h030, shadow[12]);
+      end
+    end
+    end_case(name);
+
+    for (int n = case_ltfs_first; n < ltfs_seen; n++) begin
+      index = ltf_samples[n % EXPECT_MAX];
+      segment_seen[segment_of(index)]++;
+      any_det = 0;
+      for (int d = case_dets_first; d < dets_seen; d++) begin
+        if (distance(index, det_times[d % EXPECT_MAX]) >= 0) begin
+          any_det = 1;
+          last_det = det_times[d % EXPECT_MAX];
+        end
+      end
+      if (!any_det || index - last_det > LTF_WINDOW)
+        outside_seen[segment_of(index)]++;
+    end
+    for (int s = 0; s < segments; s++) begin
+      if (segment_seen[s] != segment_wanted[s] || outside_seen[s] != outside_wanted[s])
+        fail($sformatf("case %s from sample %0d: %0d wifi_ltf, %0d outside the window, expected %0d and %0d", name,
+                       segment_start[s], segment_seen[s], outside_seen[s], segment_wanted[s], outside_wanted[s]));
+    end
+  endtask
+
+  // WIFI_PLATEAU.LTF at the ends of its range, with bit 1 set
+  // A count becomes the length only after it has been zero, so pulses at one length L are more than L samples
+  // apart, and a length of zero gives none.
+  function automatic void judge_lengths();
+    int length;
+    int unsigned index;
+    int unsigned previous;
+    bit tried [4];
+    for (int k = 0; k < 4; k++)
+      tried[k] = 0;
+    for (int s = 0; s < segments; s++) begin
+      length = int'(segment_plateau[s][26:16]);
+      $display("WIFI_PLATEAU.LTF %0d from sample %0d: %0d wifi_ltf (the model %0d)", length, segment_start[s], segment_seen[s], segment_wanted[s]);
+      if (segment_control[s] != 32'h3)
+        fail($sformatf("case ltf_alone_lengths writes WIFI_CTRL %h from sample %0d", segment_control[s], segment_start[s]));
+      if (length == 0 && segment_seen[s] != 0)
+        fail($sformatf("%0d wifi_ltf at a length of zero", segment_seen[s]));
+      case (length)
+        0: tried[0] = 1;
+        1: tried[1] = 1;
+        2046: tried[2] = segment_wanted[s] > 0;
+        2047: tried[3] = segment_wanted[s] > 0;
+        default: ;
+      endcase
+    end
+    if (!(tried[0] && tried[1] && tried[2] && tried[3]))
+      fail("case ltf_alone_lengths lacks a plateau at one of the lengths 0, 1, 2046 and 2047");
+    for (int n = case_ltfs_first + 1; n < ltfs_seen; n++) begin
+      index = ltf_samples[n % EXPECT_MAX];
+      previous = ltf_samples[(n - 1) % EXPECT_MAX];
+      length = int'(segment_plateau[segment_of(index)][26:16]);
+      if (segment_of(previous) == segment_of(index) && index - previous <= length)
+        fail($sformatf("wifi_ltf at samples %0d and %0d at a length of %0d", previous, index, length));
+    end
+  endfunction
+
+  // A long field more than 630 samples above the short one, with bit 1 clear and set
+  // The summary gives each band's wifi_det and the number of samples after it at which its long field reaches
+  // its length. With bit 1 clear only a field within the 2,560 samples of the window is reported, with bit 1
+  // set every one is, at that sample.
+  function automatic void judge_late();
+    int fd;
+    string line;
+    int unsigned start;
+    int stf;
+    int length;
+    int control;
+    int unsigned det;
+    int after;
+    int s;
+    int found;
+    bit wanted;
+    int bands;
+    int cut;
+    int beyond;
+    bands = 0;
+    cut = 0;
+    beyond = 0;
+    fd = $fopen({cases_dir, "ltf_alone_late/summary.txt"}, "r");
+    if (fd == 0) begin
+      fail("case ltf_alone_late has no summary.txt");
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "band from %d: WIFI_PLATEAU.STF %d and LTF %d, WIFI_CTRL %d, wifi_det at %d, the long field reaches its length %d samples later",
+                  start, stf, length, control, det, after) != 6)
+        continue;
+      bands++;
+      s = segment_of(start);
+      if (segment_start[s] != start || segment_plateau[s] != 32'(stf | length << 16) || segment_control[s] != 32'(control))
+        fail($sformatf("band from %0d: the summary's registers are not those written", start));
+      if (length - stf <= 630)
+        fail($sformatf("band from %0d: long-field length %0d, not more than 630 above %0d", start, length, stf));
+      wanted = control[1] || after <= LTF_WINDOW;
+      found = 0;
+      for (int n = case_ltfs_first; n < ltfs_seen; n++) begin
+        if (segment_of(ltf_samples[n % EXPECT_MAX]) == s) begin
+          found++;
+          if (ltf_samples[n % EXPECT_MAX] != det + after)
+            fail($sformatf("band from %0d: wifi_ltf at sample %0d, the long field reaches %0d at %0d", start, ltf_samples[n % EXPECT_MAX], length, det + after));
+        end
+      end
+      if (found != int'(wanted))
+        fail($sformatf("band from %0d, WIFI_CTRL %0d: %0d wifi_ltf %0d samples after wifi_det", start, control, found, after));
+      cut += !control[1] && after > LTF_WINDOW;
+      beyond += control[1] && after > LTF_WINDOW;
+      $display("band from %0d: WIFI_PLATEAU.STF %0d and LTF %0d, WIFI_CTRL %0d, long field %0d samples after wifi_det, %0d wifi_ltf",
+               start, stf, length, control, after, found);
+    end
+    $fclose(fd);
+    if (bands != segments || cut == 0 || beyond == 0)
+      fail($sformatf("case ltf_alone_late: %0d bands, %0d long fields beyond the window with bit 1 clear and %0d set", bands, cut, beyond));
+  endfunction
+
+  // Tone pairs and bursts after a frame, with bit 1 set
+  // The specification's sweep rejects every tone pair up to a WIFI_VETO of 102 with the bit set, as without the
+  // window. Every wifi_ltf is checked against the model, and so is the number of them outside the window.
+  function automatic void judge_tones();
+    if (segments != 3 || segment_veto[0] != 102 || segment_veto[2] != 103)
+      fail($sformatf("case ltf_alone_tones has %0d segments, WIFI_VETO %0d first and %0d last", segments, segment_veto[0], segment_veto[segments - 1]));
+    for (int s = 0; s < segments; s++) begin
+      $display("tone pairs at WIFI_VETO %0d: %0d wifi_ltf (the model %0d)", segment_veto[s], segment_seen[s], segment_wanted[s]);
+      if (segment_control[s] != 32'h3)
+        fail($sformatf("case ltf_alone_tones writes WIFI_CTRL %h", segment_control[s]));
+      if (segment_veto[s] <= 102 && segment_seen[s] != 0)
+        fail($sformatf("tone pairs raised %0d wifi_ltf at WIFI_VETO %0d", segment_seen[s], segment_veto[s]));
+    end
+    $display("FIGURE tone_ltf_alone %0d", segment_seen[0]);
+  endfunction
+
+  function automatic void judge_after();
+    if (segments != 2)
+      fail($sformatf("case ltf_alone_after has %0d segments", segments));
+    for (int s = 0; s < segments; s++)
+      $display("frames with bursts or tone pairs after them at WIFI_VETO %0d: %0d wifi_ltf, %0d outside the window (the model %0d and %0d)",
+               segment_veto[s], segment_seen[s], outside_seen[s], segment_wanted[s], outside_wanted[s]);
+    $display("FIGURE after_ltf_alone %0d", outside_seen[0]);
+  endfunction
+
+  // +test=ltf_lengths plays ltf_alone_lengths and ltf_alone_late, +test=ltf_sweep ltf_alone_tones and
+  // ltf_alone_after. Tasks are inlined at each call, so one call serves every case to keep the build short.
+  task automatic run_segment_tests(string name);
+    string names [2];
+    if (name == "ltf_lengths") begin
+      names = '{"ltf_alone_lengths", "ltf_alone_late"};
+      set_watchdog(200000);
+    end else begin
+      names = '{"ltf_alone_tones", "ltf_alone_after"};
+      set_watchdog(3000000);
+    end
+    max_errors = errors + 400;
+    foreach (names[k]) begin
+      segment_case(names[k]);
+      case (names[k])
+        "ltf_alone_lengths": judge_lengths();
+        "ltf_alone_late": judge_late();
+        "ltf_alone_tones": judge_tones();
+        default: judge_after();
+      endcase
+    end
+    max_errors = MAX_ERRORS;
+    if (errors >= max_errors)
+      finish_run();
+  endtask
+
   // count wrap
   // The interface has no preset, so the surrounding wrap bench deposits the count and the registers that
   // follow it. The stream is stopped, lanes and detector are off and no grant is held, as the deposit requires.
@@ -3591,6 +3847,7 @@ module pdet_tb;
       "false_ltf": run_false_ltf();
       "ltf_alone": run_ltf_alone();
       "ltf_edge": run_ltf_edge();
+      "ltf_lengths", "ltf_sweep": run_segment_tests(name);
       "wrap": run_wrap();
       default: fail($sformatf("unknown test %s", name));
     endcase
