@@ -3506,8 +3506,11 @@ module pdet_tb;
     end
     end_case(name);
 
+    // a pulse that matched no expected one has already failed and is left out
     for (int n = case_ltfs_first; n < ltfs_seen; n++) begin
       index = ltf_samples[n % EXPECT_MAX];
+      if (index == '1)
+        continue;
       segment_seen[segment_of(index)]++;
       any_det = 0;
       for (int d = case_dets_first; d < dets_seen; d++) begin
@@ -3557,7 +3560,7 @@ module pdet_tb;
       index = ltf_samples[n % EXPECT_MAX];
       previous = ltf_samples[(n - 1) % EXPECT_MAX];
       length = int'(segment_plateau[segment_of(index)][26:16]);
-      if (segment_of(previous) == segment_of(index) && index - previous <= length)
+      if (index != '1 && previous != '1 && segment_of(previous) == segment_of(index) && index - previous <= length)
         fail($sformatf("wifi_ltf at samples %0d and %0d at a length of %0d", previous, index, length));
     end
   endfunction
@@ -3602,7 +3605,7 @@ module pdet_tb;
       wanted = control[1] || after <= LTF_WINDOW;
       found = 0;
       for (int n = case_ltfs_first; n < ltfs_seen; n++) begin
-        if (segment_of(ltf_samples[n % EXPECT_MAX]) == s) begin
+        if (ltf_samples[n % EXPECT_MAX] != '1 && segment_of(ltf_samples[n % EXPECT_MAX]) == s) begin
           found++;
           if (ltf_samples[n % EXPECT_MAX] != det + after)
             fail($sformatf("band from %0d: wifi_ltf at sample %0d, the long field reaches %0d at %0d", start, ltf_samples[n % EXPECT_MAX], length, det + after));
