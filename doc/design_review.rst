@@ -397,7 +397,14 @@ its cases, some joined where one answer serves.
      - medium
      - Qualified in the specification. The bench enables the detector in a
        frame's short field with the bit clear and set (case
-       ``ltf_alone_writes``). The long length is stated, not tested.
+       ``ltf_alone_writes``). ``+test=ltf_lengths`` (case ``ltf_alone_late``)
+       sets ``WIFI_PLATEAU.STF`` to 1 and the long length to 680, 681 and
+       700: with the bit clear the field that reaches it 2,560 samples after
+       ``wifi_det`` is reported and those at 2,561 and 2,580 are cut off,
+       with it set all are reported at the model's sample. More than 630
+       above is not enough to leave the window (679 above stayed in), and a
+       real long field's plateau ran to at most 704 samples in the sweep's
+       frames.
    * - Q3
      - "As in release 1.1" did not say what the bit undoes.
      - medium
@@ -416,15 +423,26 @@ its cases, some joined where one answer serves.
      - The edge at which a write first acts, against samples in the
        pipeline, is stated but not tested to the cycle.
      - medium
-     - Open. The bench writes with the stream paused and at least 32
-       samples from any event, so it checks the effect per sample, not per
-       edge.
+     - ``+test=ltf_edge`` (case ``ltf_alone_edge``) writes with the stream
+       running, timed to the ``clk`` edge, from the crossing to 15 samples
+       after it, for a set, a clear and ``WIFI_PLATEAU.LTF`` of 2047. All
+       three change the crossing's compare for a write whose first edge
+       takes a sample up to 11 after it and never later, and ``wifi_ltf``
+       comes 12 cycles after its sample, as ``wifi_det`` does. So 11
+       accepted samples see a new value at the pins. The interface's nine
+       samples in the detector's pipeline do not say how many lie before
+       it, so the test holds the three kinds to one edge, not to a number.
    * - Q6, Q7
      - A length of 2047 or 2046 might pulse on every saturated sample; a
        length of 0 or 1 gives pulses two cycles apart.
      - medium
      - The specification states one pulse per plateau (the compare is the
-       count becoming the length). Not tested with the bit set.
+       count becoming the length). ``+test=ltf_lengths`` (case
+       ``ltf_alone_lengths``) plays long fields whose plateaus hold the
+       counter at 2047 for over 1,100 samples: with the bit set one pulse
+       per plateau at lengths 1, 2046 and 2047 and none at 0, each at the
+       model's sample, and a real frame at length 1 gives one for each of
+       its three plateaus.
    * - Q8, Q9, Q10
      - The protections that the bit gives up were listed for BLE packets
        only, and their figures were inferred.
@@ -432,7 +450,13 @@ its cases, some joined where one answer serves.
      - The specification lists all three. The model and the bench replay
        the 35 trials of ``ble_false_ltf`` with the bit set: 19 false
        ``wifi_ltf`` (9 three-packet and 10 four-packet), 0 with it clear.
-       The tone-pair sweep was not run again with the bit.
+       ``+test=ltf_sweep`` plays 151 of the veto sweep's 600 tone pairs
+       with the bit set (``ltf_alone_tones``): 0 ``wifi_ltf`` at
+       ``WIFI_VETO`` 102, 125 at 150, and 1 at 103 from the one pair of the
+       600 that passes there. It plays the 76 bursts and 16 tone pairs after
+       a frame (``ltf_alone_after``): 71 ``wifi_ltf`` outside the window at
+       66 and 16 at 150, as without the window. Each matches the model at
+       its sample (figures ``tone_ltf_alone`` and ``after_ltf_alone``).
    * - Q12
      - Each reset alone, and a write during ``rst_n``.
      - low
