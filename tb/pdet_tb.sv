@@ -3312,7 +3312,7 @@ module pdet_tb;
     int delay;
     int ltfs_before;
     int pulses;
-    int changed;
+    bit changed;
     bit seen [EDGE_KINDS][EDGE_OFFSETS];
     int boundary [EDGE_KINDS];
     logic [31:0] plateau;
@@ -3446,7 +3446,6 @@ module pdet_tb;
     int unsigned index;
     int unsigned last_det;
     bit any_det;
-    logic [63:0] e;
     begin_case(name);
     segments = 1;
     segment_start[0] = 0;
@@ -3481,14 +3480,14 @@ module pdet_tb;
     end
     any_det = 0;
     for (int n = 0; n < EXPECT_MAX && expect_mem[n][63:60] != 4'hF; n++) begin
-      e = expect_mem[n];
-      if (e[63:60] == 4'h2) begin
+      index = expect_mem[n][47:16];
+      if (expect_mem[n][63:60] == 4'h2) begin
         any_det = 1;
-        last_det = e[47:16];
-      end else if (e[63:60] == 4'h3) begin
-        segment_wanted[segment_of(e[47:16])]++;
-        if (!any_det || e[47:16] - last_det > LTF_WINDOW)
-          outside_wanted[segment_of(e[47:16])]++;
+        last_det = index;
+      end else if (expect_mem[n][63:60] == 4'h3) begin
+        segment_wanted[segment_of(index)]++;
+        if (!any_det || index - last_det > LTF_WINDOW)
+          outside_wanted[segment_of(index)]++;
       end
     end
 
