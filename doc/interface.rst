@@ -328,9 +328,11 @@ sample at the pins at that ``clk`` edge, and a disabled lane drops it and
 clears. Writing a lane's registers while the
 lane runs changes its correlation from the next decimated sample, and the
 window then mixes old and new settings, so a lane should be disabled while it
-is reprogrammed. Wi-Fi thresholds and lengths act at the pipeline stage that uses them, so up
-to nine samples already in the detector's pipeline may see a new value. Bit 1
-of ``WIFI_CTRL`` acts in the same way at the 512-lag compare, leaves the
+is reprogrammed. Wi-Fi thresholds and lengths act at the pipeline stage that uses them, so
+samples already in the pipeline may see a new value. A write of
+``WIFI_PLATEAU.LTF`` or of ``WIFI_CTRL`` bit 1 reached the compares of the 11
+samples accepted at the pins before the ``clk`` edge at which it took effect
+in the bench's runs, both at the same edge (``+test=ltf_edge``). Bit 1 of ``WIFI_CTRL`` acts at the 512-lag compare, leaves the
 detector running when written while it is enabled, and is kept while the
 detector is disabled.
 Disabling the detector clears it at once, and a ``wifi_cfo_valid`` still

@@ -398,8 +398,11 @@ raised one above a ``WIFI_VETO`` of 102 (Tone veto), and bursts and tone pairs
 that start just after a real frame raised a second one 2,900 to 4,060 samples
 after its detection. The model with the bit set gives the events of the model
 without the window for every sweep frame and for all 3 x 2,048 trials of
-simultaneous packets, so those figures hold for the bit. The tone pairs and
-the bursts after a frame were not run again with the bit.
+simultaneous packets, so those figures hold for the bit. With the bit set,
+the tone pairs of the sweep raise no ``wifi_ltf`` at a ``WIFI_VETO`` of 102
+(one pair of 600 at 103, 125 at 150), and 71 of 76 bursts after a frame
+raise a further one outside the window, in the model and on the RTL
+(``+test=ltf_sweep``).
 
 Simultaneous BLE packets
 ~~~~~~~~~~~~~~~~~~~~~~~~

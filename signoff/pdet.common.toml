@@ -23,6 +23,17 @@ max = 52
 figure = "bench_false_ltf_window"
 max = 0
 
+# WIFI_CTRL bit 1 set: no tone pair of the sweep raises wifi_ltf at a WIFI_VETO of 102, and
+# 71 of the 76 bursts after a frame raise a further one outside the window, as in the model
+[[goal]]
+figure = "bench_tone_ltf_alone"
+max = 0
+
+[[goal]]
+figure = "bench_after_ltf_alone"
+min = 71
+max = 71
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/func.sdc"]
