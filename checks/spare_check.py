@@ -245,6 +245,59 @@ def nearest(point, clusters, reach):
     return min(distances), sum(1 for distance in distances if reach is not None and distance <= reach)
 
 
+# Distances in the core around the macros: a patch net can't cross a macro, so distances run
+# on a grid of GRID_STEP with the macros' boxes closed, from every source at once.
+GRID_STEP = 5.0
+
+
+class RouteGrid:
+    def __init__(self, core, macros):
+        self.x0, self.y0 = core[0], core[1]
+        self.columns = int(math.ceil((core[2] - core[0]) / GRID_STEP)) + 1
+        self.rows = int(math.ceil((core[3] - core[1]) / GRID_STEP)) + 1
+        self.open = numpy.ones((self.rows, self.columns), dtype=bool)
+        xs = self.x0 + numpy.arange(self.columns) * GRID_STEP
+        ys = self.y0 + numpy.arange(self.rows) * GRID_STEP
+        for box in macros:
+            inside_x = (xs > box[0]) & (xs < box[2])
+            inside_y = (ys > box[1]) & (ys < box[3])
+            self.open[numpy.ix_(inside_y, inside_x)] = False
+
+    def node(self, point):
+        column = min(self.columns - 1, max(0, int(round((point[0] - self.x0) / GRID_STEP))))
+        row = min(self.rows - 1, max(0, int(round((point[1] - self.y0) / GRID_STEP))))
+        return row, column
+
+    def distances(self, sources):
+        # breadth-first from all sources; unreachable nodes stay infinite
+        steps = numpy.full((self.rows, self.columns), -1, dtype=numpy.int32)
+        frontier = []
+        for source in sources:
+            row, column = self.node(source)
+            if steps[row, column] < 0:
+                steps[row, column] = 0
+                frontier.append((row, column))
+        open_nodes = self.open
+        depth = 0
+        while frontier:
+            depth += 1
+            following = []
+            for row, column in frontier:
+                for r, c in ((row + 1, column), (row - 1, column), (row, column + 1), (row, column - 1)):
+                    if 0 <= r < self.rows and 0 <= c < self.columns and steps[r, c] < 0 and open_nodes[r, c]:
+                        steps[r, c] = depth
+                        following.append((r, c))
+            frontier = following
+        result = steps.astype(float) * GRID_STEP
+        result[steps < 0] = numpy.inf
+        return result
+
+    def at(self, field, points):
+        nodes = [self.node(point) for point in points]
+        # a point and a source each move by up to half a step on snapping to the grid
+        return numpy.array([field[row, column] for row, column in nodes]) + GRID_STEP
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the spare cells of a layout to the floorplan manual.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed design")
@@ -408,15 +461,13 @@ def main():
                 unused[item["master"]].append(centres_of[name])
         judged = [(point, name) for point, name in zip(points, names) if name not in exempt]
         skipped = Counter(name for name in names if name in exempt)
-        where = numpy.array([point for point, _ in judged])
+        grid = RouteGrid(core, boxes)
+        where = [point for point, _ in judged]
         for kind in sorted(kind for kind in table if "tie" not in kind):
-            cells = numpy.array(unused[kind]).reshape(-1, 2)
-            if not len(cells):
+            if not unused[kind]:
                 kind_worst[kind] = (float("inf"), judged[0][0], judged[0][1])
             else:
-                distance = numpy.full(len(where), numpy.inf)
-                for x, y in cells:
-                    numpy.minimum(distance, numpy.abs(where[:, 0] - x) + numpy.abs(where[:, 1] - y), out=distance)
+                distance = grid.at(grid.distances(unused[kind]), where)
                 index = int(numpy.argmax(distance))
                 kind_worst[kind] = (float(distance[index]), judged[index][0], judged[index][1])
             worst_kind = kind_worst[kind]
@@ -424,6 +475,26 @@ def main():
                 failures.append(f"row {worst_kind[2]}: the point ({worst_kind[1][0]:.2f}, {worst_kind[1][1]:.2f}) "
                                 f"is {worst_kind[0]:.2f} um from the nearest unused {kind}, beyond the reach of "
                                 f"{reach:g} um")
+
+    # Each channel cluster stands within reach of another cluster, so that a fix that needs
+    # more cells than one holds reaches the next through its buffers.
+    chain_worst = None
+    if table is not None and spares and kind_worst:
+        centres = {}
+        for cluster, members in clusters.items():
+            placed = [centres_of[name] for name, _ in members if name in centres_of]
+            if placed:
+                centres[cluster] = (sum(x for x, _ in placed) / len(placed), sum(y for _, y in placed) / len(placed))
+        for cluster in sorted(name for name in centres if kind_of[name] == "channel"):
+            field = grid.distances([centres[cluster]])
+            others = [name for name in centres if name != cluster]
+            gaps = grid.at(field, [centres[name] for name in others])
+            index = int(numpy.argmin(gaps))
+            if chain_worst is None or gaps[index] > chain_worst[0]:
+                chain_worst = (float(gaps[index]), cluster, others[index])
+        if chain_worst is not None and reach is not None and chain_worst[0] > reach:
+            failures.append(f"channel cluster {chain_worst[1]} is {chain_worst[0]:.2f} um by route from the nearest "
+                            f"other cluster ({chain_worst[2]}), beyond the reach of {reach:g} um")
 
     # summary
     print(f"{len(clusters)} clusters found: {sum(1 for k in kind_of.values() if k == 'grid')} grid and "
@@ -450,8 +521,11 @@ def main():
         print(f"memory block ({block[0]:.2f}, {block[1]:.2f}) to ({block[2]:.2f}, {block[3]:.2f})")
     if kind_worst:
         far = max(kind_worst.items(), key=lambda entry: entry[1][0])
-        print(f"every row, {len(points) - sum(skipped.values())} points: worst distance to an unused spare of one "
-              f"kind {far[1][0]:.2f} um ({far[0]}, row {far[1][2]} at ({far[1][1][0]:.2f}, {far[1][1][1]:.2f}))")
+        print(f"every row, {len(points) - sum(skipped.values())} points: worst distance by route to an unused spare "
+              f"of one kind {far[1][0]:.2f} um ({far[0]}, row {far[1][2]} at ({far[1][1][0]:.2f}, {far[1][1][1]:.2f}))")
+    if chain_worst is not None:
+        print(f"farthest channel cluster from another cluster, by route between centres: {chain_worst[1]}, "
+              f"{chain_worst[0]:.2f} um to {chain_worst[2]}")
     for name, reason in sorted(exempt.items()):
         print(f"row {name} not judged, {skipped[name]} points: {reason}")
     if args.used:

@@ -393,27 +393,30 @@ still 2 or 3 tracks short on 17 gcell edges at global routing, on the lag
 line's capture flop outputs and two clock nets that rise along it to the
 Wi-Fi logic north of the lines, so the lines stand 20 um back.
 
-Beside the Wi-Fi lines the passage held rows 9.6 and 10.1 um wide, which took
-no cell, but every row's rails drew a via stack up to the TopMetal1 strap at
-x = 2,712 to 2,718 um, which runs through the passage. A placement blockage
-now covers the passage from the 128 lag line's keep-out to the core's edge and
-from the core's south edge to that line's top, so its rows are cut and the
-strap has no via stack there. With that, the passage beside the 128 lag line
-was still one track short on seven gcell edges, on the same capture flop
-outputs of the 128 path, so that line stands 8 um further back than the
-others. The window lines can't move west, since the frozen scan pins on the
-south edge (``scan_out[10]`` at x = 1,910.88 um) must stay west of them.
+Beside the Wi-Fi lines the passage held rows about 10 um wide, on which no
+cell stood in the layout of release 1.3. A placement blockage now covers the
+passage from the 128 lag line's keep-out to the core's edge and from the
+core's south edge to that line's top, so those rows are cut and the passage's
+upright tracks serve only the wires that rise beside the lines. With the
+lines 20 um back, the passage beside the 128 lag line was still one track
+short on seven gcell edges at global routing, on the capture flop outputs of
+the 128 path, so that line stands 8 um further back than the others. The
+window lines can't move west, since the frozen scan pins on the south edge
+must stay west of them (``scan_out[10]`` stands at x = 1,910.88 um, 1.92 um
+west of the window lines, inside the 10 um that the pin window leaves
+them).
 
 West of the ring, every wire between the BLE replay port at the north edge and
 the ring's central buffer south of the ring, and every wire that enters the
 lower channel at its west mouth, rises beside the lower western banks. Global
 routing was one or two tracks short there, in gcells that the bank's edge
 cuts to 11 of 19 upright tracks and among rows 60 to 77% full, against 56%
-over the core. A partial placement blockage holds the cells to 45% in a
-strip 60 um wide outside the keep-out, from 60 um below the ring to the
-lower channel's mouth, and another in a square of 60 um at the 128 lag
-line's north-west corner, where the Wi-Fi datapath's wires rise north. With
-them global routing ends with no overflow, after the repairs as well.
+over the core. A placement blockage keeps cells out of a strip 60 um wide
+outside the bank's keep-out, from 60 um below the ring to the lower channel's
+mouth, and out of a square of 60 um at the 128 lag line's north-west corner,
+where the Wi-Fi datapath's wires rise north. Their rows are cut, as under the
+column gap. With them global routing ends with no overflow, after the repairs
+as well.
 
 Pins
 ~~~~
@@ -601,9 +604,10 @@ Spare cells
 ~~~~~~~~~~~
 
 Spare cells let a late logic fix change metal masks only. They stand in
-clusters, each with the same cells, on a grid over the standard-cell area.
-Each is a cell of the library's approved list that the function does not
-use, tied off and left in place for such a fix.
+grid clusters, each with the same cells, on a grid over the standard-cell
+area, and in smaller channel clusters inside the memory blocks. Each is a
+cell of the library's approved list that the function does not use, tied off
+and left in place for such a fix.
 
 The mix follows the logic most likely to change: the register port's decode,
 the arbiter, the Wi-Fi detector's qualification and event logic, and the
@@ -611,10 +615,12 @@ lanes' control and hit logic. Synthesized alone, these modules hold 36,110
 cells, of which 13% are flops, 12% ``a22oi``, 9% each ``nand2``, ``o21ai`` and
 ``inv_2``, 8% ``nor2``, 6% ``xnor2`` and 5% ``a21oi``. The change of release
 1.2 added 12 flops and about 170 gates to the Wi-Fi detector, about one flop
-to 14 gates. A cluster holds four flops and 35 logic gates, three of them
-``mux2`` so that a spare flop on the free-running clock can hold its value
-where the new register follows a clock gate. One ``buf_2`` and one ``buf_4``
-drive a long patch net, and the tie cells hold the inputs.
+to 14 gates. A grid cluster holds three flops and 37 logic gates, three of
+them ``mux2`` so that a spare flop on the free-running clock can hold its
+value where the new register follows a clock gate. One ``buf_2`` and one
+``buf_4`` drive a long patch net, and the tie cells hold the inputs. Release
+1.3 had four flops in each grid cluster. The fourth was dropped to keep the
+spare area within 2% of the cell area with the channel clusters added.
 
 .. list-table::
    :header-rows: 1
@@ -624,9 +630,9 @@ drive a long patch net, and the tie cells hold the inputs.
      - in each channel cluster
      - area in a grid cluster (um2)
    * - ``sg13g2_sdfrbpq_1``
-     - 4
+     - 3
      - 1
-     - 254.0
+     - 190.5
    * - ``sg13g2_nand2_1``
      - 4
      - 1
@@ -722,6 +728,14 @@ away. The core, 2,707.2 x 1,795.5 um, is cut into 10 x 7 cells of
 270.7 x 256.5 um, the fewest that do so, whose corners lie 263.6 um from the
 centre.
 
+Distances to spares are measured along a path that a patch net can take:
+around the macros, since no wire crosses a bank upright and a channel's wires
+leave it only along it. The reach rests on the flow's wire estimate, which
+reads long nets lighter than the sign-off extraction (ECO on the routed
+layout), so a fix is timed at sign-off before it is taken. Paths with little
+slack, such as the SRAM reads and writes in the channels and the replay
+ports' ready paths, may not afford two patch nets of full reach.
+
 .. list-table::
    :header-rows: 1
 
@@ -734,9 +748,9 @@ centre.
    * - grid clusters
      - 56
    * - channel clusters
-     - 10
+     - 15
    * - cells in each grid cluster
-     - 56, 749.4 um2
+     - 55, 685.9 um2
    * - cells in each channel cluster
      - 26, 303.0 um2
    * - spare area
@@ -765,17 +779,14 @@ the shorter lines. The grid clusters leave their deepest points about 800 um
 from a cluster, so the blocks take channel clusters of their own. A channel
 cluster holds one cell of each kind of the table, 26 cells in a 24 um square,
 so that every row lies within the reach of a spare of each kind while the
-channels, which carry the SRAM buses, lose as few sites and tracks as
-possible. A fix inside a block takes the channel cluster's cells first and
-the grid clusters' beyond it through spare buffers, as any fix larger than a
-cluster does.
+channels, which carry the SRAM buses, lose as few sites as possible.
 
 The channels are the tightest routing of the die. Their wires run along them
 on Metal3 and Metal5 and turn up or down to the macros' pins on Metal2 and
 Metal4. The table gives the routed wire across each channel in the layout of
-release 1.3 (run R19), in tracks of Metal3 and Metal5 together, of about 370
-(89 um at 2.08 tracks per um on each layer), for 40 um steps of each part of
-the channel.
+release 1.3 (run R19), in tracks of Metal3 and Metal5 together, for 40 um
+steps of each part of the channel. Global routing offers about 276 such
+tracks across a channel (3.1 per um), and detailed routing about 370.
 
 .. list-table::
    :header-rows: 1
@@ -812,26 +823,31 @@ the channel.
      - 57 to 69
 
 Upright wires are few: Metal2 and Metal4 together carry the equivalent of 6 to
-34 wires across the channel in each 40 um of its length, of about 160 tracks,
-and up to 55 beside the ring's column gap. A spare cluster wires its ties within its own
-square on Metal1 and Metal2 and takes no wire along the channel, so it costs
-the channel sites and a little Metal2, not the tracks that the buses need.
-The channel clusters therefore hold one cell of each kind only and stand on
-each channel's middle line, as far from both macros' pins as the channel
-allows, where the capture flops' pin escapes and the buses' turns to the
-pins are fewest.
+34 wires across the channel in each 40 um of its length, of about 112 tracks
+at global routing, and up to 55 beside the ring's column gap. A channel
+cluster's seven tie nets stay within its square, on Metal2 and short pieces
+of Metal3, and no net of it runs along the channel, so it costs the channel
+sites and a little local wire, not the tracks that the buses need. The
+channel clusters therefore hold one cell of each kind only and stand on each
+channel's middle line, as far from both macros' pins as the channel allows,
+where the capture flops' pin escapes and the buses' turns to the pins are
+fewest. The first mux level also stands on that line, midway between its two
+capture flops, and gives way to a cluster by a few sites.
 
 The script samples the rows in the blocks and, from the west, takes the
-westmost points still beyond the reach of every cluster. Of the places on a
-channel's middle line whose 24 um square is free and that bring all of those
-points within reach, it takes the eastmost, as in covering a line with
-intervals from one end, and repeats until no point is left. A point counts
-as within reach when its distance to the cluster's centre plus the square's
-width is at most 330 um. In each ring channel this gives one cluster in the
-middle of the west column and two in the east column, one at its middle and
-one at the east end. Each Wi-Fi channel takes one cluster in its west third,
-which also serves the rows beside the shorter line, and one at the east end.
-No cluster stands at a mouth or beside the column gap.
+westmost points still beyond the reach of every cluster. A place counts as
+within reach of a point when one of the two L-shaped paths between them
+passes no macro and its length, with the square's width, is at most 330 um.
+Of the places on a channel's middle line whose 24 um square is free, that
+bring all of those points within reach, and that stand within reach of a
+cluster already placed, it takes the eastmost, as in covering a line with
+intervals from one end, and repeats until no point is left. The last rule
+keeps every channel cluster within reach of another, so that a fix that
+needs more cells of a kind than one cluster holds reaches the next cluster
+through a spare buffer. In each ring channel this gives a cluster every
+300 um or so from the mouth, four or five in all, one of them at the west
+column's east end beside the column gap. Each Wi-Fi channel takes two or
+three, the westmost of which also serves the rows beside the shorter line.
 
 Every gate input and each flop's D is tied low, eight pins to a tie cell (the
 library's fan-out limit), and each flop's ``RESET_B`` is tied high. Outputs
@@ -860,9 +876,12 @@ exactly its column of the table, the number of each is the table's, grid
 clusters stand outside the memory blocks and channel clusters inside, every
 point of the rows outside the blocks lies within the reach of a full grid
 cluster (measured from the point to the cluster's centre and on to its
-farthest cell), and every point of every row, inside the blocks as well,
-lies within the reach of an unused spare of each kind (measured to the
-cell's centre). Points are sampled every 5 um along each row. A row that
+farthest cell), every point of every row, inside the blocks as well, lies
+within the reach of an unused spare of each kind, and every channel cluster
+lies within the reach of another cluster. Points are sampled every 5 um along
+each row. The distances to spares and between clusters run around the
+macros, on a grid of 5 um on which the macros are closed, to the cell's or
+the cluster's centre, with 5 um added for the grid. A row that
 cannot take a spare within reach without overflow would be listed here, in a
 table headed row and reason, and the check would print it, unjudged, by name.
 No row is so listed.

@@ -9,7 +9,6 @@ set ::macro_wifi_clearance 20.0
 set ::macro_lag128_back 8.0
 set ::macro_gap_apron 30.0
 set ::macro_corner_size 60.0
-set ::macro_corner_density 45
 
 proc macro_find {pattern} {
     set found {}
@@ -147,25 +146,25 @@ macro_pair $lag512 $win512 $wifi_edge $lower_top
 macro_pair $lag128 $win128 $wifi_edge [expr {$lower_top + $::macro_pair_gap + $pair_height}] $::macro_lag128_back
 
 # east passage beside the lines, kept free of cells
-# Its rows held no cell, but their rails drew via stacks up to the TopMetal1 strap over the
-# passage, which took upright tracks that the passage needs.
+# No cell stood there in release 1.3, and its upright tracks serve the wires that rise
+# beside the lines.
 set passage_top [expr {[[$lag128 getBBox] yMax] / double($dbu)}]
 set passage_left [expr {[[$lag128 getBBox] xMax] / double($dbu) + $::macro_halo}]
 create_blockage -region [list $passage_left $core_bottom [expr {[$core xMax] / double($dbu)}] $passage_top]
 
-# thinner logic at the corners where wires turn past the macros
+# no cells where wires turn past the macros' corners
 # Global routing was one or two upright tracks short beside the ring's south-west bank,
 # where wires rise to the lower channel's west mouth, and at the 128 lag line's north-west
-# corner, where the Wi-Fi datapath's wires rise north. The rows there were 60 to 77% full
-# against 56% on average.
+# corner, where the Wi-Fi datapath's wires rise north. The rows there were 60 to 77% full,
+# against 56% over the core, and are cut like the column gap's.
 set ring_left [expr {[[[lindex $banks 5] getBBox] xMin] / double($dbu)}]
 set mouth_bottom [expr {[[[lindex $banks 5] getBBox] yMax] / double($dbu)}]
 set corner [expr {$::macro_halo + $::macro_corner_size}]
 create_blockage -region [list [expr {$ring_left - $corner}] [expr {$ring_bottom - $corner}] \
-    [expr {$ring_left - $::macro_halo}] $mouth_bottom] -max_density $::macro_corner_density
+    [expr {$ring_left - $::macro_halo}] $mouth_bottom]
 set lag128_left [expr {[[$lag128 getBBox] xMin] / double($dbu)}]
 create_blockage -region [list [expr {$lag128_left - $corner}] [expr {$passage_top - $::macro_corner_size}] \
-    [expr {$lag128_left - $::macro_halo}] [expr {$passage_top + $corner}]] -max_density $::macro_corner_density
+    [expr {$lag128_left - $::macro_halo}] [expr {$passage_top + $corner}]]
 
 set placed 0
 foreach inst [$block getInsts] {

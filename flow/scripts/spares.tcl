@@ -9,7 +9,7 @@ set ::spare_tie_fanout 8
 
 # cells of one cluster, from the mix of the logic most likely to change
 set spare_kinds {
-    sg13g2_sdfrbpq_1 4
+    sg13g2_sdfrbpq_1 3
     sg13g2_nand2_1 4
     sg13g2_nor2_1 4
     sg13g2_inv_2 4
@@ -265,6 +265,33 @@ dict for {index intervals} $::spare_rows {
     }
 }
 
+# A patch net can't cross a macro upright, and a channel's wires leave it only along it,
+# so a point is within reach of a cluster only where one of the two L-shaped paths between
+# them passes no macro and its length, with the cluster's width, is within the reach.
+proc spare_segment_clear {x0 y0 x1 y1} {
+    set low_x [expr {min($x0, $x1)}]
+    set high_x [expr {max($x0, $x1)}]
+    set low_y [expr {min($y0, $y1)}]
+    set high_y [expr {max($y0, $y1)}]
+    foreach macro $::spare_macros {
+        lassign $macro mx0 my0 mx1 my1
+        if {$high_x > $mx0 && $low_x < $mx1 && $high_y > $my0 && $low_y < $my1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc spare_reaches {px py cx cy width} {
+    if {abs($px - $cx) + abs($py - $cy) + $width > $::spare_reach} {
+        return 0
+    }
+    if {[spare_segment_clear $px $py $cx $py] && [spare_segment_clear $cx $py $cx $cy]} {
+        return 1
+    }
+    return [expr {[spare_segment_clear $px $py $px $cy] && [spare_segment_clear $px $cy $cx $cy]}]
+}
+
 proc spare_uncovered {points clusters} {
     set left {}
     foreach point $points {
@@ -272,7 +299,7 @@ proc spare_uncovered {points clusters} {
         set covered 0
         foreach cluster $clusters {
             lassign $cluster name cx cy width
-            if {abs($px - $cx) + abs($py - $cy) + $width <= $::spare_reach} {
+            if {[spare_reaches $px $py $cx $cy $width]} {
                 set covered 1
                 break
             }
@@ -319,6 +346,8 @@ while {[llength $uncovered] && $channel < 40} {
             lappend front $point
         }
     }
+    # A channel cluster also stands within reach of a cluster already placed, so that a fix
+    # that needs more cells than one cluster holds can reach the next through its buffers.
     set best {}
     set best_count 0
     foreach candidate $candidates {
@@ -327,12 +356,21 @@ while {[llength $uncovered] && $channel < 40} {
         set reaches 1
         foreach point $front {
             lassign $point px py
-            if {abs($px - $cx) + abs($py - $cy) + $spare_channel_width > $::spare_reach} {
+            if {![spare_reaches $px $py $cx $cy $spare_channel_width]} {
                 set reaches 0
                 break
             }
         }
         if {!$reaches} continue
+        set chained 0
+        foreach cluster $clusters {
+            lassign $cluster name other_x other_y other_width
+            if {[spare_reaches $cx $cy $other_x $other_y [expr {($spare_channel_width + $other_width) / 2.0}]]} {
+                set chained 1
+                break
+            }
+        }
+        if {!$chained} continue
         if {![spare_free $cx $cy [expr {$spare_channel_width + 20.0}] $::spare_channel_keepouts]} continue
         set best $candidate
         set best_count [llength $front]
