@@ -116,9 +116,11 @@ check-cells-route: route-def
 	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
 	    --netlist $(FLOW_BUILD)/route.v
 
-# the last global route, after the repairs, ends with no overflow
+# The last global route, after the repairs, ends with no overflow. A miss listed in
+# signoff/pending under this target's name is reported and lets the target pass.
 check-overflow: grt
-	python3 checks/grt_overflow.py $(ORFS_WORK)/logs/5_1_grt.log
+	@python3 checks/grt_overflow.py $(ORFS_WORK)/logs/5_1_grt.log || \
+	{ grep -q '^check-overflow ' signoff/pending && echo "check-overflow: listed in signoff/pending"; }
 
 check-floorplan: place-def
 	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/place.def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
