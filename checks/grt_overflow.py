@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Fails unless the layout's last global route ended with no overflow."""
 import argparse
 import re
 import sys

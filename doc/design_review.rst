@@ -149,12 +149,12 @@ has its own testbench run or flow run. Bench runs are named by their
        symbol, whose local correlation at lag 32 reaches 0.36 (0.10 over the
        whole symbol), mostly in V_r. At 0 Hz the field does not turn against
        the I and Q axes, so the sign limiter's error follows the carrier
-       phase with a period of 90 degrees: a noise-free field gave |V_32| of
+       phase with a period of 90 degrees: a noise-free field gave \|V_32\| of
        97 to 124 at 0 Hz, highest at 45 degrees, against 100 to 117 at 5 MHz.
      - medium
      - The sign correlations sum over 512 samples, one period of the long
        training field, with the 512-lag line supplying the leaving sample.
-       ``WIFI_VETO`` is compared with |V| / 4. Preambles on channels 1 to 13
+       ``WIFI_VETO`` is compared with \|V\| / 4. Preambles on channels 1 to 13
        with offsets of 0, +40, -60 and +100 kHz pass from 43, and tone pairs
        on the BLE grid are rejected up to 102. The cases program 66.
      - ``test=wifi`` (case ``two_tones``); ``test=center`` (case
@@ -186,7 +186,7 @@ size (``multi --trials 2048``). The weakness below was open until release
      - Three or four simultaneous BLE packets look wideband, and where their
        bits repeat every three bits, close to the lag of 512, the 512-lag
        metric passes for up to 509 samples. In the three failing trials
-       that were examined, |V| / 4 stayed at 60 to 64, under the threshold
+       that were examined, \|V\| / 4 stayed at 60 to 64, under the threshold
        of 66. A false ``wifi_ltf`` followed in 0 of 2,048 two-packet, 9 of
        2,048 three-packet and 10 of 2,048 four-packet trials. With the
        128-sample veto at 124 it followed in 9, 9 and 5 of 256, and two
@@ -546,6 +546,123 @@ its cases, some joined where one answer serves.
      - high
      - ``eco/`` holds the RTL and test patches, ``signoff/pdet_eco.toml``
        the configuration.
+
+Review of the spares in the memory blocks and the overflow fix
+--------------------------------------------------------------
+
+The plan for spare cells inside the memory blocks and for a global route
+without overflow was reviewed from the requirements, the floorplan manual and
+the congestion picture, report and run record of run R19 alone. The reviewed
+draft had ten channel clusters measured by Manhattan distance, grid clusters
+of four flops, partial placement blockages of 45% at two corners and a second
+full global route after the repairs. Rows M1 to M15 hold its cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - #
+     - case
+     - severity
+     - status
+   * - M1
+     - Reach was measured in Manhattan distance through the macros. A point
+       of the 128 channel's top row counted a grid cluster north of the lag
+       line 227 um away, which a patch net reaches only round the line
+       (683 um); a point of the upper ring channel counted the lower
+       channel's cluster.
+     - high
+     - Fixed. The placement takes a cluster only where an L-shaped path to
+       the point passes no macro, and ``make check-spares`` measures every
+       kind's distance by route around the macros on a 5 um grid. With the
+       128 channel's west flop marked used, every row still has an unused
+       flop within 320 um by route (R24's layout).
+   * - M2
+     - A channel cluster holds one cell of each kind, and the next cluster
+       stood 491 to 540 um away, so a fix needing two flops or two muxes in a
+       channel had no hop for a spare buffer.
+     - high
+     - Fixed. Each channel cluster stands within reach of another cluster,
+       and the spare check judges that distance by route. The channels take
+       15 clusters in place of 10.
+   * - M3
+     - Spare area: ten channel clusters took the total to 44,993 um2, 1.98%
+       of the cell area, and any more would pass 2%.
+     - high
+     - Fixed. A grid cluster holds three flops in place of four, about one
+       flop to 14 gates as in release 1.2's change. With 15 channel clusters
+       the spare area is 42,952 um2.
+   * - M4
+     - The sweep's stated result contradicted its own rule: a cluster must
+       stand near the column gap, and the Wi-Fi channels' second cluster does
+       not stand at the east end.
+     - medium
+     - The manual now describes the result of the sweep as run, a cluster
+       every 300 um or so, one at the west column's east end.
+   * - M5
+     - The 330 um reach rests on the flow's light wire estimate and cannot
+       serve the SRAM read and write paths in the channels.
+     - medium
+     - Stated in the manual: a fix is timed at sign-off before it is taken,
+       and paths with little slack may not afford two patch nets of full
+       reach. Not tested, since no fix is made.
+   * - M6
+     - The manual put a TopMetal1 strap over the east passage; the last strap
+       stands at x = 2,692 to 2,698 um, so the passage rows drew no via stack.
+     - medium
+     - Corrected. The passage blockage stays to keep cells out of the
+       passage, where none stood in release 1.3.
+   * - M7
+     - R19's report has no edge in the east passage or at the 128 lag line's
+       corner, and the manual's figures named no run.
+     - medium
+     - The run record gives the trial layouts G7 to G18 with their overflow,
+       the passage's among them.
+   * - M8
+     - ``rows.tcl`` cuts the rows under every placement blockage that is not
+       a macro's, so the 45% blockages emptied their areas.
+     - medium
+     - Confirmed (446 rows cut against 364). The corner blockages are plain
+       ones and the manual says that their rows are cut.
+   * - M9
+     - The second full global route was not gated, and its guides would not
+       match the repairs' timing.
+     - medium
+     - The second route is gone. ``make check-overflow`` fails unless the
+       last route after the repairs ends with no overflow, in CI and in
+       ``make signoff``.
+   * - M10
+     - The block's share of the 3% drop is not stated, and the two-column
+       stacks had not been run.
+     - low
+     - The specification's limit is the block's, measured from its pins. The
+       drop of the release's layout is in the run record.
+   * - M11
+     - Tie nets can't be wired on Metal1, so a channel cluster uses Metal3,
+       the channel's bus layer.
+     - low
+     - Corrected: the tie nets take Metal2 and short pieces of Metal3 within
+       the square.
+   * - M12
+     - The channel table's denominators were not global-route capacity.
+     - low
+     - Corrected: about 276 tracks along a channel and 112 upright in 40 um.
+   * - M13
+     - The clusters stand on the first mux level's line.
+     - low
+     - Stated: the mux gates give way by a few sites. Timing of the layout is
+       signed off.
+   * - M14
+     - ``scan_out[10]`` stands 1.92 um west of the window lines, inside the
+       10 um that its pin window leaves them.
+     - low
+     - Stated in the manual. The pin has stood there since release 1.0.1 and
+       can't move; the floorplan check holds the scan pins west of the lines.
+   * - M15
+     - R19 left 11 tracks on 10 edges, not 11, and the manual's gate count was
+       35 where the table holds 37.
+     - low
+     - Corrected in the run record and the manual.
 
 Surviving mutants
 -----------------

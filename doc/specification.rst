@@ -278,17 +278,17 @@ sigma_Q alike), for the lags D in {32, 64} the terms are
 - t_i[k] = sigma_Q[k] sigma_I[k-D] - sigma_I[k] sigma_Q[k-D]
 
 and V_D[n] is the sum of t over the newest 512 samples. Its size is taken as
-|V| = max(|V_r|, |V_i|) + (min(|V_r|, |V_i|) >>> 1), at most 1536. The veto
-is set when |V_32| or |V_64| reaches 4 ``WIFI_VETO``, so the register keeps
+``|V| = max(|V_r|, |V_i|) + (min(|V_r|, |V_i|) >>> 1)``, at most 1536. The veto
+is set when \|V_32\| or \|V_64\| reaches 4 ``WIFI_VETO``, so the register keeps
 the scale of a sum over 128 samples. Since 4 ``WIFI_VETO`` is a multiple of
-4, that is the same as floor(|V| / 4) reaching ``WIFI_VETO``, and the block
+4, that is the same as floor(\|V\| / 4) reaching ``WIFI_VETO``, and the block
 keeps each size as that 9-bit quotient (at most 384). The sample that leaves
 the window is the output of the 512-lag line.
 
 A single tone correlates at both lags. The short training field's tones lie
 at multiples of 1.25 MHz and cancel at both. Two BLE tones 4 or 6 MHz apart
 keep a correlation of 0.81 at lag 32, and after the sign limiter their
-|V_32| settles between 442 and 664 on the BLE channel grid.
+\|V_32\| settles between 442 and 664 on the BLE channel grid.
 
 The window spans exactly one period of the long training field, so inside the
 field V is nearly constant and close to the sign correlation of the
@@ -411,7 +411,7 @@ Three or four BLE packets on the air together can pass the 512-lag metric
 without a short training field. In the trials that were examined, the packets
 sent bits that repeat every three bits (480 samples, close to the lag of 512),
 so the 512-lag metric passed for several hundred samples while the 128-lag
-metric did not, and the sum of the packets kept |V| / 4 at 60 to 64, under the
+metric did not, and the sum of the packets kept \|V\| / 4 at 60 to 64, under the
 veto threshold of the cases. Without the window, the model raised a false
 ``wifi_ltf`` in 0 of 2,048 two-packet, 9 of 2,048 three-packet and 10 of 2,048
 four-packet trials, on random channels with random access addresses, starts
