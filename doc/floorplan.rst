@@ -754,7 +754,7 @@ ports' ready paths, may not afford two patch nets of full reach.
    * - cells in each channel cluster
      - 26, 303.0 um2
    * - spare area
-     - 41,963 um2, 1.8% of the cell area of run R19
+     - 42,952 um2, 1.88% of the cell area of run R24
 
 ``spares.tcl`` runs after the first global placement, ahead of the first scan
 stitching. The ring and the Wi-Fi lines each form a memory block, the box of
@@ -844,10 +844,26 @@ cluster already placed, it takes the eastmost, as in covering a line with
 intervals from one end, and repeats until no point is left. The last rule
 keeps every channel cluster within reach of another, so that a fix that
 needs more cells of a kind than one cluster holds reaches the next cluster
-through a spare buffer. In each ring channel this gives a cluster every
-300 um or so from the mouth, four or five in all, one of them at the west
-column's east end beside the column gap. Each Wi-Fi channel takes two or
-three, the westmost of which also serves the rows beside the shorter line.
+through a spare buffer. In the layout of run R24 this gave a cluster every
+300 um or so from each mouth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - channel clusters, x of the centre (um)
+   * - ring, lower (y = 1,293)
+     - 1,470, 1,770, 1,960, 2,260, 2,560
+   * - ring, upper (y = 1,641)
+     - 1,560, 1,860, 2,160, 2,460
+   * - Wi-Fi, 512 pair (y = 174)
+     - 2,190, 2,490, and 1,960 in the rows beside the 512 lag line (y = 244)
+   * - Wi-Fi, 128 pair (y = 522)
+     - 2,080, 2,380, 2,670
+
+The lower ring channel's cluster at 1,960 stands at the west column's east
+end, beside the column gap, where the chain from the mouth needs it. The
+east end of each ring channel lies within reach of the last cluster.
 
 Every gate input and each flop's D is tied low, eight pins to a tie cell (the
 library's fan-out limit), and each flop's ``RESET_B`` is tied high. Outputs
@@ -998,8 +1014,8 @@ ring, the moved flops had scan links that crossed the column gap and the east
 passage for no other reason. The second stitching keeps the buffers of the
 scan ports, and buffers and inverters left without a load are removed.
 
-``build/flow/results/scan_chains.txt`` of the current build lists 15 chains of
-1,237 or 1,238 ``clk`` flops and one chain of 621 ``aclk`` flops, the spare
+``build/flow/results/scan_chains.txt`` of run R24's build lists 15 chains of
+1,234 or 1,235 ``clk`` flops and one chain of 618 ``aclk`` flops, the spare
 flops included.
 
 ``scan_en`` reaches the scan enables through a buffer tree in which no net

@@ -196,11 +196,11 @@ Release 1.5 changes every mask. Its outline, pins and supply straps are
 those of releases 1.3 and 1.4, and ``WIFI_CTRL`` bit 1 of release 1.4 is part
 of its RTL, so its netlist, GDS, abstract, SPEF and timing views are all new.
 
-The block holds 66 clusters of spare cells for later metal-only fixes
+The block holds 71 clusters of spare cells for later metal-only fixes
 (*pdet floorplan and clocking*, Spare cells): 56 grid clusters outside the
-memories and 10 small channel clusters in the SRAM channels, 3,396 cells and
-44,993 um2. Their inputs are tied, their outputs open, and they are in every
-view. The 234 spare flops are on the clock trees, so their clock pins count in
+memories and 15 small channel clusters in the SRAM channels, 3,470 cells and
+42,952 um2. Their inputs are tied, their outputs open, and they are in every
+view. The 183 spare flops are on the clock trees, so their clock pins count in
 the clock power, and they are in the scan chains, so the chains' lengths and
 the STIL description count them. Their data pins are tied low and their
 resets tied off, so they shift and capture 0. A metal-only fix changes the
@@ -527,10 +527,10 @@ this in its capture procedure.
      - pulsed together
      - pulsed together
 
-No chain mixes the two clocks. In the final layout of release 1.3 (run
-R19) chains 0 to 14 hold 1,237 or 1,238 ``clk`` flops each and chain 15 holds
-621 ``aclk`` flops, the spare flops included, so a load takes 1,238 shifts,
-about 50 us at 25 MHz. The chains are stitched by location after placement,
+No chain mixes the two clocks. In the final layout of release 1.5 (run
+R24) chains 0 to 14 hold 1,234 or 1,235 ``clk`` flops each and chain 15 holds
+618 ``aclk`` flops, the spare flops included, so a load takes 1,235 shifts,
+about 49 us at 25 MHz. The chains are stitched by location after placement,
 so their order changes with each layout.
 
 ``build/views/pdet.stil`` describes the chains of the final layout for a

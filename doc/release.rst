@@ -1,6 +1,94 @@
 pdet release notes
 ==================
 
+Release 1.5
+-----------
+
+Release 1.5 of the ``pdet`` block is a revision of every mask, made from
+release 1.4 (commit f03aa93). It takes ``WIFI_CTRL`` bit 1 into the RTL,
+testbench, model and cases, tests the open cases of that bit, adds spare
+cells inside the memory blocks and takes the global-route overflow from 11
+tracks to 1. The outline, the pins and their order, the ports, the registers
+and every target of release 1.4 are kept.
+
+Changes
+~~~~~~~
+
+- The patches of release 1.4 are applied to ``rtl/``, ``tb/``, ``model/``
+  and ``tests/cases/``, and ``eco/`` is empty. The folded RTL and bench are
+  byte for byte the copies that release 1.4's ``make eco-source`` made, and
+  the routed netlist of release 1.4's ECO was proved equal to the folded RTL
+  by name and against the reference (run E7). Release 1.4's goals
+  (``bench_weak_ltf_alone`` 52, ``bench_false_ltf_window`` 0) are in the
+  block's configuration.
+- ``axi_bresp[0]`` and ``axi_rresp[0]`` are constant 0, from a tie cell
+  through the port buffer, in place of two flops that only ever held 0.
+- New bench tests: ``+test=ltf_edge`` (the edge at which a write of bit 1
+  or of ``WIFI_PLATEAU.LTF`` acts, with the stream running),
+  ``+test=ltf_lengths`` (one pulse per plateau at lengths 0, 1, 2046 and
+  2047, and a long field beyond the window with the bit set and clear) and
+  ``+test=ltf_sweep`` (tone pairs and bursts after a frame with the bit
+  set, against the model). Each was seen to fail on a changed case and on a
+  mutant (*pdet design review*, rows Q2 and Q5 to Q10). The new goals
+  ``bench_tone_ltf_alone`` (0) and ``bench_after_ltf_alone`` (71) hold their
+  figures.
+- The ECO stage keeps its general parts for the next metal-only fix: spare
+  search by query, the rewiring, repeaters, incremental routing of the
+  changed nets and the record of used spares. The fix is a Tcl script in
+  ``eco/``. Release 1.4's fix, written as such a script, gave its routed
+  database byte for byte. ``eco_points.py``, which served only bit 1, is
+  gone.
+- Spare cells: 15 channel clusters of one cell per kind stand in the SRAM
+  channels, within reach of each other, and grid clusters hold three flops
+  in place of four. ``make check-spares`` judges every row, by route around
+  the macros, for every kind (*pdet floorplan and clocking*, Spare cells).
+- Global routing: via stacks of at most two cut columns, the east passage
+  beside the Wi-Fi lines free of cells, the 128 lag line 8 um further back,
+  and no cells beside the ring's south-west bank or at the 128 lag line's
+  north-west corner (*pdet floorplan and clocking*, Channels and passages,
+  and Layers and power). ``make check-overflow`` reads the global route.
+
+Masks
+~~~~~
+
+Every mask changes. The supply straps, which are the block's supply pins,
+keep their positions, and so do the signal pins.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - verdict
+   * - R24
+     - whole sign-off of ``signoff/pdet.toml`` with the figures recorded, on
+       the release's layout, with every own check and ``make views``
+     - SIGNOFF PASS, 29 checks passed; every own check passed but the
+       overflow check, whose miss is listed; the views passed
+   * - CI
+     - ``.ci/run`` on a clean checkout of 7b5214d
+     - passed in 1,728 s, beside R24, both proofs decided (74 s and 75 s)
+
+Figures
+~~~~~~~
+
+`Figures by release`_ gives every target of R24 beside the earlier
+releases.
+
+Open
+~~~~
+
+- Global routing ends with 1 track of overflow on 1 gcell edge (listed in
+  ``signoff/pending``).
+- With bit 1 clear a frame too weak for ``wifi_det`` raises no
+  ``wifi_ltf`` (row L2). The pipeline depth that a write reaches (11
+  samples at the pins in the bench) is not pinned by a test (row Q5).
+- The spares' reach rests on the flow's wire estimate (row M5).
+- No STIL reader was run, and count-wrap is outside the mutant check.
+
 Release 1.4
 -----------
 
@@ -637,6 +725,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - release 1.2, runs R15 and R17 (cc1f4fa)
      - release 1.3, runs R19 and R20 (397df58)
      - release 1.4, runs R22 and R23 (f03aa93)
+     - release 1.5, run R24
    * - setup, slow corner, 5% OCV, 0.19 ns uncertainty
      - 0 ns at 6.25 ns
      - +0.108 ns (``wifi_rp_ready`` into the Wi-Fi replay output)
@@ -645,6 +734,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - +0.232 ns (``wifi_rp_ready`` into the Wi-Fi replay output)
      - +0.243 ns (lane frequency register into the mixer phase)
      - +0.242 ns (the same path)
+     - +0.140 ns (``wifi_rp_ready`` into the Wi-Fi replay port)
    * - hold, fast corner
      - 0 ns
      - +0.093 ns (``axi_wdata`` into the register port)
@@ -653,9 +743,11 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - +0.102 ns (``axi_wdata`` into the register port)
      - +0.084 ns (a filter accumulator into a scan data pin)
      - +0.084 ns (the same path)
+     - +0.098 ns (``axi_wdata`` into the register port)
    * - request to grant
      - at most 4 cycles
      - 3
+     - 3 (bench workload)
      - 3 (bench workload)
      - 3 (bench workload)
      - 3 (bench workload)
@@ -669,9 +761,11 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 12 (bench workload)
      - 12 (bench workload)
      - 12 (bench workload)
+     - 12 (bench workload)
    * - replay rate with ready high
      - at least 2,000 samples per 1,000 cycles
      - 2,000
+     - 2,000 (bench workload)
      - 2,000 (bench workload)
      - 2,000 (bench workload)
      - 2,000 (bench workload)
@@ -685,6 +779,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - lines 99.7%, branches 97.7%; mutants 100% and control mutants 100% caught, on the patched RTL
      - lines 99.7%, branches 97.7%; mutants 100% and control mutants 100% caught
      - lines 99.7%, branches 97.9%; mutants 100% and control mutants 100% caught, on the patched RTL
+     - lines 99.7%, branches 98.0%, every mutant and control mutant caught
    * - outline
      - 3:2 at 63% starting utilization, die at most 4,958,832 um2
      - 2,727.36 x 1,818.18 um (4,958,832 um2), 62.3% at placement
@@ -693,6 +788,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - release 1.1's outline, pins and placement (``[frozen]``)
      - the same outline, pins and pin order (``make check-pins``), 63.9% at placement
      - release 1.3's outline, pins, pin order, placement, fill and clock tree (``[frozen]``)
+     - the same
    * - clock insertion delay
      - at most 3.0 ns
      - 2.39 ns worst (slow corner)
@@ -701,6 +797,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 2.51 ns worst (clk 2.348 to 2.484, aclk 2.497 to 2.507, slow corner)
      - 2.49 ns worst (clk 2.340 to 2.456, aclk 2.453 to 2.488, slow corner)
      - 2.49 ns worst (the same tree)
+     - 2.46 ns worst (clk 2.288 to 2.424, aclk 2.451 to 2.462)
    * - hold buffers
      - under 2% of cell area
      - 0.70% (1,701 cells)
@@ -709,6 +806,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 0.68% (1,679 cells)
      - 0.32% (805 cells)
      - 0.32% (805 cells)
+     - 0.73% (1,822 cells)
    * - static IR drop
      - 3% per rail
      - 0.066% (VSS), 0.049% (VDD)
@@ -717,6 +815,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 0.118% (worst rail)
      - 0.091% (VDD), 0.064% (VSS)
      - 0.091% (VDD)
+     - 0.222% (VSS)
    * - DRC, LVS, antennas, routing
      - clean
      - clean (DRC without the kit's extra rules), 0 router violations
@@ -725,8 +824,10 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - clean (DRC without the kit's extra rules), 0 router violations
      - clean (DRC without the kit's extra rules), 0 router violations
      - clean (DRC without the kit's extra rules), 0 router violations, no antenna violation on the patch
+     - clean, 0 router violations
    * - approved cells
      - no other cell in the netlist or GDS
+     - none found
      - none found
      - none found
      - none found
@@ -741,6 +842,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - **185.6 mW** (goal at most 195 mW)
      - **188.0 mW** (goal at most 195 mW)
      - **188.0 mW** (goal at most 195 mW)
+     - 187.9 mW
    * - slew, capacitance, clock slew
      - Liberty's limits, 150 ps at the clock pins
      - none over; clock pins 64 ps worst at the typical corner
@@ -749,6 +851,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - none over; clock pins 69 ps worst at the typical corner
      - none over; clock pins 63 ps worst
      - none over; clock pins 63 ps worst
+     - none over, clock pins 62 ps worst
    * - global route overflow
      - none
      - 71 tracks on 36 gcell edges (open)
@@ -757,6 +860,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - release 1.1's global route; the ECO routes incrementally
      - 11 tracks on 11 gcell edges (open; 49 on the folded RTL before the Wi-Fi lines moved)
      - release 1.3's global route; the ECO routes 21 nets incrementally
+     - 1 track on 1 gcell edge (listed)
    * - routed netlist equal to the RTL in CI
      - decided, register by register
      - undecided (listed)
@@ -765,6 +869,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - proved against the patched RTL, 78 s and 81 s; against 1.1's RTL it stops on the 12 new flops
      - proved, 87 s and 83 s, with the spare cells left out of the copy
      - proved against the patched RTL, 94 s and 89 s; against 1.3's RTL it stops on the used spare flop
+     - proved, 74 s and 75 s
    * - false ``wifi_ltf`` with simultaneous BLE packets
      - the specification's figure
      - 0 of 32 two-packet and 0 of 32 three-packet bench trials; the model gives 9 of 2,048 three-packet trials (open, *pdet design review*, row W1)
@@ -774,6 +879,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - **0** of 35 bench trials (``test=false_ltf``, now the block's own)
      - **0** of 35 bench trials with ``WIFI_CTRL`` bit 1 clear
        (``bench_false_ltf_window``; 19 with it set, as the model)
+     - 0 with bit 1 clear
    * - ``wifi_ltf`` on 52 weak frames at 14 and 16 rms, ``WIFI_CTRL`` bit 1 set
      - the model's count (52)
      -
@@ -782,6 +888,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      -
      - 30 (no bit)
      - **52** (30 with the bit clear, both the model's counts)
+     - 52
    * - ``cells_added`` of the ECO
      - at most twice the 173 cells of the changed cones
      -
@@ -790,6 +897,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 187 (18 removed, 2 resized)
      -
      - **0** (goal at most 0; removed, resized and moved 0)
+     - not an ECO
    * - layout kept by the ECO
      - pins, pin order, outline, placement, clock tree but for new flops
      -
@@ -798,6 +906,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - kept; 19 cells listed for placement and 14 for the clock tree, each with its reason
      -
      - base layers with fill, clock tree, ports, pins, pin order and outline kept; layers above Metal5 held
+     - outline, pins and pin order kept
    * - spare cells
      - about 1% to 2% of the cell area, every point outside the memories within a patch net's reach
      -
@@ -808,6 +917,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
        of 330 (``make check-spares``)
      - 7 used (clusters x4y1, x4y2, x5y2), 3,129 left; each used kind's stock
        left within 284 um of every point (``or2_1`` the farthest)
+     - 56 grid and 15 channel clusters, 42,952 um2 (1.88%), every row point within 310 um by route of a spare of each kind
    * - views against flat timing, with the driving cell
      - 10 ps or 2% on every arc, at each corner
      - not judged
@@ -817,3 +927,4 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
        96 ps in setup at slow)
      - within 4.0 ps at every corner (``scan_out[4]`` the worst, slow)
      - within 4.0 ps at every corner
+     - within 3.3 ps at every corner
