@@ -418,7 +418,8 @@ its cases, some joined where one answer serves.
      - Stated in the interface's Registers, with the read-back that tells
        the releases apart. The locked bench does this: its register test
        writes random data to ``WIFI_CTRL`` and expects bit 1 to read 0, so
-       it fails on 1.4 (``make eco-locked-bench``, listed as a miss).
+       it failed on 1.4 (run B4, listed as a miss of that release). From
+       release 1.5 the bench's register model holds both bits.
    * - Q5
      - The edge at which a write first acts, against samples in the
        pipeline, is stated but not tested to the cycle.
