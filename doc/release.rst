@@ -4,8 +4,8 @@ pdet release notes
 Release 1.5
 -----------
 
-Release 1.5 of the ``pdet`` block is a revision of every mask, made from
-release 1.4 (commit f03aa93). It takes ``WIFI_CTRL`` bit 1 into the RTL,
+Release 1.5 of the ``pdet`` block is commit d858977, a revision of every
+mask, made from release 1.4 (commit f03aa93). It takes ``WIFI_CTRL`` bit 1 into the RTL,
 testbench, model and cases, tests the open cases of that bit, adds spare
 cells inside the memory blocks and takes the global-route overflow from 11
 tracks to 1. The outline, the pins and their order, the ports, the registers
@@ -68,9 +68,19 @@ Sign-off
        the release's layout, with every own check and ``make views``
      - SIGNOFF PASS, 29 checks passed; every own check passed but the
        overflow check, whose miss is listed; the views passed
+   * - R25
+     - ``signoff run signoff/pdet.toml --release`` on R24's layout, with
+       R24's record
+     - SIGNOFF PASS, 30 checks passed, the record among them
+   * - R26
+     - ``make signoff`` from a clean checkout of d858977, then ``make views``
+     - SIGNOFF PASS, 30 checks passed, the lock and the record among them;
+       every own check passed, the overflow check through its line in
+       ``signoff/pending`` (2,655 s); R24's final DEF rebuilt byte for byte
    * - CI
-     - ``.ci/run`` on a clean checkout of 7b5214d
-     - passed in 1,728 s, beside R24, both proofs decided (74 s and 75 s)
+     - ``.ci/run`` on clean checkouts of 7b5214d and d858977
+     - passed in 1,728 s beside R24 and in 1,740 s beside R26, both proofs
+       decided (74 s and 75 s, 93 s and 99 s)
 
 Figures
 ~~~~~~~
@@ -725,7 +735,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - release 1.2, runs R15 and R17 (cc1f4fa)
      - release 1.3, runs R19 and R20 (397df58)
      - release 1.4, runs R22 and R23 (f03aa93)
-     - release 1.5, run R24
+     - release 1.5, runs R24 and R26 (d858977)
    * - setup, slow corner, 5% OCV, 0.19 ns uncertainty
      - 0 ns at 6.25 ns
      - +0.108 ns (``wifi_rp_ready`` into the Wi-Fi replay output)
