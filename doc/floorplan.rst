@@ -399,8 +399,9 @@ passage from the 128 lag line's keep-out to the core's edge and from the
 core's south edge to that line's top, so those rows are cut and the passage's
 upright tracks serve only the wires that rise beside the lines. With the
 lines 20 um back, the passage beside the 128 lag line was still one track
-short on seven gcell edges at global routing, on the capture flop outputs of
-the 128 path, so that line stands 8 um further back than the others. The
+short on eight gcell edges at global routing (trial G10), on the capture flop
+outputs of the 128 path, so that line stands 8 um further back than the
+others. The
 window lines can't move west, since the frozen scan pins on the south edge
 must stay west of them (``scan_out[10]`` stands at x = 1,910.88 um, 1.92 um
 west of the window lines, inside the 10 um that the pin window leaves
@@ -415,8 +416,11 @@ over the core. A placement blockage keeps cells out of a strip 60 um wide
 outside the bank's keep-out, from 60 um below the ring to the lower channel's
 mouth, and out of a square of 60 um at the 128 lag line's north-west corner,
 where the Wi-Fi datapath's wires rise north. Their rows are cut, as under the
-column gap. With them global routing ends with no overflow, after the repairs
-as well.
+column gap. With them global routing ended with no overflow in trial G14. In
+the release's layout (run R24) it ends with one track over on one gcell edge
+beside the lower channel's west mouth, and further trials moved such single
+tracks to other edges beside the macros' west sides without removing them
+(the run record, G7 to G18).
 
 Pins
 ~~~~
