@@ -36,6 +36,9 @@ ORFS_MAKE = $(call ORFS_MAKE_IN,$(ORFS_RESULTS),$(ORFS_WORK))
 ORFS_FINAL_MAKE = $(call ORFS_MAKE_IN,$(FINAL_RESULTS),$(ORFS_WORK)/final)
 
 # ECO on the routed database: ORFS_ECO writes 5_eco.odb beside 5_route.odb
+# The hold repair pads every endpoint near its margin unless it is told to take only those
+# that miss it: at release 1.5 it added 1,050 buffers where 9 endpoints missed.
+export ECO_HOLD_ARGS := -hold_missed_only
 ORFS_ECO = $(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_eco
 PNR_INPUTS = $(PNR_TOOL) $(FLOW_HOME)/Makefile
 
