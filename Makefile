@@ -152,7 +152,7 @@ eco-parasitics: routed-def
 eco: eco-parasitics
 	@$(STAGE) eco --inputs $(FLOW_CONFIG) flow/scripts/eco.tcl flow/scripts/fastroute.tcl flow/scripts/dont_use.tcl \
 	    $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route.sdc $(ECO_SPEFS) \
-	    --outputs $(ORFS_RESULTS)/5_eco.odb -- \
+	    --variables ECO_HOLD_ARGS --outputs $(ORFS_RESULTS)/5_eco.odb -- \
 	    env ECO_SLOW_SPEF=$(word 1,$(ECO_SPEFS)) ECO_FAST_SPEF=$(word 2,$(ECO_SPEFS)) $(ORFS_ECO)
 
 # fill, final report and GDS, from the ECO's database

@@ -113,7 +113,7 @@ if {[dict get $before setup] < $::eco_setup_margin} {
     repair_timing -setup -setup_margin $::eco_setup_margin -verbose
 }
 if {[dict get $before hold] < $::eco_hold_margin} {
-    repair_timing -hold -hold_margin $::eco_hold_margin -verbose
+    repair_timing -hold -hold_margin $::eco_hold_margin {*}$::env(ECO_HOLD_ARGS) -verbose
 }
 
 # cells that the repair added or changed
