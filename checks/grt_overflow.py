@@ -6,6 +6,8 @@ from pathlib import Path
 
 TOTAL = re.compile(r"^Total\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$")
 EXCEED = re.compile(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks")
+INCREMENTAL = re.compile(r"^global_route -end_incremental")
+CLEAR = re.compile(r"GRT-1279\] This global route stored no congestion markers")
 
 
 def main():
@@ -27,13 +29,27 @@ def main():
         return 1
     horizontal, vertical, total = (int(last_total[k]) for k in (4, 5, 6))
 
-    # an incremental route after the last full one reports its overflow in lines of its own
-    later = [EXCEED.search(line) for line in lines[last_index + 1:]]
-    later = [match for match in later if match]
-    if later:
-        edges, tracks = int(later[-1][1]), int(later[-1][2])
-        print(f"overflow check: FAILED, the last route is incremental and leaves {tracks} tracks on {edges} gcell edges")
+    # Each incremental route after the last full one ends with a line of its own: the edges
+    # still over capacity, or that it stored no congestion markers. The last one decides.
+    incremental = None
+    for line in lines[last_index + 1:]:
+        if INCREMENTAL.search(line):
+            incremental = "unread"
+        elif incremental is not None and (match := EXCEED.search(line)):
+            incremental = (int(match[1]), int(match[2]))
+        elif incremental is not None and CLEAR.search(line):
+            incremental = (0, 0)
+    if incremental == "unread":
+        print("overflow check: FAILED, the last incremental route reports neither overflow nor a clear route")
         return 1
+    if incremental is not None:
+        edges, tracks = incremental
+        if edges:
+            print(f"overflow check: FAILED, the last route is incremental and leaves {tracks} tracks on {edges} gcell edges")
+            return 1
+        print("last global route: incremental, with no gcell edge over capacity")
+        print("overflow check: passed")
+        return 0
     print(f"last global route: overflow {total} tracks ({horizontal} horizontal, {vertical} vertical at most on one edge)")
     if total:
         print(f"overflow check: FAILED, {total} tracks of overflow")
