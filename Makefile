@@ -296,6 +296,13 @@ check-pins:
 hold-buffers: final
 	python3 checks/hold_buffers.py --def $(FLOW_BUILD)/final.def --lef $(CELL_LEF) $(SRAM_LEFS)
 
+# cell area by kind, of the final layout or of LAYOUT_DEF
+AREA_DEF = $(or $(LAYOUT_DEF),$(FLOW_BUILD)/final.def)
+cell-area:
+	@mkdir -p $(BUILD_DIR)/checks
+	python3 flow/scripts/cell_area.py --def $(AREA_DEF) --lef $(CELL_LEF) $(SRAM_LEFS) --netlist $(SYNTH_NETLIST) \
+	    --out $(BUILD_DIR)/checks/cell_area.txt
+
 check-cells-final: final
 	python3 checks/cell_check.py --approved $(KIT_DIR)/approved.txt --cell-lef $(CELL_LEF) --macro-lef $(SRAM_LEFS) \
 	    --netlist $(FLOW_BUILD)/final.v --gds $(FLOW_BUILD)/final.gds
@@ -337,7 +344,7 @@ pin-placement:
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
 .PHONY: bench model-test early layout-check ci final views check-cells-final hold-buffers signoff worst-paths gds-picture pin-table count-wrap
-.PHONY: check-spares check-pins spare-picture
+.PHONY: check-spares check-pins spare-picture cell-area
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
