@@ -7,7 +7,6 @@ from pathlib import Path
 TOTAL = re.compile(r"^Total\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$")
 EXCEED = re.compile(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks")
 INCREMENTAL = re.compile(r"^global_route -end_incremental")
-CLEAR = re.compile(r"GRT-1279\] This global route stored no congestion markers")
 
 
 def main():
@@ -29,18 +28,19 @@ def main():
         return 1
     horizontal, vertical, total = (int(last_total[k]) for k in (4, 5, 6))
 
-    # Each incremental route after the last full one ends with a line of its own: the edges
-    # still over capacity, or that it stored no congestion markers. The last one decides.
+    # An incremental route after the last full one reports the edges it leaves over capacity
+    # before the stage's next step, and says nothing when it leaves none. The last one decides,
+    # and a log that ends inside it can't be read.
     incremental = None
     for line in lines[last_index + 1:]:
         if INCREMENTAL.search(line):
-            incremental = "unread"
-        elif incremental is not None and (match := EXCEED.search(line)):
+            incremental = "open"
+        elif incremental == "open" and (match := EXCEED.search(line)):
             incremental = (int(match[1]), int(match[2]))
-        elif incremental is not None and CLEAR.search(line):
+        elif incremental == "open" and line.strip() and not line.startswith(("[", "wrote ", " ")):
             incremental = (0, 0)
-    if incremental == "unread":
-        print("overflow check: FAILED, the last incremental route reports neither overflow nor a clear route")
+    if incremental == "open":
+        print("overflow check: FAILED, the log ends inside the last incremental route")
         return 1
     if incremental is not None:
         edges, tracks = incremental
