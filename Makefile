@@ -124,7 +124,7 @@ check-overflow: grt
 
 check-floorplan: place-def
 	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/place.def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
-	    --config flow/config.mk --outline flow/design.mk --scan-chains 16
+	    --config flow/config.mk --outline flow/design.mk --utilization $(PLACE_UTILIZATION) --scan-chains 16
 
 flow-checks: check-cells check-floorplan
 

@@ -120,7 +120,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--config", required=True, help="the flow's settings")
     parser.add_argument("--outline", required=True, help="settings that hold the frozen DIE_AREA and CORE_AREA")
-    parser.add_argument("--utilization", type=float, default=0.63)
+    parser.add_argument("--utilization", type=float, required=True, help="cells and macros at placement, share of the core")
     parser.add_argument("--tolerance", type=float, default=0.03, help="allowed utilization error, absolute")
     parser.add_argument("--aspect", type=float, default=1.5)
     parser.add_argument("--scan-chains", type=int, required=True)
@@ -168,7 +168,7 @@ def main():
     macro_area = sum(masters[item["master"]]["size"][0] * masters[item["master"]]["size"][1] for item in macros.values())
     utilization = (cell_area + macro_area) / core_area
     failed.check(abs(utilization - args.utilization) <= args.tolerance,
-                 f"utilization {utilization:.1%} is off the target {args.utilization:.0%} by more than {args.tolerance:.0%}")
+                 f"utilization {utilization:.1%} is off the target {args.utilization:.1%} by more than {args.tolerance:.0%}")
 
     # macros: orientation, pairs facing a channel, corners, keep-outs
     boxes = {}
@@ -268,8 +268,24 @@ def main():
     failed.check(enables == enable_pins, f"scan_en reaches {enables} of {enable_pins} SCE pins through buffers")
     failed.check(fanout <= 8, f"a net of the scan_en tree drives {fanout} pins, more than 8")
 
+    # cell density of the rows, over the core and west of the macros' keep-outs
+    row_height = masters_row_height(masters)
+    west_edge = min(box[0] for box in keep_outs) if keep_outs else core[2]
+    row_area = west_row_area = 0.0
+    for row in design["rows"]:
+        x0, x1 = row[0] / dbu, (row[0] + row[2] * row[4]) / dbu
+        row_area += (x1 - x0) * row_height
+        west_row_area += max(0.0, min(x1, west_edge) - x0) * row_height
+    west_cells = sum(masters[item["master"]]["size"][0] * masters[item["master"]]["size"][1]
+                     for name, item in design["components"].items()
+                     if name not in macros and not NOT_COUNTED.match(item["master"]) and item["x"] is not None
+                     and item["x"] / dbu < west_edge)
+    failed.check(row_area > 0 and west_row_area > 0, "no rows, or none west of the macros")
+
     print(f"die {width:.2f} x {height:.2f} um, core {core_area / 1e6:.3f} mm2, cells {cell_area / 1e6:.3f} mm2, "
           f"macros {macro_area / 1e6:.3f} mm2, utilization {utilization:.1%}")
+    print(f"rows {row_area / 1e6:.3f} mm2, {cell_area / max(row_area, 1.0):.1%} filled; west of x = {west_edge:.2f} um "
+          f"{west_row_area / 1e6:.3f} mm2, {west_cells / max(west_row_area, 1.0):.1%} filled")
     print(f"{len(boxes)} macros, {len(signal_pins)} signal pins, {len(chains)} scan chains of "
           f"{min(lengths, default=0)} to {max(lengths, default=0)} flops")
     for message in failed:

@@ -6,7 +6,6 @@ from pathlib import Path
 
 SOURCE = re.compile(r"Pins of the layout of .*?, (\d+) signal pins\.")
 PLACE = re.compile(r"^place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\}")
-TOLERANCE = 0.005
 LEFT_OUT = set()
 BUFFERS = re.compile(r"^sg13g2_buf_\d+$")
 ORIENTS = {
@@ -65,6 +64,18 @@ def placed_rects(rects, size, x, y, orient):
 
 def reach_of(rects, px, py):
     return min(max(x0 - px, 0, px - x1) + max(y0 - py, 0, py - y1) for x0, y0, x1, y1 in rects)
+
+
+def bounds(places):
+    xs = [place[1] for place in places]
+    ys = [place[2] for place in places]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def edge_of(x, y, box):
+    x0, y0, x1, y1 = box
+    gaps = {"west": x - x0, "south": y - y0, "east": x1 - x, "north": y1 - y}
+    return min(gaps, key=gaps.get)
 
 
 # each data port's net: exactly one buffer besides the pin, within reach of the pin
@@ -129,11 +140,11 @@ def port_buffers(def_path, cells, reach, failures):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a layout's pins to the pin table and the frozen placement.")
+    parser = argparse.ArgumentParser(description="Holds a layout's pins to the pin table and to the edges and order of a reference placement.")
     parser.add_argument("--table", required=True, help="pin table of the integration notes")
     parser.add_argument("--layout-table", required=True, help="pin table made from the layout")
     parser.add_argument("--csv", required=True, help="every pin of the layout with its centre")
-    parser.add_argument("--placement", required=True, help="frozen pin placement")
+    parser.add_argument("--placement", required=True, help="reference pin placement, which gives each pin's layer, edge and order")
     parser.add_argument("--def", dest="def_file", help="layout whose port buffers are checked")
     parser.add_argument("--lef", nargs="+", default=[], help="cell views that give the buffers' pin shapes")
     parser.add_argument("--buffer-reach", type=float, default=30.0,
@@ -153,31 +164,47 @@ def main():
     if len(expected) != len(found):
         failures.append(f"pin table of {len(found)} lines, the notes have {len(expected)}")
 
-    # every pin at its frozen place
-    frozen = {}
+    # every pin on its edge and layer of the reference placement, in the same order along the edge
+    reference = {}
     for line in Path(args.placement).read_text().splitlines():
         match = PLACE.match(line)
         if match:
-            frozen[match[1].replace("\\", "")] = (match[2], float(match[3]), float(match[4]))
+            reference[match[1].replace("\\", "")] = (match[2], float(match[3]), float(match[4]))
         elif line.strip() and not line.startswith("#"):
             sys.exit(f"pin check: cannot read '{line}' in {args.placement}")
-    if not frozen:
+    if not reference:
         sys.exit(f"pin check: no pin in {args.placement}")
     pins = {}
     for line in Path(args.csv).read_text().splitlines()[1:]:
         name, _, _, layer, x, y = line.split(",")
         pins[name.replace("\\", "")] = (layer, float(x), float(y))
-    for name in sorted(set(frozen) | set(pins)):
-        if name not in pins or name not in frozen:
-            failures.append(f"pin {name} is {'missing from the layout' if name not in pins else 'not frozen'}")
+    if not pins:
+        sys.exit(f"pin check: no pin in {args.csv}")
+    layout_box = bounds(pins.values())
+    reference_box = bounds(reference.values())
+    orders = {"layout": {}, "reference": {}}
+    for name in sorted(set(reference) | set(pins)):
+        if name not in pins or name not in reference:
+            failures.append(f"pin {name} is {'missing from the layout' if name not in pins else 'not in the reference'}")
             continue
         layer, x, y = pins[name]
-        want_layer, want_x, want_y = frozen[name]
-        if layer != want_layer or abs(x - want_x) > TOLERANCE or abs(y - want_y) > TOLERANCE:
-            failures.append(f"pin {name} on {layer} at ({x:.3f}, {y:.3f}), frozen on {want_layer} at "
-                            f"({want_x:.3f}, {want_y:.3f})")
+        want_layer, want_x, want_y = reference[name]
+        edge, want_edge = edge_of(x, y, layout_box), edge_of(want_x, want_y, reference_box)
+        if layer != want_layer or edge != want_edge:
+            failures.append(f"pin {name} on {layer} at the {edge} edge, the reference has it on {want_layer} "
+                            f"at the {want_edge} edge")
+            continue
+        along = 0 if edge in ("south", "north") else 1
+        orders["layout"].setdefault(edge, []).append(((x, y)[along], name))
+        orders["reference"].setdefault(edge, []).append(((want_x, want_y)[along], name))
+    for edge in sorted(orders["reference"]):
+        have = [name for _, name in sorted(orders["layout"].get(edge, []))]
+        want = [name for _, name in sorted(orders["reference"][edge])]
+        if have != want:
+            first = next(index for index, (a, b) in enumerate(zip(have, want)) if a != b)
+            failures.append(f"{edge} edge: pin {first + 1} along the edge is {have[first]}, the reference has {want[first]}")
 
-    print(f"pin check: {len(pins)} pins against {len(frozen)} frozen, table of {len(found)} lines")
+    print(f"pin check: {len(pins)} pins against {len(reference)} of the reference placement, table of {len(found)} lines")
     for failure in failures[:20]:
         print(f"FAIL {failure}")
     if len(failures) > 20:

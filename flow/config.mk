@@ -46,7 +46,9 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 # wires of the routed layout load the long nets more than the estimates do.
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
-export PLACE_DENSITY = 0.62
+# The rows are 70% filled at placement, and the placer needs a target above the 79% of its
+# free area that the cells take.
+export PLACE_DENSITY = 0.84
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/port_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/post_global_place_skip_io.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
