@@ -261,44 +261,80 @@ Floorplan
 Outline
 ~~~~~~~
 
-The die is a 3:2 rectangle sized for 63% utilization at placement, and it was
-fixed at RTL freeze from the synthesis of the frozen RTL. Every flop grows
-into its scan twin at the floorplan, and the clock tree and repair add about
-6% more up to placement. The core holds that area and the macros at 63%. The
-margin from die to core is 10.08 um (21 sites) on the east and west and
-11.34 um (three rows) on the north and south. The last line below is solved
-for the die height H, and the core is rounded up to whole sites of 0.48 um
-and rows of 3.78 um before the margins are added back.
+The die is a 3:2 rectangle, 2,556.96 x 1,704.78 um. Releases 1.0 to 1.5 had
+an outline of 2,727.36 x 1,818.18 um, sized at RTL freeze for 63% of the core
+in cells and macros at placement. The layouts built on it showed how much of
+it the design needs, and release 2.0 takes the same cells and macros on an
+outline 12.1% smaller, the largest 3:2 outline within its area goal of
+4,360,000 um2.
+
+The outline is derived from the placed layout of release 1.5 (run R24), as
+the floorplan check reads it. Everything in the core that is not a row is set
+by the macro masters and the clearances below: the macros, their keep-outs and
+channel keep-outs, the ring's column gap and its apron, the east passage and
+the cell-free strips beside the ring and the 128 lag line. That area, 1.144 mm2,
+does not shrink with the outline, so the rows lose all that the core loses.
+The margin from die to core is 10.08 um (21 sites) on the east and west and
+11.34 um (three rows) on the north and south. The plan aims at about 75% of
+the core in cells and macros. The core for a utilization u follows from the
+first line below, the die height H from the second, and the core is then
+taken to whole sites of 0.48 um and rows of 3.78 um.
 
 ::
 
-   placed = (cells + scan swap) x 1.06
-   core   = (placed + macros) / 0.63
+   core = (cells at placement + macros) / u
    (1.5 H - 2 x 10.08) (H - 2 x 11.34) = core
+
+At u = 0.76 this gives a die of 2,500.32 x 1,666.98 um (4,168,017 um2), whose
+rows would be 75% filled. The area goal allows at most 1.5 H x H =
+4,360,000 um2, which gives H = 1,704.9 um, and the rows and sites below it
+give the outline of the table, at 72.5%.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value
-   * - synthesized cells of the frozen RTL
-     - 1,770,894 um2 (106,746 cells)
-   * - scan swap
-     - 273,278 um2
-   * - cells at placement
-     - 2,166,822 um2
+     - release 1.5 (R24)
+     - release 2.0
+   * - cells at placement, spares included
+     - 2.212 mm2
+     - 2.198 mm2
    * - macros
-     - 894,860 um2
-   * - core
-     - 2,707.20 x 1,795.50 um, 4,860,778 um2, from (10.08, 11.34) to
-       (2,717.28, 1,806.84)
+     - 0.895 mm2
+     - 0.895 mm2
+   * - core outside the rows
+     - 1.144 mm2
+     - 1.144 mm2
+   * - rows, and their share filled with cells
+     - 3.717 mm2, 59.5%
+     - 3.123 mm2, 70.4%
+   * - rows west of the macros' keep-outs, and their share filled
+     - 2.456 mm2, 63.1%
+     - 2.013 mm2, 75.5%
+   * - core, cells and macros at placement
+     - 2,707.20 x 1,795.50 um, 4,860,778 um2, 63.9%
+     - 2,536.80 x 1,682.10 um (5,285 sites, 445 rows), 4,267,151 um2, 72.5%
+   * - core from (10.08, 11.34) to
+     - (2,717.28, 1,806.84)
+     - (2,546.88, 1,693.44)
    * - die
      - 2,727.36 x 1,818.18 um, 4,958,832 um2
+     - 2,556.96 x 1,704.78 um, 4,359,078 um2
 
-``DIE_AREA`` and ``CORE_AREA`` in ``flow/design.mk`` hold these numbers, so
-that no later synthesis moves the outline, and the floorplan check fails
-when the placed die or rows differ from them. The specification's limit on
-the die area is this outline.
+Global routing sets the limit. On this outline it uses 24% of the signal
+tracks (22% at release 1.5) and ends with no overflow. On the outline for
+76% it used 25%, but the wires that rise beside the ring's west side and turn
+into its lower channel overflowed one or two gcell edges at the channel's
+west mouth, both with the stock straps and with the straps set about the
+ring's edge as below. It closed only with a strap 10.6 um from that edge,
+where no rule of the plan sets one (the run record, trials G19 to G23), so
+release 2.0 keeps the outline at its area goal.
+
+``DIE_AREA`` and ``CORE_AREA`` in ``flow/design.mk`` hold these numbers, with
+``PLACE_UTILIZATION``, the 72.5% that the floorplan check holds the placement
+to. The check fails when the placed die or rows differ from them. The
+specification's limit on the die area stays that of release 1.5, and the
+block's sign-off holds release 2.0 to a die of at most 4,360,000 um2.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -401,11 +437,7 @@ upright tracks serve only the wires that rise beside the lines. With the
 lines 20 um back, the passage beside the 128 lag line was still one track
 short on eight gcell edges at global routing (trial G10), on the capture flop
 outputs of the 128 path, so that line stands 8 um further back than the
-others. The
-window lines can't move west, since the frozen scan pins on the south edge
-must stay west of them (``scan_out[10]`` stands at x = 1,910.88 um, 1.92 um
-west of the window lines, inside the 10 um that the pin window leaves
-them).
+others.
 
 West of the ring, every wire between the BLE replay port at the north edge and
 the ring's central buffer south of the ring, and every wire that enters the
@@ -427,12 +459,27 @@ Pins
 
 Signal pins on the north and south edges are on Metal2, and those on the east
 and west edges on Metal3. The io placer chose each pin's position within the
-windows below for the layout of release 1.0, and from release 1.0.1 on every
-pin stays at that position, since the SoC routes to them.
-``flow/pin_placement.tcl`` holds the 432 positions (generated by ``make
-pin-placement`` from the pin placement that the flow wrote for that
-layout), and ``pins.tcl`` places every pin from it before the io placer
-runs, which then finds no pin left to place.
+windows below for the layout of release 1.0, and releases 1.0.1 to 1.5 kept
+every pin there. ``flow/pin_placement.tcl`` holds those 432 positions
+(generated by ``make pin-placement`` from the pin placement that the flow
+wrote for that layout). Release 2.0 has a new footprint, so the pins move
+along their edges, and each keeps its edge, layer, window and order along the
+edge. ``pins.tcl`` derives the windows from the die and the placed macros and
+places each group in its window before the io placer runs, which then finds no
+pin left to place:
+
+* the Wi-Fi pins and the scan pins filled their windows at release 1.0, and
+  are spread over the new windows in proportion to their old spacing,
+* the BLE and antenna pins and the register port pins keep their spacing and
+  stand at the window's end next to the ring and the middle of the edge, as
+  before,
+* the sample pins and the clock and reset pins keep their spacing, centred in
+  their windows.
+
+Each pin lies on the layer's track grid and at least two tracks from the next,
+and the script stops if a pin would leave its window. The pin table of the
+integration notes gives the positions of release 2.0, and SoC floorplans
+route to them from then on.
 
 .. list-table::
    :header-rows: 1
@@ -460,9 +507,29 @@ runs, which then finds no pin left to place.
      - from 60 um east of the middle to 10 um short of the Wi-Fi lines
 
 The Wi-Fi window is the core height less both macro blocks and both
-clearances, 1,806.84 - 2 x 675.12 - 20 = 436.6 um before the macros are
-rounded down to the rows. The frozen Wi-Fi pins span y = 695.94 to
-1,120.14 um.
+clearances, 1,693.44 - 11.34 - 2 x 675.12 - 20 = 311.86 um before the macros
+are rounded to the rows. The 137 Wi-Fi pins need 115 um at two tracks apart,
+and span y = 695.94 to 1,006.74 um. The Wi-Fi replay port's region, a square of
+155 um, stands between the lines and the ring in the same window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - groups
+   * - west
+     - 25
+     - ``rf_*``
+   * - north
+     - 125
+     - ``ble_*``, ``ant_*``
+   * - east
+     - 137
+     - ``wifi_*``
+   * - south
+     - 145
+     - ``axi_*`` and ``irq``, clocks and resets, ``scan_*`` and ``test_mode``
 
 Logic placement
 ~~~~~~~~~~~~~~~
@@ -728,8 +795,8 @@ a signal out to a cluster and back costs about 1.25 ns. That gives a reach of
 stand up to about 30 um from its centre, and a grid point that falls on a
 blockage moves up to about 30 um more, so a grid cell of width w and height h
 may leave its farthest point, (w + h) / 2 from its centre, at most 270 um
-away. The core, 2,707.2 x 1,795.5 um, is cut into 10 x 7 cells of
-270.7 x 256.5 um, the fewest that do so, whose corners lie 263.6 um from the
+away. The core, 2,536.8 x 1,682.1 um, is cut into 10 x 6 cells of
+253.7 x 280.4 um, the fewest that do so, whose corners lie 267.0 um from the
 centre.
 
 Distances to spares are measured along a path that a patch net can take:
@@ -748,9 +815,9 @@ ports' ready paths, may not afford two patch nets of full reach.
    * - patch net reach
      - 330 um
    * - grid
-     - 10 x 7 points, 270.7 x 256.5 um
+     - 10 x 6 points, 253.7 x 280.4 um
    * - grid clusters
-     - 56
+     - 44
    * - channel clusters
      - 15
    * - cells in each grid cluster
@@ -758,7 +825,7 @@ ports' ready paths, may not afford two patch nets of full reach.
    * - cells in each channel cluster
      - 26, 303.0 um2
    * - spare area
-     - 42,952 um2, 1.88% of the cell area of run R24
+     - 34,722 um2, 1.54% of the cell area of release 2.0
 
 ``spares.tcl`` runs after the first global placement, ahead of the first scan
 stitching. The ring and the Wi-Fi lines each form a memory block, the box of
@@ -770,7 +837,7 @@ stacks. A cluster that stood 35 um west of the ring sat among 22 tracks of
 global-route overflow there. The script takes each grid point and finds, by
 query, the nearest point within 200 um whose 40 um square lies on rows and
 clear of every macro keep-out, placement blockage and memory block with its
-60 um. The 14 points on or beside the memories find none and are left out.
+60 um. The 16 points on or beside the memories find none and are left out.
 Each cluster's cells are placed on legal sites in that square and held
 ``FIRM``, so that the placer spreads the logic around them.
 
@@ -848,24 +915,24 @@ cluster already placed, it takes the eastmost, as in covering a line with
 intervals from one end, and repeats until no point is left. The last rule
 keeps every channel cluster within reach of another, so that a fix that
 needs more cells of a kind than one cluster holds reaches the next cluster
-through a spare buffer. In the layout of run R24 this gave a cluster every
-300 um or so from each mouth:
+through a spare buffer. In the layout of release 2.0 this gave a cluster
+every 300 um or so from each mouth:
 
 .. list-table::
    :header-rows: 1
 
    * - channel
      - channel clusters, x of the centre (um)
-   * - ring, lower (y = 1,293)
-     - 1,470, 1,770, 1,960, 2,260, 2,560
-   * - ring, upper (y = 1,641)
-     - 1,560, 1,860, 2,160, 2,460
+   * - ring, lower (y = 1,180)
+     - 1,340, 1,640, 1,790, 2,090, 2,390
+   * - ring, upper (y = 1,528)
+     - 1,410, 1,710, 2,010, 2,310
    * - Wi-Fi, 512 pair (y = 174)
-     - 2,190, 2,490, and 1,960 in the rows beside the 512 lag line (y = 244)
+     - 1,930, 2,230, 2,500
    * - Wi-Fi, 128 pair (y = 522)
-     - 2,080, 2,380, 2,670
+     - 1,950, 2,250, 2,500
 
-The lower ring channel's cluster at 1,960 stands at the west column's east
+The lower ring channel's cluster at 1,790 stands at the west column's east
 end, beside the column gap, where the chain from the mouth needs it. The
 east end of each ring channel lies within reach of the last cluster.
 
@@ -975,8 +1042,15 @@ stays with the cells and their rails. Global routing takes half of Metal2's
 capacity off for pin access, 30% of Metal3's, which crosses the mouths of the
 macro channels, and 15% of Metal4's and Metal5's.
 
-The TopMetal1 straps are 6.0 um wide on a 60 um pitch, offset 15 um, and run
-the full height of the die. The Metal1 rails join them through via stacks
+The TopMetal1 straps are 6.0 um wide, VDD and VSS in turn every 30 um (a
+pitch of 60 um for each net), and run the full height of the die. Each strap
+drops a via stack to every rail under it, which takes upright tracks, and the
+wires that rise beside the ring's west side pass the mouth of its lower
+channel there. ``pdn.tcl`` therefore sets the straps so that the ring's west
+edge lies midway between two of them, 15 um from each. With the stock offset
+of 15 um a strap stood 2 um from that edge on a trial outline 4% smaller than
+release 2.0's, and global routing left a track over at the mouth (trial G20).
+On release 2.0 the 84 straps start 38.52 um from the die's west edge. The Metal1 rails join them through via stacks
 without Metal5 straps over the rows, since such straps left the VSS rails near
 them without vias. Each via of a stack holds at most two columns of cuts. A
 stack as wide as the strap, 6 um, took up to 17 of the 19 upright tracks of
