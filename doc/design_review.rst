@@ -665,6 +665,97 @@ full global route after the repairs. Rows M1 to M15 hold its cases.
      - low
      - Corrected in the run record and the manual.
 
+Review of the outline of release 2.0
+------------------------------------
+
+The plan for the smaller outline of release 2.0 was reviewed from the
+requirements and the floorplan manual alone, with the kit's LEF files for
+sizes and pitches. The reviewer recomputed the outline, the Wi-Fi window, the
+channels, column gap and passages, the pins of each window, the straps and
+the spare grid, with a route check of its own on a 5 um grid. Trials G19 to
+G23 and the release's layout (run R27) were built while the review ran, so
+rows N1 to N7 name the changes made after it. The manual the reviewer read
+still held the floorplan check's old target of 63% and the old sentences on
+``pins.tcl``, which rows N1 and N2 rest on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - #
+     - case
+     - severity
+     - status
+   * - N1
+     - The requirements fix the outline at RTL freeze at 63% starting
+       utilization, and the manual's floorplan check allowed 60 to 66%. The
+       new core holds cells and macros at 72.5%, so the check would fail and
+       the outline departs from the requirement.
+     - high
+     - The check's target is ``PLACE_UTILIZATION`` (72.5%) since fac9324, and
+       its table in the manual now says so; the check passes on R27 and fails
+       at a target of 75.5% (G19's first reading). The departure from the 63%
+       of the requirements is the purpose of release 2.0, which asks for about
+       75%; the locked die-area limit of 4,958,832 um2 is kept and the goal of
+       4,360,000 um2 is added. Open as a difference from the requirements'
+       outline rule, in the release notes.
+   * - N2
+     - The manual said that ``pins.tcl`` places every pin at release 1.0's
+       position, and every north and east pin of that placement lies outside
+       the new die.
+     - high
+     - The sentences were stale; ``pins.tcl`` derives the windows and moves
+       each group into its window in release 1.0's order (fac9324, section
+       Pins). ``make check-pins`` holds the pins to the new pin table and to
+       release 1.0's edges, layers and order, and failed on two swapped
+       Wi-Fi pins and on a sample pin moved to the east edge. Corrected in
+       the manual's sections Pins and Finding macros and pins.
+   * - N3
+     - The block's static drop is measured from its own TopMetal1 pins at the
+       typical supply, and the SoC's grid adds its own drop, so the 3% can be
+       exceeded at the top.
+     - medium
+     - The integration notes give the block's drop of R27 and the share left
+       to the SoC grid up to the pins, as they did for release 1.5. The
+       sign-off measures the drop at the typical corner, as its IR check
+       does.
+   * - N4
+     - "38.52 um from the die's west edge" does not say whether a strap's
+       centre or its edge is meant; read as an edge from the core, a strap
+       would cover the ring's west edge.
+     - low
+     - The value is the centre of the first VSS strap from the die's edge
+       (R27's DEF: VSS from 38.52 um, VDD from 68.52 um, every 60 um, 15 um
+       either side of the ring's west edge at 1,223.52 um). Stated in the
+       manual and the integration notes.
+   * - N5
+     - Grid points that fall on blockages move up to about 60 um, not 30, so
+       the 270 um grid rule no longer bounds the reach of 330 um.
+     - low
+     - Seven points of R27 move 55 to 65 um. The manual now rests the reach on
+       the spare check by route, which gives 297 um at worst on R27 (295 um
+       to an unused spare of each kind).
+   * - N6
+     - A grid cluster stands inside the Wi-Fi replay port's region and one
+       overlaps the BLE port's region, which are sized for their members at
+       0.5 density without them.
+     - low
+     - Not changed. A cluster adds 686 um2 to regions of about 12,000 um2 of
+       members in 24,025 um2, and both ports meet timing in R27. The region
+       table's figures are now those of release 2.0 (538 and 507 cells,
+       155.0 um).
+   * - N7
+     - Stale or unsourced figures: die area 4,359,078 for 4,359,054 um2, spare
+       share of 1.54% against 1.58% of the placed cells, two of three spare
+       flops on ``aclk`` called half, the central buffer "over 1.3 mm" from the
+       Wi-Fi pins, routing and scan figures without a run, and the replay
+       ready margin of release 1.3.
+     - low
+     - Corrected in the manual and the notes: the die area, the share named
+       as of the final cell area of R27, two of three flops, the distance as
+       an estimate, R27 named for the routing, spares and scan figures. The
+       replay margin stays as release 1.3's figure, marked so.
+
 Surviving mutants
 -----------------
 

@@ -285,7 +285,7 @@ taken to whole sites of 0.48 um and rows of 3.78 um.
    core = (cells at placement + macros) / u
    (1.5 H - 2 x 10.08) (H - 2 x 11.34) = core
 
-At u = 0.76 this gives a die of 2,500.32 x 1,666.98 um (4,168,017 um2), whose
+At u = 0.76 this gives a die of 2,500.32 x 1,666.98 um (4,167,983 um2), whose
 rows would be 75% filled. The area goal allows at most 1.5 H x H =
 4,360,000 um2, which gives H = 1,704.9 um, and the rows and sites below it
 give the outline of the table, at 72.5%.
@@ -319,10 +319,10 @@ give the outline of the table, at 72.5%.
      - (2,546.88, 1,693.44)
    * - die
      - 2,727.36 x 1,818.18 um, 4,958,832 um2
-     - 2,556.96 x 1,704.78 um, 4,359,078 um2
+     - 2,556.96 x 1,704.78 um, 4,359,054 um2
 
 Global routing sets the limit. On this outline it uses 24% of the signal
-tracks (22% at release 1.5) and ends with no overflow. On the outline for
+tracks (22% at release 1.5) and ends with no overflow (run R27). On the outline for
 76% it used 25%, but the wires that rise beside the ring's west side and turn
 into its lower channel overflowed one or two gcell edges at the channel's
 west mouth, both with the stock straps and with the straps set about the
@@ -548,8 +548,8 @@ Replay port regions
 
 Each ``*_rp_ready`` pin must reach the load enable of 49 flops within its
 port's time inside the block, 2.00 ns on the Wi-Fi port. Left to itself,
-the placer puts both ports beside the ring's central buffer, which is over
-1.3 mm from the Wi-Fi pins. ``port_regions.tcl`` therefore holds each port in
+the placer puts both ports beside the ring's central buffer, which lies
+about 0.7 to 0.9 mm from the Wi-Fi pins (estimated from the floorplan). ``port_regions.tcl`` therefore holds each port in
 a region at its pins before the first placement, so that the pins and the scan
 order follow it. The long wire then falls on the full-cycle path from the
 central buffer to the port's skid and output registers.
@@ -572,11 +572,11 @@ or overlaps a macro. The figures below are read from
      - side (um)
    * - ``wifi_port``
      - east core edge, 10 um below the ring
-     - 583
-     - 158.8
+     - 538
+     - 155.0
    * - ``ble_port``
      - north core edge, 10 um west of the ring
-     - 529
+     - 507
      - 155.0
 
 Finding macros and pins
@@ -596,9 +596,10 @@ It fails if any macro of the netlist is left without a place.
 part of a row, that lies under a placement blockage of no macro over the
 row's full height.
 
-``pins.tcl`` places each pin at its frozen position and fails if any signal
-port has none. Up to release 1.0 it derived the windows above from the
-placed macros and the die, and left the positions to the io placer.
+``pins.tcl`` derives the windows above from the placed macros and the die,
+and places each group in its window in the order of release 1.0's placement.
+It fails if a signal port has no position in that placement, if a pin would
+leave its window, or if a pin of a group stood on another edge.
 
 ``macro_flops.tcl`` runs after global placement. For each signal pin of each
 macro it follows a net of exactly two pins, through at most eight buffers and
@@ -664,7 +665,8 @@ model lumped that net into the clock pin, and with the SoC's driving cell its
 clock arrival came 14 ps later than flat timing at the slow corner.
 
 ``make check-pins`` (``checks/pin_check.py``) holds the layout's pins to the
-pin table of the integration notes and to the frozen positions of
+pin table of the integration notes, whose positions it freezes, and to the
+edges, layers and order of release 1.0's placement in
 ``flow/pin_placement.tcl``, and fails unless every port's net joins its pin
 to exactly one buffer whose pin on that net lies within 30 um of the port
 pin. The distance runs from the port pin to the nearest point of the
@@ -797,7 +799,12 @@ blockage moves up to about 30 um more, so a grid cell of width w and height h
 may leave its farthest point, (w + h) / 2 from its centre, at most 270 um
 away. The core, 2,536.8 x 1,682.1 um, is cut into 10 x 6 cells of
 253.7 x 280.4 um, the fewest that do so, whose corners lie 267.0 um from the
-centre.
+centre. On release 2.0 seven grid points that fall on blockages move 55 to
+65 um along x and y, so the rule alone no longer bounds the reach
+(267 + 65 + 30 = 362 um).
+The spare check measures it by route instead, and the worst row point of the
+release's layout lies 297 um from the farthest cell of its nearest full grid
+cluster.
 
 Distances to spares are measured along a path that a patch net can take:
 around the macros, since no wire crosses a bank upright and a channel's wires
@@ -825,7 +832,7 @@ ports' ready paths, may not afford two patch nets of full reach.
    * - cells in each channel cluster
      - 26, 303.0 um2
    * - spare area
-     - 34,722 um2, 1.54% of the cell area of release 2.0
+     - 34,722 um2, 1.54% of the final cell area of run R27
 
 ``spares.tcl`` runs after the first global placement, ahead of the first scan
 stitching. The ring and the Wi-Fi lines each form a memory block, the box of
@@ -915,8 +922,8 @@ cluster already placed, it takes the eastmost, as in covering a line with
 intervals from one end, and repeats until no point is left. The last rule
 keeps every channel cluster within reach of another, so that a fix that
 needs more cells of a kind than one cluster holds reaches the next cluster
-through a spare buffer. In the layout of release 2.0 this gave a cluster
-every 300 um or so from each mouth:
+through a spare buffer. In the layout of release 2.0 (run R27) this gave a
+cluster every 300 um or so from each mouth:
 
 .. list-table::
    :header-rows: 1
@@ -943,7 +950,7 @@ that removes cells without a load (the scan stitching's clean-up of buffers
 and inverters) reaches only nets of the scan path, which no spare gate is on.
 The flops are left free, since a ``dont_touch`` flop stops the tree builder,
 and they are clocked and scanned like every other flop. Each is on the clock
-tree of ``clk``, except that half of a grid cluster's flops are on ``aclk``
+tree of ``clk``, except that two of a grid cluster's three flops are on ``aclk``
 where the register port's flops make up a tenth or more of the flops within
 reach, and a channel cluster's flop is on ``aclk`` where they make up most of
 them. Their scan enable is on ``scan_en`` and they are stitched into the
@@ -1050,7 +1057,9 @@ channel there. ``pdn.tcl`` therefore sets the straps so that the ring's west
 edge lies midway between two of them, 15 um from each. With the stock offset
 of 15 um a strap stood 2 um from that edge on a trial outline 4% smaller than
 release 2.0's, and global routing left a track over at the mouth (trial G20).
-On release 2.0 the 84 straps start 38.52 um from the die's west edge. The Metal1 rails join them through via stacks
+On release 2.0 the 84 straps stand with their centres 38.52 um (VSS) and
+68.52 um (VDD) from the die's west edge and every 60 um after, so that the
+ring's west edge at 1,223.52 um lies 15 um from the straps on either side. The Metal1 rails join them through via stacks
 without Metal5 straps over the rows, since such straps left the VSS rails near
 them without vias. Each via of a stack holds at most two columns of cuts. A
 stack as wide as the strap, 6 um, took up to 17 of the 19 upright tracks of
@@ -1092,9 +1101,9 @@ ring, the moved flops had scan links that crossed the column gap and the east
 passage for no other reason. The second stitching keeps the buffers of the
 scan ports, and buffers and inverters left without a load are removed.
 
-``build/flow/results/scan_chains.txt`` of run R24's build lists 15 chains of
-1,234 or 1,235 ``clk`` flops and one chain of 618 ``aclk`` flops, the spare
-flops included.
+``build/flow/results/scan_chains.txt`` of run R27's build lists 15 chains of
+1,232 or 1,233 ``clk`` flops and one chain of 618 ``aclk`` flops, the 147
+spare flops included.
 
 ``scan_en`` reaches the scan enables through a buffer tree in which no net
 drives more than eight pins. The clock gates are ``sg13g2_slgcp_1``, one in
@@ -1159,7 +1168,7 @@ following.
      - die at the origin, 3:2 within 1%, die and rows equal to the frozen
        ``DIE_AREA`` and ``CORE_AREA``
    * - utilization
-     - cells and macros over the core within 3 points of 63%
+     - cells and macros over the core within 3 points of ``PLACE_UTILIZATION``, 72.5%
    * - macros
      - twelve, R0 or MX only, keep-outs of at least 2 um under a placement
        blockage, each MX macro facing one R0 macro across 30 to 90 um, the

@@ -5,6 +5,68 @@ These notes give what the SoC needs to place, connect, time and test the
 hardened ``pdet`` block. Behaviour at the ports is specified in *pdet
 interface*, and the physical form in *pdet floorplan and clocking*.
 
+Footprint
+---------
+
+Release 2.0 puts the function, ports, registers, clocks and timing budgets of
+release 1.5 on a smaller outline. Every mask and every view is new, and the
+block needs a new place in the SoC floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - releases 1.0 to 1.5
+     - release 2.0
+   * - die
+     - 2,727.36 x 1,818.18 um, 4,958,832 um2
+     - 2,556.96 x 1,704.78 um, 4,359,054 um2
+   * - core
+     - (10.08, 11.34) to (2,717.28, 1,806.84)
+     - (10.08, 11.34) to (2,546.88, 1,693.44)
+   * - ``rf_*``, west edge
+     - y = 988.26 to 1,008.42
+     - y = 842.10 to 862.26
+   * - ``ble_*``, ``ant_*``, north edge
+     - x = 1,192.80 to 1,383.84
+     - x = 1,022.40 to 1,213.44
+   * - ``wifi_*``, east edge
+     - y = 695.94 to 1,120.14
+     - y = 695.94 to 1,006.74
+   * - ``axi_*``, ``irq``, south edge
+     - x = 1,118.88 to 1,303.20
+     - x = 1,033.92 to 1,218.24
+   * - clocks and resets, south edge
+     - x = 1,324.32 to 1,403.04
+     - x = 1,238.88 to 1,317.60
+   * - ``scan_*``, ``test_mode``, south edge
+     - x = 1,424.16 to 1,911.84
+     - x = 1,338.72 to 1,732.32
+   * - TopMetal1 straps, 6.0 um wide
+     - 45 of each rail, VSS from x = 25.08 um and VDD from 55.08 um, every
+       60 um
+     - 42 of each rail, VSS from x = 38.52 um and VDD from 68.52 um, every
+       60 um
+
+Positions count from the die's lower left corner. Each pin keeps its edge,
+its layer and its order along the edge, so a route that reached a pin of
+release 1.5 reaches the same pin in the same order along the same edge. The
+groups on the north and west edges and the register port's pins keep their
+spacing and move by 170.40 um, 146.16 um and 84.96 um. The Wi-Fi and scan
+pins are spread over shorter windows: the Wi-Fi pins keep their first
+position and close up towards it by up to 113.40 um, and the scan pins move
+by 85.44 to 179.52 um. The pin table of these notes gives each bit.
+
+An SoC floorplan built for release 1.5 must change:
+
+* the block's outline and keep-out, 170.40 um narrower and 113.40 um lower,
+  and so the place of every neighbour that abuts its north or east edge,
+* every route to a pin, which ends at the new position on the same edge,
+* the SoC grid's vias onto the straps, which stand at new positions, and
+  the supply connection count, 42 straps of each rail in place of 45,
+* the LEF abstract, the GDS, the netlist, the SPEF and the Liberty models,
+  with the new insertion delays below for the clock balance at the top.
+
 Views
 -----
 
@@ -192,15 +254,11 @@ with one arc removed, and on an abstract with a TopMetal2 obstruction added.
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.5 changes every mask. Its outline, pins and supply straps are
-those of releases 1.3 and 1.4, and ``WIFI_CTRL`` bit 1 of release 1.4 is part
-of its RTL, so its netlist, GDS, abstract, SPEF and timing views are all new.
-
-The block holds 71 clusters of spare cells for later metal-only fixes
-(*pdet floorplan and clocking*, Spare cells): 56 grid clusters outside the
-memories and 15 small channel clusters in the SRAM channels, 3,470 cells and
-42,952 um2. Their inputs are tied, their outputs open, and they are in every
-view. The 183 spare flops are on the clock trees, so their clock pins count in
+The block holds 59 clusters of spare cells for later metal-only fixes
+(*pdet floorplan and clocking*, Spare cells): 44 grid clusters outside the
+memories and 15 small channel clusters in the SRAM channels, 2,810 cells and
+34,722 um2. Their inputs are tied, their outputs open, and they are in every
+view. The 147 spare flops are on the clock trees, so their clock pins count in
 the clock power, and they are in the scan chains, so the chains' lengths and
 the STIL description count them. Their data pins are tied low and their
 resets tied off, so they shift and capture 0. A metal-only fix changes the
@@ -527,9 +585,9 @@ this in its capture procedure.
      - pulsed together
      - pulsed together
 
-No chain mixes the two clocks. In the final layout of release 1.5 (run
-R24) chains 0 to 14 hold 1,234 or 1,235 ``clk`` flops each and chain 15 holds
-618 ``aclk`` flops, the spare flops included, so a load takes 1,235 shifts,
+No chain mixes the two clocks. In the final layout of release 2.0 (run
+R27) chains 0 to 14 hold 1,232 or 1,233 ``clk`` flops each and chain 15 holds
+618 ``aclk`` flops, the spare flops included, so a load takes 1,233 shifts,
 about 49 us at 25 MHz. The chains are stitched by location after placement,
 so their order changes with each layout.
 
