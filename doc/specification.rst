@@ -491,3 +491,15 @@ ties ``A_DLY`` high, the BIST inputs low and the bit mask high, and holds
 
 Each lag and window line is accessed with at most one read and one write
 every two samples, two entries to a word.
+
+Outline
+-------
+
+The block is a 3:2 rectangle of 2,556.96 x 1,704.78 um (4,359,054 um2), with
+the ring's eight macros in the north-east corner and the four Wi-Fi lines in
+the south-east corner. Releases 1.0 to 1.5 had 2,727.36 x 1,818.18 um
+(4,958,832 um2, the limit on the die area). The outline holds the cells and
+macros at 72.5% of the core at placement. Its derivation, the pin windows and
+the power grid are given in *pdet floorplan and clocking*, section Floorplan,
+and the pins in the pin table of *pdet integration notes*.
+
