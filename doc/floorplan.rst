@@ -448,11 +448,11 @@ over the core. A placement blockage keeps cells out of a strip 60 um wide
 outside the bank's keep-out, from 60 um below the ring to the lower channel's
 mouth, and out of a square of 60 um at the 128 lag line's north-west corner,
 where the Wi-Fi datapath's wires rise north. Their rows are cut, as under the
-column gap. With them global routing ended with no overflow in trial G14. In
-the release's layout (run R24) it ends with one track over on one gcell edge
-beside the lower channel's west mouth, and further trials moved such single
-tracks to other edges beside the macros' west sides without removing them
-(the run record, G7 to G18).
+column gap. With them global routing ended with no overflow in trial G14,
+and release 1.5's layout (run R24) ended with one track over beside the lower
+channel's west mouth (the run record, G7 to G18). On the outline of release
+2.0, with the straps set about the ring's west edge (Layers and power), it
+ends with none (run R27).
 
 Pins
 ~~~~

@@ -166,12 +166,12 @@ without them, and with the instance left underated the slow model read
 clock-to-output 210 ps short of flat timing at ``scan_out[10]`` (layout of
 commit cdefd6b; not measured again on the final layout).
 
-A model gives each port as a single capacitance at its pin. Every port of
-release 1.3, the clocks included, meets one buffer placed within 30 um of
+A model gives each port as a single capacitance at its pin. Every port, the
+clocks included, meets one buffer placed within 30 um of
 its pin (*pdet floorplan and clocking*, Port buffers), so that capacitance is
 the buffer's input and a short wire, and a driver at the top sees the load
 that flat timing sees. With the constraints' ``sg13g2_buf_4`` on every input
-the models agree with flat timing within 4 ps on every arc (run R19, below).
+the models agree with flat timing within 4 ps on every arc (run R27, below).
 At release 1.2 the buffers stood where the placer put them, and the worst
 input, ``scan_in[4]``, had a setup slack 96 ps short of flat timing and a hold
 slack 85 ps over it at the slow corner; the margin that the ``rf_*`` hold
@@ -197,8 +197,8 @@ constraint is a maximum delay that ignores clock latency, which a model can't
 carry. The check also holds the abstract to a pin shape for every port and
 supply and nothing on TopMetal2.
 
-On the final layout of release 1.3 (run R19), 850 port arcs were compared at
-each corner. The worst differences, model less flat, were:
+On the final layout of release 2.0 (run R27, ``make views``), 846 port arcs
+were compared at each corner. The worst differences, model less flat, were:
 
 .. list-table::
    :header-rows: 1
@@ -210,34 +210,34 @@ each corner. The worst differences, model less flat, were:
      - output, early (ps)
    * - slow, ideal edge
      - -0.1
-     - -0.1
-     - +1.4 (``scan_out[4]``)
-     - -0.4 (``ble_gnt``)
-   * - slow, driving cell (slack)
-     - +2.3 (``ble_req``)
-     - -2.6 (``scan_in[8]``)
-     - -4.0 (``scan_out[4]``)
-     - +2.3 (``ble_hit_lane[0]``)
-   * - typical, ideal edge
-     - -0.1
      - +0.1
-     - +1.6 (``scan_out[4]``)
-     - -0.4 (``axi_rresp[0]``)
+     - +1.4 (``ble_gnt``)
+     - -0.4 (``axi_rdata[8]``)
+   * - slow, driving cell (slack)
+     - +2.3 (``ble_rp_ptr[17]``)
+     - -2.6 (``scan_in[5]``)
+     - -4.0 (``ble_gnt``)
+     - +2.3 (``ble_rp_data[0]``)
+   * - typical, ideal edge
+     - +0.1
+     - +0.1
+     - +1.1 (``wifi_cfo[12]``)
+     - -0.4 (``wifi_det_time[29]``)
    * - typical, driving cell (slack)
-     - +2.0 (``ble_rp_ptr[23]``)
-     - -2.2 (``ble_rp_ptr[15]``)
-     - -3.6 (``scan_out[4]``)
-     - +1.8 (``ble_hit_time[13]``)
+     - +2.0 (``ble_rp_ptr[18]``)
+     - -2.2 (``ble_req``)
+     - -3.1 (``wifi_cfo[12]``)
+     - +1.8 (``ble_hit_time[17]``)
    * - fast, ideal edge
      - +0.1
      - -0.1
-     - +1.0 (``scan_out[4]``)
-     - -0.4 (``axi_rdata[2]``)
+     - +0.9 (``wifi_det``)
+     - -0.4 (``axi_rdata[8]``)
    * - fast, driving cell (slack)
-     - +1.5 (``ble_req``)
-     - -1.7 (``scan_in[5]``)
-     - -2.5 (``scan_out[4]``)
-     - +1.4 (``ble_hit_lane[2]``)
+     - +1.5 (``ble_rp_ptr[10]``)
+     - -1.7 (``ble_rp_ptr[0]``)
+     - -2.4 (``wifi_cfo[6]``)
+     - +1.4 (``ble_rp_data[5]``)
 
 The comparison with the driving cell fails on the views of release 1.2, where
 the port buffers stood inside the block: 96 ps of setup slack at
@@ -283,11 +283,11 @@ count from the mean register arrival, not from the pins, so a neighbour's
 registers meet the block's budgets only once its tree is balanced this way.
 
 The table gives the clock arrival at the register clock pins of the final
-layout of release 1.3 (run R19), from the clock insertion check at each
+layout of release 2.0 (run R27), from the clock insertion check at each
 corner with the sign-off extraction, and the mean arrival that the port
 budgets count from, as the hand-off constraints hold it (late and early
 under the 5% derates). The SoC balances its trees at the slow corner to the
-late mean of ``clk``, 2.31 ns.
+late mean of ``clk``, 2.28 ns (2.31 ns at releases 1.3 to 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -298,22 +298,22 @@ late mean of ``clk``, 2.31 ns.
      - ``aclk`` pins (ns)
      - ``aclk`` mean, late and early (ns)
    * - slow
-     - 2.340 to 2.456
-     - 2.312, 2.092
-     - 2.453 to 2.488
-     - 2.492, 2.255
+     - 2.265 to 2.402
+     - 2.280, 2.063
+     - 2.354 to 2.392
+     - 2.378, 2.152
    * - typical
-     - 1.552 to 1.651
-     - 1.470, 1.330
-     - 1.559 to 1.584
-     - 1.559, 1.411
+     - 1.475 to 1.609
+     - 1.445, 1.308
+     - 1.502 to 1.526
+     - 1.491, 1.349
    * - fast
-     - 1.084 to 1.195
-     - 0.989, 0.894
-     - 1.072 to 1.098
-     - 1.061, 0.960
+     - 1.024 to 1.155
+     - 0.973, 0.880
+     - 1.038 to 1.057
+     - 1.016, 0.920
 
-The ``aclk`` tree ends about 0.15 ns after the mean of ``clk`` at the slow
+The ``aclk`` tree ends about 0.1 ns after the mean of ``clk`` at the slow
 corner, which the paths between the domains absorb inside the block.
 
 Both clocks must keep running through reset. In shift mode both run at 25 MHz
@@ -414,7 +414,8 @@ delays from the early mean. ``flow/sdc/pdet.sdc`` finds the mean through the
 SDC procedures of the installed sign-off command, which name a register near
 the mean as reference pin. The hand-off constraints in ``build/views`` carry
 the mean of each corner as a number added to the budget instead, with the
-values below from the sign-off extraction of the final layout (run R19).
+values below from the sign-off extraction of release 2.0's final layout (run
+R27, ``make views``).
 
 .. list-table::
    :header-rows: 1
@@ -425,26 +426,27 @@ values below from the sign-off extraction of the final layout (run R19).
      - ``aclk`` late (ns)
      - ``aclk`` early (ns)
    * - slow
-     - 2.3122
-     - 2.0920
-     - 2.4924
-     - 2.2550
+     - 2.2803
+     - 2.0631
+     - 2.3783
+     - 2.1518
    * - typical
-     - 1.4704
-     - 1.3304
-     - 1.5594
-     - 1.4108
+     - 1.4454
+     - 1.3078
+     - 1.4906
+     - 1.3487
    * - fast
-     - 0.9885
-     - 0.8944
-     - 1.0610
-     - 0.9599
+     - 0.9725
+     - 0.8799
+     - 1.0164
+     - 0.9196
 
 Power
 -----
 
-The block's ``VDD`` and ``VSS`` pins are its TopMetal1 straps, 6.0 um wide on
-a 60 um pitch, running the full height of the die. The block draws nothing on
+The block's ``VDD`` and ``VSS`` pins are its TopMetal1 straps, 6.0 um wide,
+42 of each rail on a 60 um pitch with VSS and VDD in turn every 30 um, running
+the full height of the die (Footprint). The block draws nothing on
 TopMetal2, which is free over the whole block for the SoC's grid and wiring.
 The SoC joins the straps from a TopMetal2 grid by vias where the two cross.
 The block is placed unrotated or mirrored, because a turn of 90 degrees would
@@ -453,8 +455,8 @@ run its straps along the SoC's TopMetal2 instead of across it.
 The block's own static drop must stay within 3% of the supply on each rail,
 measured from its TopMetal1 pins. The drop of the SoC grid up to those pins
 adds to it, so the chip's budget has to be split between the two levels. The
-figures below are from the whole sign-off of the final layout (run R19), at
-the typical corner, on the activity of the bench's workload run.
+figures below are from the whole sign-off of release 2.0's final layout (run
+R27), at the typical corner, on the activity of the bench's workload run.
 
 .. list-table::
    :header-rows: 1
@@ -462,17 +464,18 @@ the typical corner, on the activity of the bench's workload run.
    * - quantity
      - value
    * - power, workload, 160 MHz
-     - 188.0 mW at release 1.3, with the spare flops and the port and clock root buffers (185.6 mW at 1.2, 185.5 mW at 1.1, 216.6 mW at 1.0.1, 217.7 mW at 1.0)
+     - 188.0 mW at release 2.0, 32.2 mW of it on the clocks (187.9 mW at 1.5, 188.0 mW at 1.3, 185.6 mW at 1.2, 217.7 mW at 1.0)
    * - static drop, ``VDD``
-     - 0.091%
+     - 0.217% (2.61 mV)
    * - static drop, ``VSS``
-     - 0.064%
+     - 0.223% (2.68 mV)
    * - left to the SoC grid up to the block's pins
-     - 2.90% on each rail
+     - 2.78% on each rail
 
 The drop was computed with every TopMetal1 pin shape held at the supply, so
-the SoC's share assumes that its grid feeds each of the 138 straps of each
-rail, as a TopMetal2 grid crossing them does.
+the SoC's share assumes that its grid feeds each of the 126 pin shapes of
+``VDD`` and 127 of ``VSS`` on the 42 straps of each rail, as a TopMetal2 grid
+crossing them does.
 
 Layers and keep-outs
 --------------------
@@ -699,9 +702,15 @@ Sources of the figures
      - run
      - commit
    * - layout, views, pins, clock arrivals, chains, power and drop
-     - R19, whole sign-off, SIGNOFF PASS; R20, ``make signoff`` from a clean
-       checkout, the same layout
-     - 397df58, release 1.3
+     - R27, whole sign-off, SIGNOFF PASS, and ``make views``; R29, ``make
+       signoff`` from a clean checkout, the same layout
+     - release 2.0
+   * - release 1.5, for comparison
+     - R24 and R26
+     - d858977
+   * - release 1.3, for comparison
+     - R19 and R20
+     - 397df58
    * - release 1.2, for comparison
      - R15 and R17
      - cc1f4fa

@@ -1,6 +1,98 @@
 pdet release notes
 ==================
 
+Release 2.0
+-----------
+
+Release 2.0 of the ``pdet`` block is a cost-down
+derivative of every mask, made from release 1.5 (commit d858977). The RTL,
+the bench and the cases, the ports, the registers, the clocks and every
+target of release 1.5 are kept, on an outline 12.1% smaller: 2,556.96 x
+1,704.78 um (4,359,054 um2) in place of 2,727.36 x 1,818.18 um. It is a new
+footprint, so the pins move along their edges and the SoC takes a new
+abstract (*pdet integration notes*, Footprint).
+
+Changes
+~~~~~~~
+
+- The outline is derived from release 1.5's placed layout, as the largest
+  3:2 rectangle on the site and row grid within the goal of 4,360,000 um2.
+  Cells and macros fill 72.5% of the core at placement, against 63.9%. The
+  macros, channels, column gap, east passage, port regions, spare grid and
+  scan order follow from it by query, as before (*pdet floorplan and
+  clocking*, Outline).
+- Each pin keeps its edge, layer, group and order along the edge of release
+  1.0's placement and is placed in its window of the new outline
+  (``pins.tcl``). ``make check-pins`` holds the pins to the new pin table
+  and to release 1.0's edges, layers and order.
+- The TopMetal1 straps stand 15 um either side of the ring's west edge, so
+  that no strap's via stacks fall at the lower channel's west mouth.
+- The routed layout's ECO pads hold only at the endpoints that miss its
+  margin. At release 1.5 it padded 911 endpoints with 1,050 buffers where 8
+  missed. Hold buffers fall from 0.73% to 0.25% of the cell area.
+- ``make cell-area`` gives a layout's cell area by kind, and fails on a cell
+  that no rule names.
+- The overflow check reads a clean incremental route, which prints nothing,
+  as clear. The floorplan check takes its utilization target from the
+  settings and prints the rows' fill over the core and west of the macros.
+- The block's sign-off configuration holds a goal of at most 4,360,000 um2
+  on the die area beside the locked limit of release 1.5's outline.
+
+Masks
+~~~~~
+
+Every mask changes, and so do the outline, the signal pins' positions and
+the supply straps. The pins keep their edges, layers and order.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - verdict
+   * - R27
+     - whole sign-off of ``signoff/pdet.toml`` with the figures recorded, on
+       the release's layout, with every own check
+     - SIGNOFF PASS, 29 checks passed; every own check passed
+   * - CI
+     - ``.ci/run`` on a clean checkout of 18caf6c, with an empty home folder
+     - passed in 1,406 s beside R27 and R28, both proofs decided (86 s and
+       97 s)
+
+Figures
+~~~~~~~
+
+`Figures by release`_ gives every target of R27 beside the earlier
+releases, and the run record of R27 compares the layout with release 1.5's.
+
+Open
+~~~~
+
+- An outline for 76% (2,500.32 x 1,666.98 um) left one or two tracks of
+  global-route overflow at the ring's lower west mouth with either strap
+  setting of the plan (trials G20, G22), so the outline stays at its area
+  goal.
+- The requirements' 63% starting utilization at RTL freeze is not that of
+  release 2.0, which its own plan sets at about 75% (design review, row N1).
+- The worst hold paths are scan hops from spare flops into gated flops.
+- With bit 1 clear a frame too weak for ``wifi_det`` raises no
+  ``wifi_ltf`` (row L2). The pipeline depth that a write reaches (11
+  samples at the pins in the bench) is not pinned by a test (row Q5).
+- The spares' reach rests on the flow's wire estimate (row M5).
+- No STIL reader was run, and count-wrap is outside the mutant check.
+
+Rebuilding release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is rebuilt from its own commit: ``git checkout d858977`` and
+``make signoff`` give its layout on the outline of 2,727.36 x 1,818.18 um
+with release 1.0's pin positions (run R26 rebuilt R24's final DEF byte for
+byte). Release 2.0's scripts place the pins by rule on whatever outline
+``flow/design.mk`` gives, so they do not rebuild release 1.5's footprint.
+
 Release 1.5
 -----------
 
@@ -736,6 +828,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - release 1.3, runs R19 and R20 (397df58)
      - release 1.4, runs R22 and R23 (f03aa93)
      - release 1.5, runs R24 and R26 (d858977)
+     - release 2.0, runs R27 and R29
    * - setup, slow corner, 5% OCV, 0.19 ns uncertainty
      - 0 ns at 6.25 ns
      - +0.108 ns (``wifi_rp_ready`` into the Wi-Fi replay output)
@@ -745,6 +838,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - +0.243 ns (lane frequency register into the mixer phase)
      - +0.242 ns (the same path)
      - +0.140 ns (``wifi_rp_ready`` into the Wi-Fi replay port)
+     - +0.256 ns (a lane's access-address register into its correlator)
    * - hold, fast corner
      - 0 ns
      - +0.093 ns (``axi_wdata`` into the register port)
@@ -754,9 +848,11 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - +0.084 ns (a filter accumulator into a scan data pin)
      - +0.084 ns (the same path)
      - +0.098 ns (``axi_wdata`` into the register port)
+     - +0.073 ns (a spare flop's scan hop into the Wi-Fi detector)
    * - request to grant
      - at most 4 cycles
      - 3
+     - 3 (bench workload)
      - 3 (bench workload)
      - 3 (bench workload)
      - 3 (bench workload)
@@ -772,9 +868,11 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 12 (bench workload)
      - 12 (bench workload)
      - 12 (bench workload)
+     - 12 (bench workload)
    * - replay rate with ready high
      - at least 2,000 samples per 1,000 cycles
      - 2,000
+     - 2,000 (bench workload)
      - 2,000 (bench workload)
      - 2,000 (bench workload)
      - 2,000 (bench workload)
@@ -790,6 +888,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - lines 99.7%, branches 97.7%; mutants 100% and control mutants 100% caught
      - lines 99.7%, branches 97.9%; mutants 100% and control mutants 100% caught, on the patched RTL
      - lines 99.7%, branches 98.0%, every mutant and control mutant caught
+     - lines 99.7%, branches 98.0%, every mutant and control mutant caught
    * - outline
      - 3:2 at 63% starting utilization, die at most 4,958,832 um2
      - 2,727.36 x 1,818.18 um (4,958,832 um2), 62.3% at placement
@@ -799,6 +898,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - the same outline, pins and pin order (``make check-pins``), 63.9% at placement
      - release 1.3's outline, pins, pin order, placement, fill and clock tree (``[frozen]``)
      - the same
+     - 2,556.96 x 1,704.78 um, 4,359,054 um2, 72.5% at placement
    * - clock insertion delay
      - at most 3.0 ns
      - 2.39 ns worst (slow corner)
@@ -808,6 +908,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 2.49 ns worst (clk 2.340 to 2.456, aclk 2.453 to 2.488, slow corner)
      - 2.49 ns worst (the same tree)
      - 2.46 ns worst (clk 2.288 to 2.424, aclk 2.451 to 2.462)
+     - 2.40 ns worst (clk 2.265 to 2.402, aclk 2.354 to 2.392)
    * - hold buffers
      - under 2% of cell area
      - 0.70% (1,701 cells)
@@ -817,6 +918,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 0.32% (805 cells)
      - 0.32% (805 cells)
      - 0.73% (1,822 cells)
+     - 0.25% (604 cells)
    * - static IR drop
      - 3% per rail
      - 0.066% (VSS), 0.049% (VDD)
@@ -826,6 +928,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 0.091% (VDD), 0.064% (VSS)
      - 0.091% (VDD)
      - 0.222% (VSS)
+     - 0.223% (VSS)
    * - DRC, LVS, antennas, routing
      - clean
      - clean (DRC without the kit's extra rules), 0 router violations
@@ -835,8 +938,10 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - clean (DRC without the kit's extra rules), 0 router violations
      - clean (DRC without the kit's extra rules), 0 router violations, no antenna violation on the patch
      - clean, 0 router violations
+     - clean, 0 router violations
    * - approved cells
      - no other cell in the netlist or GDS
+     - none found
      - none found
      - none found
      - none found
@@ -853,6 +958,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - **188.0 mW** (goal at most 195 mW)
      - **188.0 mW** (goal at most 195 mW)
      - 187.9 mW
+     - 188.0 mW
    * - slew, capacitance, clock slew
      - Liberty's limits, 150 ps at the clock pins
      - none over; clock pins 64 ps worst at the typical corner
@@ -862,6 +968,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - none over; clock pins 63 ps worst
      - none over; clock pins 63 ps worst
      - none over, clock pins 62 ps worst
+     - none over, clock pins 58 ps worst
    * - global route overflow
      - none
      - 71 tracks on 36 gcell edges (open)
@@ -871,6 +978,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 11 tracks on 11 gcell edges (open; 49 on the folded RTL before the Wi-Fi lines moved)
      - release 1.3's global route; the ECO routes 21 nets incrementally
      - 1 track on 1 gcell edge (listed)
+     - none
    * - routed netlist equal to the RTL in CI
      - decided, register by register
      - undecided (listed)
@@ -880,6 +988,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - proved, 87 s and 83 s, with the spare cells left out of the copy
      - proved against the patched RTL, 94 s and 89 s; against 1.3's RTL it stops on the used spare flop
      - proved, 74 s and 75 s
+     - proved, 86 s and 97 s
    * - false ``wifi_ltf`` with simultaneous BLE packets
      - the specification's figure
      - 0 of 32 two-packet and 0 of 32 three-packet bench trials; the model gives 9 of 2,048 three-packet trials (open, *pdet design review*, row W1)
@@ -890,6 +999,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - **0** of 35 bench trials with ``WIFI_CTRL`` bit 1 clear
        (``bench_false_ltf_window``; 19 with it set, as the model)
      - 0 with bit 1 clear
+     - 0 with bit 1 clear
    * - ``wifi_ltf`` on 52 weak frames at 14 and 16 rms, ``WIFI_CTRL`` bit 1 set
      - the model's count (52)
      -
@@ -898,6 +1008,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      -
      - 30 (no bit)
      - **52** (30 with the bit clear, both the model's counts)
+     - 52
      - 52
    * - ``cells_added`` of the ECO
      - at most twice the 173 cells of the changed cones
@@ -908,6 +1019,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      -
      - **0** (goal at most 0; removed, resized and moved 0)
      - not an ECO
+     - not an ECO
    * - layout kept by the ECO
      - pins, pin order, outline, placement, clock tree but for new flops
      -
@@ -917,6 +1029,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      -
      - base layers with fill, clock tree, ports, pins, pin order and outline kept; layers above Metal5 held
      - outline, pins and pin order kept
+     - new outline, pins moved along their edges in their order
    * - spare cells
      - about 1% to 2% of the cell area, every point outside the memories within a patch net's reach
      -
@@ -928,6 +1041,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 7 used (clusters x4y1, x4y2, x5y2), 3,129 left; each used kind's stock
        left within 284 um of every point (``or2_1`` the farthest)
      - 56 grid and 15 channel clusters, 42,952 um2 (1.88%), every row point within 310 um by route of a spare of each kind
+     - 44 grid and 15 channel clusters, 34,722 um2 (1.54%), every row point within 295 um by route of a spare of each kind
    * - views against flat timing, with the driving cell
      - 10 ps or 2% on every arc, at each corner
      - not judged
@@ -938,3 +1052,4 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - within 4.0 ps at every corner (``scan_out[4]`` the worst, slow)
      - within 4.0 ps at every corner
      - within 3.3 ps at every corner
+     - within 4.0 ps at every corner
