@@ -704,7 +704,7 @@ Sources of the figures
    * - layout, views, pins, clock arrivals, chains, power and drop
      - R27, whole sign-off, SIGNOFF PASS, and ``make views``; R29, ``make
        signoff`` from a clean checkout, the same layout
-     - release 2.0
+     - f75f3cc, release 2.0
    * - release 1.5, for comparison
      - R24 and R26
      - d858977

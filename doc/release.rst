@@ -4,7 +4,7 @@ pdet release notes
 Release 2.0
 -----------
 
-Release 2.0 of the ``pdet`` block is a cost-down
+Release 2.0 of the ``pdet`` block is commit f75f3cc, a cost-down
 derivative of every mask, made from release 1.5 (commit d858977). The RTL,
 the bench and the cases, the ports, the registers, the clocks and every
 target of release 1.5 are kept, on an outline 12.1% smaller: 2,556.96 x
@@ -57,10 +57,20 @@ Sign-off
      - whole sign-off of ``signoff/pdet.toml`` with the figures recorded, on
        the release's layout, with every own check
      - SIGNOFF PASS, 29 checks passed; every own check passed
+   * - R28
+     - ``signoff run signoff/pdet.toml --release`` on R27's layout, with
+       R27's record
+     - SIGNOFF PASS, 30 checks passed, the record among them, nothing open
+   * - R29
+     - ``make signoff`` from a clean checkout of f75f3cc, then ``make views``
+     - SIGNOFF PASS, 30 checks passed, the lock and the record among them;
+       every own check passed (2,319 s); R27's final DEF rebuilt byte for
+       byte; the views passed
    * - CI
-     - ``.ci/run`` on a clean checkout of 18caf6c, with an empty home folder
-     - passed in 1,406 s beside R27 and R28, both proofs decided (86 s and
-       97 s)
+     - ``.ci/run`` on clean checkouts of 18caf6c and f75f3cc, with an empty
+       home folder
+     - passed in 1,406 s beside R27 and in 1,578 s beside R28, both proofs
+       decided (86 s and 97 s, 73 s and 71 s)
 
 Figures
 ~~~~~~~
@@ -828,7 +838,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - release 1.3, runs R19 and R20 (397df58)
      - release 1.4, runs R22 and R23 (f03aa93)
      - release 1.5, runs R24 and R26 (d858977)
-     - release 2.0, runs R27 and R29
+     - release 2.0, runs R27 and R29 (f75f3cc)
    * - setup, slow corner, 5% OCV, 0.19 ns uncertainty
      - 0 ns at 6.25 ns
      - +0.108 ns (``wifi_rp_ready`` into the Wi-Fi replay output)
@@ -988,7 +998,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - proved, 87 s and 83 s, with the spare cells left out of the copy
      - proved against the patched RTL, 94 s and 89 s; against 1.3's RTL it stops on the used spare flop
      - proved, 74 s and 75 s
-     - proved, 86 s and 97 s
+     - proved, 73 s and 71 s (86 s and 97 s in the first run)
    * - false ``wifi_ltf`` with simultaneous BLE packets
      - the specification's figure
      - 0 of 32 two-packet and 0 of 32 three-packet bench trials; the model gives 9 of 2,048 three-packet trials (open, *pdet design review*, row W1)
