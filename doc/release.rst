@@ -70,7 +70,7 @@ Sign-off
      - ``.ci/run`` on clean checkouts of 18caf6c and f75f3cc, with an empty
        home folder
      - passed in 1,406 s beside R27 and in 1,578 s beside R28, both proofs
-       decided (86 s and 97 s, 73 s and 71 s)
+       decided (86 s and 97 s, 73 s and 71 s); 1,427 s alone on 7335e77
 
 Figures
 ~~~~~~~
