@@ -34,6 +34,13 @@ figure = "bench_after_ltf_alone"
 min = 71
 max = 71
 
+# Release 2.0's outline: 2,556.96 x 1,704.78 um, 3:2, 72.5% at placement, at least 12% below the
+# outline fixed at RTL freeze. The bar of that outline (4,958,832 um2) stays beside it. A metal-only
+# fix keeps the outline, so the fix's configuration holds the same goal.
+[[goal]]
+figure = "die_area_um2"
+max = 4360000
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/func.sdc"]
