@@ -49,6 +49,9 @@ PNR_EXPORT = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit flow/scripts/write_def.t
 # PNR_VIEWS VIEW_CORNER VIEW_LIBS ODB SPEF VIEW_SDC OUTPUT
 PNR_VIEWS = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit flow/scripts/views.tcl
 
+# tracks and usage of each gcell in a global route database: PNR_GRT_USAGE ODB OUTPUT
+PNR_GRT_USAGE = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit flow/scripts/grt_usage.tcl
+
 # mean register clock arrival of one mode and corner:
 # PNR_ARRIVAL ARRIVAL_LIBS ODB SPEF ARRIVAL_SDC ARRIVAL_FILE
 PNR_ARRIVAL = $(PNR_TOOL) -threads $(FLOW_THREADS) -exit flow/scripts/clock_arrival.tcl
