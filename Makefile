@@ -24,7 +24,7 @@ include flow/eco.mk
 
 .PHONY: kit synth floorplan place cts grt route routed-def eco-parasitics eco
 .PHONY: place-def place-timing picture check-cells check-cells-route check-floorplan check-overflow flow-checks
-.PHONY: grt-def congestion-picture
+.PHONY: congestion-picture
 
 # approved cells
 kit:
@@ -91,21 +91,20 @@ picture: place-def
 	    sh -c 'DEF=$(FLOW_BUILD)/place.def IMAGE=$(FLOW_BUILD)/place.png LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/scripts/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1'
 
-# global route for the open tools: gcell edges over capacity after the step's repairs
-grt-def: grt
-	@$(STAGE) grt-def --inputs $(ORFS_RESULTS)/5_1_grt.odb flow/scripts/write_def.tcl \
-	    --outputs $(FLOW_BUILD)/grt.def $(FLOW_BUILD)/grt.v -- \
-	    sh -c 'ODB=$(ORFS_RESULTS)/5_1_grt.odb OUTPUT=$(FLOW_BUILD)/grt $(PNR_EXPORT) > $(FLOW_BUILD)/grt_def.log 2>&1'
-
-# Global routing writes no congestion report where it ends with no overflow, and the picture
-# then marks nothing.
+# Tracks taken in each gcell at the end of global routing, blockages included, and the edges
+# over capacity. Global routing writes no congestion report where it ends with no overflow.
 CONGESTION_REPORT = $(ORFS_WORK)/reports/congestion_post_recover_power.rpt
-congestion-picture: grt-def
-	@$(STAGE) congestion-picture --inputs $(FLOW_BUILD)/grt.def $(wildcard $(CONGESTION_REPORT)) \
-	    flow/scripts/congestion_picture.tcl --outputs $(FLOW_BUILD)/congestion.png -- \
-	    sh -c 'DEF=$(FLOW_BUILD)/grt.def REPORT=$(wildcard $(CONGESTION_REPORT)) \
-	    IMAGE=$(FLOW_BUILD)/congestion.png LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/scripts/congestion_picture.tcl > $(FLOW_BUILD)/congestion_picture.log 2>&1'
+congestion-picture: grt
+	@$(STAGE) grt-usage --inputs $(ORFS_RESULTS)/5_1_grt.odb flow/scripts/grt_usage.tcl \
+	    --outputs $(FLOW_BUILD)/grt_usage.txt -- \
+	    sh -c 'ODB=$(ORFS_RESULTS)/5_1_grt.odb OUTPUT=$(FLOW_BUILD)/grt_usage.txt $(PNR_GRT_USAGE) > $(FLOW_BUILD)/grt_usage.log 2>&1 || \
+	    { tail -5 $(FLOW_BUILD)/grt_usage.log; exit 1; }'
+	@$(STAGE) congestion-picture --inputs $(FLOW_BUILD)/grt_usage.txt $(wildcard $(CONGESTION_REPORT)) \
+	    flow/scripts/congestion_map.py --outputs $(FLOW_BUILD)/congestion.png -- \
+	    sh -c 'USAGE=$(FLOW_BUILD)/grt_usage.txt REPORT=$(wildcard $(CONGESTION_REPORT)) IMAGE=$(FLOW_BUILD)/congestion.png \
+	    QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/congestion_map.py > $(FLOW_BUILD)/congestion_picture.log 2>&1 || \
+	    { cat $(FLOW_BUILD)/congestion_picture.log; exit 1; }'
+	@cat $(FLOW_BUILD)/congestion_picture.log
 
 # checks
 check-cells: synth place-def
