@@ -676,7 +676,8 @@ the spare grid, with a route check of its own on a 5 um grid. Trials G19 to
 G23 and the release's layout (run R27) were built while the review ran, so
 rows N1 to N7 name the changes made after it. The manual the reviewer read
 still held the floorplan check's old target of 63% and the old sentences on
-``pins.tcl``, which rows N1 and N2 rest on.
+``pins.tcl``, which rows N1 and N2 rest on. Row N8 came later, from reading the sign-off
+configuration against the records of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -696,9 +697,10 @@ still held the floorplan check's old target of 63% and the old sentences on
        its table in the manual now says so; the check passes on R27 and fails
        at a target of 75.5% (G19's first reading). The departure from the 63%
        of the requirements is the purpose of release 2.0, which asks for about
-       75%; the locked die-area limit of 4,958,832 um2 is kept and the goal of
-       4,360,000 um2 is added. Open as a difference from the requirements'
-       outline rule, in the release notes.
+       75%; the locked die-area limit of 4,958,832 um2 is kept. This row
+       said at release 2.0 that the goal of 4,360,000 um2 was added, but no
+       configuration held it until release 2.0.1 (row N8). Open as a
+       difference from the requirements' outline rule, in the release notes.
    * - N2
      - The manual said that ``pins.tcl`` places every pin at release 1.0's
        position, and every north and east pin of that placement lies outside
@@ -755,6 +757,25 @@ still held the floorplan check's old target of 63% and the old sentences on
        as of the final cell area of R27, two of three flops, the distance as
        an estimate, R27 named for the routing, spares and scan figures. The
        replay margin stays as release 1.3's figure, marked so.
+   * - N8
+     - A claim of a goal with no goal in the configuration. The README, the
+       release notes, this manual's Outline section, row N1 and the run
+       record said that the sign-off held release 2.0 to a die of at most
+       4,360,000 um2, and that R27's SIGNOFF PASS had that goal among its
+       checks. No file under ``signoff/`` held it, and R24 and R27 to R29
+       all report the same 12 goals, the die area against the locked bar
+       of 4,958,832 um2 alone.
+     - medium
+     - Found by reading the sign-off configuration, the committed report
+       excerpts and the README against each other after release 2.0. The
+       goal stands in the configuration that the block's sign-off and the
+       fix's sign-off both include (9afd9ac). R30, the whole sign-off of the
+       unchanged layout, holds it: its goals group passed 13 of 13 items,
+       ``4.3591e+06 (at most 4.36e+06)`` among them, one more than R27. The documents now say that R27
+       to R29 held the locked bar and 12 goals, and that the die met
+       4,360,000 um2 by its figure. The same reading found the README's
+       synthesized cell count rounded from the summary line (109,550) where
+       the record has 109,546.
 
 Surviving mutants
 -----------------

@@ -333,8 +333,12 @@ release 2.0 keeps the outline at its area goal.
 ``DIE_AREA`` and ``CORE_AREA`` in ``flow/design.mk`` hold these numbers, with
 ``PLACE_UTILIZATION``, the 72.5% that the floorplan check holds the placement
 to. The check fails when the placed die or rows differ from them. The
-specification's limit on the die area stays that of release 1.5, and the
-block's sign-off holds release 2.0 to a die of at most 4,360,000 um2.
+specification's limit on the die area stays that of release 1.5
+(4,958,832 um2). From release 2.0.1 the block's sign-off configuration also
+holds a goal of at most 4,360,000 um2 on the die area, for the block and for
+a metal-only fix, and run R30 is the first sign-off that holds it. The
+sign-off runs of release 2.0 (R27 to R29) held only the locked bar, although
+this manual said otherwise at 2.0; the die met 4,360,000 um2 by its figure.
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -10,7 +10,8 @@ Footprint
 
 Release 2.0 puts the function, ports, registers, clocks and timing budgets of
 release 1.5 on a smaller outline. Every mask and every view is new, and the
-block needs a new place in the SoC floorplan.
+block needs a new place in the SoC floorplan. Release 2.0.1 changes only the sign-off
+configuration and the records, and its views are release 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -705,6 +706,9 @@ Sources of the figures
      - R27, whole sign-off, SIGNOFF PASS, and ``make views``; R29, ``make
        signoff`` from a clean checkout, the same layout
      - f75f3cc, release 2.0
+   * - the same layout and views, with the die held to 4,360,000 um2
+     - R30, whole sign-off, SIGNOFF PASS, the final DEF byte for byte R27's
+     - release 2.0.1
    * - release 1.5, for comparison
      - R24 and R26
      - d858977

@@ -1,6 +1,53 @@
 pdet release notes
 ==================
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 of the ``pdet`` block is a correction of
+release 2.0's sign-off configuration and records. The layout, the netlist,
+the RTL, the pins and every view are those of release 2.0 byte for byte, and
+the SoC needs no new view.
+
+Changes
+~~~~~~~
+
+- The block's sign-off configuration holds a goal of at most 4,360,000 um2
+  on the die area, in the part that the block's configuration and the
+  metal-only fix's configuration both include. The locked limit of
+  4,958,832 um2 stays beside it.
+- The README, these notes, the floorplan manual, the design review (rows N1
+  and N8) and the run record say that R27 to R29 held the locked limit and
+  12 goals, and that R30 is the first run whose sign-off holds the goal of
+  4,360,000 um2.
+- The synthesized cell count is the record's, 109,546, in place of the
+  summary line's rounded 1.0955e+05.
+- ``make congestion-picture`` draws the share of each gcell's tracks taken
+  at the end of global routing, in the worse direction, with a scale, the
+  macros and the edges over capacity. The maps of R27 and of trial G20 are in
+  the run record.
+- The run record gives the cause of release 2.0's larger clock tree: the
+  tree builder's default clustering on the denser east half, with no setting
+  sized for release 1.5's outline. A recovery would save 474 cells and no
+  measurable power, so it is not taken.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - verdict
+   * - R30
+     - whole sign-off of ``signoff/pdet.toml`` with the figures recorded, on
+       release 2.0's layout rebuilt from the release scripts, with every own
+       check
+     - SIGNOFF PASS, 29 checks passed, 13 goals among them the die area at
+       most 4,360,000 um2; final DEF byte for byte that of R27; every own
+       check passed
+
 Release 2.0
 -----------
 
@@ -16,7 +63,7 @@ Changes
 ~~~~~~~
 
 - The outline is derived from release 1.5's placed layout, as the largest
-  3:2 rectangle on the site and row grid within the goal of 4,360,000 um2.
+  3:2 rectangle on the site and row grid within 4,360,000 um2.
   Cells and macros fill 72.5% of the core at placement, against 63.9%. The
   macros, channels, column gap, east passage, port regions, spare grid and
   scan order follow from it by query, as before (*pdet floorplan and
@@ -35,8 +82,11 @@ Changes
 - The overflow check reads a clean incremental route, which prints nothing,
   as clear. The floorplan check takes its utilization target from the
   settings and prints the rows' fill over the core and west of the macros.
-- The block's sign-off configuration holds a goal of at most 4,360,000 um2
-  on the die area beside the locked limit of release 1.5's outline.
+- These notes said at release 2.0 that the block's sign-off configuration
+  held a goal of at most 4,360,000 um2 on the die area. It did not: R27 to
+  R29 held the locked limit of release 1.5's outline (4,958,832 um2) and 12
+  goals. The die met 4,360,000 um2 by its figure. Release 2.0.1 adds the
+  goal.
 
 Masks
 ~~~~~
