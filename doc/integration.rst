@@ -708,7 +708,7 @@ Sources of the figures
      - f75f3cc, release 2.0
    * - the same layout and views, with the die held to 4,360,000 um2
      - R30, whole sign-off, SIGNOFF PASS, the final DEF byte for byte R27's
-     - release 2.0.1
+     - 3011908, release 2.0.1
    * - release 1.5, for comparison
      - R24 and R26
      - d858977

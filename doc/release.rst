@@ -4,7 +4,7 @@ pdet release notes
 Release 2.0.1
 -------------
 
-Release 2.0.1 of the ``pdet`` block is a correction of
+Release 2.0.1 of the ``pdet`` block is commit 3011908, a correction of
 release 2.0's sign-off configuration and records. The layout, the netlist,
 the RTL, the pins and every view are those of release 2.0 byte for byte, and
 the SoC needs no new view.
@@ -47,6 +47,19 @@ Sign-off
      - SIGNOFF PASS, 29 checks passed, 13 goals among them the die area at
        most 4,360,000 um2; final DEF byte for byte that of R27; every own
        check passed
+   * - R31
+     - ``signoff run signoff/pdet.toml --release`` on R30's layout at 3011908
+     - SIGNOFF PASS, 30 checks passed, the record among them (25 items),
+       nothing open
+   * - R32
+     - ``make signoff`` from a clean checkout of 3011908, then ``make views``
+     - SIGNOFF PASS, 30 checks passed, the lock and the record among them,
+       13 goals; every own check passed (2,517 s); R27's final DEF rebuilt
+       byte for byte; the views passed, within 4.0 ps, and equal release
+       2.0's but for the dates in the SPEF and GDS
+   * - CI
+     - ``.ci/run`` on a clean checkout of 3011908, with an empty home folder
+     - passed in 1,859 s beside R31, both proofs decided (76 s and 76 s)
 
 Release 2.0
 -----------
