@@ -58,8 +58,11 @@ Sign-off
        byte for byte; the views passed, within 4.0 ps, and equal release
        2.0's but for the dates in the SPEF and GDS
    * - CI
-     - ``.ci/run`` on a clean checkout of 3011908, with an empty home folder
-     - passed in 1,859 s beside R31, both proofs decided (76 s and 76 s)
+     - ``.ci/run`` on clean checkouts of 3011908 and 0de0cfe, with an empty
+       home folder
+     - passed in 1,859 s beside R31 and in 1,642 s alone on 0de0cfe, which
+       changes only records; both proofs decided (76 s and 76 s, 83 s and
+       85 s)
 
 Release 2.0
 -----------
