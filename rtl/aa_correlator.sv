@@ -1,6 +1,7 @@
 module aa_correlator (
   input  logic        clk,
   input  logic        clear,
+  input  logic        enable,
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic [4:0]  in_soft,
@@ -118,7 +119,9 @@ module aa_correlator (
 
   // threshold crossing
   // sum_previous takes S[m-1] on the edge that brings S[m], one cycle before
-  // the compare reads both.
+  // the compare reads both. The compare takes the lane's enable as the
+  // configuration has it, not as delayed to clear, since a reset of the
+  // configuration replaces the threshold and access address with its enable.
   always_ff @(posedge window_clk) begin
     if (clear) begin
       sum <= 12'd0;
@@ -135,7 +138,7 @@ module aa_correlator (
       hit <= 1'b0;
     end else begin
       sum_valid <= in_valid;
-      hit <= sum_valid && $signed(sum) >= $signed(threshold) && $signed(sum_previous) < $signed(threshold);
+      hit <= enable && sum_valid && $signed(sum) >= $signed(threshold) && $signed(sum_previous) < $signed(threshold);
     end
   end
 

@@ -173,6 +173,7 @@ module ble_lane (
   aa_correlator u_correlator (
     .clk(lane_clk),
     .clear(clear),
+    .enable(cfg_enable),
     .scan_en(scan_en),
     .in_valid(soft_valid),
     .in_soft(soft_sample),

@@ -36,7 +36,10 @@ module replay_port (
     end
   end
 
-  assign start = start_pin & granted;
+  // The reader accepts a start in the cycle after the pins' start and reads
+  // the grant of the cycle after that, so the start needs the grant of
+  // both the pins' cycle and the accept cycle.
+  assign start = start_pin & granted & grant;
 
   // output and skid registers
   // The ready pin drives only the load enable of the output registers and
