@@ -195,12 +195,15 @@ register holds its reset value, so every lane and the Wi-Fi detector are
 disabled. Let A1 be the first rising ``aclk`` edge at which ``aresetn`` is
 high. The first address can be accepted at edge A3.
 
-A reset of one domain leaves the other running. While only ``rst_n`` is low,
-configuration accesses complete normally, and a write to ``EVENT`` or
+A reset of one domain leaves the other running. While only the ``clk``
+domain is in reset, from the second ``clk`` edge after ``rst_n`` falls until
+E2, configuration accesses complete normally, and a write to ``EVENT`` or
 ``INJECT``, whose action lies in the ``clk`` domain, completes with SLVERR and
 no effect. While only ``aresetn`` is low, the ``clk`` domain sees the reset
 values of the configuration, so lanes and detector are disabled and the
-arbiter gives priority to BLE, but grants and replay go on.
+arbiter gives priority to BLE, but grants and replay go on. A write whose
+address and data the block sampled before ``aresetn`` fell may still take
+effect.
 
 Registers
 ---------
@@ -336,15 +339,19 @@ in the bench's runs, both at the same edge (``+test=ltf_edge``). Bit 1 of ``WIFI
 detector running when written while it is enabled, and is kept while the
 detector is disabled.
 Disabling the detector clears it at once, and a ``wifi_cfo_valid`` still
-due is then lost. ``wifi_det_time`` holds its value between detections.
+due is then lost. ``wifi_det_time`` holds its value between detections, and a
+disable of the detector returns it to 0.
 
 Events and interrupt
 --------------------
 
 Each event from the ``clk`` domain is held for two ``clk`` cycles, so exactly
-one ``aclk`` edge captures it and sets its ``EVENT`` bit. ``EVENT`` bits are
-sticky and cleared by writing 1. ``irq`` is high while any ``EVENT`` bit and
-its ``IRQ_EN`` bit are both set. Writing 1 to ``EVENT`` bit 0 also clears
+one ``aclk`` edge captures it and sets its ``EVENT`` bit. A pulse at its pin
+in cycle t sets the bit at the ``aclk`` edge that ends cycle t or t + 1, and
+for the arbiter error the pulse is the cycle in which ``ant_err`` rises.
+``EVENT`` bits are sticky and cleared by writing 1. ``irq`` is high while any
+``EVENT`` bit and its ``IRQ_EN`` bit are both set, one ``aclk`` cycle after
+them. Writing 1 to ``EVENT`` bit 0 also clears
 ``ant_err``.
 
 Arbiter and antenna switch
@@ -355,9 +362,11 @@ free, a request in cycle t gives its grant in cycle t + 3, with ``ant_sel``
 in the same cycle. If both radios request while the switch is free, the one
 named by ``ARB_CTRL`` wins and the other waits. A grant is held until its
 radio drops its request: a request low in cycle t gives the grant and
-``ant_sel`` low in cycle t + 3. The switch then stays free for at least one
-cycle before the waiting radio's grant rises, so ``ant_sel`` is never
-two-hot and never moves straight from one radio to the other.
+``ant_sel`` low in cycle t + 3. The switch is free in cycle t + 3 only, and
+the radio that the priority rule picks among those requesting is granted in
+cycle t + 4, which can be the holder again if it requests from t + 1 and has
+priority. So ``ant_sel`` is never two-hot and never moves straight from
+one radio to the other.
 
 The arbiter's state register is checked every cycle. ``INJECT`` tests the
 checker: a write that sets bit 8 when it was clear inverts state bit
@@ -380,22 +389,30 @@ without the grant. Beat j of a replay from p carries samples p + 2j (bits
 
 The ring keeps the last 4,096 samples. A replay's next sample q must satisfy
 0 <= now - q <= 4032 and now - q <= C, where C is the number of samples
-accepted since reset (saturating at 4096). The check is made at the start and
-in every cycle after it. A pointer outside that window, a pointer ahead of
+accepted since reset (saturating at 4096). At the start the pointer is
+checked against ``now`` and C of that cycle. In every later cycle t, the first
+sample of the oldest beat not yet taken in cycle t - 1 is checked against
+``now`` of cycle t - 3. A check that fails in cycle t gives ``*_rp_err`` in
+t + 1, and the beat offered in t may still be taken, so a taken beat can lie
+up to 4,036 samples behind ``now``. A pointer outside that window, a pointer ahead of
 ``now``, or a replay that falls out of the window because the radio holds
 ``*_rp_ready`` low ends the replay: ``*_rp_err`` is high for one cycle and no
-more beats follow until the next start.
+more beats follow until the next start. An error at the start is on
+``*_rp_err`` four cycles after ``*_rp_start``. When its samples are in the
+ring, the first beat is offered at most nine cycles after ``*_rp_start``.
 
 While ``*_rp_ready`` is high the replay delivers one beat a cycle until it
 reaches the newest complete pair of samples, and then one beat every two
 accepted samples, as they arrive. A beat is never delivered before both its
-samples have been accepted.
+samples have been accepted. A beat of a replay from an odd pointer is offered
+once the sample after it has been accepted as well.
 
 Starting a new replay, an error and the loss of the grant discard every beat
 not yet taken, and ``*_rp_valid`` may then fall without ``*_rp_ready``. After
 ``*_rp_start`` in cycle t, every beat taken in cycle t + 2 or later belongs to
-the new replay. When the grant falls, ``*_rp_valid`` is low in the same
-cycle.
+the new replay, and an ``*_rp_err`` up to the cycle after a new
+``*_rp_start`` belongs to the old replay. When the grant falls,
+``*_rp_valid`` is low in the same cycle.
 
 BLE hits
 --------

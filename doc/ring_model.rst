@@ -671,7 +671,8 @@ T6, overrun while ready is low
 Start 1000 in 5000 with ``ble_rp_ready`` low throughout. Three beats wait in
 the output path and beat 1000 stays on ``ble_rp_data``. In cycle 5033 ``now``
 minus 1000 is 4033, so ``ble_rp_err`` is high in 5034 and ``ble_rp_valid`` is
-low from 5034. A design that checks the next sample to read, six samples
+low from 5034 in the model. The RTL makes this check three samples later
+(section Decisions, window check timing), so its error comes later too. A design that checks the next sample to read, six samples
 ahead of the waiting beat, raises the error too late, which the model reports
 as rp_err missing in 5033. A design that keeps the waiting beats after the
 error still offers beat 1000 in 5034, which the model reports as a beat
@@ -826,7 +827,9 @@ choice stated, and the checks above hold with it.
        4032 leaves 64 samples of margin. A register stage between the check
        and the read decision would let one more sample arrive first and so
        needs one sample of that margin. The model was not run with such a
-       stage.
+       stage. The RTL makes the running check three samples later than the
+       model (*pdet interface*, section Replay), which uses 3 of the 64
+       samples of margin.
    * - pointer equal to now
      - Allowed. The replay waits for its samples.
 
