@@ -72,9 +72,14 @@ scan-shift: $(CHECKS_DIR)/cells/sg13g2_stdcell.v
 	    --order $(CHECKS_DIR)/scan_shift/order.txt
 	$(call sim_check,scan_shift,scan_shift_tb,$(NETLIST) checks/scan_shift_tb.sv,+chains=$(CHECKS_DIR)/scan_shift/chains.txt)
 
-# clock insertion delay of both trees, one corner a session
+# clock insertion delay of both trees, one corner a session, on the sign-off extraction
+# that the last whole sign-off wrote for each corner
 CLOCK_LIMIT := 3.0
 CLOCK_ODB ?= $(FINAL_RESULTS)/6_final.odb
+CLOCK_PARASITICS ?= $(SIGNOFF_OUT)/pdet/parasitics
+CLOCK_SPEF_slow = $(CLOCK_PARASITICS)/slow_1p08V_125C.spef
+CLOCK_SPEF_typ = $(CLOCK_PARASITICS)/typ_1p20V_25C.spef
+CLOCK_SPEF_fast = $(CLOCK_PARASITICS)/fast_1p32V_m40C.spef
 CORNER_LIBS_slow = $(SYNTH_LIBS)
 CORNER_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
@@ -84,8 +89,10 @@ CORNER_LIBS_fast = $(FAST_LIBS)
 clock-insertion:
 	@test -f $(CLOCK_ODB) || { echo "clock-insertion: $(CLOCK_ODB) not found"; exit 1; }
 	@status=0; for corner in slow typ fast; do \
-	    case $$corner in slow) libs="$(CORNER_LIBS_slow)";; typ) libs="$(CORNER_LIBS_typ)";; fast) libs="$(CORNER_LIBS_fast)";; esac; \
-	    LIBS="$$libs" ODB=$(CLOCK_ODB) SDC=flow/sdc/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) LIMIT=$(CLOCK_LIMIT) \
+	    case $$corner in slow) libs="$(CORNER_LIBS_slow)"; spef=$(CLOCK_SPEF_slow);; \
+	        typ) libs="$(CORNER_LIBS_typ)"; spef=$(CLOCK_SPEF_typ);; fast) libs="$(CORNER_LIBS_fast)"; spef=$(CLOCK_SPEF_fast);; esac; \
+	    test -f $$spef || { echo "clock-insertion: no extraction at $$corner, $$spef not found"; status=1; continue; }; \
+	    LIBS="$$libs" ODB=$(CLOCK_ODB) SPEF=$$spef SDC=flow/sdc/func.sdc LIMIT=$(CLOCK_LIMIT) \
 	    CLOCKS="clk aclk" CORNER=$$corner $(PNR_TOOL) -threads $(FLOW_THREADS) -exit checks/clock_insertion.tcl \
 	    > $(BUILD_DIR)/checks/clock_insertion_$$corner.log 2>&1 || status=1; \
 	    grep -h "^clock insertion" $(BUILD_DIR)/checks/clock_insertion_$$corner.log || { echo "clock-insertion: no result at $$corner"; status=1; }; \
