@@ -1,6 +1,7 @@
 # clock insertion delay of every tree at one corner
-# The latency of each register clock pin is read from the propagated tree; the
-# memories' own early branch is left out, since the limit binds the registers.
+# The latency of each register clock pin is read from the propagated tree on the
+# sign-off extraction of that corner; the memories' own early branch is left out,
+# since the limit binds the registers.
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
@@ -8,12 +9,52 @@ read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-} else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
+
+# extraction
+# Every driver with a load must be annotated, or its net would be timed as a bare
+# pin. Only the spare cells' outputs drive nothing.
+if {![info exists ::env(SPEF)] || ![file readable $::env(SPEF)]} {
+    puts "clock insertion: no extraction for $::env(CORNER)"
+    exit 1
 }
+if {[catch {read_spef $::env(SPEF)} message]} {
+    puts "clock insertion: $::env(SPEF) not read: $message"
+    exit 1
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] "\n"]
+set counts [lsearch -all -inline -regexp $annotation {^Found \d+ (partially )?unannotated drivers\.$}]
+if {[llength $counts] != 2} {
+    puts "clock insertion: annotation report not understood"
+    exit 1
+}
+set unannotated 0
+set unloaded 0
+foreach line $annotation {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} {
+        set driver [get_ports -quiet $name]
+    }
+    if {![llength $driver]} {
+        puts "clock insertion: annotation report names $name, which is no pin or port"
+        exit 1
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+    if {$ends > 1} {
+        incr unannotated
+    } else {
+        incr unloaded
+    }
+}
+if {$unannotated} {
+    puts "clock insertion: $::env(SPEF) leaves $unannotated loaded drivers without parasitics"
+    exit 1
+}
+puts "clock insertion $::env(CORNER): every loaded driver annotated, $unloaded unloaded outputs not"
 
 set limit $::env(LIMIT)
 set failed 0
@@ -39,8 +80,8 @@ foreach clock $::env(CLOCKS) {
         exit 1
     }
     set verdict [expr {$latest <= $limit ? "pass" : "FAIL"}]
-    puts [format "clock insertion %s %s: %d registers, %.3f to %.3f ns (limit %.2f) %s" \
-        $::env(CORNER) $clock $count $earliest $latest $limit $verdict]
+    puts [format "clock insertion %s %s: %d registers, %.3f to %.3f ns (limit %.2f, %s) %s" \
+        $::env(CORNER) $clock $count $earliest $latest $limit [file tail $::env(SPEF)] $verdict]
     if {$latest > $limit} {
         set failed 1
     }

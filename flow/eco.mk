@@ -111,7 +111,8 @@ eco-checks: eco-final eco-source
 	python3 checks/floorplan_check.py --def $(ECO_FLOW)/final.def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
 	    --config flow/config.mk --outline flow/design.mk --scan-chains 16 || status=1; \
 	python3 checks/hold_buffers.py --def $(ECO_FLOW)/final.def --lef $(CELL_LEF) $(SRAM_LEFS) || status=1; \
-	$(MAKE) --no-print-directory clock-insertion CLOCK_ODB=$(ECO_FINAL_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-insertion CLOCK_ODB=$(ECO_FINAL_RESULTS)/6_final.odb \
+	    CLOCK_PARASITICS=$(SIGNOFF_OUT)/pdet_eco/parasitics || status=1; \
 	$(MAKE) --no-print-directory -k reset-xcheck count-wrap RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck-netlist NETLIST=$(ECO_FLOW)/final.v || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_FLOW)/final.v SCAN_REPORT= || status=1; \
