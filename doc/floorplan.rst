@@ -456,7 +456,17 @@ column gap. With them global routing ended with no overflow in trial G14,
 and release 1.5's layout (run R24) ended with one track over beside the lower
 channel's west mouth (the run record, G7 to G18). On the outline of release
 2.0, with the straps set about the ring's west edge (Layers and power), it
-ends with none (run R27).
+ended with none (run R27).
+
+The same wires pass under the TopMetal1 strap that stands 15 um west of the
+ring, whose via stacks to the rails take most of the upright tracks of the
+gcells under it. With the netlist of release 2.1 the last global route left
+one track over at such a gcell in each of four trials, beside the lower
+channel's mouth or beside bank 1 as the cells moved (the run record, R33). A
+third blockage therefore keeps cells out of the 8 um between that strap's
+west side and the ring's keep-out, from the foot of the first strip to the
+core's north edge, so that those rows are cut and the strap drops no stack
+there. Global routing then ends with no overflow (run R33).
 
 Pins
 ~~~~
@@ -593,7 +603,9 @@ and derive every position from the core, the die and the macro masters.
 instances whose master is a block, and stops unless exactly one matches. It
 reads the sizes from the masters, places each pair from the core's north-east
 or south-east corner, and rounds each position down to the site and row grid.
-It puts the placement blockages over the ring's column gap and its apron.
+It puts the placement blockages over the ring's column gap and its apron, the
+east passage, the corners west of the ring and of the 128 lag line, and the
+strap beside the ring's west edge.
 It fails if any macro of the netlist is left without a place.
 
 ``rows.tcl`` cuts the rows around the macros, and it removes each row, or the

@@ -9,6 +9,8 @@ set ::macro_wifi_clearance 20.0
 set ::macro_lag128_back 8.0
 set ::macro_gap_apron 30.0
 set ::macro_corner_size 60.0
+set ::macro_strap_offset 15.0
+set ::macro_strap_width 6.0
 
 proc macro_find {pattern} {
     set found {}
@@ -162,6 +164,15 @@ set mouth_bottom [expr {[[[lindex $banks 5] getBBox] yMax] / double($dbu)}]
 set corner [expr {$::macro_halo + $::macro_corner_size}]
 create_blockage -region [list [expr {$ring_left - $corner}] [expr {$ring_bottom - $corner}] \
     [expr {$ring_left - $::macro_halo}] $mouth_bottom]
+
+# no rows under the strap beside the ring's west edge
+# The straps stand 15 um either side of that edge (pdn.tcl), and the western one, 6 um wide,
+# drops a via stack to every rail under it, in the column where wires rise beside the ring.
+# Global routing then left a single track over at gcells under that strap, beside each
+# western bank in turn as cells moved. With the rows cut the strap has no stack there.
+set strap_clearance [expr {$::macro_strap_offset + $::macro_strap_width / 2.0}]
+create_blockage -region [list [expr {$ring_left - $strap_clearance}] [expr {$ring_bottom - $corner}] \
+    [expr {$ring_left - $::macro_halo}] $core_top]
 set lag128_left [expr {[[$lag128 getBBox] xMin] / double($dbu)}]
 create_blockage -region [list [expr {$lag128_left - $corner}] [expr {$passage_top - $::macro_corner_size}] \
     [expr {$lag128_left - $::macro_halo}] [expr {$passage_top + $corner}]]
