@@ -155,8 +155,6 @@ module pdet #(
     .smp_i(smp_i),
     .smp_q(smp_q),
     .smp_index(smp_index),
-    .ble_gnt(ble_gnt),
-    .wifi_gnt(wifi_gnt),
     .ble_gnt_next(ble_gnt_next),
     .wifi_gnt_next(wifi_gnt_next),
     .ble_rp_start(ble_rp_start),

@@ -4,7 +4,7 @@ module replay_port (
   input  logic        rp_start,
   input  logic [31:0] rp_ptr,
   input  logic        rp_ready,
-  input  logic        grant,
+  input  logic        grant_next,
   input  logic        clear,
   input  logic        error,
   input  logic        beat_valid,
@@ -18,6 +18,7 @@ module replay_port (
 );
 
   logic        start_pin;
+  logic        grant;
   logic        granted;
   logic [47:0] skid_data;
   logic        accept;
@@ -28,17 +29,20 @@ module replay_port (
     if (rst) begin
       start_pin <= 1'b0;
       start_pointer <= '0;
+      grant <= 1'b0;
       granted <= 1'b0;
     end else begin
       start_pin <= rp_start;
       start_pointer <= rp_ptr;
+      grant <= grant_next;
       granted <= grant;
     end
   end
 
   // The reader accepts a start in the cycle after the pins' start and reads
   // the grant of the cycle after that, so the start needs the grant of
-  // both the pins' cycle and the accept cycle.
+  // both the pins' cycle and the accept cycle. grant is the port's own copy
+  // of the arbiter's grant register.
   assign start = start_pin & granted & grant;
 
   // output and skid registers
