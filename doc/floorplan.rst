@@ -445,28 +445,34 @@ others.
 
 West of the ring, every wire between the BLE replay port at the north edge and
 the ring's central buffer south of the ring, and every wire that enters the
-lower channel at its west mouth, rises beside the lower western banks. Global
-routing was one or two tracks short there, in gcells that the bank's edge
-cuts to 11 of 19 upright tracks and among rows 60 to 77% full, against 56%
-over the core. A placement blockage keeps cells out of a strip 60 um wide
-outside the bank's keep-out, from 60 um below the ring to the lower channel's
-mouth, and out of a square of 60 um at the 128 lag line's north-west corner,
-where the Wi-Fi datapath's wires rise north. Their rows are cut, as under the
-column gap. With them global routing ended with no overflow in trial G14,
-and release 1.5's layout (run R24) ended with one track over beside the lower
-channel's west mouth (the run record, G7 to G18). On the outline of release
-2.0, with the straps set about the ring's west edge (Layers and power), it
-ended with none (run R27).
+lower channel at its west mouth, rises beside the western banks. Wires and
+blockages take 80 to 88% of the upright tracks of the 20 gcells west of the
+ring beside banks 4 and 1 at global routing, so single gcells there reach
+the router's capacity. Global routing was one or two tracks short beside the
+south-west bank, in gcells that the bank's edge cuts to 11 of 19 upright
+tracks and among rows 60 to 77% full, against 56% over the core. A placement
+blockage keeps cells out of a strip 60 um wide outside the bank's keep-out,
+from 60 um below the ring, past the lower channel's mouth, to 60 um above the
+south-west corner of bank 4, and out of a square of 60 um at the 128 lag
+line's north-west corner, where the Wi-Fi datapath's wires rise north. Their
+rows are cut, as under the column gap.
 
 The same wires pass under the TopMetal1 strap that stands 15 um west of the
 ring, whose via stacks to the rails take most of the upright tracks of the
-gcells under it. With the netlist of release 2.1 the last global route left
-one track over at such a gcell in each of four trials, beside the lower
-channel's mouth or beside bank 1 as the cells moved (the run record, R33). A
-third blockage therefore keeps cells out of the 8 um between that strap's
-west side and the ring's keep-out, from the foot of the first strip to the
-core's north edge, so that those rows are cut and the strap drops no stack
-there. Global routing then ends with no overflow (run R33).
+gcells under it. A third blockage keeps cells out of the 8 um between that
+strap's west side and the ring's keep-out, from the foot of the strip to
+30 um below the core's north edge, where the BLE port's buffers stand within
+30 um of their pins. Those rows are cut, so the strap drops no via stack
+there.
+
+With the first strip ending at the lower channel's mouth, global routing
+ended with no overflow in trial G14, with one track over beside the mouth
+at release 1.5 (run R24), and with none at release 2.0 (run R27). With the
+netlist of release 2.1, six of the seven trials G24 to G30, with and without
+these blockages, left one to four tracks over, each time at another gcell of
+that column, beside the mouth, bank 4's corner or bank 1, as the cells
+moved. Release 2.1's layout ends with none (run R33), but the column keeps
+no margin to speak of.
 
 Pins
 ~~~~

@@ -11,6 +11,7 @@ set ::macro_gap_apron 30.0
 set ::macro_corner_size 60.0
 set ::macro_strap_offset 15.0
 set ::macro_strap_width 6.0
+set ::macro_port_reach 30.0
 
 proc macro_find {pattern} {
     set found {}
@@ -158,21 +159,23 @@ create_blockage -region [list $passage_left $core_bottom [expr {[$core xMax] / d
 # Global routing was one or two upright tracks short beside the ring's south-west bank,
 # where wires rise to the lower channel's west mouth, and at the 128 lag line's north-west
 # corner, where the Wi-Fi datapath's wires rise north. The rows there were 60 to 77% full,
-# against 56% over the core, and are cut like the column gap's.
+# against 56% over the core, and are cut like the column gap's. The strip beside the ring
+# runs on past the mouth and the south-west corner of bank 4, where a track was short too.
 set ring_left [expr {[[[lindex $banks 5] getBBox] xMin] / double($dbu)}]
-set mouth_bottom [expr {[[[lindex $banks 5] getBBox] yMax] / double($dbu)}]
+set mouth_top [expr {[[[lindex $banks 4] getBBox] yMin] / double($dbu)}]
 set corner [expr {$::macro_halo + $::macro_corner_size}]
 create_blockage -region [list [expr {$ring_left - $corner}] [expr {$ring_bottom - $corner}] \
-    [expr {$ring_left - $::macro_halo}] $mouth_bottom]
+    [expr {$ring_left - $::macro_halo}] [expr {$mouth_top + $corner}]]
 
 # no rows under the strap beside the ring's west edge
 # The straps stand 15 um either side of that edge (pdn.tcl), and the western one, 6 um wide,
 # drops a via stack to every rail under it, in the column where wires rise beside the ring.
-# Global routing then left a single track over at gcells under that strap, beside each
-# western bank in turn as cells moved. With the rows cut the strap has no stack there.
+# Global routing then left a single track over at a gcell under that strap beside bank 1.
+# With the rows cut the strap has no stack there. The strip stops short of the north edge,
+# where the BLE port's buffers stand under their pins.
 set strap_clearance [expr {$::macro_strap_offset + $::macro_strap_width / 2.0}]
 create_blockage -region [list [expr {$ring_left - $strap_clearance}] [expr {$ring_bottom - $corner}] \
-    [expr {$ring_left - $::macro_halo}] $core_top]
+    [expr {$ring_left - $::macro_halo}] [expr {$core_top - $::macro_port_reach}]]
 set lag128_left [expr {[[$lag128 getBBox] xMin] / double($dbu)}]
 create_blockage -region [list [expr {$lag128_left - $corner}] [expr {$passage_top - $::macro_corner_size}] \
     [expr {$lag128_left - $::macro_halo}] [expr {$passage_top + $corner}]]
