@@ -68,9 +68,9 @@
       "+test=workload",
       "+test=ble",
       "+test=ltf_sweep+wifi",
-      "+test=replay",
+      "+test=replay+replay_gap",
       "+test=arbiter+axi",
-      "+test=resets",
+      "+test=resets+lane_areset",
       "+test=lanes",
       "+test=enable",
       "+test=ltf_edge+levels",

@@ -291,6 +291,9 @@ module pdet_tb;
   int hits_seen;
   int dets_seen;
   int ltfs_seen;
+  int cfos_seen;
+  int last_hit_lane;
+  int last_cfo_cycle;
   int wifi_latency_max;
   int ble_latency_max;
   int lane_hits [8];
@@ -765,6 +768,7 @@ module pdet_tb;
         fail("hits of one instant not on consecutive cycles");
       last_hit_cycle = cycle;
       last_hit_time = ble_hit_time;
+      last_hit_lane = int'(ble_hit_lane);
       if (event_mode == EVENTS_NONE)
         fail($sformatf("hit on lane %0d time %0d while no lane runs", ble_hit_lane, ble_hit_time));
       if (event_mode == EVENTS_CASE) begin
@@ -816,6 +820,8 @@ module pdet_tb;
     if ((wifi_cfo_valid === 1'b1) != detect_history[19])
       fail($sformatf("wifi_cfo_valid %b, wifi_det 20 cycles before %b", wifi_cfo_valid, detect_history[19]));
     if (wifi_cfo_valid === 1'b1) begin
+      cfos_seen++;
+      last_cfo_cycle = cycle;
       slot = cycle % 32;
       if ($isunknown(wifi_cfo))
         fail("unknown wifi_cfo");
@@ -3830,6 +3836,338 @@ module pdet_tb;
     end
   endtask
 
+  // aresetn alone on running lanes
+  // The stream runs at full rate before each fall. One cycle without a sample is left where needed to put
+  // the sample of a decimation instant on the chosen aclk phase, and the fall follows it after a delay, so
+  // 80 resets meet every phase of the instants on both aclk phases. The detector is armed to report a short
+  // field, or on every seventh reset a long field alone, at a sample after the fall, which only the reset
+  // can prevent. The long field needs 1,024 samples since enable, so those resets come later.
+  localparam int LANE_RESETS = 1440;
+  localparam int LANE_THRESHOLD = 1500;
+  localparam int LONG_EVERY = 7;
+  localparam int ARMED_AHEAD = 200;
+
+  int areset_fall_cycle;
+  int areset_number;
+  int quiet_hits;
+  int quiet_dets;
+  int quiet_ltfs;
+  int quiet_cfos;
+  bit quiet_reset_failed;
+  int quiet_failed_resets;
+  int quiet_first_failed;
+
+  function automatic string since_fall(int at);
+    if (areset_fall_cycle < 0)
+      return $sformatf("before aresetn fell, with LANE_THRESH %0d on noise", LANE_THRESHOLD);
+    return $sformatf("%0d cycles after aresetn fell in cycle %0d (reset %0d): while only aresetn is low, lanes and detector are disabled (pdet interface, Resets)",
+                     at - areset_fall_cycle, areset_fall_cycle, areset_number);
+  endfunction
+
+  function automatic void check_quiet();
+    bit seen;
+    seen = 0;
+    if (hits_seen != quiet_hits) begin
+      fail($sformatf("ble_hit_valid on lane %0d, time %0d, in cycle %0d, %s", last_hit_lane, last_hit_time, last_hit_cycle, since_fall(last_hit_cycle)));
+      seen = 1;
+    end
+    if (dets_seen != quiet_dets) begin
+      fail($sformatf("wifi_det, time %0d, in cycle %0d, %s", last_det_time, det_cycles[(dets_seen - 1) % EXPECT_MAX], since_fall(det_cycles[(dets_seen - 1) % EXPECT_MAX])));
+      seen = 1;
+    end
+    if (ltfs_seen != quiet_ltfs) begin
+      fail($sformatf("wifi_ltf in cycle %0d, %s", ltf_cycles[(ltfs_seen - 1) % EXPECT_MAX], since_fall(ltf_cycles[(ltfs_seen - 1) % EXPECT_MAX])));
+      seen = 1;
+    end
+    if (cfos_seen != quiet_cfos) begin
+      fail($sformatf("wifi_cfo_valid in cycle %0d, %s", last_cfo_cycle, since_fall(last_cfo_cycle)));
+      seen = 1;
+    end
+    quiet_hits = hits_seen;
+    quiet_dets = dets_seen;
+    quiet_ltfs = ltfs_seen;
+    quiet_cfos = cfos_seen;
+    if (seen && areset_fall_cycle >= 0 && !quiet_reset_failed) begin
+      quiet_reset_failed = 1;
+      quiet_failed_resets++;
+      if (quiet_first_failed < 0)
+        quiet_first_failed = areset_number;
+    end
+  endfunction
+
+  task automatic quiet_cycles(int n);
+    repeat (n) begin
+      @(posedge clk);
+      check_quiet();
+    end
+  endtask
+
+  task automatic quiet_write(logic [11:0] addr, logic [31:0] data);
+    write_reg(addr, data);
+    check_quiet();
+  endtask
+
+  task automatic run_lane_areset();
+    int unsigned enable_index;
+    int unsigned armed_index;
+    int unsigned written_from;
+    int dets;
+    int ltfs;
+    bit long_field;
+    set_watchdog(LANE_RESETS * 1500 + 20000);
+    reset_both();
+    read_id();
+    event_mode = EVENTS_ANY;
+    stream_random(97);
+    areset_fall_cycle = -1;
+    areset_number = -1;
+    quiet_failed_resets = 0;
+    quiet_first_failed = -1;
+    quiet_hits = hits_seen;
+    quiet_dets = dets_seen;
+    quiet_ltfs = ltfs_seen;
+    quiet_cfos = cfos_seen;
+    max_errors = errors + 400;
+    for (int k = 0; k < LANE_RESETS; k++) begin
+      long_field = k % LONG_EVERY == 0;
+
+      // lanes and detector
+      for (int lane = 0; lane < lanes; lane++) begin
+        quiet_write(lane_reg(lane, 0), rand32());
+        quiet_write(lane_reg(lane, 4), rand32());
+        quiet_write(lane_reg(lane, 8), LANE_THRESHOLD);
+      end
+      quiet_write(12'h020, long_field ? 32'h0000_00FF : 32'h0);
+      quiet_write(12'h030, 32'h1FF);
+      quiet_write(12'h02C, 32'h0);
+      quiet_write(12'h004, (32'd1 << lanes) - 1);
+      quiet_write(12'h008, long_field ? 32'h3 : 32'h1);
+      areset_fall_cycle = -1;
+      enable_index = now_index;
+      quiet_cycles(long_field ? 1500 : 400);
+
+      // armed detector
+      // A field of length L is found L - 1 samples after the window of its lag fills, at 255 or 1,023
+      // samples after the enable.
+      valid_percent = 100;
+      armed_index = now_index + ARMED_AHEAD;
+      if (long_field)
+        quiet_write(12'h02C, (armed_index - enable_index - 1022) << 16);
+      else
+        quiet_write(12'h02C, armed_index - enable_index - 254);
+
+      // phase of the fall
+      while (now_index % 40 != 39) begin
+        @(posedge clk);
+        check_quiet();
+      end
+      if (aclk !== 1'(k / 40 % 2)) begin
+        valid_percent = 0;
+        quiet_cycles(1);
+        valid_percent = 100;
+      end
+      quiet_cycles(k % 40);
+      areset_cmd = 0;
+      areset_fall_cycle = cycle + 1;
+      areset_number = k;
+      quiet_reset_failed = 0;
+      quiet_cycles(8);
+      areset_cmd = 1;
+      valid_percent = 97;
+      quiet_cycles(72);
+    end
+    $display("aresetn alone: %0d resets, events after the fall in %0d, the first at reset %0d", LANE_RESETS, quiet_failed_resets, quiet_first_failed);
+
+    // the armed detector without a reset
+    dets = dets_seen;
+    quiet_write(12'h020, 32'h0);
+    quiet_write(12'h030, 32'h1FF);
+    quiet_write(12'h02C, 32'd100);
+    areset_fall_cycle = -1;
+    written_from = now_index;
+    write_reg(12'h008, 32'h1);
+    enable_index = now_index;
+    wait_samples(1200);
+    write_reg(12'h008, 32'h0);
+    if (dets_seen != dets + 1)
+      fail($sformatf("the armed detector gave %0d short fields without a reset, expected 1", dets_seen - dets));
+    else if (distance(last_det_time, written_from + 354) < 0 || distance(last_det_time, enable_index + 354) > 0)
+      fail($sformatf("the armed detector found its short field at %0d, expected %0d to %0d", last_det_time, written_from + 354, enable_index + 354));
+    dets = dets_seen;
+    ltfs = ltfs_seen;
+    write_reg(12'h020, 32'h0000_00FF);
+    write_reg(12'h02C, 32'h0064_0000);
+    write_reg(12'h008, 32'h3);
+    wait_samples(1400);
+    write_reg(12'h008, 32'h0);
+    if (ltfs_seen != ltfs + 1 || dets_seen != dets)
+      fail($sformatf("the armed detector gave %0d long fields and %0d short fields without a reset, expected 1 and 0", ltfs_seen - ltfs, dets_seen - dets));
+    max_errors = MAX_ERRORS;
+    if (errors >= max_errors)
+      finish_run();
+  endtask
+
+  // replay start in the last cycles of a grant
+  // The holder drops its request for one or two cycles and starts a replay in one of the last four cycles of
+  // its grant, alone or with the other radio waiting, which takes the switch when it comes first or when the
+  // gap lasts two cycles. From the fall of the grant no beat and no rp_err may come on either port until the
+  // holder starts again, also after the holder has the grant back.
+  localparam int GAP_KINDS = 5;
+
+  string gap_name;
+  int gap_start;
+  int gap_fall;
+  bit gap_case_failed;
+  int gap_failed;
+
+  function automatic string gap_kind(int kind);
+    case (kind)
+      0: return "alone, gap 1";
+      1: return "alone, gap 2";
+      2: return "other radio waiting, holder first, gap 1";
+      3: return "other radio waiting, other first, gap 1";
+      default: return "other radio waiting, gap 2";
+    endcase
+  endfunction
+
+  function automatic string grant_cycle_name(int last);
+    case (last)
+      1: return "";
+      2: return " but one";
+      3: return " but two";
+      default: return " but three";
+    endcase
+  endfunction
+
+  function automatic void check_gap();
+    string rule;
+    if (gap_case_failed)
+      return;
+    rule = "the loss of the grant discards every beat not yet taken, and a start in the last cycle of a grant is discarded (pdet interface, Replay; pdet ring model, Decisions)";
+    for (int p = 0; p < 2; p++) begin
+      if (!gap_case_failed && replay_prev_valid[p]) begin
+        fail($sformatf("%s: rp_valid %0d in cycle %0d, after the start in cycle %0d and the fall of the grant in cycle %0d: %s", gap_name, p, cycle, gap_start, gap_fall, rule));
+        gap_case_failed = 1;
+      end
+      if (!gap_case_failed && replay_error_cycle[p] >= gap_fall) begin
+        fail($sformatf("%s: rp_err %0d in cycle %0d, after the start in cycle %0d and the fall of the grant in cycle %0d: %s", gap_name, p, replay_error_cycle[p], gap_start, gap_fall, rule));
+        gap_case_failed = 1;
+      end
+    end
+  endfunction
+
+  task automatic gap_cycles(int n);
+    for (int k = 0; k < n && !gap_case_failed; k++) begin
+      @(posedge clk);
+      check_gap();
+    end
+  endtask
+
+  task automatic gap_wait_grant(int r);
+    int start;
+    start = cycle;
+    while (!grant_prev[r] && cycle - start <= 40) begin
+      @(posedge clk);
+      check_gap();
+    end
+    if (!grant_prev[r])
+      fail($sformatf("%s: no grant for radio %0d", gap_name, r));
+  endtask
+
+  task automatic gap_case(int r, int kind, int last);
+    int other;
+    int gap;
+    int drop;
+    int finish;
+    int unsigned pointer;
+    other = 1 - r;
+    gap = kind == 1 || kind == 4 ? 2 : 1;
+    gap_name = $sformatf("radio %0d, %s, start in the last cycle of the grant%s", r, gap_kind(kind), grant_cycle_name(last));
+    write_reg(12'h00C, kind == 3 ? other : r);
+    set_req(other, kind >= 2);
+    wait_cycles(8);
+
+    // request gap and start
+    @(posedge clk);
+    drop = cycle + 3;
+    gap_start = drop + 3 - last;
+    gap_fall = drop + 3;
+    gap_case_failed = 0;
+    finish = gap_start > drop + gap ? gap_start : drop + gap;
+    while (cycle < finish) begin
+      if (cycle + 1 == drop)
+        request_wanted[r] = 0;
+      if (cycle + 1 == drop + gap)
+        request_wanted[r] = 1;
+      if (cycle + 1 == gap_start) begin
+        start_pointer[r] = now_index - 3000;
+        start_request[r] = 1;
+      end
+      @(posedge clk);
+    end
+    while (cycle < gap_fall)
+      @(posedge clk);
+    check_gap();
+    if (grant_fall_cycle[r] != gap_fall)
+      fail($sformatf("%s: grant %0d fell in cycle %0d, expected %0d", gap_name, r, grant_fall_cycle[r], gap_fall));
+
+    // grant back
+    if (kind <= 2) begin
+      gap_wait_grant(r);
+      if (grant_rise_cycle[r] != gap_fall + gap)
+        fail($sformatf("%s: grant %0d came back in cycle %0d, expected %0d", gap_name, r, grant_rise_cycle[r], gap_fall + gap));
+    end else begin
+      gap_wait_grant(other);
+      if (grant_rise_cycle[other] != gap_fall + 1)
+        fail($sformatf("%s: grant %0d rose in cycle %0d, expected %0d", gap_name, other, grant_rise_cycle[other], gap_fall + 1));
+      gap_cycles(20);
+      request_wanted[other] = 0;
+      gap_wait_grant(r);
+    end
+    gap_cycles(40);
+    if (gap_case_failed) begin
+      gap_failed++;
+      set_req(other, 0);
+      drop_grant(r);
+      take_grant(r);
+    end
+
+    // proper start
+    pointer = now_index - 600 - last % 2;
+    start_replay(r, pointer);
+    wait_replay_caught_up(r, 2000);
+    if (!replay_run[r] || replay_beats[r] < 280)
+      fail($sformatf("%s: the replay from %0d after the grant came back gave %0d beats", gap_name, pointer, replay_beats[r]));
+  endtask
+
+  task automatic run_replay_gap();
+    set_watchdog(200000);
+    reset_both();
+    read_id();
+    event_mode = EVENTS_NONE;
+    stream_random(100);
+    set_ready(BLE, 100);
+    set_ready(WIFI, 100);
+    wait_samples(3500);
+    gap_failed = 0;
+    max_errors = errors + 400;
+    for (int r = 0; r < 2; r++) begin
+      set_req(1 - r, 0);
+      wait_cycles(5);
+      take_grant(r);
+      for (int kind = 0; kind < GAP_KINDS; kind++) begin
+        for (int last = 1; last <= 4; last++)
+          gap_case(r, kind, last);
+      end
+      drop_grant(r);
+    end
+    $display("replay start at the end of a grant: %0d of %0d cases gave a beat or rp_err after the grant fell", gap_failed, 8 * GAP_KINDS);
+    write_reg(12'h00C, 32'h0);
+    max_errors = MAX_ERRORS;
+    if (errors >= max_errors)
+      finish_run();
+  endtask
+
   // A run may name several tests, as in +test=arbiter+axi, which then follow each other.
   task automatic run_test(string name);
     case (name)
@@ -3851,6 +4189,8 @@ module pdet_tb;
       "ltf_edge": run_ltf_edge();
       "ltf_lengths", "ltf_sweep": run_segment_tests(name);
       "wrap": run_wrap();
+      "lane_areset": run_lane_areset();
+      "replay_gap": run_replay_gap();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3985,6 +4325,9 @@ module pdet_tb;
     hits_seen = 0;
     dets_seen = 0;
     ltfs_seen = 0;
+    cfos_seen = 0;
+    last_hit_lane = 0;
+    last_cfo_cycle = -1000;
     wifi_latency_max = 0;
     ble_latency_max = 0;
     for (int i = 0; i < 8; i++)
