@@ -9,19 +9,19 @@ pdet,bench_replay_samples_per_kcycle,2000
 pdet,bench_tone_ltf_alone,0
 pdet,bench_weak_ltf_alone,52
 pdet,bench_wifi_detect_latency_cycles,12
-pdet,cell_area_um2,2.26196e+06
+pdet,cell_area_um2,2.26678e+06
 pdet,core_area_um2,4.26715e+06
 pdet,die_area_um2,4.35905e+06
-pdet,excepted_endpoints,11054
+pdet,excepted_endpoints,11058
 pdet,exceptions,4
-pdet,hold_slack_ns,0.072586
+pdet,hold_slack_ns,0.070747
 pdet,max_delays_ns,6.25
 pdet,period_ns,6.25
-pdet,power_mw,187.975
-pdet,setup_slack_ns,0.255988
-pdet,synth_cells,109546
-pdet,timed_endpoints,77444
-pdet,wire_length_um,5.3951e+06
+pdet,power_mw,186.824
+pdet,setup_slack_ns,0.078444
+pdet,synth_cells,109530
+pdet,timed_endpoints,77452
+pdet,wire_length_um,5.41829e+06
 pdet_eco,bench_cycles,12951
 pdet_eco,bench_false_det,0
 pdet_eco,bench_false_ltf,0
