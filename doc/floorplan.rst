@@ -209,7 +209,10 @@ corner, because the neighbours in the SoC balance their own trees to it. The
 ``aclk`` domain holds about 600 flops against about 18,200 on ``clk``, and its
 tree is built apart and comes out earlier. After the tree step, buffers are
 added at the ``aclk`` root until the mean ``aclk`` register arrival is within
-0.06 ns of that of ``clk`` at the slow corner, and they are then fixed. A
+0.06 ns of that of ``clk`` at the slow corner, on the placement's wire
+estimate, and they are then fixed. On the sign-off extraction of release
+2.1 the ``aclk`` registers end about 0.2 ns after the ``clk`` mean (run
+R33). A
 ``clk`` tree later than the ``aclk`` tree would turn each ``aclk`` to ``clk``
 path into a hold repair.
 

@@ -10,15 +10,17 @@ Footprint
 
 Release 2.0 puts the function, ports, registers, clocks and timing budgets of
 release 1.5 on a smaller outline. Every mask and every view is new, and the
-block needs a new place in the SoC floorplan. Release 2.0.1 changes only the sign-off
-configuration and the records, and its views are release 2.0's.
+block needs a new place in the SoC floorplan. Release 2.1 keeps release 2.0's
+outline, pins and straps, and is laid out again with two faults at the ports
+repaired, so its masks and views are new and its abstract's pins and
+outline are release 2.0's.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - releases 1.0 to 1.5
-     - release 2.0
+     - releases 2.0 to 2.1
    * - die
      - 2,727.36 x 1,818.18 um, 4,958,832 um2
      - 2,556.96 x 1,704.78 um, 4,359,054 um2
@@ -172,7 +174,7 @@ clocks included, meets one buffer placed within 30 um of
 its pin (*pdet floorplan and clocking*, Port buffers), so that capacitance is
 the buffer's input and a short wire, and a driver at the top sees the load
 that flat timing sees. With the constraints' ``sg13g2_buf_4`` on every input
-the models agree with flat timing within 4 ps on every arc (run R27, below).
+the models agree with flat timing within 4 ps on every arc (run R33, below).
 At release 1.2 the buffers stood where the placer put them, and the worst
 input, ``scan_in[4]``, had a setup slack 96 ps short of flat timing and a hold
 slack 85 ps over it at the slow corner; the margin that the ``rf_*`` hold
@@ -198,7 +200,7 @@ constraint is a maximum delay that ignores clock latency, which a model can't
 carry. The check also holds the abstract to a pin shape for every port and
 supply and nothing on TopMetal2.
 
-On the final layout of release 2.0 (run R27, ``make views``), 846 port arcs
+On the final layout of release 2.1 (run R33, ``make views``), 846 port arcs
 were compared at each corner. The worst differences, model less flat, were:
 
 .. list-table::
@@ -210,35 +212,35 @@ were compared at each corner. The worst differences, model less flat, were:
      - output, late (ps)
      - output, early (ps)
    * - slow, ideal edge
-     - -0.1
-     - +0.1
-     - +1.4 (``ble_gnt``)
-     - -0.4 (``axi_rdata[8]``)
+     - -0.1 (``scan_in[7]``)
+     - +0.1 (``axi_wdata[23]``)
+     - +1.4 (``wifi_det_time[31]``)
+     - -0.3 (``axi_rdata[0]``)
    * - slow, driving cell (slack)
-     - +2.3 (``ble_rp_ptr[17]``)
-     - -2.6 (``scan_in[5]``)
-     - -4.0 (``ble_gnt``)
-     - +2.3 (``ble_rp_data[0]``)
+     - +1.8 (``axi_wdata[16]``)
+     - -2.0 (``axi_araddr[3]``)
+     - -3.2 (``wifi_det_time[31]``)
+     - +1.7 (``axi_arready``)
    * - typical, ideal edge
-     - +0.1
-     - +0.1
-     - +1.1 (``wifi_cfo[12]``)
-     - -0.4 (``wifi_det_time[29]``)
-   * - typical, driving cell (slack)
-     - +2.0 (``ble_rp_ptr[18]``)
-     - -2.2 (``ble_req``)
-     - -3.1 (``wifi_cfo[12]``)
-     - +1.8 (``ble_hit_time[17]``)
-   * - fast, ideal edge
-     - +0.1
-     - -0.1
-     - +0.9 (``wifi_det``)
+     - +0.1 (``axi_wdata[10]``)
+     - +0.1 (``rf_i[10]``)
+     - +1.1 (``wifi_det_time[5]``)
      - -0.4 (``axi_rdata[8]``)
+   * - typical, driving cell (slack)
+     - +1.4 (``axi_araddr[0]``)
+     - -1.6 (``ble_rp_ptr[18]``)
+     - -2.5 (``wifi_cfo[14]``)
+     - +1.3 (``axi_bresp[1]``)
+   * - fast, ideal edge
+     - +0.1 (``axi_araddr[4]``)
+     - +0.1 (``axi_araddr[6]``)
+     - +0.8 (``wifi_det_time[31]``)
+     - -0.3 (``wifi_det_time[16]``)
    * - fast, driving cell (slack)
-     - +1.5 (``ble_rp_ptr[10]``)
-     - -1.7 (``ble_rp_ptr[0]``)
-     - -2.4 (``wifi_cfo[6]``)
-     - +1.4 (``ble_rp_data[5]``)
+     - +1.1 (``axi_awaddr[1]``)
+     - -1.2 (``axi_araddr[1]``)
+     - -1.9 (``wifi_det_time[31]``)
+     - +1.0 (``ant_err``)
 
 The comparison with the driving cell fails on the views of release 1.2, where
 the port buffers stood inside the block: 96 ps of setup slack at
@@ -274,8 +276,30 @@ Clocks
 of ``clk``. The constraints declare ``aclk`` as a clock generated from the
 ``clk`` port, divided by two, and every path between the domains is timed
 without synchronizers. The SoC must therefore deliver both clocks in phase at
-the pins, and any skew it leaves between them comes out of the margins of the
-paths between the domains.
+the pins. Any skew it leaves between them comes out of the slack of the paths
+between the domains, so ``aclk`` may arrive at its pin at most as far after or
+before ``clk`` as the table allows. The figures are the worst setup and hold
+slacks of the register paths from ``aclk`` to ``clk`` and from ``clk`` to
+``aclk`` in the whole sign-off of release 2.1's final layout (run R33).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``aclk`` late by at most (ns)
+     - ``aclk`` early by at most (ns)
+   * - slow
+     - 0.228 (setup, ``lane_freq`` to a lane's phase)
+     - 0.750 (hold, ``WIFI_THRESH`` to the 512-lag metric)
+   * - typical
+     - 0.251 (hold, Wi-Fi long-field event to ``EVENT``)
+     - 0.407 (hold, ``WIFI_THRESH`` to the 512-lag metric)
+   * - fast
+     - 0.129 (hold, Wi-Fi long-field event to ``EVENT``)
+     - 0.239 (hold, ``WIFI_THRESH`` to the 512-lag metric)
+
+Over all three corners ``aclk`` may thus be at most 0.129 ns late and
+0.239 ns early at its pin against ``clk``.
 
 The block limits the insertion delay of both of its trees to 3.0 ns at the
 slow corner, and balances the ``aclk`` tree to the mean register arrival of
@@ -283,12 +307,13 @@ slow corner, and balances the ``aclk`` tree to the mean register arrival of
 count from the mean register arrival, not from the pins, so a neighbour's
 registers meet the block's budgets only once its tree is balanced this way.
 
-The table gives the clock arrival at the register clock pins of the final
-layout of release 2.0 (run R27), from the clock insertion check at each
-corner with the sign-off extraction, and the mean arrival that the port
-budgets count from, as the hand-off constraints hold it (late and early
-under the 5% derates). The SoC balances its trees at the slow corner to the
-late mean of ``clk``, 2.28 ns (2.31 ns at releases 1.3 to 1.5).
+The table gives the late clock arrival at the register clock pins of the
+final layout of release 2.1 (run R33), from the clock insertion check at each
+corner on the sign-off extraction of that corner, and the mean arrival that
+the port budgets count from, as the hand-off constraints hold it (late and
+early under the 5% derates). The SoC balances its trees at the slow corner to
+the late mean of ``clk``, 2.33 ns (2.28 ns at release 2.0, 2.31 ns at
+releases 1.3 to 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -299,23 +324,23 @@ late mean of ``clk``, 2.28 ns (2.31 ns at releases 1.3 to 1.5).
      - ``aclk`` pins (ns)
      - ``aclk`` mean, late and early (ns)
    * - slow
-     - 2.265 to 2.402
-     - 2.280, 2.063
-     - 2.354 to 2.392
-     - 2.378, 2.152
+     - 2.235 to 2.448
+     - 2.329, 2.108
+     - 2.523 to 2.542
+     - 2.533, 2.292
    * - typical
-     - 1.475 to 1.609
-     - 1.445, 1.308
-     - 1.502 to 1.526
-     - 1.491, 1.349
+     - 1.426 to 1.566
+     - 1.505, 1.362
+     - 1.588 to 1.603
+     - 1.596, 1.444
    * - fast
-     - 1.024 to 1.155
-     - 0.973, 0.880
-     - 1.038 to 1.057
-     - 1.016, 0.920
+     - 0.969 to 1.075
+     - 1.034, 0.936
+     - 1.089 to 1.104
+     - 1.096, 0.992
 
-The ``aclk`` tree ends about 0.1 ns after the mean of ``clk`` at the slow
-corner, which the paths between the domains absorb inside the block.
+The ``aclk`` tree ends about 0.2 ns after the late mean of ``clk`` at the
+slow corner, which the paths between the domains absorb inside the block.
 
 Both clocks must keep running through reset. In shift mode both run at 25 MHz
 in phase, so the SoC's divider must be able to pass ``clk`` unchanged to
@@ -415,8 +440,8 @@ delays from the early mean. ``flow/sdc/pdet.sdc`` finds the mean through the
 SDC procedures of the installed sign-off command, which name a register near
 the mean as reference pin. The hand-off constraints in ``build/views`` carry
 the mean of each corner as a number added to the budget instead, with the
-values below from the sign-off extraction of release 2.0's final layout (run
-R27, ``make views``).
+values below from the sign-off extraction of release 2.1's final layout (run
+R33, ``make views``).
 
 .. list-table::
    :header-rows: 1
@@ -427,20 +452,20 @@ R27, ``make views``).
      - ``aclk`` late (ns)
      - ``aclk`` early (ns)
    * - slow
-     - 2.2803
-     - 2.0631
-     - 2.3783
-     - 2.1518
+     - 2.3294
+     - 2.1076
+     - 2.5329
+     - 2.2917
    * - typical
-     - 1.4454
-     - 1.3078
-     - 1.4906
-     - 1.3487
+     - 1.5053
+     - 1.3620
+     - 1.5957
+     - 1.4438
    * - fast
-     - 0.9725
-     - 0.8799
-     - 1.0164
-     - 0.9196
+     - 1.0339
+     - 0.9355
+     - 1.0960
+     - 0.9916
 
 Power
 -----
@@ -456,8 +481,8 @@ run its straps along the SoC's TopMetal2 instead of across it.
 The block's own static drop must stay within 3% of the supply on each rail,
 measured from its TopMetal1 pins. The drop of the SoC grid up to those pins
 adds to it, so the chip's budget has to be split between the two levels. The
-figures below are from the whole sign-off of release 2.0's final layout (run
-R27), at the typical corner, on the activity of the bench's workload run.
+figures below are from the whole sign-off of release 2.1's final layout (run
+R33), at the typical corner, on the activity of the bench's workload run.
 
 .. list-table::
    :header-rows: 1
@@ -465,13 +490,13 @@ R27), at the typical corner, on the activity of the bench's workload run.
    * - quantity
      - value
    * - power, workload, 160 MHz
-     - 188.0 mW at release 2.0, 32.2 mW of it on the clocks (187.9 mW at 1.5, 188.0 mW at 1.3, 185.6 mW at 1.2, 217.7 mW at 1.0)
+     - 186.8 mW at release 2.1, 30.9 mW of it in the clock tree's buffers and gates (188.0 mW at 2.0, 187.9 mW at 1.5, 188.0 mW at 1.3, 185.6 mW at 1.2, 217.7 mW at 1.0)
    * - static drop, ``VDD``
-     - 0.217% (2.61 mV)
+     - 0.260% (3.11 mV)
    * - static drop, ``VSS``
-     - 0.223% (2.68 mV)
+     - 0.249% (2.98 mV)
    * - left to the SoC grid up to the block's pins
-     - 2.78% on each rail
+     - 2.74% on each rail
 
 The drop was computed with every TopMetal1 pin shape held at the supply, so
 the SoC's share assumes that its grid feeds each of the 126 pin shapes of
@@ -589,8 +614,8 @@ this in its capture procedure.
      - pulsed together
      - pulsed together
 
-No chain mixes the two clocks. In the final layout of release 2.0 (run
-R27) chains 0 to 14 hold 1,232 or 1,233 ``clk`` flops each and chain 15 holds
+No chain mixes the two clocks. In the final layout of release 2.1 (run
+R33) chains 0 to 14 hold 1,232 or 1,233 ``clk`` flops each and chain 15 holds
 618 ``aclk`` flops, the spare flops included, so a load takes 1,233 shifts,
 about 49 us at 25 MHz. The chains are stitched by location after placement,
 so their order changes with each layout.
@@ -682,7 +707,8 @@ What a neighbour must not assume
        beats, and valid may fall without ready.
    * - ``clk`` and ``aclk`` are unrelated
      - They are timed as one clock and its half, with no synchronizer between
-       them, and must arrive in phase.
+       them, and must arrive in phase: ``aclk`` at most 0.129 ns late and
+       0.239 ns early against ``clk`` at the pins (section Clocks, run R33).
    * - the clocks may stop during reset
      - Both must run while either reset is low.
    * - port budgets count from the clock pins
@@ -702,13 +728,15 @@ Sources of the figures
    * - view or figure
      - run
      - commit
-   * - layout, views, pins, clock arrivals, chains, power and drop
-     - R27, whole sign-off, SIGNOFF PASS, and ``make views``; R29, ``make
-       signoff`` from a clean checkout, the same layout
-     - f75f3cc, release 2.0
-   * - the same layout and views, with the die held to 4,360,000 um2
-     - R30, whole sign-off, SIGNOFF PASS, the final DEF byte for byte R27's
-     - 3011908, release 2.0.1
+   * - layout, views, clock arrivals, skew between the clocks, chains, power
+       and drop
+     - R33, whole sign-off, SIGNOFF PASS, the clock insertion check and
+       ``make views``
+     - release 2.1
+   * - outline, pins and straps
+     - R27, whole sign-off, SIGNOFF PASS; R30 with the die held to
+       4,360,000 um2
+     - f75f3cc, release 2.0; 3011908, release 2.0.1
    * - release 1.5, for comparison
      - R24 and R26
      - d858977

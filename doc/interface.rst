@@ -362,10 +362,10 @@ free, a request in cycle t gives its grant in cycle t + 3, with ``ant_sel``
 in the same cycle. If both radios request while the switch is free, the one
 named by ``ARB_CTRL`` wins and the other waits. A grant is held until its
 radio drops its request: a request low in cycle t gives the grant and
-``ant_sel`` low in cycle t + 3. The switch is free in cycle t + 3 only, and
-the radio that the priority rule picks among those requesting is granted in
-cycle t + 4, which can be the holder again if it requests from t + 1 and has
-priority. So ``ant_sel`` is never two-hot and never moves straight from
+``ant_sel`` low in cycle t + 3. If a radio requests from cycle t + 1 on,
+the switch is free in cycle t + 3 only, and the radio that the priority rule
+picks among those requesting is granted in cycle t + 4. That can be the
+holder again, if it requests from t + 1 and has priority. So ``ant_sel`` is never two-hot and never moves straight from
 one radio to the other.
 
 The arbiter's state register is checked every cycle. ``INJECT`` tests the
