@@ -677,7 +677,8 @@ G23 and the release's layout (run R27) were built while the review ran, so
 rows N1 to N7 name the changes made after it. The manual the reviewer read
 still held the floorplan check's old target of 63% and the old sentences on
 ``pins.tcl``, which rows N1 and N2 rest on. Row N8 came later, from reading the sign-off
-configuration against the records of release 2.0.
+configuration against the records of release 2.0. Rows N9 and N10 are faults
+of release 2.0.1 that directed tests at the ports showed.
 
 .. list-table::
    :header-rows: 1
@@ -776,6 +777,31 @@ configuration against the records of release 2.0.
        4,360,000 um2 by its figure. The same reading found the README's
        synthesized cell count rounded from the summary line (109,550) where
        the record has 109,546.
+   * - N9
+     - ``aresetn`` alone resets the configuration at one ``aclk`` edge, while
+       each lane runs two more ``clk`` cycles before its clear. A soft sample
+       in those cycles with S >= 0 > S[m-1] meets the reset threshold of 0
+       and raises a hit on noise, where the lane's threshold was 1500.
+     - high
+     - The lane's compare takes the configuration's own enable, which the
+       reset clears at the same edge as the threshold (fb86a5d). The Wi-Fi
+       detector has the same order, but its plateau lengths reset to 0,
+       which no count matches. ``test=resets+lane_areset`` (1,440 resets at
+       every phase of the decimation instants) failed on 3011908's RTL in
+       20 resets (run B5) and passes from release 2.1 on.
+   * - N10
+     - A replay start in the last cycle of a grant was accepted in the next
+       cycle, which reads the grant of the cycle after it. A grant low in
+       the accept cycle only was never read, and the replay ran on once the
+       grant returned.
+     - medium
+     - Each start needs the grant of its accept cycle, from a copy of the
+       grant register that each replay port keeps (fb86a5d, 06f64e1).
+       ``test=replay+replay_gap`` (a start in each of the last four cycles,
+       gaps of one and two cycles, both radios, with and without the other
+       waiting) failed on 3011908's RTL in the four cases with a one-cycle
+       gap and the start in the last cycle (run B5) and passes from release
+       2.1 on.
 
 Surviving mutants
 -----------------

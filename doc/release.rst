@@ -1,6 +1,96 @@
 pdet release notes
 ==================
 
+Release 2.1
+-----------
+
+Release 2.1 of the ``pdet`` block repairs two faults at the
+ports of release 2.0.1 and is laid out again on release 2.0's outline, with
+release 2.0's pins and straps. The ports, registers, clocks and budgets are
+unchanged, and so are the bench's figures. Every mask and every timing view
+is new, and the abstract keeps the outline and the pins.
+
+Changes
+~~~~~~~
+
+- A lane reported a hit while only ``aresetn`` was low. The reset replaces
+  the lane's threshold and access address with 0 at once, and the lane ran
+  two more ``clk`` cycles before its clear, so a soft sample with
+  S >= 0 > S[m-1] then raised a hit. The lane's compare now takes the
+  configuration's own enable, which the reset clears at the same edge. The
+  Wi-Fi detector has the same order, but its plateau lengths reset to 0,
+  which no count matches (*pdet design review*, row N9).
+- A replay started in the last cycle of a grant ran on after a one-cycle
+  loss of the grant, because the accept cycle's grant was never read. A
+  start now needs the grant of its accept cycle too, from a copy of the
+  grant register that each replay port keeps (row N10).
+- The bench's ``resets`` and ``replay`` entries add the runs
+  ``lane_areset`` (1,440 ``aresetn`` resets at every phase of the
+  decimation instants) and ``replay_gap`` (40 starts in the last four
+  cycles of a grant). Both failed on the RTL of release 2.0.1 (run B5).
+- West of the ring the 60 um strip without cells now runs past the lower
+  channel's mouth to 60 um above bank 4's corner, and a strip of 8 um keeps
+  cells, and so the TopMetal1 strap's via stacks, out from under the strap
+  beside the ring up to 30 um from the north edge. Without them the new
+  netlist left one track of global-route overflow in that column (*pdet
+  floorplan and clocking*, Channels and passages).
+- The clock insertion check reads the sign-off extraction at each corner
+  and fails without it. It had timed the clock trees on placement
+  estimates.
+- *pdet interface* states the running window check's timing, the replay's
+  start latencies, the owner of an error around a new start, the beats of a
+  replay from an odd pointer, ``wifi_det_time`` at a disable, the handover
+  of the switch, the writes near either reset, and the ``aclk`` edge that
+  captures an event. *pdet integration notes* give the skew that the SoC may
+  leave between ``aclk`` and ``clk``.
+
+Masks
+~~~~~
+
+Every mask changes. The outline, the signal pins and the supply straps are
+release 2.0's.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - verdict
+   * - B5
+     - ``signoff run signoff/pdet.toml --only design,bench`` with release
+       2.1's bench on the RTL of release 2.0.1
+     - bench 14 of 16, the runs ``resets+lane_areset`` (20 of 1,440
+       resets) and ``replay+replay_gap`` (4 of 40 cases) failed
+   * - R33
+     - whole sign-off of ``signoff/pdet.toml`` with the figures recorded, on
+       the release's layout, with every own check, then ``make views``
+     - SIGNOFF PASS, 29 checks passed, 13 goals; every own check passed;
+       the views passed, within 3.2 ps
+   * - CI
+     - ``.ci/run`` on a clean checkout of efcdeba, which holds the release's
+       layout scripts and RTL, with an empty home folder
+     - passed in 1,579 s alone, both proofs decided (72 s and 78 s)
+
+Figures
+~~~~~~~
+
+`Figures by release`_ gives every target of R33 beside the earlier
+releases, and the run record of R33 gives the trials of the layout.
+
+Open
+~~~~
+
+- The column of gcells beside the ring's west side keeps no routing margin:
+  with the new netlist six of seven trials left one to four tracks over in
+  it, and R33 ends with none.
+- The ``aclk`` tree ends about 0.2 ns after the late mean of ``clk`` at the
+  slow corner (0.1 ns at release 2.0), which the paths between the domains
+  absorb.
+- The items of release 2.0 below stay open.
+
 Release 2.0.1
 -------------
 
@@ -905,6 +995,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - release 1.4, runs R22 and R23 (f03aa93)
      - release 1.5, runs R24 and R26 (d858977)
      - release 2.0, runs R27 and R29 (f75f3cc)
+     - release 2.1, runs R33 and R35
    * - setup, slow corner, 5% OCV, 0.19 ns uncertainty
      - 0 ns at 6.25 ns
      - +0.108 ns (``wifi_rp_ready`` into the Wi-Fi replay output)
@@ -915,6 +1006,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - +0.242 ns (the same path)
      - +0.140 ns (``wifi_rp_ready`` into the Wi-Fi replay port)
      - +0.256 ns (a lane's access-address register into its correlator)
+     - +0.078 ns (``wifi_rp_ready`` into the Wi-Fi replay output)
    * - hold, fast corner
      - 0 ns
      - +0.093 ns (``axi_wdata`` into the register port)
@@ -925,9 +1017,11 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - +0.084 ns (the same path)
      - +0.098 ns (``axi_wdata`` into the register port)
      - +0.073 ns (a spare flop's scan hop into the Wi-Fi detector)
+     - +0.071 ns (a spare flop's scan hop into a lane)
    * - request to grant
      - at most 4 cycles
      - 3
+     - 3 (bench workload)
      - 3 (bench workload)
      - 3 (bench workload)
      - 3 (bench workload)
@@ -945,9 +1039,11 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 12 (bench workload)
      - 12 (bench workload)
      - 12 (bench workload)
+     - 12 (bench workload)
    * - replay rate with ready high
      - at least 2,000 samples per 1,000 cycles
      - 2,000
+     - 2,000 (bench workload)
      - 2,000 (bench workload)
      - 2,000 (bench workload)
      - 2,000 (bench workload)
@@ -965,6 +1061,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - lines 99.7%, branches 97.9%; mutants 100% and control mutants 100% caught, on the patched RTL
      - lines 99.7%, branches 98.0%, every mutant and control mutant caught
      - lines 99.7%, branches 98.0%, every mutant and control mutant caught
+     - lines 99.7%, branches 98.0%, every mutant and control mutant caught
    * - outline
      - 3:2 at 63% starting utilization, die at most 4,958,832 um2
      - 2,727.36 x 1,818.18 um (4,958,832 um2), 62.3% at placement
@@ -975,7 +1072,8 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - release 1.3's outline, pins, pin order, placement, fill and clock tree (``[frozen]``)
      - the same
      - 2,556.96 x 1,704.78 um, 4,359,054 um2, 72.5% at placement
-   * - clock insertion delay
+     - release 2.0's outline and pins, 72.4% at placement
+   * - clock insertion delay, on placement estimates up to release 2.0
      - at most 3.0 ns
      - 2.39 ns worst (slow corner)
      - 2.48 ns worst (clk 2.317 to 2.462, aclk 2.472 to 2.484, slow corner)
@@ -985,6 +1083,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 2.49 ns worst (the same tree)
      - 2.46 ns worst (clk 2.288 to 2.424, aclk 2.451 to 2.462)
      - 2.40 ns worst (clk 2.265 to 2.402, aclk 2.354 to 2.392)
+     - 2.54 ns worst (clk 2.235 to 2.448, aclk 2.523 to 2.542), on the sign-off extraction
    * - hold buffers
      - under 2% of cell area
      - 0.70% (1,701 cells)
@@ -995,6 +1094,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 0.32% (805 cells)
      - 0.73% (1,822 cells)
      - 0.25% (604 cells)
+     - 0.30% (740 cells)
    * - static IR drop
      - 3% per rail
      - 0.066% (VSS), 0.049% (VDD)
@@ -1005,6 +1105,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 0.091% (VDD)
      - 0.222% (VSS)
      - 0.223% (VSS)
+     - 0.260% (VDD)
    * - DRC, LVS, antennas, routing
      - clean
      - clean (DRC without the kit's extra rules), 0 router violations
@@ -1015,8 +1116,10 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - clean (DRC without the kit's extra rules), 0 router violations, no antenna violation on the patch
      - clean, 0 router violations
      - clean, 0 router violations
+     - clean, 0 router violations
    * - approved cells
      - no other cell in the netlist or GDS
+     - none found
      - none found
      - none found
      - none found
@@ -1035,6 +1138,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - **188.0 mW** (goal at most 195 mW)
      - 187.9 mW
      - 188.0 mW
+     - 186.8 mW
    * - slew, capacitance, clock slew
      - Liberty's limits, 150 ps at the clock pins
      - none over; clock pins 64 ps worst at the typical corner
@@ -1045,6 +1149,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - none over; clock pins 63 ps worst
      - none over, clock pins 62 ps worst
      - none over, clock pins 58 ps worst
+     - none over, clock pins 66 ps worst
    * - global route overflow
      - none
      - 71 tracks on 36 gcell edges (open)
@@ -1054,6 +1159,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 11 tracks on 11 gcell edges (open; 49 on the folded RTL before the Wi-Fi lines moved)
      - release 1.3's global route; the ECO routes 21 nets incrementally
      - 1 track on 1 gcell edge (listed)
+     - none
      - none
    * - routed netlist equal to the RTL in CI
      - decided, register by register
@@ -1065,6 +1171,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - proved against the patched RTL, 94 s and 89 s; against 1.3's RTL it stops on the used spare flop
      - proved, 74 s and 75 s
      - proved, 73 s and 71 s (86 s and 97 s in the first run)
+     - proved, 72 s and 78 s (CI at efcdeba)
    * - false ``wifi_ltf`` with simultaneous BLE packets
      - the specification's figure
      - 0 of 32 two-packet and 0 of 32 three-packet bench trials; the model gives 9 of 2,048 three-packet trials (open, *pdet design review*, row W1)
@@ -1074,6 +1181,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - **0** of 35 bench trials (``test=false_ltf``, now the block's own)
      - **0** of 35 bench trials with ``WIFI_CTRL`` bit 1 clear
        (``bench_false_ltf_window``; 19 with it set, as the model)
+     - 0 with bit 1 clear
      - 0 with bit 1 clear
      - 0 with bit 1 clear
    * - ``wifi_ltf`` on 52 weak frames at 14 and 16 rms, ``WIFI_CTRL`` bit 1 set
@@ -1086,6 +1194,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - **52** (30 with the bit clear, both the model's counts)
      - 52
      - 52
+     - 52
    * - ``cells_added`` of the ECO
      - at most twice the 173 cells of the changed cones
      -
@@ -1094,6 +1203,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - 187 (18 removed, 2 resized)
      -
      - **0** (goal at most 0; removed, resized and moved 0)
+     - not an ECO
      - not an ECO
      - not an ECO
    * - layout kept by the ECO
@@ -1106,6 +1216,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - base layers with fill, clock tree, ports, pins, pin order and outline kept; layers above Metal5 held
      - outline, pins and pin order kept
      - new outline, pins moved along their edges in their order
+     - release 2.0's outline, pins and straps, laid out again
    * - spare cells
      - about 1% to 2% of the cell area, every point outside the memories within a patch net's reach
      -
@@ -1118,6 +1229,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
        left within 284 um of every point (``or2_1`` the farthest)
      - 56 grid and 15 channel clusters, 42,952 um2 (1.88%), every row point within 310 um by route of a spare of each kind
      - 44 grid and 15 channel clusters, 34,722 um2 (1.54%), every row point within 295 um by route of a spare of each kind
+     - 44 grid and 15 channel clusters, 34,722 um2 (1.53%), every row point within 295 um by route of a spare of each kind
    * - views against flat timing, with the driving cell
      - 10 ps or 2% on every arc, at each corner
      - not judged
@@ -1129,3 +1241,4 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - within 4.0 ps at every corner
      - within 3.3 ps at every corner
      - within 4.0 ps at every corner
+     - within 3.2 ps at every corner
