@@ -731,8 +731,8 @@ Sources of the figures
    * - layout, views, clock arrivals, skew between the clocks, chains, power
        and drop
      - R33, whole sign-off, SIGNOFF PASS, the clock insertion check and
-       ``make views``
-     - release 2.1
+       ``make views``; R35, ``make signoff`` from a clean checkout
+     - 5da75cf, release 2.1
    * - outline, pins and straps
      - R27, whole sign-off, SIGNOFF PASS; R30 with the die held to
        4,360,000 um2

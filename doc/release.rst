@@ -4,8 +4,8 @@ pdet release notes
 Release 2.1
 -----------
 
-Release 2.1 of the ``pdet`` block repairs two faults at the
-ports of release 2.0.1 and is laid out again on release 2.0's outline, with
+Release 2.1 of the ``pdet`` block is commit 5da75cf. It repairs two faults at
+the ports of release 2.0.1 and is laid out again on release 2.0's outline, with
 release 2.0's pins and straps. The ports, registers, clocks and budgets are
 unchanged, and so are the bench's figures. Every mask and every timing view
 is new, and the abstract keeps the outline and the pins.
@@ -69,10 +69,22 @@ Sign-off
        the release's layout, with every own check, then ``make views``
      - SIGNOFF PASS, 29 checks passed, 13 goals; every own check passed;
        the views passed, within 3.2 ps
+   * - R34
+     - ``signoff run signoff/pdet.toml --release`` on R33's layout at 5da75cf
+     - SIGNOFF PASS, 30 checks passed, the record among them (25 items),
+       nothing open
+   * - R35
+     - ``make signoff`` from a clean checkout of 5da75cf, then ``make views``
+     - SIGNOFF PASS, 30 checks passed, the lock and the record among them,
+       13 goals; every own check passed, the clock insertion check on the
+       sign-off extraction at every corner (3,178 s); R33's final DEF rebuilt
+       byte for byte; the views passed, within 3.2 ps, and equal R33's but
+       for the dates in the SPEF and GDS
    * - CI
-     - ``.ci/run`` on a clean checkout of efcdeba, which holds the release's
-       layout scripts and RTL, with an empty home folder
-     - passed in 1,579 s alone, both proofs decided (72 s and 78 s)
+     - ``.ci/run`` on clean checkouts of efcdeba, which holds the release's
+       layout scripts and RTL, and of 5da75cf, with an empty home folder
+     - passed in 1,579 s alone on efcdeba and in 2,168 s on 5da75cf beside
+       R34, both proofs decided (72 s and 78 s, 69 s and 75 s)
 
 Figures
 ~~~~~~~
@@ -995,7 +1007,7 @@ first, and the ECO of release 1.4 likewise builds release 1.3's layout first.
      - release 1.4, runs R22 and R23 (f03aa93)
      - release 1.5, runs R24 and R26 (d858977)
      - release 2.0, runs R27 and R29 (f75f3cc)
-     - release 2.1, runs R33 and R35
+     - release 2.1, runs R33 and R35 (5da75cf)
    * - setup, slow corner, 5% OCV, 0.19 ns uncertainty
      - 0 ns at 6.25 ns
      - +0.108 ns (``wifi_rp_ready`` into the Wi-Fi replay output)
