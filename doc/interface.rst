@@ -387,19 +387,19 @@ without the grant. Beat j of a replay from p carries samples p + 2j (bits
 ``*_rp_valid`` and ``*_rp_ready`` are both high. ``*_rp_valid`` and
 ``*_rp_data`` hold while a beat waits.
 
-The ring keeps the last 4,096 samples. A replay's next sample q must satisfy
-0 <= now - q <= 4032 and now - q <= C, where C is the number of samples
-accepted since reset (saturating at 4096). At the start the pointer is
-checked against ``now`` and C of that cycle. In every later cycle t, the first
-sample of the oldest beat not yet taken in cycle t - 1 is checked against
-``now`` of cycle t - 3. A check that fails in cycle t gives ``*_rp_err`` in
-t + 1, and the beat offered in t may still be taken, so a taken beat can lie
-up to 4,036 samples behind ``now``. A pointer outside that window, a pointer ahead of
-``now``, or a replay that falls out of the window because the radio holds
-``*_rp_ready`` low ends the replay: ``*_rp_err`` is high for one cycle and no
-more beats follow until the next start. An error at the start is on
-``*_rp_err`` four cycles after ``*_rp_start``. When its samples are in the
-ring, the first beat is offered at most nine cycles after ``*_rp_start``.
+The ring keeps the last 4,096 samples. At the start the pointer q must satisfy
+0 <= now - q <= 4032 and now - q <= C, with ``now`` and C of that cycle, where
+C is the number of samples accepted since reset (saturating at 4096). In every
+later cycle t, the first sample of the oldest beat not yet taken in cycle
+t - 1 must lie at most 4,032 samples behind ``now`` of cycle t - 3. A check
+that fails in cycle t gives ``*_rp_err`` in t + 1, and the beat offered in t
+may still be taken, so a taken beat can lie up to 4,036 samples behind
+``now``. A pointer outside that window, a pointer ahead of ``now``, or a
+replay that falls out of the window because the radio holds ``*_rp_ready`` low
+ends the replay: ``*_rp_err`` is high for one cycle and no more beats follow
+until the next start. An error at the start is on ``*_rp_err`` four cycles
+after ``*_rp_start``. When its samples are in the ring, the first beat is
+offered at most nine cycles after ``*_rp_start``.
 
 While ``*_rp_ready`` is high the replay delivers one beat a cycle until it
 reaches the newest complete pair of samples, and then one beat every two
@@ -450,7 +450,7 @@ no bit of an index has a meaning of its own, so a carry into any bit (bit 27
 or the wrap itself) changes nothing but the value.
 
 The distance from index b to index a is d(a, b) = (a - b) mod 2^32. The
-window test of section Replay reads now - q as d(now, q), an unsigned value
+start check of section Replay reads now - q as d(now, q), an unsigned value
 from 0 to 2^32 - 1, so a pointer ahead of ``now`` has a distance near 2^32
 and fails. Beat j of a replay from q carries samples (q + 2j) mod 2^32 and
 (q + 2j + 1) mod 2^32, and a replay runs through the wrap without a break or
